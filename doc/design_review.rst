@@ -1,0 +1,38 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. Findings 1 to 13 are those of the Sandhill-SIC design review. S1 to S6
+are the faults found by the second review of the plan, and U1 to U3 the items that review
+suspected without establishing them. Every fix below is part of ``doc/plan.rst`` and
+``doc/interface.rst``, and no requirement was eased.
+
+Bench runs are those of ``tb/sic_top_tb.sv``, selected with ``+test=NAME``. Model tests are
+in ``tests/test_model.py``. "Open" means that the check does not exist yet.
+
+.. csv-table::
+   :header: "#", "Failing case", "Severity", "Fix in this design", "Covered by"
+   :widths: 4, 34, 8, 34, 20
+
+   "1", "After a core reset an RE of group 0 waits at the heads for a valid order, while the group 0 update waits for that RE to leave. ``est_tready`` and every ``fe<n>_tready`` stay low.", "serious", "Only launched REs of the group hold an update. From the first waiting beat the group's launches are blocked until its order is written.", "``cold_start``, ``update``"
+   "2", "A slot was counted free after node0's last hop, but one slot number serves all four nodes. At MACS = 5 launches stall and re_cycles x macs exceeds 64.", "serious", "A slot is held until token 7's sum reaches the top (224 cycles, 14 slots at MACS = 4). MACS = 4, no early reuse.", "``workload`` (FIGURE re_cycles, FIGURE macs)"
+   "3", "A registered ``est_tready`` still takes a beat at the first edge after ``rst_core_n`` falls. A core reset reaches the front-end half only after two clk_fe edges, and a short one can be missed.", "serious", "Every ready and valid is gated by its domain's reset status. The front-end synchroniser is cleared by ``rst_fe_n`` or ``rst_core_n``. Minimum reset lengths are derived in the plan.", "``reset_alone``, ``reset_all``"
+   "4", "A core reset alone returns the core's copies to their defaults with no new toggle, so the core runs on the default noise while the ring reads back the written value.", "serious", "After a core reset the core requests a full copy. After a ring reset the core copies the reset values once.", "``ring``"
+   "5", "``rst_fe2_n`` alone drops whole REs in node2. Within one group the tags still agree, so REs of different subcarriers are combined without an error.", "serious", "After a flush the front end drops beats until a start of symbol and flags the next head. The top realigns all four nodes and sets REALIGN.", "``reset_alone``, ``realign``"
+   "6", "After a decoder stall, launches come 8 cycles apart while the filter needs 16, and token 1 reads a residual not yet written.", "serious", "Launches come at least 16 cycles apart. All residual writes are done by L + 30 and token 0 enters at L + 32 or later.", "``stalls``"
+   "7", "The stored term G times a level index reaches the residual only with a power-of-two scale, leaving 19% or 162% of each interferer.", "serious", "The Gram former stores A x G at the residual LSB with A a ring register, and the slicer's reciprocal takes out A.", "``workload``, model test ``test_workload_symbols_at_high_snr``"
+   "8", "z reaches 2^18, beyond 18 bits signed, and the diagonal summed over 32 antennas reaches 2^20 at the product LSB.", "moderate", "z keeps the top 18 of 20 bits (residual LSB of 4 product LSBs). Chain and Gram sums use that LSB, and the diagonal is unsigned.", "``fullscale``, model test ``test_matched_filter_full_scale``"
+   "9", "A trunk of 200 ps and a node of 390 ps spend the 590 ps insertion cap before the 5% late derate. clk_fe misses its cap in the same way.", "moderate", "Split with the derate included, given in the plan, section Budgets. Each level muxes its own roots inside its share.", "open (insertion and skew script at both corners)"
+   "10", "An 84 um store in the south half of a 110 um node covers the east edge where ``chain_out`` must leave.", "moderate", "Both stores stand at the north end of their edges. Chain, ring and scan pins are on M4 in the free south band.", "open (floorplan check in CI)"
+   "11", "The top's IR share was smaller than what an M9 grid in this kit drops on its own.", "moderate", "1.0% in the node and 1.9% at the top, 2.9% end to end.", "open (signoff ir, node and top)"
+   "12", "A chain that crosses clock trees in shift mode has a hold race, inside a node and from the top into node0.", "moderate", "A lockup latch at every crossing between trees and at every chain end.", "open (scan shift simulation on the routed netlist, shift hold at FF)"
+   "13", "A clock gate whose enable is low in reset stops the clock, so the registers behind it never take their synchronous reset.", "moderate", "Every clock gate's enable is forced on while its domain is in reset.", "open (four-state reset simulation, Icarus)"
+   "S1", "A core reset lands when node0 has taken the first RE of a symbol and the other nodes have not. Every symbol starts with the same group, so the heads agree one symbol apart and the nodes stay locked a symbol apart.", "serious", "A 4-bit symbol number in ``tuser[9:6]`` is part of the compared tag, and realignment targets the newest symbol.", "``realign``"
+   "S2", "Early reuse of a slot overwrote the old RE's group and order in the per-slot context while its last tokens were still in the nodes.", "serious", "No early reuse. A slot is freed when token 7's sum reaches the top, and 16 slots cover the 14 needed.", "``workload``, ``stalls``"
+   "S3", "With steady traffic in one group, some RE of the group is always in flight, so its update waits for ever.", "serious", "Launches of the group are blocked from the first waiting beat, so its REs drain and the update starts.", "``update``"
+   "S4", "For strongly correlated users the scaled off-diagonal terms pass the 9-bit range and wrap.", "serious", "A shared exponent of 0 to 3 per row, with rounding and saturation of the mantissas.", "``stalls``, model tests ``test_row_exponent_boundaries``, ``test_saturated_row``"
+   "S5", "After a core reset, estimates are taken before the configuration copy arrives, so the Gram formers scale by the reset AMPLITUDE.", "serious", "``est_ready`` and ``est_tready`` need the copy to be valid, which the first copy after a core reset sets.", "``reset_alone``, ``ring``"
+   "S6", "The SINR mixed A-scaled diagonal and off-diagonal terms with an unscaled noise term, so the order depended on A.", "moderate", "NOISE is in the units of the A-scaled terms, N = sigma^2 / (4 A Es).", "``gaps``, model test ``test_sinr_order_with_scaled_diagonals``"
+   "U1", "A ring frame sent in the first ring cycles after ``rst_ring_n`` rises meets ring nodes that leave reset at different cycles.", "not established", "The specification requires 4 idle ring cycles before the first frame.", "``ring``, ``reset_alone``"
+   "U2", "First and Gram tokens wait at node0's single injection point behind returning tokens, which lengthens each slot's hold.", "not established", "None needed. The two spare slots absorb 32 cycles of wait, and a full first-token queue stops launches.", "``workload``, ``update``"
+   "U3", "Gram terms of 9 bits may lose precision when the channel estimates sit well below full scale.", "not established", "None. The terms carry the residual's LSB, so their rounding matches the residual's own.", "open (a case with all estimates far below full scale)"
