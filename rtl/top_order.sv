@@ -1,0 +1,592 @@
+// Layer ordering and order table
+module top_order
+  import sic_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [15:0] noise,
+
+  // group updates
+  input  logic        invalidate_valid,
+  input  logic [4:0]  invalidate_group,
+  input  logic        order_start,
+  input  logic [4:0]  order_group,
+  output logic        order_done,
+  output logic [31:0] group_valid,
+
+  // Gram tokens
+  output logic        gram_request,
+  output logic [2:0]  gram_row,
+  output logic [2:0]  gram_column,
+  input  logic        gram_taken,
+  input  logic        gram_sum_valid,
+  input  logic [2:0]  gram_sum_row,
+  input  logic [2:0]  gram_sum_column,
+  input  logic [20:0] gram_sum_i,
+  input  logic [20:0] gram_sum_q,
+
+  // order table ports
+  input  logic        slicer_read,
+  input  logic [7:0]  slicer_address,
+  input  logic        launch_read,
+  input  logic [7:0]  launch_address,
+  output logic        launch_grant,
+  input  logic        output_read,
+  input  logic [7:0]  output_address,
+  output logic        output_grant,
+  output logic [63:0] table_data
+);
+
+  localparam int GRAM_TOKENS = 36;
+  localparam int GRAM_SPACING = 16;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    GRAM,
+    NOISE_TERM,
+    SIGNAL_TERM,
+    QUOTIENT,
+    QUOTIENT_WAIT,
+    RANK,
+    RECIPROCAL,
+    RECIPROCAL_WAIT,
+    WRITE,
+    FINISH
+  } state_t;
+
+  typedef enum logic [2:0] {
+    TERM_IDLE,
+    TERM_REAL,
+    TERM_IMAG,
+    TERM_ROW,
+    TERM_COLUMN
+  } term_state_t;
+
+  state_t      state;
+  term_state_t term_state;
+  logic [4:0]  group;
+
+  // Gram token sequencing
+  logic [5:0]  injected;
+  logic [5:0]  received;
+  logic [4:0]  inject_gap;
+
+  // collected sums
+  logic [20:0] diagonal [LAYERS];
+  logic [43:0] cross_power [LAYERS];
+  logic [2:0]  term_row;
+  logic [2:0]  term_column;
+  logic [20:0] term_imag;
+
+  // per-layer results
+  logic [15:0] quality [LAYERS];
+  logic [23:0] order;
+  logic [2:0]  layer;
+  logic [2:0]  other;
+  logic [2:0]  rank_count;
+  logic [2:0]  ranked_layer;
+  logic [20:0] ranked_diagonal;
+  logic [44:0] denominator;
+  logic [4:0]  bit_length;
+
+  // multiplier
+  logic        multiply_start;
+  logic [20:0] multiply_a_next;
+  logic [20:0] multiply_b_next;
+  logic        multiply_busy;
+  logic [1:0]  multiply_index;
+  logic [20:0] multiply_a;
+  logic [20:0] multiply_b;
+  logic        product_valid;
+  logic [1:0]  product_index;
+  logic [27:0] product;
+  logic        multiply_idle;
+  logic        accumulator_load;
+  logic [47:0] accumulator_value;
+  logic [47:0] accumulator;
+
+  // divider
+  logic        divide_start;
+  logic [47:0] dividend_next;
+  logic        divide_busy;
+  logic        divide_first;
+  logic [4:0]  divide_count;
+  logic [46:0] remainder;
+  logic [15:0] dividend_low;
+  logic [44:0] divisor;
+  logic [15:0] quotient;
+  logic [46:0] trial;
+  logic [47:0] difference;
+  logic        trial_fits;
+
+  // order table write
+  logic        write_request;
+  logic [63:0] write_data;
+  logic        write_grant;
+
+  // Take the magnitude of a Gram sum
+  function automatic logic [20:0] magnitude(input logic [20:0] value);
+    magnitude = value[20] ? (~value + 21'd1) : value;
+  endfunction
+
+  // Find the bit length of a diagonal
+  function automatic logic [4:0] length_of(input logic [20:0] value);
+    length_of = 5'd0;
+    for (int i = 0; i < 21; i++) begin
+      if (value[i]) begin
+        length_of = 5'(i + 1);
+      end
+    end
+  endfunction
+
+  // Rank rule: layer j goes ahead of k on higher quality, or on a tie with the lower index
+  function automatic logic ahead(input logic [15:0] quality_j, input logic [15:0] quality_k,
+                                 input logic [2:0] j, input logic [2:0] k);
+    ahead = (j != k) && ((quality_j > quality_k) || (quality_j == quality_k && j < k));
+  endfunction
+
+  // Gram token injection
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gram_request <= 1'b0;
+      gram_row <= 3'd0;
+      gram_column <= 3'd0;
+      injected <= 6'd0;
+      inject_gap <= 5'd0;
+    end else if (state != GRAM) begin
+      gram_request <= 1'b0;
+      gram_row <= 3'd0;
+      gram_column <= 3'd0;
+      injected <= 6'd0;
+      inject_gap <= 5'd0;
+    end else if (gram_request) begin
+      if (gram_taken) begin
+        gram_request <= 1'b0;
+        injected <= injected + 6'd1;
+        inject_gap <= 5'(GRAM_SPACING - 1);
+        if (gram_column == 3'd7) begin
+          gram_row <= gram_row + 3'd1;
+          gram_column <= gram_row + 3'd1;
+        end else begin
+          gram_column <= gram_column + 3'd1;
+        end
+      end
+    end else if (inject_gap != 5'd0) begin
+      inject_gap <= inject_gap - 5'd1;
+    end else if (injected != 6'(GRAM_TOKENS)) begin
+      gram_request <= 1'b1;
+    end
+  end
+
+  // Multiply-accumulate over three 7-bit digits of b
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      multiply_busy <= 1'b0;
+      multiply_index <= 2'd0;
+      product_valid <= 1'b0;
+    end else begin
+      if (multiply_start) begin
+        multiply_busy <= 1'b1;
+        multiply_index <= 2'd0;
+      end else if (multiply_busy) begin
+        multiply_busy <= multiply_index != 2'd2;
+        multiply_index <= multiply_index + 2'd1;
+      end
+      product_valid <= multiply_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (multiply_start) begin
+      multiply_a <= multiply_a_next;
+      multiply_b <= multiply_b_next;
+    end
+    product <= multiply_a * multiply_b[7*multiply_index +: 7];
+    product_index <= multiply_index;
+    if (accumulator_load) begin
+      accumulator <= accumulator_value;
+    end else if (product_valid) begin
+      accumulator <= accumulator + (48'(product) << (7 * product_index));
+    end
+  end
+
+  assign multiply_idle = !multiply_busy && !product_valid;
+
+  // Divide with a 16-bit quotient, saturated to all ones. The divisor holds still
+  // during the division, so it is selected rather than registered.
+  assign divisor = state == QUOTIENT_WAIT ? denominator : 45'(ranked_diagonal);
+
+  // The first cycle only checks for saturation, the next sixteen form quotient bits.
+  // One subtractor serves both, its borrow giving the comparison.
+  assign trial = divide_first ? remainder : {remainder[45:0], dividend_low[15]};
+  assign difference = {1'b0, trial} - {3'b000, divisor};
+  assign trial_fits = !difference[47];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divide_busy <= 1'b0;
+      divide_first <= 1'b0;
+      divide_count <= 5'd0;
+    end else if (divide_start) begin
+      divide_busy <= 1'b1;
+      divide_first <= 1'b1;
+      divide_count <= 5'd16;
+    end else if (divide_busy) begin
+      divide_first <= 1'b0;
+      if (divide_first) begin
+        divide_busy <= !trial_fits;
+      end else begin
+        divide_count <= divide_count - 5'd1;
+        divide_busy <= divide_count != 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (divide_start) begin
+      remainder <= 47'(dividend_next[47:16]);
+      dividend_low <= dividend_next[15:0];
+      quotient <= 16'd0;
+    end else if (divide_busy) begin
+      if (divide_first) begin
+        if (trial_fits) begin
+          quotient <= 16'hFFFF;
+        end
+      end else begin
+        remainder <= trial_fits ? difference[46:0] : trial;
+        dividend_low <= {dividend_low[14:0], 1'b0};
+        quotient <= {quotient[14:0], trial_fits};
+      end
+    end
+  end
+
+  // Select the layer of the rank being written
+  assign ranked_layer = order[3*rank_count +: 3];
+  assign ranked_diagonal = diagonal[ranked_layer];
+
+  // Start multiplies and divides
+  always_comb begin
+    multiply_start = 1'b0;
+    multiply_a_next = 21'd0;
+    multiply_b_next = 21'd0;
+    accumulator_load = 1'b0;
+    accumulator_value = 48'd0;
+    divide_start = 1'b0;
+    dividend_next = 48'd0;
+    case (state)
+      GRAM: begin
+        if (term_state == TERM_IDLE && gram_sum_valid && gram_sum_row != gram_sum_column) begin
+          accumulator_load = 1'b1;
+          multiply_start = 1'b1;
+          multiply_a_next = magnitude(gram_sum_i);
+          multiply_b_next = magnitude(gram_sum_i);
+        end else if (term_state == TERM_REAL && multiply_idle) begin
+          multiply_start = 1'b1;
+          multiply_a_next = term_imag;
+          multiply_b_next = term_imag;
+        end
+      end
+      NOISE_TERM: begin
+        if (multiply_idle) begin
+          accumulator_load = 1'b1;
+          accumulator_value = 48'(cross_power[layer]);
+          multiply_start = 1'b1;
+          multiply_a_next = diagonal[layer];
+          multiply_b_next = 21'(noise);
+        end
+      end
+      SIGNAL_TERM: begin
+        if (multiply_idle) begin
+          accumulator_load = 1'b1;
+          multiply_start = 1'b1;
+          multiply_a_next = diagonal[layer];
+          multiply_b_next = diagonal[layer];
+        end
+      end
+      QUOTIENT: begin
+        if (multiply_idle) begin
+          divide_start = 1'b1;
+          dividend_next = accumulator << 4;
+        end
+      end
+      RECIPROCAL: begin
+        if (ranked_diagonal != 21'd0) begin
+          divide_start = 1'b1;
+          dividend_next = (48'd1 << (6'(length_of(ranked_diagonal)) + 6'd15)) - 48'd1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Collect Gram sums
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_state <= TERM_IDLE;
+      received <= 6'd0;
+    end else if (state != GRAM) begin
+      term_state <= TERM_IDLE;
+      received <= 6'd0;
+    end else begin
+      case (term_state)
+        TERM_IDLE: begin
+          if (gram_sum_valid) begin
+            if (gram_sum_row == gram_sum_column) begin
+              received <= received + 6'd1;
+            end else begin
+              term_state <= TERM_REAL;
+            end
+          end
+        end
+        TERM_REAL: begin
+          if (multiply_idle) begin
+            term_state <= TERM_IMAG;
+          end
+        end
+        TERM_IMAG: begin
+          if (multiply_idle) begin
+            term_state <= TERM_ROW;
+          end
+        end
+        TERM_ROW: begin
+          term_state <= TERM_COLUMN;
+        end
+        TERM_COLUMN: begin
+          term_state <= TERM_IDLE;
+          received <= received + 6'd1;
+        end
+        default: begin
+          term_state <= TERM_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == GRAM && term_state == TERM_IDLE && gram_sum_valid) begin
+      term_row <= gram_sum_row;
+      term_column <= gram_sum_column;
+      term_imag <= magnitude(gram_sum_q);
+      if (gram_sum_row == gram_sum_column) begin
+        diagonal[gram_sum_row] <= gram_sum_i;
+      end
+    end
+  end
+
+  // Add the pair's power to its row and then its column with one adder
+  logic [2:0]  cross_index;
+  logic [43:0] cross_sum;
+
+  assign cross_index = term_state == TERM_ROW ? term_row : term_column;
+  assign cross_sum = cross_power[cross_index] + accumulator[43:0];
+
+  // Keep the cross powers in clock-gated banks
+  for (genvar k = 0; k < LAYERS; k++) begin : g_cross
+    logic cross_enable;
+    logic cross_clock;
+
+    assign cross_enable = !rst_n
+                       || order_start
+                       || (term_state == TERM_ROW && term_row == 3'(k))
+                       || (term_state == TERM_COLUMN && term_column == 3'(k));
+
+    clock_gate u_cross_gate (
+      .clk         (clk),
+      .enable      (cross_enable),
+      .test_enable (scan_en),
+      .clk_gated   (cross_clock)
+    );
+
+    logic [43:0] bank;
+
+    always_ff @(posedge cross_clock) begin
+      if (order_start) begin
+        bank <= 44'd0;
+      end else begin
+        bank <= cross_sum;
+      end
+    end
+
+    assign cross_power[k] = bank;
+  end
+
+  // Step through the update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      group <= 5'd0;
+      layer <= 3'd0;
+      other <= 3'd0;
+      rank_count <= 3'd0;
+      order <= 24'd0;
+      order_done <= 1'b0;
+      write_request <= 1'b0;
+    end else begin
+      order_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (order_start) begin
+            group <= order_group;
+            state <= GRAM;
+          end
+        end
+
+        GRAM: begin
+          if (received == 6'(GRAM_TOKENS) && term_state == TERM_IDLE) begin
+            layer <= 3'd0;
+            state <= NOISE_TERM;
+          end
+        end
+
+        NOISE_TERM: begin
+          if (multiply_idle) begin
+            state <= SIGNAL_TERM;
+          end
+        end
+
+        SIGNAL_TERM: begin
+          if (multiply_idle) begin
+            state <= QUOTIENT;
+          end
+        end
+
+        QUOTIENT: begin
+          if (multiply_idle) begin
+            state <= QUOTIENT_WAIT;
+          end
+        end
+
+        QUOTIENT_WAIT: begin
+          if (!divide_busy) begin
+            layer <= layer + 3'd1;
+            other <= 3'd0;
+            rank_count <= 3'd0;
+            if (layer == 3'd7) begin
+              state <= RANK;
+            end else begin
+              state <= NOISE_TERM;
+            end
+          end
+        end
+
+        RANK: begin
+          other <= other + 3'd1;
+          if (other == 3'd7) begin
+            order[3*(rank_count + 3'(ahead(quality[7], quality[layer], 3'd7, layer))) +: 3] <= layer;
+            layer <= layer + 3'd1;
+            rank_count <= 3'd0;
+            if (layer == 3'd7) begin
+              state <= RECIPROCAL;
+            end
+          end else begin
+            rank_count <= rank_count + 3'(ahead(quality[other], quality[layer], other, layer));
+          end
+        end
+
+        RECIPROCAL: begin
+          state <= RECIPROCAL_WAIT;
+        end
+
+        RECIPROCAL_WAIT: begin
+          if (!divide_busy) begin
+            write_request <= 1'b1;
+            state <= WRITE;
+          end
+        end
+
+        WRITE: begin
+          if (write_grant) begin
+            write_request <= 1'b0;
+            rank_count <= rank_count + 3'd1;
+            if (rank_count == 3'd7) begin
+              state <= FINISH;
+            end else begin
+              state <= RECIPROCAL;
+            end
+          end
+        end
+
+        FINISH: begin
+          order_done <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Latch the denominator and the quality of each layer
+  always_ff @(posedge clk) begin
+    if (state == SIGNAL_TERM && multiply_idle) begin
+      denominator <= accumulator[44:0];
+    end
+    if (state == QUOTIENT_WAIT && !divide_busy) begin
+      quality[layer] <= quotient;
+    end
+  end
+
+  // Form the order-table word; its inputs hold still while the write waits
+  always_ff @(posedge clk) begin
+    if (state == RECIPROCAL) begin
+      bit_length <= length_of(ranked_diagonal);
+    end
+  end
+
+  assign write_data = {8'd0,
+                       rank_count == 3'd0 ? order : 24'd0,
+                       quality[ranked_layer] >= 16'd1020 ? 8'd255 : quality[ranked_layer][9:2],
+                       bit_length,
+                       bit_length == 5'd0 ? 16'd0 : quotient,
+                       ranked_layer};
+
+  // Group valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 32'd0;
+    end else begin
+      if (invalidate_valid) begin
+        group_valid[invalidate_group] <= 1'b0;
+      end
+      if (state == FINISH) begin
+        group_valid[group] <= 1'b1;
+      end
+    end
+  end
+
+  // Order table port: slicer, then launch, then output, then the update write
+  assign launch_grant = launch_read && !slicer_read;
+  assign output_grant = output_read && !slicer_read && !launch_read;
+  assign write_grant = write_request && !slicer_read && !launch_read && !output_read;
+
+  logic       table_enable;
+  logic [7:0] table_address;
+
+  assign table_enable = slicer_read || launch_read || output_read || write_request;
+
+  always_comb begin
+    if (slicer_read) begin
+      table_address = slicer_address;
+    end else if (launch_read) begin
+      table_address = launch_address;
+    end else if (output_read) begin
+      table_address = output_address;
+    end else begin
+      table_address = {group, rank_count};
+    end
+  end
+
+  sram_256x64 u_order_table (
+    .clk   (clk),
+    .ce    (table_enable),
+    .we    (write_grant),
+    .addr  (table_address),
+    .wdata (write_data),
+    .rdata (table_data)
+  );
+
+endmodule
