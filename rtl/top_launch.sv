@@ -54,6 +54,7 @@ module top_launch
   // head view
   logic [3:0]      view_valid;
   logic [3:0][9:0] view_tuser;
+  logic [39:0]     view_tuser_flat;
   logic [3:0]      view_flushed;
   logic [3:0][2:0] settle;
   logic [3:0]      usable;
@@ -96,6 +97,8 @@ module top_launch
     view_flushed <= head_flushed;
   end
 
+  assign view_tuser_flat = view_tuser;
+
   // Compare the four heads
   always_comb begin
     for (int n = 0; n < NODES; n++) begin
@@ -115,12 +118,12 @@ module top_launch
   // Pick the newest start-of-symbol head as the realignment target
   always_comb begin
     for (int i = 0; i < NODES; i++) begin
-      candidate[i] = usable[i] && view_tuser[i][5];
+      candidate[i] = usable[i] && view_tuser_flat[10*i+5];
     end
     for (int i = 0; i < NODES; i++) begin
       newest[i] = candidate[i];
       for (int j = 0; j < NODES; j++) begin
-        if (candidate[j] && ((view_tuser[i][9:6] - view_tuser[j][9:6]) >= 4'd8)) begin
+        if (candidate[j] && ((view_tuser_flat[10*i+6 +: 4] - view_tuser_flat[10*j+6 +: 4]) >= 4'd8)) begin
           newest[i] = 1'b0;
         end
       end
@@ -129,16 +132,16 @@ module top_launch
     target_symbol = 4'd0;
     for (int i = NODES - 1; i >= 0; i--) begin
       if (candidate[i]) begin
-        target_symbol = view_tuser[i][9:6];
+        target_symbol = view_tuser_flat[10*i+6 +: 4];
       end
     end
     for (int i = NODES - 1; i >= 0; i--) begin
       if (newest[i]) begin
-        target_symbol = view_tuser[i][9:6];
+        target_symbol = view_tuser_flat[10*i+6 +: 4];
       end
     end
     for (int n = 0; n < NODES; n++) begin
-      drop[n] = usable[n] && (!view_tuser[n][5] || view_tuser[n][9:6] != target_symbol);
+      drop[n] = usable[n] && (!view_tuser_flat[10*n+5] || view_tuser_flat[10*n+6 +: 4] != target_symbol);
     end
   end
 
@@ -225,7 +228,11 @@ module top_launch
         end
 
         READ: begin
-          state <= launch_ready ? ARMED : IDLE;
+          if (launch_ready) begin
+            state <= ARMED;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         ARMED: begin
