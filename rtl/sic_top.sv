@@ -188,18 +188,22 @@ module sic_top
   logic ring_in_frame_q;
   logic ring_return_data;
   logic ring_return_frame;
+  logic ring_out_frame_q;
 
   always_ff @(posedge ring_clock) begin
     if (!ring_rst_n) begin
       ring_in_frame_q <= 1'b0;
       ring_return_frame <= 1'b0;
-      ring_out_frame <= 1'b0;
+      ring_out_frame_q <= 1'b0;
     end else begin
       ring_in_frame_q <= ring_in_frame;
       ring_return_frame <= ring_frame[4];
-      ring_out_frame <= ring_return_frame;
+      ring_out_frame_q <= ring_return_frame;
     end
   end
+
+  // Drop the outgoing frame as soon as the ring reset asserts
+  assign ring_out_frame = ring_out_frame_q & ring_rst_n;
 
   always_ff @(posedge ring_clock) begin
     ring_in_data_q <= ring_in_data;

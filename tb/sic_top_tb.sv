@@ -1,0 +1,1486 @@
+// Sandhill-SIC top-level testbench
+`timescale 1ns/1ps
+
+module sic_top_tb;
+  import sic_pkg::*;
+
+  // Minimum reset lengths. The core reset also clears the front-end half of every sample FIFO, so it
+  // lasts three clk_fe cycles as well as eight clk_core cycles (the larger, 7.11 ns, rounded up). The
+  // front-end reset lasts four clk_fe cycles and the ring reset four clk_ring cycles, after which the
+  // ring stays idle for four clk_ring cycles before its first frame.
+  localparam real CORE_RESET_NS = 8.0;
+  localparam real FE_RESET_NS = 8.2;
+  localparam real RING_RESET_NS = 40.0;
+  localparam int RING_IDLE_CYCLES = 4;
+
+  // clocks
+  localparam real FE_HIGH_NS = 1.017;
+  localparam real FE_LOW_NS = 1.0175;
+  localparam real FE_PERIOD_NS = 2.0345;
+  localparam real RING_HALF_NS = 5.0;
+
+  // register map
+  localparam int TOP_ID = 'h5C01;
+  localparam int NODE_ID = 'h5C02;
+  localparam int NOISE_RESET = 'h0010;
+  localparam int AMPLITUDE_RESET = 'h100;
+  localparam int REG_ID = 0;
+  localparam int REG_CONFIG = 1;
+  localparam int REG_STATUS = 2;
+
+  // case storage
+  localparam int MAX_RES = 512;
+  localparam int MAX_UPDATES = 64;
+  localparam int MAX_STREAM = 1024;
+  localparam int NEVER = 1 << 30;
+
+  // ports
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         clk_ring;
+  logic         rst_ring_n;
+  logic         clk_scan;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         clk_fe [4];
+  logic         rst_fe_n [4];
+  logic [31:0]  fe_tdata [4];
+  logic         fe_tvalid [4];
+  logic         fe_tready [4];
+  logic         fe_tlast [4];
+  logic [9:0]   fe_tuser [4];
+  logic [127:0] est_tdata;
+  logic         est_tvalid;
+  logic         est_tready;
+  logic         est_tlast;
+  logic [4:0]   est_tuser;
+  logic [31:0]  soft_tdata;
+  logic         soft_tvalid;
+  logic         soft_tready;
+  logic         soft_tlast;
+  logic [5:0]   soft_tuser;
+  logic         ring_in_data;
+  logic         ring_in_frame;
+  logic         ring_out_data;
+  logic         ring_out_frame;
+
+  sic_top dut (
+    .clk_fe0(clk_fe[0]), .rst_fe0_n(rst_fe_n[0]), .fe0_tdata(fe_tdata[0]), .fe0_tvalid(fe_tvalid[0]),
+    .fe0_tready(fe_tready[0]), .fe0_tlast(fe_tlast[0]), .fe0_tuser(fe_tuser[0]),
+    .clk_fe1(clk_fe[1]), .rst_fe1_n(rst_fe_n[1]), .fe1_tdata(fe_tdata[1]), .fe1_tvalid(fe_tvalid[1]),
+    .fe1_tready(fe_tready[1]), .fe1_tlast(fe_tlast[1]), .fe1_tuser(fe_tuser[1]),
+    .clk_fe2(clk_fe[2]), .rst_fe2_n(rst_fe_n[2]), .fe2_tdata(fe_tdata[2]), .fe2_tvalid(fe_tvalid[2]),
+    .fe2_tready(fe_tready[2]), .fe2_tlast(fe_tlast[2]), .fe2_tuser(fe_tuser[2]),
+    .clk_fe3(clk_fe[3]), .rst_fe3_n(rst_fe_n[3]), .fe3_tdata(fe_tdata[3]), .fe3_tvalid(fe_tvalid[3]),
+    .fe3_tready(fe_tready[3]), .fe3_tlast(fe_tlast[3]), .fe3_tuser(fe_tuser[3]),
+    .est_tdata(est_tdata), .est_tvalid(est_tvalid), .est_tready(est_tready), .est_tlast(est_tlast),
+    .est_tuser(est_tuser),
+    .soft_tdata(soft_tdata), .soft_tvalid(soft_tvalid), .soft_tready(soft_tready), .soft_tlast(soft_tlast),
+    .soft_tuser(soft_tuser),
+    .clk_core(clk_core), .rst_core_n(rst_core_n),
+    .clk_ring(clk_ring), .rst_ring_n(rst_ring_n), .ring_in_data(ring_in_data), .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data), .ring_out_frame(ring_out_frame),
+    .clk_scan(clk_scan), .scan_mode(scan_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // run selection
+  string test_name;
+  string cases_root;
+  int seed;
+  bit finished;
+
+  // case contents
+  logic [31:0]  params [4];
+  logic [43:0]  re_mem [MAX_RES * 16];
+  logic [135:0] est_mem [MAX_UPDATES * 32];
+  logic [39:0]  soft_mem [MAX_RES * 8];
+  logic [39:0]  soft_new_mem [MAX_RES * 8];
+  int case_amplitude;
+  int case_noise;
+  int case_updates;
+  int case_res;
+
+  // stream and scoreboard
+  int stream_re [MAX_STREAM];
+  bit may_skip [MAX_STREAM];
+  int stream_length;
+  int match_pos;
+  int outputs;
+  int epoch_first_output;
+  int epoch;
+  bit update_check;
+  int update_group;
+  bit switched;
+  int old_count;
+  int new_count;
+  int output_cycle [$];
+
+  // stimulus controls
+  int gap_percent [4];
+  int stop_at [4];
+  int ready_percent;
+  int est_gap_percent;
+  bit est_offer_now;
+  int loaders;
+  int core_cycle;
+  bit checking_outputs;
+  bit armed;
+  int ring_latency;
+  int ring_noise;
+  int ring_amplitude [4];
+
+  // monitor outputs
+  logic         re_valid;
+  logic [319:0] re_data;
+  int           soft_beats;
+  int           soft_errors;
+
+  //--------------------------------------------------------------------------------------------------
+  // Clocks
+
+  real core_period_ns;
+  real core_high_ns;
+  real core_low_ns;
+
+  initial begin
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.8889;
+    core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    core_low_ns = core_period_ns - core_high_ns;
+    #0.25;
+    forever begin
+      clk_core = 1'b1;
+      #(core_high_ns);
+      clk_core = 1'b0;
+      #(core_low_ns);
+    end
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    #3.3;
+    forever #(RING_HALF_NS) clk_ring = ~clk_ring;
+  end
+
+  // scan clock held low, no run shifts
+  initial begin
+    clk_scan = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  //--------------------------------------------------------------------------------------------------
+  // Sample ports, one source per node, each on its own clock phase
+
+  for (genvar n = 0; n < 4; n++) begin : g_port
+    initial begin
+      clk_fe[n] = 1'b0;
+      #(0.13 + 0.5087 * n);
+      forever begin
+        clk_fe[n] = 1'b1;
+        #(FE_HIGH_NS);
+        clk_fe[n] = 1'b0;
+        #(FE_LOW_NS);
+      end
+    end
+
+    fe_source u_source (
+      .clk(clk_fe[n]),
+      .tdata(fe_tdata[n]),
+      .tvalid(fe_tvalid[n]),
+      .tready(fe_tready[n]),
+      .tlast(fe_tlast[n]),
+      .tuser(fe_tuser[n]),
+      .gap_percent(gap_percent[n]),
+      .stop_at(stop_at[n])
+    );
+
+    // check ready low at every edge in reset
+    always @(posedge clk_fe[n]) begin
+      if (armed && (!rst_fe_n[n] || !rst_core_n) && fe_tready[n])
+        fail($sformatf("fe%0d_tready high at a clk_fe%0d edge while its front end is in reset", n, n));
+      if (armed && rst_fe_n[n] && rst_core_n && $isunknown(fe_tready[n]))
+        fail($sformatf("fe%0d_tready unknown", n));
+    end
+  end
+
+  function automatic int source_pending(input int n);
+    case (n)
+      0: return g_port[0].u_source.pending();
+      1: return g_port[1].u_source.pending();
+      2: return g_port[2].u_source.pending();
+      default: return g_port[3].u_source.pending();
+    endcase
+  endfunction
+
+  function automatic int source_next_sos(input int n);
+    case (n)
+      0: return g_port[0].u_source.next_sos(stream_length);
+      1: return g_port[1].u_source.next_sos(stream_length);
+      2: return g_port[2].u_source.next_sos(stream_length);
+      default: return g_port[3].u_source.next_sos(stream_length);
+    endcase
+  endfunction
+
+  function automatic int source_front(input int n);
+    case (n)
+      0: return g_port[0].u_source.front_index();
+      1: return g_port[1].u_source.front_index();
+      2: return g_port[2].u_source.front_index();
+      default: return g_port[3].u_source.front_index();
+    endcase
+  endfunction
+
+  function automatic int source_accepted(input int n);
+    case (n)
+      0: return g_port[0].u_source.accepted;
+      1: return g_port[1].u_source.accepted;
+      2: return g_port[2].u_source.accepted;
+      default: return g_port[3].u_source.accepted;
+    endcase
+  endfunction
+
+  task automatic source_clear(input int n);
+    case (n)
+      0: g_port[0].u_source.clear();
+      1: g_port[1].u_source.clear();
+      2: g_port[2].u_source.clear();
+      default: g_port[3].u_source.clear();
+    endcase
+  endtask
+
+  task automatic push_beat(input int n, input int position, input int beat, input logic last, input logic [43:0] word);
+    case (n)
+      0: g_port[0].u_source.push(position, beat, last, word[41:32], word[31:0]);
+      1: g_port[1].u_source.push(position, beat, last, word[41:32], word[31:0]);
+      2: g_port[2].u_source.push(position, beat, last, word[41:32], word[31:0]);
+      default: g_port[3].u_source.push(position, beat, last, word[41:32], word[31:0]);
+    endcase
+  endtask
+
+  function automatic bit sources_empty();
+    for (int n = 0; n < 4; n++) begin
+      if (source_pending(n) != 0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  //--------------------------------------------------------------------------------------------------
+  // Estimate source, ring master and soft-bit monitor
+
+  est_source u_est (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .tdata(est_tdata),
+    .tvalid(est_tvalid),
+    .tready(est_tready),
+    .tlast(est_tlast),
+    .tuser(est_tuser),
+    .gap_percent(est_gap_percent)
+  );
+
+  ring_master u_ring (
+    .clk(clk_ring),
+    .rst_n(rst_ring_n),
+    .in_data(ring_in_data),
+    .in_frame(ring_in_frame),
+    .out_data(ring_out_data),
+    .out_frame(ring_out_frame)
+  );
+
+  soft_monitor u_monitor (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .armed(armed),
+    .tdata(soft_tdata),
+    .tvalid(soft_tvalid),
+    .tready(soft_tready),
+    .tlast(soft_tlast),
+    .tuser(soft_tuser),
+    .re_valid(re_valid),
+    .re_data(re_data),
+    .beats(soft_beats),
+    .errors(soft_errors)
+  );
+
+  // catch a stream that stops while REs are owed
+  int idle_cycles;
+  always @(posedge clk_core) begin
+    if (re_valid || match_pos >= stream_length || !checking_outputs)
+      idle_cycles <= 0;
+    else
+      idle_cycles <= idle_cycles + 1;
+    if (idle_cycles > 20000)
+      fail($sformatf("no soft-bit RE for 20000 core cycles with stream position %0d owed", match_pos));
+  end
+
+  always @(posedge clk_core) begin
+    if (soft_errors != 0)
+      fail("soft-bit stream protocol");
+    if (re_valid)
+      check_output(re_data);
+  end
+
+  // drive the decoder's ready
+  always @(posedge clk_core)
+    soft_tready <= ready_percent >= 100 || $urandom_range(99) < ready_percent;
+
+  // check the core ports at every edge in reset
+  always @(posedge clk_core) begin
+    if (armed && !rst_core_n && est_tready)
+      fail("est_tready high at a clk_core edge in core reset");
+    if (armed && rst_core_n && $isunknown({est_tready, scan_out}))
+      fail("est_tready or scan_out unknown");
+  end
+
+  always @(posedge clk_ring) begin
+    if (armed && !rst_ring_n && ring_out_frame)
+      fail("ring_out_frame high at a clk_ring edge in ring reset");
+    if (armed && rst_ring_n && $isunknown({ring_out_frame, ring_out_data}))
+      fail("ring output unknown");
+  end
+
+  //--------------------------------------------------------------------------------------------------
+  // Verdict
+
+  task automatic fail(input string message);
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("ERROR %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    $display("BENCH FAIL test=%s: %s", test_name, message);
+    $finish;
+  endtask
+
+  task automatic pass();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Case files
+
+  task automatic load_case(input string name, input bit with_new);
+    string folder;
+    folder = {cases_root, "/", name};
+    foreach (params[i])
+      params[i] = '0;
+    $readmemh({folder, "/params.hex"}, params);
+    case_amplitude = int'(params[0]);
+    case_noise = int'(params[1]);
+    case_updates = int'(params[2]);
+    case_res = int'(params[3]);
+    if (case_res < 1 || case_res > MAX_RES || case_updates < 1 || case_updates > MAX_UPDATES) begin
+      fail($sformatf("case %s: params.hex missing or out of range (U %0d, E %0d)", folder, case_updates, case_res));
+      return;
+    end
+    $readmemh({folder, "/est.hex"}, est_mem);
+    $readmemh({folder, "/re.hex"}, re_mem);
+    $readmemh({folder, "/soft.hex"}, soft_mem);
+    if (with_new)
+      $readmemh({folder, "/soft_new.hex"}, soft_new_mem);
+    $display("case %s: A 0x%03h, N 0x%04h, %0d updates, %0d REs, %0d symbols", name, case_amplitude, case_noise,
+             case_updates, case_res, count_symbols(0, case_res));
+  endtask
+
+  function automatic bit sos_of(input int e);
+    return re_mem[16 * e][37];
+  endfunction
+
+  function automatic int group_of(input int e);
+    return int'(re_mem[16 * e][36:32]);
+  endfunction
+
+  function automatic int count_symbols(input int first, input int last);
+    int count;
+    count = 0;
+    for (int e = first; e < last; e++)
+      count += int'(sos_of(e));
+    return count;
+  endfunction
+
+  // case index of the k-th start of symbol at or after first, or NEVER
+  function automatic int symbol_start(input int first, input int k);
+    int seen;
+    seen = 0;
+    for (int e = first; e < case_res; e++) begin
+      if (sos_of(e)) begin
+        if (seen == k)
+          return e;
+        seen++;
+      end
+    end
+    return NEVER;
+  endfunction
+
+  //--------------------------------------------------------------------------------------------------
+  // Scoreboard
+
+  function automatic bit re_equal(input int e, input logic [319:0] data, input bit use_new);
+    logic [39:0] want;
+    for (int l = 0; l < 8; l++) begin
+      want = use_new ? soft_new_mem[8 * e + l] : soft_mem[8 * e + l];
+      if (data[40 * l +: 38] != want[37:0])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit re_fits(input int e, input logic [319:0] data);
+    if (update_check && group_of(e) == update_group)
+      return re_equal(e, data, 1'b0) || re_equal(e, data, 1'b1);
+    return re_equal(e, data, 1'b0);
+  endfunction
+
+  task automatic show_mismatch(input int e, input logic [319:0] data);
+    logic [39:0] want;
+    for (int l = 0; l < 8; l++) begin
+      want = soft_mem[8 * e + l];
+      $display("  layer %0d: got tuser %02h soft %08h, expected tuser %02h soft %08h%s", l, data[40 * l + 32 +: 6],
+               data[40 * l +: 32], want[37:32], want[31:0], data[40 * l +: 38] == want[37:0] ? "" : "  <-");
+    end
+  endtask
+
+  // Outputs stay in stream order. A position may be passed over only where a disturbance allows it.
+  task automatic check_output(input logic [319:0] data);
+    int found;
+    int e;
+    bit is_old;
+    bit is_new;
+    found = -1;
+    outputs++;
+    output_cycle.push_back(core_cycle);
+    if (!checking_outputs) begin
+      fail("soft-bit output while none is expected");
+      return;
+    end
+    for (int q = match_pos; q < stream_length; q++) begin
+      if (re_fits(stream_re[q], data)) begin
+        found = q;
+        break;
+      end
+      if (!may_skip[q])
+        break;
+    end
+    if (found < 0) begin
+      if (match_pos < stream_length) begin
+        $display("output RE %0d of epoch %0d does not match stream position %0d (case RE %0d) or any later one it may skip to",
+                 outputs, epoch, match_pos, stream_re[match_pos]);
+        show_mismatch(stream_re[match_pos], data);
+      end
+      fail($sformatf("soft-bit RE mismatch at stream position %0d", match_pos));
+      return;
+    end
+    e = stream_re[found];
+    if (update_check && group_of(e) == update_group) begin
+      is_old = re_equal(e, data, 1'b0);
+      is_new = re_equal(e, data, 1'b1);
+      if (is_old && !is_new) begin
+        if (switched)
+          fail($sformatf("RE at position %0d of group %0d uses the old estimates after the switch", found, update_group));
+        old_count++;
+      end else if (is_new && !is_old) begin
+        switched = 1'b1;
+        new_count++;
+      end
+    end
+    match_pos = found + 1;
+  endtask
+
+  task automatic new_stream(input int first, input int count);
+    epoch++;
+    stream_length = count;
+    for (int p = 0; p < count; p++) begin
+      stream_re[p] = first + p;
+      may_skip[p] = 1'b0;
+    end
+    match_pos = 0;
+    epoch_first_output = outputs;
+    update_check = 1'b0;
+    switched = 1'b0;
+    old_count = 0;
+    new_count = 0;
+    output_cycle.delete();
+    checking_outputs = 1'b1;
+  endtask
+
+  // Stream only the REs of some groups, so a reload after a core reset needs few updates
+  task automatic new_group_stream(input logic [31:0] groups, input int limit);
+    int count;
+    new_stream(0, 0);
+    count = 0;
+    for (int e = 0; e < case_res && count < limit; e++) begin
+      if (groups[group_of(e)]) begin
+        stream_re[count] = e;
+        may_skip[count] = 1'b0;
+        count++;
+      end
+    end
+    stream_length = count;
+  endtask
+
+  function automatic int update_of_group(input int group);
+    for (int u = 0; u < case_updates; u++) begin
+      if (int'(est_mem[32 * u][132:128]) == group)
+        return u;
+    end
+    return -1;
+  endfunction
+
+  task automatic load_groups(input logic [31:0] groups, input bit may_abort);
+    bit aborted;
+    loaders++;
+    aborted = 1'b0;
+    for (int u = 0; u < case_updates && !aborted; u++) begin
+      if (groups[est_mem[32 * u][132:128]]) begin
+        load_updates(u, u, aborted);
+        if (aborted && !may_abort)
+          fail("estimate load cut by a core reset");
+      end
+    end
+    loaders--;
+  endtask
+
+  // stream position of the k-th start of symbol, or NEVER
+  function automatic int stream_symbol(input int k);
+    int seen;
+    seen = 0;
+    for (int p = 0; p < stream_length; p++) begin
+      if (sos_of(stream_re[p])) begin
+        if (seen == k)
+          return p;
+        seen++;
+      end
+    end
+    return NEVER;
+  endfunction
+
+  // Push the four beats of one position. Kind 1 ends the RE with tlast on beat 2, kind 2 sends beat 3 without tlast.
+  task automatic push_position(input int n, input int p, input int kind);
+    int e;
+    logic [43:0] word;
+    e = stream_re[p];
+    for (int b = 0; b < 4; b++) begin
+      word = re_mem[16 * e + 4 * n + b];
+      if (kind == 1 && b == 3)
+        continue;
+      push_beat(n, p, b, kind == 1 ? b == 2 : kind == 2 ? 1'b0 : b == 3, word);
+    end
+  endtask
+
+  task automatic push_all();
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < stream_length; p++)
+        push_position(n, p, 0);
+    end
+  endtask
+
+  function automatic int first_sos_position(input int from);
+    for (int p = from; p < stream_length; p++) begin
+      if (sos_of(stream_re[p]))
+        return p;
+    end
+    return stream_length;
+  endfunction
+
+  task automatic allow_skip(input int from, input int to);
+    for (int p = from; p < to && p < stream_length; p++)
+      may_skip[p] = 1'b1;
+  endtask
+
+  // Wait until every position is output, or fail when nothing comes for idle_limit ready cycles.
+  task automatic drain(input int idle_limit, input int min_after);
+    int last_outputs;
+    int idle;
+    last_outputs = outputs;
+    idle = 0;
+    forever begin
+      @(posedge clk_core);
+      if (match_pos >= stream_length && sources_empty())
+        break;
+      if (outputs != last_outputs) begin
+        last_outputs = outputs;
+        idle = 0;
+      end else if (soft_tready) begin
+        idle++;
+      end
+      if (idle > idle_limit) begin
+        if (sources_empty() && no_position_required(match_pos))
+          break;
+        fail($sformatf("stream position %0d (case RE %0d) never output; %0d REs out, %0d beats still queued",
+                       match_pos, stream_re[match_pos], outputs, source_pending(0) + source_pending(1)
+                       + source_pending(2) + source_pending(3)));
+      end
+    end
+    $display("%0.1f ns: epoch %0d done, %0d of %0d REs out, %0d required after the last disturbance", $realtime, epoch,
+             outputs - epoch_first_output, stream_length, stream_length - last_skip_end());
+    if (stream_length - last_skip_end() < min_after)
+      fail($sformatf("only %0d REs after recovery, %0d needed", stream_length - last_skip_end(), min_after));
+  endtask
+
+  function automatic bit no_position_required(input int from);
+    for (int p = from; p < stream_length; p++) begin
+      if (!may_skip[p])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int last_skip_end();
+    for (int p = stream_length - 1; p >= 0; p--) begin
+      if (may_skip[p])
+        return p + 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_position(input int position, input int limit);
+    int waited;
+    waited = 0;
+    while (match_pos < position) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("stream position %0d not output within %0d cycles", position - 1, limit));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Estimates
+
+  task automatic send_update(input int u, input int tlast_beat, output bit aborted);
+    logic [135:0] word;
+    int target;
+    int flushes;
+    int waited;
+    target = u_est.accepted + 32;
+    flushes = u_est.flushes;
+    for (int b = 0; b < 32; b++) begin
+      word = est_mem[32 * u + b];
+      u_est.push(b == tlast_beat, word[132:128], word[127:0]);
+    end
+    if (est_offer_now)
+      u_est.offer_now();
+    est_offer_now = 1'b0;
+    waited = 0;
+    aborted = 1'b0;
+    while (u_est.accepted < target) begin
+      @(posedge clk_core);
+      waited++;
+      if (u_est.flushes != flushes) begin
+        aborted = 1'b1;
+        return;
+      end
+      if (waited > 60000)
+        fail($sformatf("update %0d not taken within 60000 cycles, %0d beats left", u, u_est.pending()));
+    end
+  endtask
+
+  task automatic load_updates(input int first, input int last, output bit aborted);
+    loaders++;
+    aborted = 1'b0;
+    for (int u = first; u <= last && !aborted; u++)
+      send_update(u, 31, aborted);
+    loaders--;
+  endtask
+
+  task automatic load_all();
+    bit aborted;
+    load_updates(0, case_updates - 1, aborted);
+    if (aborted)
+      fail("estimate load cut by a core reset");
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Ring access
+
+  task automatic ring_transfer(input int hop, input bit write, input int register, input int data, input int length,
+                               output int read_data);
+    logic [31:0] bits;
+    logic [31:0] back;
+    int back_length;
+    int latency;
+    bit cut;
+    bit found;
+    bits = {8'h00, data[15:0], register[3:0], write, hop[2:0]};
+    u_ring.send(bits, length, cut);
+    if (cut)
+      fail("ring frame cut by a ring reset");
+    u_ring.receive(200, back, back_length, latency, found);
+    if (!found)
+      fail($sformatf("no frame on ring_out within 200 cycles (hop %0d, register %0d)", hop, register));
+    if (back_length != length)
+      fail($sformatf("frame of %0d bits returned with %0d", length, back_length));
+    if (back[2:0] != 3'(hop - 5))
+      fail($sformatf("hop address %0d returned as %0d, expected %0d after five ring nodes", hop, back[2:0], 3'(hop - 5)));
+    if (back[7:3] != bits[7:3])
+      fail($sformatf("write bit or register address changed in the ring: sent %h, got %h", bits[7:3], back[7:3]));
+    if ((write || hop > 4) && back[23:8] != bits[23:8])
+      fail($sformatf("frame data changed in the ring: sent %04h, got %04h", bits[23:8], back[23:8]));
+    for (int i = 24; i < length; i++) begin
+      if (back[i] != bits[i])
+        fail($sformatf("bit %0d past the frame's 24 changed in the ring", i));
+    end
+    if (ring_latency == 0) begin
+      ring_latency = latency;
+      $display("ring latency ring_in to ring_out: %0d clk_ring cycles", latency);
+    end else if (latency != ring_latency) begin
+      fail($sformatf("ring latency changed from %0d to %0d cycles", ring_latency, latency));
+    end
+    read_data = int'(back[23:8]);
+  endtask
+
+  task automatic ring_write(input int hop, input int register, input int data);
+    int ignored;
+    ring_transfer(hop, 1'b1, register, data, 24, ignored);
+    if (register == REG_CONFIG && hop == 0)
+      ring_noise = data & 'hffff;
+    if (register == REG_CONFIG && hop >= 1 && hop <= 4)
+      ring_amplitude[hop - 1] = data & 'hfff;
+  endtask
+
+  function automatic void ring_defaults();
+    ring_noise = NOISE_RESET;
+    ring_amplitude = '{AMPLITUDE_RESET, AMPLITUDE_RESET, AMPLITUDE_RESET, AMPLITUDE_RESET};
+  endfunction
+
+  task automatic ring_expect(input int hop, input int register, input int mask, input int want, input string what);
+    int value;
+    ring_transfer(hop, 1'b0, register, 'hdead, 24, value);
+    if ((value & mask) != (want & mask))
+      fail($sformatf("%s: ring read of hop %0d register %0d gave %04h, expected %04h (mask %04h)", what, hop, register,
+                     value, want, mask));
+  endtask
+
+  // The core copies a written register a few clk_core cycles after the frame has passed.
+  task automatic configure();
+    int hops [$];
+    logic [31:0] bits;
+    logic [31:0] back;
+    int length;
+    int latency;
+    bit cut;
+    bit found;
+    if (case_noise != ring_noise)
+      hops.push_back(0);
+    for (int hop = 1; hop <= 4; hop++) begin
+      if (case_amplitude != ring_amplitude[hop - 1])
+        hops.push_back(hop);
+    end
+
+    // send the writes back to back, then check each returned frame
+    foreach (hops[i]) begin
+      bits = {8'h00, 16'(hops[i] == 0 ? case_noise : case_amplitude), 4'(REG_CONFIG), 1'b1, 3'(hops[i])};
+      u_ring.send(bits, 24, cut);
+      if (cut)
+        fail("ring frame cut by a ring reset");
+    end
+    foreach (hops[i]) begin
+      bits = {8'h00, 16'(hops[i] == 0 ? case_noise : case_amplitude), 4'(REG_CONFIG), 1'b1, 3'(hops[i])};
+      u_ring.receive(200, back, length, latency, found);
+      if (!found || length != 24 || back[23:3] != bits[23:3] || back[2:0] != 3'(hops[i] - 5))
+        fail($sformatf("configuration write to hop %0d came back as %06h (%0d bits)", hops[i], back[23:0], length));
+      if (hops[i] == 0)
+        ring_noise = case_noise;
+      else
+        ring_amplitude[hops[i] - 1] = case_amplitude;
+    end
+    repeat (3) @(posedge clk_ring);
+  endtask
+
+  task automatic wait_ring_idle();
+    repeat (RING_IDLE_CYCLES) @(posedge clk_ring);
+    @(negedge clk_ring);
+  endtask
+
+  // LANE_LATE must never be set, and MISFRAME only where a run misframed a stream
+  task automatic check_node_status(input logic [3:0] misframed);
+    for (int n = 0; n < 4; n++)
+      ring_expect(n + 1, REG_STATUS, 'h3, misframed[n] ? 'h2 : 'h0, $sformatf("node %0d STATUS", n));
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Resets
+
+  // Sample what was offered at the first edge after a reset asserts, in clocked processes so the sample
+  // is the value the design saw.
+  bit offered_core;
+  bit offered_fe [4];
+  bit offered_ring;
+  bit watch_core;
+  bit watch_fe [4];
+  bit watch_ring;
+  real last_core_rise;
+  real last_fe_rise [4];
+
+  always @(posedge clk_core) begin
+    last_core_rise = $realtime;
+    if (watch_core) begin
+      offered_core <= est_tvalid;
+      watch_core <= 1'b0;
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_watch
+    always @(posedge clk_fe[n]) begin
+      last_fe_rise[n] = $realtime;
+      if (watch_fe[n]) begin
+        offered_fe[n] <= fe_tvalid[n];
+        watch_fe[n] <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (watch_ring) begin
+      offered_ring <= ring_in_frame;
+      watch_ring <= 1'b0;
+    end
+  end
+
+  // An asynchronous reset landing on a clock edge makes the edge's outcome a race, so keep a few ps away.
+  function automatic bit near_edge();
+    real now;
+    now = $realtime;
+    if (now - last_core_rise < 0.004 || last_core_rise + core_period_ns - now < 0.004)
+      return 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      if (now - last_fe_rise[n] < 0.004 || last_fe_rise[n] + FE_PERIOD_NS - now < 0.004)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic release_fe(input int n);
+    #(FE_RESET_NS - 0.01);
+    rst_fe_n[n] = 1'b1;
+  endtask
+
+  // Assert the chosen resets together, each for its minimum length. Positions not yet output may be
+  // lost, up to the start of symbol at which the last flushed node resumes.
+  task automatic strike(input bit core, input logic [3:0] fe, input bit ring, input bit need_offer);
+    int resume;
+    bit samples;
+    samples = core || fe != 4'b0000;
+    while (near_edge())
+      #0.005;
+    if (samples)
+      allow_skip(match_pos, stream_length);
+    if (core)
+      rst_core_n = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      if (fe[n])
+        rst_fe_n[n] = 1'b0;
+    end
+    if (ring)
+      rst_ring_n = 1'b0;
+    $display("%0.3f ns: reset core %0b front end %04b ring %0b", $realtime, core, fe, ring);
+
+    // check gated ready and valid fall at once
+    #0.01;
+    if (core && est_tready)
+      fail("est_tready still high after rst_core_n fell");
+    if (core && soft_tvalid)
+      fail("soft_tvalid still high after rst_core_n fell");
+    for (int n = 0; n < 4; n++) begin
+      if ((core || fe[n]) && fe_tready[n])
+        fail($sformatf("fe%0d_tready still high after its reset asserted", n));
+    end
+
+    // release each after its minimum length, noting what was offered at the asserting edge
+    offered_core = 1'b1;
+    offered_ring = 1'b1;
+    foreach (offered_fe[n])
+      offered_fe[n] = 1'b1;
+    watch_core = core;
+    watch_ring = ring;
+    foreach (watch_fe[n])
+      watch_fe[n] = core || fe[n];
+    fork
+      begin
+        fork
+          if (core) begin
+            #(CORE_RESET_NS - 0.01);
+            rst_core_n = 1'b1;
+          end
+          if (fe[0])
+            release_fe(0);
+          if (fe[1])
+            release_fe(1);
+          if (fe[2])
+            release_fe(2);
+          if (fe[3])
+            release_fe(3);
+        join
+
+        // find where the flushed nodes resume, before any beat is taken
+        if (samples) begin
+          resume = 0;
+          for (int n = 0; n < 4; n++) begin
+            if (core || fe[n])
+              resume = source_next_sos(n) > resume ? source_next_sos(n) : resume;
+          end
+          for (int p = resume; p < stream_length; p++)
+            may_skip[p] = 1'b0;
+          $display("%0.3f ns: resets released, output must resume by stream position %0d of %0d (fronts %0d %0d %0d %0d)",
+                   $realtime, resume, stream_length, source_front(0), source_front(1), source_front(2), source_front(3));
+        end
+      end
+      if (ring) begin
+        #(RING_RESET_NS - 0.01);
+        rst_ring_n = 1'b1;
+      end
+    join
+    if (ring) begin
+      u_ring.forget();
+      ring_defaults();
+    end
+    if (need_offer) begin
+      if (!offered_core)
+        fail("test setup: no estimate beat offered at the edge where rst_core_n asserted");
+      for (int n = 0; n < 4; n++) begin
+        if (!offered_fe[n])
+          fail($sformatf("test setup: no sample beat offered on fe%0d at the edge where its reset asserted", n));
+      end
+      if (!offered_ring)
+        fail("test setup: no ring frame in progress at the edge where rst_ring_n asserted");
+    end
+  endtask
+
+  // wait until source n offers a middle beat of an RE inside stream positions [from, to)
+  task automatic wait_mid_re(input int n, input int from, input int to, input int limit);
+    int front;
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk_fe[n]);
+      front = source_front(n);
+      if (front >= 4 * from && front < 4 * to && front % 4 == 2 && fe_tvalid[n])
+        break;
+      waited++;
+      if (waited > limit)
+        fail($sformatf("test setup: fe%0d never reached the middle of positions %0d to %0d", n, from, to - 1));
+    end
+  endtask
+
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    foreach (rst_fe_n[n])
+      rst_fe_n[n] = 1'b0;
+    #50.0;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    foreach (rst_fe_n[n])
+      rst_fe_n[n] = 1'b1;
+    ring_defaults();
+    wait_ring_idle();
+    armed = 1'b1;
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Runs
+
+  // Strict runs: every RE of the case, in order, against the model
+  task automatic run_strict(input string name, input int gaps, input int ready, input bit stall_pattern);
+    load_case(name, 1'b0);
+    power_on();
+    configure();
+    gap_percent = '{gaps, gaps / 2, gaps * 2, gaps / 3};
+    est_gap_percent = gaps;
+    load_all();
+    $display("%0.1f ns: estimates loaded, streaming %0d REs", $realtime, case_res);
+    new_stream(0, case_res);
+    push_all();
+    ready_percent = ready;
+    if (stall_pattern)
+      decoder_stalls();
+    if (gaps > 0)
+      source_pauses();
+    ready_percent = 100;
+    drain(3000, case_res);
+    check_node_status(4'b0000);
+  endtask
+
+  // Alternate long stalls, random ready and free running while the stream lasts.
+  task automatic decoder_stalls();
+    int choice;
+    int length;
+    while (match_pos < stream_length * 3 / 4) begin
+      choice = $urandom_range(9);
+      length = $urandom_range(100, 400);
+      if (choice < 3) begin
+        ready_percent = 0;
+        length = $urandom_range(300, 900);
+      end else if (choice < 7) begin
+        ready_percent = $urandom_range(20, 80);
+      end else begin
+        ready_percent = 100;
+      end
+      repeat (length) @(posedge clk_core);
+    end
+    $display("%0.1f ns: decoder stalls released at position %0d", $realtime, match_pos);
+    ready_percent = 100;
+  endtask
+
+  // Hold one front end idle now and then.
+  task automatic source_pauses();
+    int n;
+    int keep;
+    while (match_pos < stream_length * 3 / 4) begin
+      repeat ($urandom_range(200, 800)) @(posedge clk_core);
+      n = $urandom_range(3);
+      keep = gap_percent[n];
+      gap_percent[n] = 100;
+      repeat ($urandom_range(50, 300)) @(posedge clk_core);
+      gap_percent[n] = keep;
+    end
+  endtask
+
+  task automatic run_workload();
+    int count;
+    int first;
+    int last;
+    real cycles;
+    run_strict("workload", 0, 100, 1'b0);
+    count = output_cycle.size();
+    first = count / 4;
+    last = 3 * count / 4;
+    if (last - first < 16)
+      fail("too few REs to measure the RE interval");
+    cycles = real'(output_cycle[last] - output_cycle[first]) / real'(last - first);
+    $display("steady state: %0d REs in %0d core cycles", last - first, output_cycle[last] - output_cycle[first]);
+    if ((output_cycle[last] - output_cycle[first]) % (last - first) == 0)
+      $display("FIGURE re_cycles %0d", (output_cycle[last] - output_cycle[first]) / (last - first));
+    else
+      $display("FIGURE re_cycles %0.2f", cycles);
+    $display("FIGURE macs %0d", MACS);
+  endtask
+
+  // Update a group while its REs are queued and in flight.
+  task automatic run_update();
+    bit aborted;
+    int waited;
+    int old_at_send;
+    load_case("update", 1'b1);
+    power_on();
+    configure();
+    load_updates(0, case_updates - 2, aborted);
+    update_group = int'(est_mem[32 * (case_updates - 1)][132:128]);
+    new_stream(0, case_res);
+    update_check = 1'b1;
+    push_all();
+    ready_percent = 100;
+    waited = 0;
+    while (old_count < 4) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000)
+        fail($sformatf("fewer than four REs of group %0d out before the update", update_group));
+    end
+    old_at_send = old_count;
+    $display("%0.1f ns: %0d REs of group %0d out, position %0d, sending its new estimates", $realtime, old_count,
+             update_group, match_pos - 1);
+    send_update(case_updates - 1, 31, aborted);
+    drain(3000, case_res);
+    $display("group %0d: %0d REs on the old estimates (%0d of them in flight at the update), then %0d on the new",
+             update_group, old_count, old_count - old_at_send, new_count);
+    if (old_count == old_at_send || new_count == 0 || !switched)
+      fail($sformatf("the update of group %0d did not switch once from old to new behind REs in flight (%0d old, %0d in flight, %0d new)",
+                     update_group, old_count, old_count - old_at_send, new_count));
+    check_node_status(4'b0000);
+  endtask
+
+  // Samples queue at the heads before any estimate exists, after power-on and after a core reset.
+  task automatic wait_no_output(input int cycles);
+    int beats;
+    beats = soft_beats;
+    repeat (cycles) begin
+      @(posedge clk_core);
+      if (soft_tvalid)
+        fail("soft_tvalid high before any estimate was loaded");
+    end
+    if (soft_beats != beats)
+      fail("soft-bit output before any estimate was loaded");
+  endtask
+
+  task automatic run_cold_start();
+    load_case("small", 1'b0);
+    power_on();
+    configure();
+    ready_percent = 100;
+    new_stream(0, case_res);
+    push_all();
+    wait_no_output(2000);
+
+    // the estimates must still be taken while the REs wait at the heads
+    load_all();
+    drain(3000, case_res);
+
+    // strike in mid-traffic, then start over with samples first
+    new_stream(0, case_res);
+    push_all();
+    wait_position(case_res / 3, 20000);
+    fork
+      strike(1'b1, 4'b0000, 1'b0, 1'b0);
+      begin
+        #1.0;
+        for (int n = 0; n < 4; n++)
+          source_clear(n);
+      end
+    join
+    new_stream(0, case_res);
+    push_all();
+    wait_no_output(2000);
+    load_all();
+    drain(3000, case_res);
+  endtask
+
+  // Each reset alone in mid-traffic, with a transfer offered as it asserts and an access right after it ends.
+  // Groups 0 and 1 of case correlated give symbols of six REs.
+  task automatic run_reset_alone();
+    int s1;
+    bit cut;
+    bit aborted;
+    load_case("correlated", 1'b0);
+    power_on();
+    configure();
+    load_groups(32'h3, 1'b0);
+    ready_percent = 100;
+
+    // core reset while an update is offered and REs are in flight
+    new_group_stream(32'h3, 48);
+    push_all();
+    wait_position(2, 20000);
+    fork
+      load_updates(update_of_group(1), update_of_group(1), aborted);
+    join_none
+    repeat (20) @(posedge clk_core);
+    #(core_period_ns * 0.4);
+    strike(1'b1, 4'b0000, 1'b0, 1'b1);
+    wait (loaders == 0);
+    est_offer_now = 1'b1;
+    fork
+      load_groups(32'h3, 1'b0);
+    join_none
+    #0.001;
+    if (!est_tvalid)
+      fail("test setup: no estimate beat offered in the first cycle after the core reset");
+    wait (loaders == 0);
+    drain(3000, 12);
+    check_node_status(4'b0000);
+
+    // each front-end reset in the middle of an RE of the first symbol
+    for (int n = 0; n < 4; n++) begin
+      new_group_stream(32'h3, 24);
+      s1 = stream_symbol(1);
+      push_all();
+      wait_mid_re(n, 1, s1, 20000);
+      #(FE_PERIOD_NS * 0.45);
+      strike(1'b0, 4'b0001 << n, 1'b0, 1'b1);
+      drain(3000, 12);
+    end
+
+    // ring reset in mid-frame, which must leave the traffic alone
+    new_group_stream(32'h3, 24);
+    push_all();
+    wait_position(2, 20000);
+    fork
+      u_ring.send({8'h00, 16'h1234, 4'(REG_CONFIG), 1'b1, 3'd0}, 24, cut);
+      begin
+        repeat (10) @(posedge clk_ring);
+        #(RING_HALF_NS * 0.6);
+        strike(1'b0, 4'b0000, 1'b1, 1'b1);
+      end
+    join
+    if (!cut)
+      fail("test setup: the ring frame was not cut by the reset");
+    wait_ring_idle();
+    ring_expect(0, REG_CONFIG, 'hffff, NOISE_RESET, "NOISE after ring reset");
+    for (int hop = 1; hop <= 4; hop++)
+      ring_expect(hop, REG_CONFIG, 'hffff, AMPLITUDE_RESET, "AMPLITUDE after ring reset");
+    drain(3000, stream_length);
+    configure();
+    check_node_status(4'b0000);
+  endtask
+
+  // All resets together at their minimum lengths, swept over the phases of a front-end beat crossing.
+  // Even iterations stream group 0 of case correlated (symbols of three REs) while its estimates load,
+  // so the strike finds the block loading and queueing. Odd iterations stream groups 0 and 1 (symbols
+  // of six) on loaded estimates and strike once soft bits are being sent.
+  task automatic run_reset_all();
+    logic [31:0] groups;
+    int beats;
+    real phase;
+    load_case("correlated", 1'b0);
+    power_on();
+    configure();
+    for (int i = 0; i < 8; i++) begin
+      groups = i % 2 == 1 ? 32'h3 : 32'h1;
+      for (int n = 0; n < 4; n++)
+        gap_percent[n] = $urandom_range(30);
+      ready_percent = $urandom_range(60, 100);
+      if (i % 2 == 1)
+        load_groups(groups, 1'b0);
+      new_group_stream(groups, 48);
+      push_all();
+      if (i % 2 == 1) begin
+        wait_position(1, 20000);
+        beats = source_accepted(0) + $urandom_range(1, 12);
+      end else begin
+        fork
+          load_groups(groups, 1'b1);
+        join_none
+        beats = source_accepted(0) + $urandom_range(2, 28);
+      end
+
+      // strike after the chosen beat, at a swept delay from its edge
+      phase = 0.05 + 0.7 * i;
+      do
+        @(posedge clk_fe[0]);
+      while (!(fe_tvalid[0] && fe_tready[0] && source_accepted(0) + 1 >= beats));
+      #(phase);
+      $display("iteration %0d: strike %0.2f ns after fe0 took beat %0d, %0d REs out", i, phase, beats,
+               outputs - epoch_first_output);
+      strike(1'b1, 4'b1111, 1'b1, 1'b0);
+      wait (loaders == 0);
+      wait_ring_idle();
+      configure();
+      load_groups(groups, 1'b0);
+      ready_percent = 100;
+      drain(3000, 9);
+    end
+
+    // a cut RE that carried the start-of-symbol flag may set MISFRAME, so only LANE_LATE is judged
+    for (int n = 0; n < 4; n++)
+      ring_expect(n + 1, REG_STATUS, 'h1, 'h0, $sformatf("node %0d STATUS", n));
+  endtask
+
+  // Ring registers, and configuration after a reset of either side
+  task automatic run_ring();
+    logic [31:0] bits;
+    bit cut;
+    int value;
+    load_case("small", 1'b0);
+    power_on();
+
+    // identity, reset values and status
+    ring_expect(0, REG_ID, 'hffff, TOP_ID, "top ID");
+    for (int hop = 1; hop <= 4; hop++)
+      ring_expect(hop, REG_ID, 'hffff, NODE_ID, "node ID");
+    ring_expect(0, REG_CONFIG, 'hffff, NOISE_RESET, "NOISE reset value");
+    for (int hop = 1; hop <= 4; hop++)
+      ring_expect(hop, REG_CONFIG, 'hffff, AMPLITUDE_RESET, "AMPLITUDE reset value");
+    ring_expect(0, REG_STATUS, 'hffff, 0, "top STATUS after reset");
+    for (int hop = 1; hop <= 4; hop++)
+      ring_expect(hop, REG_STATUS, 'hffff, 0, "node STATUS after reset");
+    ring_expect(0, 7, 'hffff, 0, "unused top register");
+    ring_expect(3, 9, 'hffff, 0, "unused node register");
+
+    // read-only registers and unaddressed frames
+    ring_write(0, REG_ID, 'h1234);
+    ring_expect(0, REG_ID, 'hffff, TOP_ID, "top ID after a write");
+    ring_write(2, REG_STATUS, 'hffff);
+    ring_expect(2, REG_STATUS, 'hffff, 0, "node STATUS after a write");
+    ring_transfer(6, 1'b0, REG_ID, 'ha5c3, 24, value);
+
+    // a frame cut short writes nothing, and bits past 24 pass
+    u_ring.send({8'h00, 16'h0abc, 4'(REG_CONFIG), 1'b1, 3'd1}, 20, cut);
+    u_ring.receive(200, bits, value, value, cut);
+    if (!cut)
+      fail("short frame not returned");
+    ring_expect(1, REG_CONFIG, 'hffff, AMPLITUDE_RESET, "AMPLITUDE after a 20-bit frame");
+    ring_transfer(2, 1'b1, REG_CONFIG, 'h0155, 28, value);
+    ring_expect(2, REG_CONFIG, 'hffff, 'h0155, "AMPLITUDE after a 28-bit frame");
+
+    // write and read back
+    ring_write(0, REG_CONFIG, case_noise);
+    for (int hop = 1; hop <= 4; hop++)
+      ring_write(hop, REG_CONFIG, case_amplitude);
+    ring_expect(0, REG_CONFIG, 'hffff, case_noise, "NOISE");
+    for (int hop = 1; hop <= 4; hop++)
+      ring_expect(hop, REG_CONFIG, 'hffff, case_amplitude, "AMPLITUDE");
+    repeat (3) @(posedge clk_ring);
+
+    // core reset alone keeps the ring values and the core runs on them
+    ready_percent = 100;
+    new_stream(0, case_res);
+    strike(1'b1, 4'b0000, 1'b0, 1'b0);
+    ring_expect(0, REG_CONFIG, 'hffff, case_noise, "NOISE after core reset");
+    for (int hop = 1; hop <= 4; hop++)
+      ring_expect(hop, REG_CONFIG, 'hffff, case_amplitude, "AMPLITUDE after core reset");
+    ring_expect(0, REG_STATUS, 'h3, 0, "top STATUS after core reset");
+    new_stream(0, case_res);
+    push_all();
+    load_all();
+    drain(3000, case_res);
+
+    // ring reset alone returns the reset values, and writes work again right after the idle time
+    new_stream(0, case_res);
+    push_all();
+    wait_position(2, 20000);
+    strike(1'b0, 4'b0000, 1'b1, 1'b0);
+    wait_ring_idle();
+    ring_expect(0, REG_CONFIG, 'hffff, NOISE_RESET, "NOISE after ring reset");
+    for (int hop = 1; hop <= 4; hop++)
+      ring_expect(hop, REG_CONFIG, 'hffff, AMPLITUDE_RESET, "AMPLITUDE after ring reset");
+    drain(3000, case_res);
+    ring_write(0, REG_CONFIG, case_noise);
+    for (int hop = 1; hop <= 4; hop++)
+      ring_write(hop, REG_CONFIG, case_amplitude);
+    repeat (3) @(posedge clk_ring);
+    load_all();
+    new_stream(0, case_res);
+    push_all();
+    drain(3000, case_res);
+    check_node_status(4'b0000);
+  endtask
+
+  // Misframed and misaligned streams, a front-end reset in mid-symbol and the two-node symbol skew.
+  // Groups of case workload are picked so that symbols hold three REs.
+  task automatic run_realign();
+    int s [16];
+    int skew;
+    int p_early;
+    int p_nolast;
+    int count;
+    bit aborted;
+    load_case("workload", 1'b0);
+    power_on();
+    configure();
+    load_groups(32'h1, 1'b0);
+    ready_percent = 100;
+
+    // Skew: node 0 has taken the first RE of a symbol and nodes 1 to 3 have not when the core resets.
+    // Every symbol of the group 0 stream starts with group 0, so only the symbol number tells them apart.
+    new_group_stream(32'h1, 15);
+    skew = stream_symbol(1);
+    if (stream_symbol(2) == NEVER)
+      fail("case workload has too few symbols for the skew test");
+    stop_at = '{4 * skew + 4, 4 * skew, 4 * skew, 4 * skew};
+    push_all();
+    wait_position(skew, 20000);
+    while (source_front(0) != 4 * skew + 4 || fe_tvalid[0])
+      @(posedge clk_fe[0]);
+    repeat (8) @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    strike(1'b1, 4'b0000, 1'b0, 1'b0);
+    stop_at = '{NEVER, NEVER, NEVER, NEVER};
+    load_groups(32'h1, 1'b0);
+    drain(3000, 6);
+
+    // Misframes in nodes 1 and 3, node 2 a symbol ahead, node 0 a symbol behind, then a reset of node 2,
+    // three symbols apart so each realignment ends before the next starts
+    load_groups(32'h10, 1'b0);
+    new_group_stream(32'h11, MAX_STREAM);
+    for (int k = 0; k < 16; k++)
+      s[k] = stream_symbol(k);
+    if (s[15] == NEVER)
+      fail("case workload needs sixteen symbols in groups 0 and 4");
+    count = s[15];
+    stream_length = count;
+    p_early = s[0] + 1;
+    p_nolast = s[3] + 1;
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < count; p++) begin
+        if (n == 2 && p >= s[6] && p < s[7])
+          continue;
+        push_position(n, p, n == 1 && p == p_early ? 1 : n == 3 && p == p_nolast ? 2 : 0);
+        if (n == 0 && p == s[10] - 1) begin
+          for (int q = s[9]; q < s[10]; q++)
+            push_position(n, q, 0);
+        end
+      end
+    end
+    allow_skip(p_early, s[1]);
+    allow_skip(p_nolast, s[4]);
+    allow_skip(s[6], s[7]);
+    $display("node 1 tlast early at %0d, node 3 no tlast at %0d, node 2 skips %0d to %0d, node 0 repeats %0d to %0d",
+             p_early, p_nolast, s[6], s[7] - 1, s[9], s[10] - 1);
+    wait_mid_re(2, s[12] + 1, s[13], 40000);
+    #(FE_PERIOD_NS * 0.4);
+    strike(1'b0, 4'b0100, 1'b0, 1'b1);
+
+    // an update with est_tlast on the wrong beat still counts 32 beats
+    send_update(update_of_group(0), 29, aborted);
+    drain(3000, 6);
+    ring_expect(0, REG_STATUS, 'h3, 'h3, "top STATUS (REALIGN, EST_FRAME)");
+    check_node_status(4'b1010);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    foreach (rst_fe_n[n])
+      rst_fe_n[n] = 1'b0;
+    soft_tready = 1'b0;
+    gap_percent = '{0, 0, 0, 0};
+    stop_at = '{NEVER, NEVER, NEVER, NEVER};
+    ready_percent = 100;
+    est_gap_percent = 0;
+    est_offer_now = 1'b0;
+    watch_core = 1'b0;
+    watch_ring = 1'b0;
+    watch_fe = '{1'b0, 1'b0, 1'b0, 1'b0};
+    last_core_rise = 0.0;
+    last_fe_rise = '{0.0, 0.0, 0.0, 0.0};
+    loaders = 0;
+    core_cycle = 0;
+    idle_cycles = 0;
+    checking_outputs = 1'b0;
+    armed = 1'b0;
+    ring_latency = 0;
+    ring_defaults();
+    finished = 1'b0;
+    stream_length = 0;
+    match_pos = 0;
+    outputs = 0;
+    epoch = 0;
+    update_check = 1'b0;
+    update_group = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_root))
+      cases_root = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("test %s, clk_core period %0.4f ns", test_name, core_period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_strict("correlated", 0, 100, 1'b1);
+      "gaps": run_strict("ordering", 30, 90, 1'b0);
+      "fullscale": run_strict("fullscale", 10, 80, 1'b0);
+      "update": run_update();
+      "cold_start": run_cold_start();
+      "reset_alone": run_reset_alone();
+      "reset_all": run_reset_all();
+      "ring": run_ring();
+      "realign": run_realign();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    pass();
+  end
+
+  // watchdog
+  initial begin
+    #400000.0;
+    fail("watchdog: run did not finish within 400 us");
+  end
+
+endmodule
