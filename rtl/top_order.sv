@@ -115,6 +115,7 @@ module top_order
   logic [46:0] remainder;
   logic [15:0] dividend_low;
   logic [44:0] divisor;
+  logic [44:0] divisor_next;
   logic [15:0] quotient;
   logic [46:0] trial;
   logic [47:0] difference;
@@ -213,9 +214,15 @@ module top_order
 
   assign multiply_idle = !multiply_busy && !product_valid;
 
-  // Divide with a 16-bit quotient, saturated to all ones. The divisor holds still
-  // during the division, so it is selected rather than registered.
-  assign divisor = state == QUOTIENT_WAIT ? denominator : 45'(ranked_diagonal);
+  // Divide with a 16-bit quotient, saturated to all ones. Capture the divisor at the
+  // start so the subtractor sees a register, not the rank and layer selects.
+  assign divisor_next = state == QUOTIENT ? denominator : 45'(ranked_diagonal);
+
+  always_ff @(posedge clk) begin
+    if (divide_start) begin
+      divisor <= divisor_next;
+    end
+  end
 
   // The first cycle only checks for saturation, the next sixteen form quotient bits.
   // One subtractor serves both, its borrow giving the comparison.
