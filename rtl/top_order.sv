@@ -85,6 +85,7 @@ module top_order
   logic [2:0]  layer;
   logic [2:0]  other;
   logic [2:0]  rank_count;
+  logic [2:0]  final_rank;
   logic [2:0]  ranked_layer;
   logic [20:0] ranked_diagonal;
   logic [44:0] denominator;
@@ -146,6 +147,9 @@ module top_order
                                  input logic [2:0] j, input logic [2:0] k);
     ahead = (j != k) && ((quality_j > quality_k) || (quality_j == quality_k && j < k));
   endfunction
+
+  // Rank of the layer once the last comparison is in
+  assign final_rank = rank_count + 3'(ahead(quality[7], quality[layer], 3'd7, layer));
 
   // Gram token injection
   always_ff @(posedge clk) begin
@@ -481,7 +485,11 @@ module top_order
         RANK: begin
           other <= other + 3'd1;
           if (other == 3'd7) begin
-            order[3*(rank_count + 3'(ahead(quality[7], quality[layer], 3'd7, layer))) +: 3] <= layer;
+            for (int r = 0; r < 8; r++) begin
+              if (final_rank == 3'(r)) begin
+                order[3*r +: 3] <= layer;
+              end
+            end
             layer <= layer + 3'd1;
             rank_count <= 3'd0;
             if (layer == 3'd7) begin

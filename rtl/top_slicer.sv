@@ -440,7 +440,7 @@ module top_slicer
     s9_outer_q <= s8_magnitude_q >= 11'd64;
     s9_weight_64 <= {s8_weight, 6'd0};
     s9_weight_32 <= {s8_weight, 5'd0};
-    s9_weight_96 <= {s8_weight, 6'd0} + {1'b0, s8_weight, 5'd0};
+    s9_weight_96 <= 15'({s8_weight, 6'd0}) + 15'({s8_weight, 5'd0});
   end
 
   // Stage 10: weighted soft values
