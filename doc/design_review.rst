@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. Findings 1 to 13 are those of the Sandhill-SIC design review. S1 to S6
 are the faults found by the second review of the plan, and U1 to U3 the items that review
-suspected without establishing them. Every fix below is part of ``doc/plan.rst`` and
-``doc/interface.rst``, and no requirement was eased.
+suspected without establishing them. Every fix below is part of the Sandhill-SIC plan and
+the Sandhill-SIC interface specification, and no requirement was eased.
 
 Bench runs are those of ``tb/sic_top_tb.sv``, selected with ``+test=NAME``. Model tests are
 in ``tests/test_model.py``. "Open" means that the check does not exist yet.

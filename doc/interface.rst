@@ -4,7 +4,7 @@ Sandhill-SIC interface
 Outside the block you see ``sic_top`` with four sample streams, an estimate stream, a
 soft-bit stream and the configuration ring. Inside, each ``sic_node`` meets the top on its
 estimate, head and launch, Gram and chain ports. The arithmetic and formats behind the data
-are in ``doc/plan.rst``.
+are in the Sandhill-SIC plan.
 
 Cycle numbers are clk_core cycles unless a clock is named. A signal is "in cycle c" when it
 is sampled by the rising edge that ends cycle c. Every input named below is registered
@@ -328,7 +328,7 @@ Chain
 
 The chain is valid-only, with no back-pressure and at most one token per cycle. A token on
 ``chain_in_*`` in cycle c appears on ``chain_out_*`` in cycle c + 4 with the same fields
-and a new sum. For the data formats see ``doc/plan.rst``, section Arithmetic.
+and a new sum. For the data formats see the Sandhill-SIC plan, section Arithmetic.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +441,7 @@ A beat offered at the asserting edge is not taken, and you send it again after t
 if it is still wanted. A core reset can cut a soft-bit RE before its tlast, so the decoder
 must discard a partial RE at a core reset. A sample source may resume at any beat after a
 reset, because the node hunts for the next start of symbol. The effect of each reset on the
-state behind the ports and the minimum reset lengths are given in ``doc/plan.rst``, section
+state behind the ports and the minimum reset lengths are given in the Sandhill-SIC plan, section
 Resets.
 
 Realignment

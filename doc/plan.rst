@@ -10,8 +10,8 @@ with six soft bits and returns the decision to the nodes, which cancel it before
 layer is summed. One resource element (RE) of eight layers leaves every 64/MACS core cycles.
 
 This document is the specification. The ports, registers and protocols seen from outside
-the block and between the levels are specified in ``doc/interface.rst``, and the review of
-this plan is kept in ``doc/design_review.rst``. The plan follows the Sandhill-SIC
+the block and between the levels are specified in the Sandhill-SIC interface specification, and the review of
+this plan is kept in the Sandhill-SIC design review. The plan follows the Sandhill-SIC
 requirements and refines the Sandhill-SIC architecture. Where the architecture and this
 document differ, this document wins.
 
@@ -83,7 +83,7 @@ Pipeline of one resource element
 --------------------------------
 
 All cycle numbers below are clk_core cycles. The exact relations at the ports are in
-``doc/interface.rst``.
+the Sandhill-SIC interface specification.
 
 1. **Ingest.** Four 32-bit beats carry the RE's samples for the node's eight antennas on
    clk_fe. The beats cross into clk_core through the FIFO, and the node assembles the 128
@@ -602,7 +602,7 @@ Reset of one domain alone
        partial RE is dropped. A complete RE already assembled or at the head is kept. After
        release, the front end drops beats until an RE boundary with the start-of-symbol
        flag, and the next head is marked as following a flush. The top then drops heads in
-       all four nodes until they agree on a start of symbol (see ``doc/interface.rst``).
+       all four nodes until they agree on a start of symbol (see the Sandhill-SIC interface specification).
        Estimates, configuration and the other nodes are not touched.
    * - Ring (``rst_ring_n``)
      - ``ring_out_frame`` falls and a frame in progress is lost. NOISE and every AMPLITUDE

@@ -1,0 +1,124 @@
+# Sandhill-SIC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+NODE_BUILD ?= build/sic_node
+NODE_FLOW := flow/node
+NODE_RTL := rtl/sic_pkg.sv $(filter-out rtl/sic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+export THREADS FLOW_HOME
+export BUILD_DIR := $(NODE_BUILD)
+
+.PHONY: node-synth node-floorplan node-pdn node-place force
+
+# Stage stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
+# so a stage reruns when its inputs' content changes and not when only their dates do.
+define stamp
+	@mkdir -p $(dir $@)
+	@hash=$$(cat $(filter-out force,$^) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo $$hash > $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+$(NODE_BUILD)/synth.hash: $(NODE_RTL) $(NODE_FLOW)/synth.tcl force
+	$(stamp)
+
+$(NODE_BUILD)/floorplan.hash: $(NODE_BUILD)/synth.v $(NODE_FLOW)/floorplan.tcl $(NODE_FLOW)/scan.tcl force
+	$(stamp)
+
+$(NODE_BUILD)/pdn.hash: $(NODE_BUILD)/2_floorplan.odb $(NODE_FLOW)/pdn.tcl force
+	$(stamp)
+
+$(NODE_BUILD)/place.hash: $(NODE_BUILD)/2_pdn.odb $(NODE_FLOW)/place.tcl $(NODE_FLOW)/scan.tcl \
+  constraints/sic_node.func.sdc force
+	$(stamp)
+
+force: ;
+
+# Node stages
+$(NODE_BUILD)/synth.v: $(NODE_BUILD)/synth.hash
+	@mkdir -p $(NODE_BUILD)/logs
+	yosys -c $(NODE_FLOW)/synth.tcl 2>&1 | tee $(NODE_BUILD)/logs/1_synth.log > /dev/null
+	@grep -A3 'Chip area' $(NODE_BUILD)/reports/synth_stat.txt
+
+$(NODE_BUILD)/2_floorplan.odb: $(NODE_BUILD)/floorplan.hash
+	@mkdir -p $(NODE_BUILD)/logs
+	openroad -no_init -exit $(NODE_FLOW)/floorplan.tcl 2>&1 | tee $(NODE_BUILD)/logs/2_floorplan.log > /dev/null
+	@cat $(NODE_BUILD)/reports/floorplan.txt
+
+$(NODE_BUILD)/2_pdn.odb: $(NODE_BUILD)/pdn.hash
+	@mkdir -p $(NODE_BUILD)/logs
+	openroad -no_init -exit $(NODE_FLOW)/pdn.tcl 2>&1 | tee $(NODE_BUILD)/logs/2_pdn.log > /dev/null
+
+$(NODE_BUILD)/3_place.odb: $(NODE_BUILD)/place.hash
+	@mkdir -p $(NODE_BUILD)/logs
+	openroad -no_init -exit $(NODE_FLOW)/place.tcl 2>&1 | tee $(NODE_BUILD)/logs/3_place.log > /dev/null
+	@cat $(NODE_BUILD)/reports/place_timing.txt
+
+node-synth: $(NODE_BUILD)/synth.v
+node-floorplan: $(NODE_BUILD)/2_floorplan.odb
+node-pdn: $(NODE_BUILD)/2_pdn.odb
+node-place: $(NODE_BUILD)/3_place.odb
+
+# ================================================================ node views and top level
+# The top's targets. NODE_VIEWS may point the top at another set of node views.
+
+TOP_BUILD := build/sic_top
+TOP_FLOW := flow/top
+NODE_VIEWS ?= $(NODE_BUILD)
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
+NODE_VIEW_FILES := $(NODE_VIEWS)/sic_node.lef $(NODE_VIEWS)/sic_node_SS.lib $(NODE_VIEWS)/sic_node_FF.lib
+
+.PHONY: node-abstract top-synth top-floorplan top-pdn top-place top-picture
+
+# Node abstract and timing views, one corner per session, from the placed node
+$(NODE_BUILD)/sic_node_%.lib: $(NODE_BUILD)/3_place.odb flow/node/abstract.tcl constraints/sic_node.func.sdc
+	@mkdir -p $(NODE_BUILD)/logs
+	CORNER=$* openroad -no_init -exit flow/node/abstract.tcl 2>&1 | tee $(NODE_BUILD)/logs/4_abstract_$*.log | grep '^abstract:'
+
+$(NODE_BUILD)/sic_node.lef: $(NODE_BUILD)/sic_node_SS.lib
+	@test -f $@
+
+node-abstract: $(NODE_BUILD)/sic_node.lef $(NODE_BUILD)/sic_node_SS.lib $(NODE_BUILD)/sic_node_TT.lib $(NODE_BUILD)/sic_node_FF.lib
+
+# Top stages
+$(TOP_BUILD)/synth.v: $(NODE_RTL) $(TOP_FLOW)/synth.tcl $(TOP_SETTINGS) $(NODE_VIEWS)/sic_node_SS.lib
+	@mkdir -p $(TOP_BUILD)/logs
+	NODE_DIR=$(NODE_VIEWS) yosys -c $(TOP_FLOW)/synth.tcl 2>&1 | tee $(TOP_BUILD)/logs/1_synth.log > /dev/null
+	@grep -A2 'Chip area for top module' $(TOP_BUILD)/reports/synth_stat.txt
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_SETTINGS) \
+  constraints/sic_top.func.sdc $(NODE_VIEW_FILES)
+	NODE_DIR=$(NODE_VIEWS) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/floorplan.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/2_floorplan.log | grep -E '^(die|fence|scan:)'
+
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
+	NODE_DIR=$(NODE_VIEWS) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/pdn.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/2_pdn.log | grep -E 'PSM-0040|PDN-0001'
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl constraints/sic_top.func.sdc
+	NODE_DIR=$(NODE_VIEWS) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/place.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/3_place.log | grep -E '^(fence|scan:)'
+	@cat $(TOP_BUILD)/reports/place_timing.txt
+
+$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.py
+	klayout -b -zz -rd def_file=$(TOP_BUILD)/3_place.def -rd png=$@ \
+	  -rd lefs="$$(cd $(FLOW_HOME)/platforms/asap7/lef && ls $$PWD/asap7_tech_1x_201209.lef $$PWD/asap7sc7p5t_28_[RL]_1x_220121a.lef $$PWD/fakeram_256x64.lef) $(abspath $(NODE_VIEWS))/sic_node.lef" \
+	  -r $(TOP_FLOW)/picture.py
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/2_pdn.odb
+top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/place.png
+top-picture: $(TOP_BUILD)/reports/place.png
+
+# ---------------------------------------------------------------- checks
+
+# The checks of every landing: model and script tests, sign-off of the sources and the
+# bench at both levels, the node through global placement and the early sign-off
+.PHONY: ci
+ci:
+	bash scripts/ci_checks.sh

@@ -1,0 +1,93 @@
+# Sandhill-SIC top, functional mode
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk_core -period 888.9 [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+foreach node {0 1 2 3} {
+  create_clock -name clk_fe$node -period 2034.5 [get_ports clk_fe$node]
+  set_clock_uncertainty -setup 60 [get_clocks clk_fe$node]
+  set_clock_uncertainty -hold 8 [get_clocks clk_fe$node]
+}
+
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 60 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+
+# Test mode off
+# Holding scan_mode low selects the functional leg of every clock mux and lets the reset synchronisers act.
+set_case_analysis 0 [get_ports scan_mode]
+# Holding scan_en low takes every scan flop's functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# Apply 10% to the order table and soft-bit buffer, because the kit ships only a typical view of them.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# Estimate stream
+set core [at_mean_arrival clk_core]
+set est_inputs [get_ports {est_tdata[*] est_tvalid est_tlast est_tuser[*]}]
+set_input_delay {*}$core -max 400 $est_inputs
+set_input_delay {*}$core -min 0 $est_inputs
+set_output_delay {*}$core -max 400 [get_ports est_tready]
+set_output_delay {*}$core -min 0 [get_ports est_tready]
+
+# Soft-bit stream
+set soft_outputs [get_ports {soft_tdata[*] soft_tvalid soft_tlast soft_tuser[*]}]
+set_output_delay {*}$core -max 445 $soft_outputs
+set_output_delay {*}$core -min 0 $soft_outputs
+set_input_delay {*}$core -max 445 [get_ports soft_tready]
+set_input_delay {*}$core -min 0 [get_ports soft_tready]
+
+# Sample streams
+foreach node {0 1 2 3} {
+  set front_end [at_mean_arrival clk_fe$node]
+  set sample_inputs [get_ports "fe${node}_tdata[*] fe${node}_tvalid fe${node}_tlast fe${node}_tuser[*]"]
+  set_input_delay {*}$front_end -max 815 $sample_inputs
+  set_input_delay {*}$front_end -min 0 $sample_inputs
+  set_output_delay {*}$front_end -max 815 [get_ports fe${node}_tready]
+  set_output_delay {*}$front_end -min 0 [get_ports fe${node}_tready]
+}
+
+# Configuration ring
+set ring [at_mean_arrival clk_ring]
+set_input_delay {*}$ring -max 5000 [get_ports {ring_in_data ring_in_frame}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_data ring_in_frame}]
+set_output_delay {*}$ring -max 5000 [get_ports {ring_out_data ring_out_frame}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_data ring_out_frame}]
+
+# Scan ports
+# They carry no data in this mode. Half a core period outside keeps the path from scan_in
+# to node0 and from node3 to scan_out timed like any other port.
+set_input_delay {*}$core -max 444 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 444 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Resets
+# The resets assert asynchronously and are released through reset_sync in every domain, so bound their delay
+# to one core period and leave out hold, which the synchronisers make irrelevant.
+set resets [get_ports {rst_core_n rst_ring_n rst_fe0_n rst_fe1_n rst_fe2_n rst_fe3_n}]
+set_max_delay 888.9 -ignore_clock_latency -from $resets
+# Hold on the asynchronous resets is covered by the synchronisers.
+set_false_path -hold -from $resets
+
+# Ring and core crossings
+# Toggles, status bits and held configuration pass between clk_ring and clk_core through sync_cell or
+# under a synchronised toggle, so bound the wire and logic delay to one core period and drop hold.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Status bits and the core's request toggle cross back the same way.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# The receiving synchroniser samples at an arbitrary phase, so a hold check between the clocks means nothing.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Same crossing in the other direction.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
