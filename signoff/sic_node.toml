@@ -94,11 +94,43 @@ name = "ring_out_*"
 modes = ["func"]
 output_ns = [-0.03, 6.0]
 
-# In shift the tester holds the functional ports; every data port is timed against clk_scan
+# In shift the tester holds the functional ports; every data port is timed against clk_scan.
+# scan_out leaves a lockup latch that opens at the falling edge, so it keeps 40 % outside;
+# the other outputs keep 60 %.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.03, 6.0]
+output_ns = [-0.03, 4.0]
+
+[[timing.port]]
+name = "chain_out_*"
+modes = ["shift"]
+output_ns = [-0.03, 6.0]
+
+[[timing.port]]
+name = "est_ready"
+modes = ["shift"]
+output_ns = [-0.03, 6.0]
+
+[[timing.port]]
+name = "head_*"
+modes = ["shift"]
+output_ns = [-0.03, 6.0]
+
+[[timing.port]]
+name = "gram_done"
+modes = ["shift"]
+output_ns = [-0.03, 6.0]
+
+[[timing.port]]
+name = "fe_tready"
+modes = ["shift"]
+output_ns = [-0.03, 6.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
 output_ns = [-0.03, 6.0]
 
 # Memories, with the project's own models

@@ -1,0 +1,27 @@
+Top placement
+=============
+
+The top was synthesised with the node as a black box from its placed abstract and Liberty
+views, and placed on a die of 595 x 206 um, derived from the 134 um node. The plan's
+500 x 182 um assumed a 110 um node. Its own logic came to about 26,000 cells against the
+planned 14,000, mostly the slicer's multipliers, the order unit's arithmetic, the per-slot
+soft-word hold registers and the two 256-bit output registers. No function was cut.
+
+Run top-p1: divider fed through selects
+---------------------------------------
+
+Setup missed by 1.57 ns in the order unit's divider::
+
+    Startpoint: u_order/rank_count[0]$_SDFFE_PN0P_
+    Endpoint: u_order/remainder[39]$_SDFFE_PP0P_
+    -1565.63   slack (VIOLATED)
+
+The divisor reached the 48-bit subtractor through the rank-to-layer and layer-to-diagonal
+selects in every iteration. The divisor is now registered when the division starts (commit
+e475fd1). Hold at FF was +1.8 ps and every other clock had positive slack.
+
+The node's placed view claimed 2.9 to 4.0 ns of clock latency, because the node has no clock
+tree yet, which made top hold read -5.5 ns. The view script removes those latency arcs until
+the views are written after the node's clock tree.
+
+The top placement after the fix is the release run named in the README.
