@@ -80,9 +80,39 @@ tree, so overflow and DRC counts do not exist yet.
      - n/a
      - n/a
      - `top_placement.rst`_
+   * - rel-1
+     - sic_top
+     - global placement
+     - -1148.6
+     - -352,256
+     - +1.9
+     - n/a
+     - n/a
+     - n/a
+     - `top_placement.rst`_
    * - bench-1
      - sic_top bench
-     - RTL simulation
+     - RTL simulation, 10 of 10 runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_and_mutants.rst`_
+   * - mutants-1
+     - sic_top mutants
+     - stopped: no-mutant run failed on the Yosys reading
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_and_mutants.rst`_
+   * - mutants-2
+     - sic_top mutants
+     - 24 of 30 and 17 of 20 caught
      - 
      - 
      - 

@@ -24,4 +24,18 @@ The node's placed view claimed 2.9 to 4.0 ns of clock latency, because the node 
 tree yet, which made top hold read -5.5 ns. The view script removes those latency arcs until
 the views are written after the node's clock tree.
 
-The top placement after the fix is the release run named in the README.
+Run rel-1: clean checkout
+-------------------------
+
+The clean-checkout run at commit 43c6a4b, with the divisor registered, still missed setup in
+the same divider, now from the first-step flag::
+
+    Startpoint: u_order/divide_first$_SDFFE_PN0P_
+    Endpoint: u_order/remainder[18]$_DFFE_PP_
+    -1148.57   slack (VIOLATED)
+
+The path is a chain of some thirty MAJ, AO221 and AO31 cells: the 48-bit subtractor had been
+mapped as a ripple adder, because the top's synthesis did not use the Kogge-Stone map that
+the node's does. Hold was +1.9 ps at FF and +23.3 ps at SS, and every other clock had
+positive slack. The design area was 77,338 um2 at 64% utilization. The top's synthesis now
+maps adders to Kogge-Stone and multipliers with Booth encoding (commit a4612c3).

@@ -24,22 +24,23 @@ placement parasitics. Figures resting on the memories' typical-only views are es
 |---|---|---|---|---|
 | Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-1 (bench, workload) | 43c6a4b |
 | Bench runs | all pass | 10 of 10 | rel-1 | 43c6a4b |
-| Mutants caught, all modules | 26 of 30 | 24 of 30 (open) | bench-1 | bff539e |
-| Mutants caught, control logic | 14 of 20 | 17 of 20 | bench-1 | bff539e |
+| Mutants caught, all modules | 26 of 30 | 24 of 30 (open) | mutants-2 | bff539e |
+| Mutants caught, control logic | 14 of 20 | 17 of 20 | mutants-2 | bff539e |
 | Node setup at placement, SS | WNS no worse than -44 ps (5% of 888.9 ps) | -4.9 ps (estimate) | rel-1 | 43c6a4b |
 | Node hold at placement, FF | repaired after the clock tree | -19.0 ps before repair | rel-1 | 43c6a4b |
 | Node cells | planned 24,000 (limit 48,000 x 1.5) | 38,524 synthesised | rel-1 | 43c6a4b |
 | Node starting utilization | 53% | 52.8% | rel-1 | 43c6a4b |
 | Node SLVT share | at most 32% | 0.5% (215 of 41,877) | rel-1 | 43c6a4b |
-| Top setup at placement, SS | WNS no worse than -44 ps | -1565.6 ps before the divider fix | top-p1 | 1251b05 to e475fd1 |
-| Top cells of its own | planned 14,000 (limit 28,000 x 1.5) | about 26,000 | top-p1 | e475fd1 |
+| Top setup at placement, SS | WNS no worse than -44 ps | -1148.6 ps, in the order unit's divider (estimate) | rel-1 | 43c6a4b |
+| Top hold at placement, FF | repaired after the clock tree | +1.9 ps | rel-1 | 43c6a4b |
+| Top cells of its own | planned 14,000 (limit 28,000 x 1.5) | about 26,000 | rel-1 | 43c6a4b |
 | clk_core insertion, skew, offsets | 590 ps, 100 ps, 120 ps | not measured (no clock tree) | | |
 | Hold buffers | under 10% of cell area | not measured (no hold repair) | | |
 | Static IR drop | 1.0% node, 1.9% top | not measured | | |
 
 Closed: the specification (`doc/`), the bit-exact reference model, the whole RTL at full size
 with MACS = 4, the ten-run testbench, both levels placed with scan chains stitched, and CI.
-Open: top timing after the divider fix, mutants above the bar, clock trees, routing, GDS,
+Open: top timing (the divider's subtractor, remapped in a4612c3 and not yet placed in a committed run), mutants above the bar, clock trees, routing, GDS,
 views for hand-off and the full sign-off run.
 
 ## Using the repository
