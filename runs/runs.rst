@@ -90,6 +90,16 @@ tree, so overflow and DRC counts do not exist yet.
      - n/a
      - n/a
      - `top_placement.rst`_
+   * - rel-2
+     - sic_top
+     - global placement
+     - -752.7
+     - -253,092
+     - +4.3
+     - n/a
+     - n/a
+     - n/a
+     - `top_placement.rst`_
    * - bench-1
      - sic_top bench
      - RTL simulation, 10 of 10 runs pass

@@ -39,3 +39,19 @@ mapped as a ripple adder, because the top's synthesis did not use the Kogge-Ston
 the node's does. Hold was +1.9 ps at FF and +23.3 ps at SS, and every other clock had
 positive slack. The design area was 77,338 um2 at 64% utilization. The top's synthesis now
 maps adders to Kogge-Stone and multipliers with Booth encoding (commit a4612c3).
+
+Run rel-2: Kogge-Stone adders
+-----------------------------
+
+With the adders remapped (commit a4612c3, the node unchanged), setup improved from -1148.6
+to -752.7 ps and TNS from -352,256 to -253,092 ps; hold was +4.3 ps at FF. The worst path
+is now the divider's start, not its iteration::
+
+    Startpoint: u_order/rank_count[1]$_SDFFE_PN0P_
+    Endpoint: u_order/remainder[30]$_DFFE_PP_
+    -752.68   slack (VIOLATED)
+
+When a reciprocal division starts, the dividend 2^(L+15) - 1 is formed in the same cycle from
+the rank, the layer select, the diagonal select, the bit-length encoder and a shifter. The
+next step is to register the bit length in the cycle before the division starts, which
+needs one more state in the order unit's sequence. That change has not been made.

@@ -31,8 +31,8 @@ placement parasitics. Figures resting on the memories' typical-only views are es
 | Node cells | planned 24,000 (limit 48,000 x 1.5) | 38,524 synthesised | rel-1 | 43c6a4b |
 | Node starting utilization | 53% | 52.8% | rel-1 | 43c6a4b |
 | Node SLVT share | at most 32% | 0.5% (215 of 41,877) | rel-1 | 43c6a4b |
-| Top setup at placement, SS | WNS no worse than -44 ps | -1148.6 ps, in the order unit's divider (estimate) | rel-1 | 43c6a4b |
-| Top hold at placement, FF | repaired after the clock tree | +1.9 ps | rel-1 | 43c6a4b |
+| Top setup at placement, SS | WNS no worse than -44 ps | -752.7 ps, at the start of the order unit's divider (estimate) | rel-2 | a4612c3 |
+| Top hold at placement, FF | repaired after the clock tree | +4.3 ps | rel-2 | a4612c3 |
 | Top cells of its own | planned 14,000 (limit 28,000 x 1.5) | about 26,000 | rel-1 | 43c6a4b |
 | clk_core insertion, skew, offsets | 590 ps, 100 ps, 120 ps | not measured (no clock tree) | | |
 | Hold buffers | under 10% of cell area | not measured (no hold repair) | | |
@@ -40,7 +40,7 @@ placement parasitics. Figures resting on the memories' typical-only views are es
 
 Closed: the specification (`doc/`), the bit-exact reference model, the whole RTL at full size
 with MACS = 4, the ten-run testbench, both levels placed with scan chains stitched, and CI.
-Open: top timing (the divider's subtractor, remapped in a4612c3 and not yet placed in a committed run), mutants above the bar, clock trees, routing, GDS,
+Open: top timing (-752.7 ps at the start of the order unit's divider, runs/top_placement.rst), mutants above the bar, clock trees, routing, GDS,
 views for hand-off and the full sign-off run.
 
 ## Using the repository
