@@ -39,7 +39,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -77,7 +77,9 @@
       "+test=reset_alone",
       "+test=reset_all",
       "+test=ring",
-      "+test=realign"
+      "+test=realign",
+      "+test=busy",
+      "+test=scan"
     ],
     "files": [
       "rtl/lockup_latch.sv",
@@ -92,6 +94,7 @@
       "tb/fe_source.sv",
       "tb/ring_master.sv",
       "tb/soft_monitor.sv",
+      "tb/slot_monitor.sv",
       "tb/sic_top_tb.sv"
     ],
     "instance": "dut.u_node0"

@@ -62,7 +62,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -115,13 +115,16 @@
       "+test=reset_alone",
       "+test=reset_all",
       "+test=ring",
-      "+test=realign"
+      "+test=realign",
+      "+test=busy",
+      "+test=scan"
     ],
     "files": [
       "tb/est_source.sv",
       "tb/fe_source.sv",
       "tb/ring_master.sv",
       "tb/soft_monitor.sv",
+      "tb/slot_monitor.sv",
       "tb/sic_top_tb.sv"
     ]
   },

@@ -9,12 +9,14 @@ module fe_source (
   output logic        tlast,
   output logic [9:0]  tuser,
   input  int          gap_percent,
-  input  int          stop_at
+  input  int          stop_at,
+  input  real         pace_ns
 );
 
   // Queue entry: [63:48] stream position, [47:46] beat, [42] tlast, [41:32] tuser, [31:0] tdata
   logic [63:0] beats [$];
   int accepted;
+  real re_offered_ns;
 
   initial begin
     tdata = '0;
@@ -22,6 +24,7 @@ module fe_source (
     tlast = 1'b0;
     tuser = '0;
     accepted = 0;
+    re_offered_ns = -1.0e9;
   end
 
   task automatic push(input int position, input int beat, input logic last, input logic [9:0] user, input logic [31:0] data);
@@ -58,6 +61,8 @@ module fe_source (
       return 1'b0;
     if (int'(beats[0][63:48]) * 4 + int'(beats[0][47:46]) >= stop_at)
       return 1'b0;
+    if (beats[0][47:46] == 2'd0 && $realtime < re_offered_ns + pace_ns)
+      return 1'b0;
     return $urandom_range(99) >= gap_percent;
   endfunction
 
@@ -71,6 +76,8 @@ module fe_source (
     end
     if (!tvalid || taken) begin
       if (may_offer()) begin
+        if (beats[0][47:46] == 2'd0)
+          re_offered_ns = $realtime;
         tvalid <= 1'b1;
         tdata <= beats[0][31:0];
         tuser <= beats[0][41:32];

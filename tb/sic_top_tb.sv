@@ -120,6 +120,7 @@ module sic_top_tb;
   // stimulus controls
   int gap_percent [4];
   int stop_at [4];
+  real pace_ns;
   int ready_percent;
   int est_gap_percent;
   bit est_offer_now;
@@ -165,7 +166,7 @@ module sic_top_tb;
     forever #(RING_HALF_NS) clk_ring = ~clk_ring;
   end
 
-  // scan clock held low, no run shifts
+  // scan clock held low except in the shift run
   initial begin
     clk_scan = 1'b0;
     scan_mode = 1'b0;
@@ -199,7 +200,8 @@ module sic_top_tb;
       .tlast(fe_tlast[n]),
       .tuser(fe_tuser[n]),
       .gap_percent(gap_percent[n]),
-      .stop_at(stop_at[n])
+      .stop_at(stop_at[n]),
+      .pace_ns(pace_ns)
     );
 
     // check ready low at every edge in reset
@@ -550,6 +552,17 @@ module sic_top_tb;
       end
     end
     loaders--;
+  endtask
+
+  // send the stream's REs again, in the same order
+  task automatic repeat_stream(input int times);
+    int count;
+    count = stream_length;
+    for (int p = count; p < count * times && p < MAX_STREAM; p++) begin
+      stream_re[p] = stream_re[p % count];
+      may_skip[p] = 1'b0;
+    end
+    stream_length = count * times < MAX_STREAM ? count * times : MAX_STREAM;
   endtask
 
   // stream position of the k-th start of symbol, or NEVER
@@ -974,6 +987,20 @@ module sic_top_tb;
     end
   endtask
 
+  // wait until every source has sent all it may before its stop index
+  task automatic wait_stopped(input int limit);
+    int waited;
+    waited = 0;
+    for (int n = 0; n < 4; n++) begin
+      while (source_front(n) != stop_at[n] || fe_tvalid[n]) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > limit)
+          fail($sformatf("test setup: fe%0d did not reach beat %0d of its stream", n, stop_at[n]));
+      end
+    end
+  endtask
+
   task automatic power_on();
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -1181,6 +1208,20 @@ module sic_top_tb;
     drain(3000, 12);
     check_node_status(4'b0000);
 
+    // Core reset while every source holds the third beat of a start-of-symbol RE. The front ends
+    // must drop the rest of that RE rather than take it as a new one, so no node may see a misframe.
+    new_group_stream(32'h3, 24);
+    s1 = stream_symbol(1);
+    stop_at = '{4 * s1 + 2, 4 * s1 + 2, 4 * s1 + 2, 4 * s1 + 2};
+    push_all();
+    wait_stopped(20000);
+    repeat (40) @(posedge clk_core);
+    strike(1'b1, 4'b0000, 1'b0, 1'b0);
+    stop_at = '{NEVER, NEVER, NEVER, NEVER};
+    load_groups(32'h3, 1'b0);
+    drain(3000, 12);
+    check_node_status(4'b0000);
+
     // each front-end reset in the middle of an RE of the first symbol
     for (int n = 0; n < 4; n++) begin
       new_group_stream(32'h3, 24);
@@ -1344,6 +1385,26 @@ module sic_top_tb;
     new_stream(0, case_res);
     push_all();
     drain(3000, case_res);
+
+    // Registers rewritten while the core is held in reset reach every core, which takes estimates
+    // only with its fresh copy, even when they are offered in the first cycle after the reset.
+    ring_write(0, REG_CONFIG, case_noise + 1);
+    for (int hop = 1; hop <= 4; hop++)
+      ring_write(hop, REG_CONFIG, case_amplitude + 1);
+    repeat (3) @(posedge clk_ring);
+    while (near_edge())
+      #0.005;
+    rst_core_n = 1'b0;
+    $display("%0.3f ns: core held in reset while NOISE and AMPLITUDE are written", $realtime);
+    configure();
+    while (near_edge())
+      #0.005;
+    rst_core_n = 1'b1;
+    est_offer_now = 1'b1;
+    load_all();
+    new_stream(0, case_res);
+    push_all();
+    drain(3000, case_res);
     check_node_status(4'b0000);
   endtask
 
@@ -1419,6 +1480,125 @@ module sic_top_tb;
     check_node_status(4'b1010);
   endtask
 
+  localparam int ROUND_TRIP_CYCLES = 25;
+
+  // change the sources' RE interval at random while the stream lasts
+  task automatic wander_pace(input int shortest, input int longest);
+    while (match_pos < stream_length) begin
+      pace_ns = $urandom_range(shortest, longest) * core_period_ns;
+      repeat ($urandom_range(100, 400)) @(posedge clk_core);
+    end
+  endtask
+
+  // Estimates loaded while REs of other groups run, so estimate beats meet matched-filter reads and
+  // Gram tokens share the chain and the Gram stores with the REs' tokens and lanes. The REs arrive one
+  // per R = 25 cycles, so each RE's tokens follow the previous RE's closely and the lane jobs bunch.
+  // Groups 2 and 3 of case correlated, whose Gram terms are large and whose soft bits mostly stay
+  // below saturation, are loaded under traffic of groups 0 and 1 and then used.
+  task automatic run_busy();
+    load_case("correlated", 1'b0);
+    power_on();
+    configure();
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 48);
+    repeat_stream(3);
+    pace_ns = ROUND_TRIP_CYCLES * core_period_ns;
+    push_all();
+    ready_percent = 100;
+    wait_position(2, 20000);
+    $display("%0.1f ns: loading groups 2 and 3 under traffic, one RE per %0.2f ns", $realtime, pace_ns);
+    load_groups(32'hc, 1'b0);
+    $display("%0.1f ns: groups 2 and 3 loaded at stream position %0d of %0d", $realtime, match_pos, stream_length);
+    if (match_pos >= stream_length)
+      fail("test setup: the traffic ended before the loads");
+    drain(3000, stream_length);
+    pace_ns = 0.0;
+
+    // use the new groups with the RE rate wandering between full rate and R, so the slots fill and
+    // empty and the lanes fall idle now and then
+    new_group_stream(32'hc, 48);
+    repeat_stream(3);
+    push_all();
+    fork
+      wander_pace(16, ROUND_TRIP_CYCLES + 1);
+    join_none
+    drain(3000, stream_length);
+    pace_ns = 0.0;
+    check_node_status(4'b0000);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Shift mode
+
+  localparam real SCAN_HALF_NS = 5.0;
+  localparam real SCAN_HOLD_NS = 100.0;
+  localparam int SCAN_SHIFTS = 24;
+
+  // functional outputs, which move only at clk_scan edges in shift mode
+  wire [46:0] functional_outputs = {fe_tready[0], fe_tready[1], fe_tready[2], fe_tready[3], est_tready, soft_tvalid,
+                                    soft_tlast, soft_tuser, soft_tdata, ring_out_data, ring_out_frame};
+  logic [46:0] scan_expected;
+  bit scan_watch;
+
+  always @(functional_outputs) begin
+    if (scan_watch && functional_outputs !== scan_expected)
+      fail($sformatf("functional outputs changed in shift mode between clk_scan edges: %h, held %h",
+                     functional_outputs, scan_expected));
+  end
+
+  // In shift mode every root runs on clk_scan and the reset synchronisers are held inactive. Entered with
+  // every reset asserted, the outputs keep their reset values while clk_scan is still, whatever the
+  // functional clocks do, and then move only at clk_scan edges while a pattern is shifted.
+  task automatic run_scan();
+    load_case("small", 1'b0);
+    power_on();
+
+    // reset every domain, then enter shift mode with clk_scan low
+    while (near_edge())
+      #0.005;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    foreach (rst_fe_n[n])
+      rst_fe_n[n] = 1'b0;
+    #(RING_RESET_NS);
+    armed = 1'b0;
+    scan_mode = 1'b1;
+    #0.1;
+    scan_expected = functional_outputs;
+    scan_watch = 1'b1;
+    $display("%0.3f ns: shift mode, clk_scan stopped, outputs %h", $realtime, scan_expected);
+    #(SCAN_HOLD_NS);
+
+    // shift a pattern through the chains
+    scan_en = 1'b1;
+    for (int i = 0; i < SCAN_SHIFTS; i++) begin
+      scan_in = 8'($urandom);
+      #(SCAN_HALF_NS);
+      scan_watch = 1'b0;
+      clk_scan = 1'b1;
+      #0.1;
+      scan_expected = functional_outputs;
+      scan_watch = 1'b1;
+      #(SCAN_HALF_NS - 0.1);
+      clk_scan = 1'b0;
+    end
+    scan_en = 1'b0;
+    #(SCAN_HALF_NS);
+    scan_watch = 1'b0;
+    scan_mode = 1'b0;
+    $display("%0.3f ns: %0d shift cycles done, back to functional mode", $realtime, SCAN_SHIFTS);
+
+    // run the case from a fresh reset
+    power_on();
+    configure();
+    load_all();
+    new_stream(0, case_res);
+    push_all();
+    ready_percent = 100;
+    drain(3000, case_res);
+    check_node_status(4'b0000);
+  endtask
+
   //--------------------------------------------------------------------------------------------------
   // Main
 
@@ -1430,11 +1610,13 @@ module sic_top_tb;
     soft_tready = 1'b0;
     gap_percent = '{0, 0, 0, 0};
     stop_at = '{NEVER, NEVER, NEVER, NEVER};
+    pace_ns = 0.0;
     ready_percent = 100;
     est_gap_percent = 0;
     est_offer_now = 1'b0;
     watch_core = 1'b0;
     watch_ring = 1'b0;
+    scan_watch = 1'b0;
     watch_fe = '{1'b0, 1'b0, 1'b0, 1'b0};
     last_core_rise = 0.0;
     last_fe_rise = '{0.0, 0.0, 0.0, 0.0};
@@ -1472,6 +1654,8 @@ module sic_top_tb;
       "reset_all": run_reset_all();
       "ring": run_ring();
       "realign": run_realign();
+      "busy": run_busy();
+      "scan": run_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
