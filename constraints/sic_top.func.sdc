@@ -72,6 +72,9 @@ set_input_delay {*}$core -max 444 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 444 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan_out leaves node3's chain-end lockup latch, which opens at the falling edge, so setup
+# is checked in shift mode only, as in the node's own constraints; hold stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Resets
 # The resets assert asynchronously and are released through reset_sync in every domain, so bound their delay

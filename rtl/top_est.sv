@@ -70,19 +70,22 @@ module top_est
   logic         beat_taken;
   logic         beat_last;
   logic [3:0]   node_ready;
+  logic [3:0]   node_done;
   logic         beat_enable;
   logic         beat_clock;
 
-  // Register the stream at the pins
+  // Register the stream and the node flags at the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting_valid <= 1'b0;
       beat_taken <= 1'b0;
       node_ready <= 4'd0;
+      node_done <= 4'd0;
     end else begin
       waiting_valid <= est_tvalid;
       beat_taken <= est_tvalid && est_tready;
       node_ready <= node_est_ready;
+      node_done <= node_gram_done;
     end
   end
 
@@ -204,8 +207,8 @@ module top_est
         end
 
         GRAM: begin
-          done_seen <= done_seen | node_gram_done;
-          if ((done_seen | node_gram_done) == 4'hF) begin
+          done_seen <= done_seen | node_done;
+          if ((done_seen | node_done) == 4'hF) begin
             order_start <= 1'b1;
             order_group <= group;
             state <= ORDER;

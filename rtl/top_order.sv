@@ -49,6 +49,8 @@ module top_order
     QUOTIENT,
     QUOTIENT_WAIT,
     RANK,
+    SELECT,
+    LENGTH,
     RECIPROCAL,
     RECIPROCAL_WAIT,
     WRITE,
@@ -72,6 +74,15 @@ module top_order
   logic [5:0]  received;
   logic [4:0]  inject_gap;
 
+  // Gram sums as registered at the input
+  logic        sum_valid;
+  logic        sum_diagonal;
+  logic [2:0]  sum_row;
+  logic [2:0]  sum_column;
+  logic [20:0] sum_real;
+  logic [20:0] sum_real_magnitude;
+  logic [20:0] sum_imag_magnitude;
+
   // collected sums
   logic [20:0] diagonal [LAYERS];
   logic [43:0] cross_power [LAYERS];
@@ -83,11 +94,14 @@ module top_order
   logic [15:0] quality [LAYERS];
   logic [23:0] order;
   logic [2:0]  layer;
-  logic [2:0]  other;
+  logic [3:0]  other_step;
+  logic        ahead_valid;
+  logic        ahead_q;
   logic [2:0]  rank_count;
   logic [2:0]  final_rank;
   logic [2:0]  ranked_layer;
   logic [20:0] ranked_diagonal;
+  logic [7:0]  ranked_weight;
   logic [44:0] denominator;
   logic [4:0]  bit_length;
 
@@ -98,10 +112,12 @@ module top_order
   logic        multiply_busy;
   logic [1:0]  multiply_index;
   logic [20:0] multiply_a;
-  logic [20:0] multiply_b;
+  logic [20:0] multiply_digits;
   logic        product_valid;
   logic [1:0]  product_index;
   logic [27:0] product;
+  logic        addend_valid;
+  logic [47:0] addend;
   logic        multiply_idle;
   logic        accumulator_load;
   logic [47:0] accumulator_value;
@@ -113,14 +129,16 @@ module top_order
   logic        divide_busy;
   logic        divide_first;
   logic [4:0]  divide_count;
-  logic [46:0] remainder;
+  logic [46:0] trial;
   logic [15:0] dividend_low;
   logic [44:0] divisor;
   logic [44:0] divisor_next;
   logic [15:0] quotient;
-  logic [46:0] trial;
-  logic [47:0] difference;
   logic        trial_fits;
+  // The shift drops the difference's top bit, which stays zero below twice the divisor
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] difference;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // order table write
   logic        write_request;
@@ -149,7 +167,7 @@ module top_order
   endfunction
 
   // Rank of the layer once the last comparison is in
-  assign final_rank = rank_count + 3'(ahead(quality[7], quality[layer], 3'd7, layer));
+  assign final_rank = rank_count + 3'(ahead_q);
 
   // Gram token injection
   always_ff @(posedge clk) begin
@@ -184,12 +202,14 @@ module top_order
     end
   end
 
-  // Multiply-accumulate over three 7-bit digits of b
+  // Multiply-accumulate over three 7-bit digits of b, lowest first. The digits shift down a
+  // register, and each product is aligned in a stage of its own ahead of the accumulator.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       multiply_busy <= 1'b0;
       multiply_index <= 2'd0;
       product_valid <= 1'b0;
+      addend_valid <= 1'b0;
     end else begin
       if (multiply_start) begin
         multiply_busy <= 1'b1;
@@ -199,24 +219,28 @@ module top_order
         multiply_index <= multiply_index + 2'd1;
       end
       product_valid <= multiply_busy;
+      addend_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (multiply_start) begin
       multiply_a <= multiply_a_next;
-      multiply_b <= multiply_b_next;
+      multiply_digits <= multiply_b_next;
+    end else if (multiply_busy) begin
+      multiply_digits <= multiply_digits >> 7;
     end
-    product <= multiply_a * multiply_b[7*multiply_index +: 7];
+    product <= multiply_a * multiply_digits[6:0];
     product_index <= multiply_index;
+    addend <= 48'(product) << (7 * product_index);
     if (accumulator_load) begin
       accumulator <= accumulator_value;
-    end else if (product_valid) begin
-      accumulator <= accumulator + (48'(product) << (7 * product_index));
+    end else if (addend_valid) begin
+      accumulator <= accumulator + addend;
     end
   end
 
-  assign multiply_idle = !multiply_busy && !product_valid;
+  assign multiply_idle = !multiply_busy && !product_valid && !addend_valid;
 
   // Divide with a 16-bit quotient, saturated to all ones. Capture the divisor at the
   // start so the subtractor sees a register, not the rank and layer selects.
@@ -229,8 +253,9 @@ module top_order
   end
 
   // The first cycle only checks for saturation, the next sixteen form quotient bits.
-  // One subtractor serves both, its borrow giving the comparison.
-  assign trial = divide_first ? remainder : {remainder[45:0], dividend_low[15]};
+  // One subtractor serves both, its borrow giving the comparison. The trial register holds
+  // the shifted partial remainder, so the subtractor starts from a register. A first cycle
+  // that fits ends the division, so every cycle may shift alike.
   assign difference = {1'b0, trial} - {3'b000, divisor};
   assign trial_fits = !difference[47];
 
@@ -256,25 +281,21 @@ module top_order
 
   always_ff @(posedge clk) begin
     if (divide_start) begin
-      remainder <= 47'(dividend_next[47:16]);
+      trial <= 47'(dividend_next[47:16]);
       dividend_low <= dividend_next[15:0];
       quotient <= 16'd0;
     end else if (divide_busy) begin
+      trial <= {trial_fits ? difference[45:0] : trial[45:0], dividend_low[15]};
+      dividend_low <= {dividend_low[14:0], 1'b0};
       if (divide_first) begin
         if (trial_fits) begin
           quotient <= 16'hFFFF;
         end
       end else begin
-        remainder <= trial_fits ? difference[46:0] : trial;
-        dividend_low <= {dividend_low[14:0], 1'b0};
         quotient <= {quotient[14:0], trial_fits};
       end
     end
   end
-
-  // Select the layer of the rank being written
-  assign ranked_layer = order[3*rank_count +: 3];
-  assign ranked_diagonal = diagonal[ranked_layer];
 
   // Start multiplies and divides
   always_comb begin
@@ -287,11 +308,11 @@ module top_order
     dividend_next = 48'd0;
     case (state)
       GRAM: begin
-        if (term_state == TERM_IDLE && gram_sum_valid && gram_sum_row != gram_sum_column) begin
+        if (term_state == TERM_IDLE && sum_valid && !sum_diagonal) begin
           accumulator_load = 1'b1;
           multiply_start = 1'b1;
-          multiply_a_next = magnitude(gram_sum_i);
-          multiply_b_next = magnitude(gram_sum_i);
+          multiply_a_next = sum_real_magnitude;
+          multiply_b_next = sum_real_magnitude;
         end else if (term_state == TERM_REAL && multiply_idle) begin
           multiply_start = 1'b1;
           multiply_a_next = term_imag;
@@ -322,14 +343,32 @@ module top_order
         end
       end
       RECIPROCAL: begin
-        if (ranked_diagonal != 21'd0) begin
+        if (bit_length != 5'd0) begin
           divide_start = 1'b1;
-          dividend_next = (48'd1 << (6'(length_of(ranked_diagonal)) + 6'd15)) - 48'd1;
+          dividend_next = (48'd1 << (6'(bit_length) + 6'd15)) - 48'd1;
         end
       end
       default: begin
       end
     endcase
+  end
+
+  // Register the Gram sums where they arrive, with their magnitudes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= gram_sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_diagonal <= gram_sum_row == gram_sum_column;
+    sum_row <= gram_sum_row;
+    sum_column <= gram_sum_column;
+    sum_real <= gram_sum_i;
+    sum_real_magnitude <= magnitude(gram_sum_i);
+    sum_imag_magnitude <= magnitude(gram_sum_q);
   end
 
   // Collect Gram sums
@@ -343,8 +382,8 @@ module top_order
     end else begin
       case (term_state)
         TERM_IDLE: begin
-          if (gram_sum_valid) begin
-            if (gram_sum_row == gram_sum_column) begin
+          if (sum_valid) begin
+            if (sum_diagonal) begin
               received <= received + 6'd1;
             end else begin
               term_state <= TERM_REAL;
@@ -376,22 +415,26 @@ module top_order
   end
 
   always_ff @(posedge clk) begin
-    if (state == GRAM && term_state == TERM_IDLE && gram_sum_valid) begin
-      term_row <= gram_sum_row;
-      term_column <= gram_sum_column;
-      term_imag <= magnitude(gram_sum_q);
-      if (gram_sum_row == gram_sum_column) begin
-        diagonal[gram_sum_row] <= gram_sum_i;
+    if (state == GRAM && term_state == TERM_IDLE && sum_valid) begin
+      term_row <= sum_row;
+      term_column <= sum_column;
+      term_imag <= sum_imag_magnitude;
+      if (sum_diagonal) begin
+        diagonal[sum_row] <= sum_real;
       end
     end
   end
 
-  // Add the pair's power to its row and then its column with one adder
-  logic [2:0]  cross_index;
+  // Add the pair's power to its row and then its column with one adder. The bank is picked
+  // a cycle ahead: the row's while the imaginary part is squared, the column's during the row.
+  logic [43:0] cross_selected;
   logic [43:0] cross_sum;
 
-  assign cross_index = term_state == TERM_ROW ? term_row : term_column;
-  assign cross_sum = cross_power[cross_index] + accumulator[43:0];
+  always_ff @(posedge clk) begin
+    cross_selected <= cross_power[term_state == TERM_IMAG ? term_row : term_column];
+  end
+
+  assign cross_sum = cross_selected + accumulator[43:0];
 
   // Keep the cross powers in clock-gated banks
   for (genvar k = 0; k < LAYERS; k++) begin : g_cross
@@ -429,7 +472,7 @@ module top_order
       state <= IDLE;
       group <= 5'd0;
       layer <= 3'd0;
-      other <= 3'd0;
+      other_step <= 4'd0;
       rank_count <= 3'd0;
       order <= 24'd0;
       order_done <= 1'b0;
@@ -472,7 +515,7 @@ module top_order
         QUOTIENT_WAIT: begin
           if (!divide_busy) begin
             layer <= layer + 3'd1;
-            other <= 3'd0;
+            other_step <= 4'd0;
             rank_count <= 3'd0;
             if (layer == 3'd7) begin
               state <= RANK;
@@ -483,21 +526,30 @@ module top_order
         end
 
         RANK: begin
-          other <= other + 3'd1;
-          if (other == 3'd7) begin
+          other_step <= other_step + 4'd1;
+          if (other_step == 4'd8) begin
             for (int r = 0; r < 8; r++) begin
               if (final_rank == 3'(r)) begin
                 order[3*r +: 3] <= layer;
               end
             end
             layer <= layer + 3'd1;
+            other_step <= 4'd0;
             rank_count <= 3'd0;
             if (layer == 3'd7) begin
-              state <= RECIPROCAL;
+              state <= SELECT;
             end
-          end else begin
-            rank_count <= rank_count + 3'(ahead(quality[other], quality[layer], other, layer));
+          end else if (ahead_valid) begin
+            rank_count <= rank_count + 3'(ahead_q);
           end
+        end
+
+        SELECT: begin
+          state <= LENGTH;
+        end
+
+        LENGTH: begin
+          state <= RECIPROCAL;
         end
 
         RECIPROCAL: begin
@@ -518,7 +570,7 @@ module top_order
             if (rank_count == 3'd7) begin
               state <= FINISH;
             end else begin
-              state <= RECIPROCAL;
+              state <= SELECT;
             end
           end
         end
@@ -545,16 +597,35 @@ module top_order
     end
   end
 
-  // Form the order-table word; its inputs hold still while the write waits
+  // Compare each other layer's quality with this layer's, a cycle ahead of the count
   always_ff @(posedge clk) begin
-    if (state == RECIPROCAL) begin
-      bit_length <= length_of(ranked_diagonal);
+    if (!rst_n) begin
+      ahead_valid <= 1'b0;
+    end else begin
+      ahead_valid <= state == RANK && other_step < 4'd8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_q <= ahead(quality[other_step[2:0]], quality[layer], other_step[2:0], layer);
+  end
+
+  // Form the order-table word in steps ahead of the division: the rank's layer, then its
+  // diagonal, bit length and scale. The fields hold still while the write waits.
+  always_ff @(posedge clk) begin
+    if (state == SELECT) begin
+      ranked_layer <= order[3*rank_count +: 3];
+    end
+    if (state == LENGTH) begin
+      ranked_diagonal <= diagonal[ranked_layer];
+      bit_length <= length_of(diagonal[ranked_layer]);
+      ranked_weight <= quality[ranked_layer] >= 16'd1020 ? 8'd255 : quality[ranked_layer][9:2];
     end
   end
 
   assign write_data = {8'd0,
                        rank_count == 3'd0 ? order : 24'd0,
-                       quality[ranked_layer] >= 16'd1020 ? 8'd255 : quality[ranked_layer][9:2],
+                       ranked_weight,
                        bit_length,
                        bit_length == 5'd0 ? 16'd0 : quotient,
                        ranked_layer};

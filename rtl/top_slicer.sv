@@ -96,8 +96,8 @@ module top_slicer
   logic [2:0]  s1_rank;
   logic [23:0] s1_order;
 
-  // stages 2 to 11
-  logic [11:2] stage_valid;
+  // stages 2 to 12
+  logic [12:2] stage_valid;
   logic        s2_last;
   logic [3:0]  s2_slot;
   logic [2:0]  s2_rank;
@@ -113,10 +113,8 @@ module top_slicer
   logic        s3_zero;
   logic [7:0]  s3_weight;
   token_t      s4_token;
-  logic [28:0] s4_low_i;
-  logic [28:0] s4_high_i;
-  logic [28:0] s4_low_q;
-  logic [28:0] s4_high_q;
+  logic [24:0] s4_part_i [4];
+  logic [24:0] s4_part_q [4];
   logic [5:0]  s4_shift;
   logic        s4_zero;
   logic [7:0]  s4_weight;
@@ -145,10 +143,12 @@ module top_slicer
   logic [10:0] s8_magnitude_q;
   logic [7:0]  s8_weight;
 
-  // soft-bit stages 9 to 11
+  // soft-bit stages 9 to 12
   soft_t       s9_token;
-  logic [18:0] s9_product_i;
-  logic [18:0] s9_product_q;
+  logic [14:0] s9_low_i;
+  logic [14:0] s9_high_i;
+  logic [14:0] s9_low_q;
+  logic [14:0] s9_high_q;
   logic        s9_negative_i;
   logic        s9_negative_q;
   logic        s9_outer_i;
@@ -157,10 +157,20 @@ module top_slicer
   logic [12:0] s9_weight_32;
   logic [14:0] s9_weight_96;
   soft_t       s10_token;
-  logic [19:0] s10_scaled_i [3];
-  logic [19:0] s10_scaled_q [3];
+  logic [18:0] s10_product_i;
+  logic [18:0] s10_product_q;
+  logic        s10_negative_i;
+  logic        s10_negative_q;
+  logic        s10_outer_i;
+  logic        s10_outer_q;
+  logic [13:0] s10_weight_64;
+  logic [12:0] s10_weight_32;
+  logic [14:0] s10_weight_96;
   soft_t       s11_token;
-  logic [31:0] s11_word;
+  logic [19:0] s11_scaled_i [3];
+  logic [19:0] s11_scaled_q [3];
+  soft_t       s12_token;
+  logic [31:0] s12_word;
 
   // first-token queue
   logic [7:0]  cycle;
@@ -205,7 +215,7 @@ module top_slicer
       stage_valid <= '0;
       gram_sum_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[10:2], s1_data};
+      stage_valid <= {stage_valid[11:2], s1_data};
       gram_sum_valid <= s1_gram;
     end
   end
@@ -282,23 +292,25 @@ module top_slicer
     s3_weight <= table_data[31:24];
   end
 
-  // Stage 4: multiply by the two bytes of the reciprocal
+  // Stage 4: multiply by the four nibbles of the reciprocal
   always_ff @(posedge clk) begin
     s4_token <= s3_token;
-    s4_low_i <= 29'($signed(s3_sum_i) * $signed({1'b0, s3_scale[7:0]}));
-    s4_high_i <= 29'($signed(s3_sum_i) * $signed({1'b0, s3_scale[15:8]}));
-    s4_low_q <= 29'($signed(s3_sum_q) * $signed({1'b0, s3_scale[7:0]}));
-    s4_high_q <= 29'($signed(s3_sum_q) * $signed({1'b0, s3_scale[15:8]}));
+    for (int n = 0; n < 4; n++) begin
+      s4_part_i[n] <= 25'($signed(s3_sum_i) * $signed({1'b0, s3_scale[4*n +: 4]}));
+      s4_part_q[n] <= 25'($signed(s3_sum_q) * $signed({1'b0, s3_scale[4*n +: 4]}));
+    end
     s4_shift <= s3_shift;
     s4_zero <= s3_zero;
     s4_weight <= s3_weight;
   end
 
-  // Stage 5: add the byte products
+  // Stage 5: add the nibble products
   always_ff @(posedge clk) begin
     s5_token <= s4_token;
-    s5_product_i <= 37'($signed(s4_low_i)) + (37'($signed(s4_high_i)) << 8);
-    s5_product_q <= 37'($signed(s4_low_q)) + (37'($signed(s4_high_q)) << 8);
+    s5_product_i <= 37'($signed(s4_part_i[0])) + (37'($signed(s4_part_i[1])) << 4)
+                  + (37'($signed(s4_part_i[2])) << 8) + (37'($signed(s4_part_i[3])) << 12);
+    s5_product_q <= 37'($signed(s4_part_q[0])) + (37'($signed(s4_part_q[1])) << 4)
+                  + (37'($signed(s4_part_q[2])) << 8) + (37'($signed(s4_part_q[3])) << 12);
     s5_shift <= s4_shift;
     s5_zero <= s4_zero;
     s5_weight <= s4_weight;
@@ -426,14 +438,17 @@ module top_slicer
 
   assign chain_in_valid = chain_in_valid_q && rst_n;
 
-  // Stage 9: |x|*c. The three weighted soft values follow from it exactly:
-  // x*c = +-|x|c, (64-|x|)c = 64c - |x|c, and (32-||x|-64|)c = 96c - |x|c or |x|c - 32c.
+  // Stages 9 and 10: |x|*c, in two nibble products and their sum. The three weighted soft
+  // values follow from it exactly: x*c = +-|x|c, (64-|x|)c = 64c - |x|c, and
+  // (32-||x|-64|)c = 96c - |x|c or |x|c - 32c.
   always_ff @(posedge clk) begin
     s9_token.slot <= s8_token.slot;
     s9_token.rank <= s8_token.rank;
     s9_token.soft_slot <= s8_token.soft_slot;
-    s9_product_i <= s8_magnitude_i * s8_weight;
-    s9_product_q <= s8_magnitude_q * s8_weight;
+    s9_low_i <= s8_magnitude_i * s8_weight[3:0];
+    s9_high_i <= s8_magnitude_i * s8_weight[7:4];
+    s9_low_q <= s8_magnitude_q * s8_weight[3:0];
+    s9_high_q <= s8_magnitude_q * s8_weight[7:4];
     s9_negative_i <= s8_negative_i;
     s9_negative_q <= s8_negative_q;
     s9_outer_i <= s8_magnitude_i >= 11'd64;
@@ -443,15 +458,28 @@ module top_slicer
     s9_weight_96 <= 15'({s8_weight, 6'd0}) + 15'({s8_weight, 5'd0});
   end
 
-  // Stage 10: weighted soft values
   always_ff @(posedge clk) begin
     s10_token <= s9_token;
-    s10_scaled_i[0] <= s9_negative_i ? -20'(s9_product_i) : 20'(s9_product_i);
-    s10_scaled_q[0] <= s9_negative_q ? -20'(s9_product_q) : 20'(s9_product_q);
-    s10_scaled_i[1] <= 20'(s9_weight_64) - 20'(s9_product_i);
-    s10_scaled_q[1] <= 20'(s9_weight_64) - 20'(s9_product_q);
-    s10_scaled_i[2] <= s9_outer_i ? 20'(s9_weight_96) - 20'(s9_product_i) : 20'(s9_product_i) - 20'(s9_weight_32);
-    s10_scaled_q[2] <= s9_outer_q ? 20'(s9_weight_96) - 20'(s9_product_q) : 20'(s9_product_q) - 20'(s9_weight_32);
+    s10_product_i <= 19'(s9_low_i) + (19'(s9_high_i) << 4);
+    s10_product_q <= 19'(s9_low_q) + (19'(s9_high_q) << 4);
+    s10_negative_i <= s9_negative_i;
+    s10_negative_q <= s9_negative_q;
+    s10_outer_i <= s9_outer_i;
+    s10_outer_q <= s9_outer_q;
+    s10_weight_64 <= s9_weight_64;
+    s10_weight_32 <= s9_weight_32;
+    s10_weight_96 <= s9_weight_96;
+  end
+
+  // Stage 11: weighted soft values
+  always_ff @(posedge clk) begin
+    s11_token <= s10_token;
+    s11_scaled_i[0] <= s10_negative_i ? -20'(s10_product_i) : 20'(s10_product_i);
+    s11_scaled_q[0] <= s10_negative_q ? -20'(s10_product_q) : 20'(s10_product_q);
+    s11_scaled_i[1] <= 20'(s10_weight_64) - 20'(s10_product_i);
+    s11_scaled_q[1] <= 20'(s10_weight_64) - 20'(s10_product_q);
+    s11_scaled_i[2] <= s10_outer_i ? 20'(s10_weight_96) - 20'(s10_product_i) : 20'(s10_product_i) - 20'(s10_weight_32);
+    s11_scaled_q[2] <= s10_outer_q ? 20'(s10_weight_96) - 20'(s10_product_q) : 20'(s10_product_q) - 20'(s10_weight_32);
   end
 
   // Saturate scaled soft values to six and five bits
@@ -479,15 +507,15 @@ module top_slicer
     end
   endfunction
 
-  // Stage 11: soft word
+  // Stage 12: soft word
   always_ff @(posedge clk) begin
-    s11_token <= s10_token;
-    s11_word <= {saturate_level(s10_scaled_q[2]),
-                 saturate_level(s10_scaled_i[2]),
-                 saturate_level(s10_scaled_q[1]),
-                 saturate_level(s10_scaled_i[1]),
-                 saturate_sign(s10_scaled_q[0]),
-                 saturate_sign(s10_scaled_i[0])};
+    s12_token <= s11_token;
+    s12_word <= {saturate_level(s11_scaled_q[2]),
+                 saturate_level(s11_scaled_i[2]),
+                 saturate_level(s11_scaled_q[1]),
+                 saturate_level(s11_scaled_i[1]),
+                 saturate_sign(s11_scaled_q[0]),
+                 saturate_sign(s11_scaled_i[0])};
   end
 
   // Hold even ranks per slot and write them with the odd rank
@@ -495,7 +523,7 @@ module top_slicer
     logic even_enable;
     logic even_clock;
 
-    assign even_enable = (stage_valid[11] && !s11_token.rank[0] && s11_token.slot == 4'(s)) || !rst_n;
+    assign even_enable = (stage_valid[12] && !s12_token.rank[0] && s12_token.slot == 4'(s)) || !rst_n;
 
     clock_gate u_even_gate (
       .clk         (clk),
@@ -507,14 +535,14 @@ module top_slicer
     logic [31:0] bank;
 
     always_ff @(posedge even_clock) begin
-      bank <= s11_word;
+      bank <= s12_word;
     end
 
     assign even_word[s] = bank;
   end
 
-  assign soft_write = stage_valid[11] && s11_token.rank[0];
-  assign soft_address = {s11_token.soft_slot, s11_token.rank[2:1]};
-  assign soft_data = {s11_word, even_word[s11_token.slot]};
+  assign soft_write = stage_valid[12] && s12_token.rank[0];
+  assign soft_address = {s12_token.soft_slot, s12_token.rank[2:1]};
+  assign soft_data = {s12_word, even_word[s12_token.slot]};
 
 endmodule

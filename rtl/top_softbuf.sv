@@ -43,6 +43,7 @@ module top_softbuf
   logic [63:0]  complete;
   logic [5:0]   head;
   logic [6:0]   count;
+  logic [6:0]   count_next;
   logic         release_entry;
   logic [63:0]  group_match;
 
@@ -74,7 +75,10 @@ module top_softbuf
   logic [38:0]  skid_payload;
   logic         take;
 
-  // Track launched resource elements
+  // Track launched resource elements. The room flag is registered from the next count, so
+  // the launch sees a flop and the same value as a compare of the count.
+  assign count_next = count + 7'(event_valid) - 7'(release_entry);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupied <= 64'd0;
@@ -82,6 +86,7 @@ module top_softbuf
       soft_slot <= 6'd0;
       head <= 6'd0;
       count <= 7'd0;
+      soft_room <= 1'b1;
     end else begin
       if (event_valid) begin
         occupied[soft_slot] <= 1'b1;
@@ -95,7 +100,8 @@ module top_softbuf
         occupied[head] <= 1'b0;
         head <= head + 6'd1;
       end
-      count <= count + 7'(event_valid) - 7'(release_entry);
+      count <= count_next;
+      soft_room <= count_next != 7'(SOFT_SLOTS);
     end
   end
 
@@ -105,8 +111,6 @@ module top_softbuf
       entry_sos[soft_slot] <= event_sos;
     end
   end
-
-  assign soft_room = count != 7'(SOFT_SLOTS);
 
   // Look for the queried group among launched entries
   always_comb begin

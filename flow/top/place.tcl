@@ -1,6 +1,7 @@
 # Top-level placement
 source flow/top/settings.tcl
 source flow/top/scan.tcl
+source flow/top/fanout.tcl
 
 # Read the grid and both corners
 define_corners SS FF
@@ -26,18 +27,21 @@ read_sdc constraints/sic_top.func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# Spread the cells
+# Spread the cells for timing
+# The placer's own trial repairs are not kept: they chain high-fanout nets.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
-global_placement -density 0.45 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
 # Stitch the scan chains by location
 scan_stitch $scan_chains $top_dir/reports/scan_chains.txt
 global_connect
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports and the high-fanout nets, then repair slew, capacitance, fanout and setup
 estimate_parasitics -placement
 buffer_ports
-repair_design
+buffer_high_fanout 48 16
+repair_design -max_wire_length 100
+repair_timing -setup -repair_tns 100 -max_utilization 75
 
 # Put the repair buffers into the fences: a unit's own by name, and any other by where it stands
 # (port buffers from the core's edge), since the legaliser keeps cells of no group out of the fences

@@ -23,6 +23,9 @@ set node_memories {fakeram_256x128 fakeregfile_64x64}
 
 # Outputs
 set top_dir build/sic_top
+if {[info exists ::env(TOP_DIR)]} {
+  set top_dir $::env(TOP_DIR)
+}
 
 # Floorplan targets
 set channel_um 12.0
