@@ -12,7 +12,7 @@ NODE_RTL := rtl/sic_pkg.sv $(filter-out rtl/sic_pkg.sv,$(sort $(wildcard rtl/*.s
 export THREADS FLOW_HOME
 export BUILD_DIR := $(NODE_BUILD)
 
-.PHONY: node-synth node-floorplan node-pdn node-place force
+.PHONY: node-synth node-floorplan node-pdn node-place node-cts node-route node-final node-gds node-views force
 
 # Stage stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -34,6 +34,21 @@ $(NODE_BUILD)/pdn.hash: $(NODE_BUILD)/2_floorplan.odb $(NODE_FLOW)/pdn.tcl force
 
 $(NODE_BUILD)/place.hash: $(NODE_BUILD)/2_pdn.odb $(NODE_FLOW)/place.tcl $(NODE_FLOW)/scan.tcl \
   constraints/sic_node.func.sdc force
+	$(stamp)
+
+$(NODE_BUILD)/cts.hash: $(NODE_BUILD)/3_place.odb $(NODE_FLOW)/cts.tcl constraints/sic_node.func.sdc force
+	$(stamp)
+
+$(NODE_BUILD)/route.hash: $(NODE_BUILD)/4_cts.odb $(NODE_FLOW)/route.tcl constraints/sic_node.func.sdc force
+	$(stamp)
+
+$(NODE_BUILD)/final.hash: $(NODE_BUILD)/5_route.odb $(NODE_FLOW)/finish.tcl force
+	$(stamp)
+
+$(NODE_BUILD)/gds.hash: $(NODE_BUILD)/6_final.def $(NODE_FLOW)/gds.py force
+	$(stamp)
+
+$(NODE_BUILD)/views.hash: $(NODE_BUILD)/6_final.odb $(NODE_FLOW)/abstract.tcl constraints/sic_node.func.sdc force
 	$(stamp)
 
 force: ;
@@ -58,19 +73,64 @@ $(NODE_BUILD)/3_place.odb: $(NODE_BUILD)/place.hash
 	openroad -no_init -exit $(NODE_FLOW)/place.tcl 2>&1 | tee $(NODE_BUILD)/logs/3_place.log > /dev/null
 	@cat $(NODE_BUILD)/reports/place_timing.txt
 
+$(NODE_BUILD)/4_cts.odb: $(NODE_BUILD)/cts.hash
+	@mkdir -p $(NODE_BUILD)/logs
+	openroad -no_init -exit $(NODE_FLOW)/cts.tcl 2>&1 | tee $(NODE_BUILD)/logs/4_cts.log > /dev/null
+	@cat $(NODE_BUILD)/reports/cts_timing.txt
+
+# Detailed routing runs on 8 threads, the rest of the stage on THREADS
+$(NODE_BUILD)/5_route.odb: $(NODE_BUILD)/route.hash
+	@mkdir -p $(NODE_BUILD)/logs
+	ROUTE_THREADS=8 openroad -no_init -exit $(NODE_FLOW)/route.tcl 2>&1 | tee $(NODE_BUILD)/logs/5_route.log > /dev/null
+	@cat $(NODE_BUILD)/reports/grt_timing.txt
+
+$(NODE_BUILD)/6_final.odb: $(NODE_BUILD)/final.hash
+	@mkdir -p $(NODE_BUILD)/logs
+	openroad -no_init -exit $(NODE_FLOW)/finish.tcl 2>&1 | tee $(NODE_BUILD)/logs/6_final.log > /dev/null
+	@cat $(NODE_BUILD)/reports/final_timing.txt
+
+$(NODE_BUILD)/6_final.def $(NODE_BUILD)/6_final.v: $(NODE_BUILD)/6_final.odb
+	@test -f $@
+
+# The fake memories have no layout in the kit and stay empty cells in the GDS
+$(NODE_BUILD)/6_final.gds: $(NODE_BUILD)/gds.hash
+	@mkdir -p $(NODE_BUILD)/logs
+	$(PYTHON_EXE) $(NODE_FLOW)/gds.py --def $(NODE_BUILD)/6_final.def --top sic_node --out $@ \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  2>&1 | tee $(NODE_BUILD)/logs/6_gds.log | grep '^gds:'
+
+# Hand-off views of the routed node, one corner per session, in a folder of their own
+# The top reads them with NODE_VIEWS=$(NODE_BUILD)/views; node-abstract keeps the placed views.
+NODE_FINAL_VIEWS := $(NODE_BUILD)/views
+$(NODE_FINAL_VIEWS)/sic_node_%.lib: $(NODE_BUILD)/views.hash
+	@mkdir -p $(NODE_BUILD)/logs $(NODE_FINAL_VIEWS)
+	CORNER=$* VIEW_SOURCE=6_final VIEW_DIR=$(NODE_FINAL_VIEWS) openroad -no_init -exit $(NODE_FLOW)/abstract.tcl 2>&1 \
+	  | tee $(NODE_BUILD)/logs/7_views_$*.log | grep '^abstract:'
+
+$(NODE_FINAL_VIEWS)/sic_node.lef: $(NODE_FINAL_VIEWS)/sic_node_SS.lib
+	@test -f $@
+
 node-synth: $(NODE_BUILD)/synth.v
 node-floorplan: $(NODE_BUILD)/2_floorplan.odb
 node-pdn: $(NODE_BUILD)/2_pdn.odb
 node-place: $(NODE_BUILD)/3_place.odb
+node-cts: $(NODE_BUILD)/4_cts.odb
+node-route: $(NODE_BUILD)/5_route.odb
+node-final: $(NODE_BUILD)/6_final.odb
+node-gds: $(NODE_BUILD)/6_final.gds
+node-views: $(NODE_FINAL_VIEWS)/sic_node.lef $(NODE_FINAL_VIEWS)/sic_node_SS.lib $(NODE_FINAL_VIEWS)/sic_node_TT.lib \
+  $(NODE_FINAL_VIEWS)/sic_node_FF.lib
 
 # ================================================================ node views and top level
-# The top's targets. NODE_VIEWS may point the top at another set of node views.
+# The top's targets. NODE_VIEWS may point the top at another set of node views, and TOP_BUILD
+# at another build folder.
 
-TOP_BUILD := build/sic_top
+TOP_BUILD ?= build/sic_top
 TOP_FLOW := flow/top
 NODE_VIEWS ?= $(NODE_BUILD)
 TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
 NODE_VIEW_FILES := $(NODE_VIEWS)/sic_node.lef $(NODE_VIEWS)/sic_node_SS.lib $(NODE_VIEWS)/sic_node_FF.lib
+TOP_ENV := NODE_DIR=$(NODE_VIEWS) TOP_DIR=$(TOP_BUILD)
 
 .PHONY: node-abstract top-synth top-floorplan top-pdn top-place top-picture
 
@@ -84,23 +144,40 @@ $(NODE_BUILD)/sic_node.lef: $(NODE_BUILD)/sic_node_SS.lib
 
 node-abstract: $(NODE_BUILD)/sic_node.lef $(NODE_BUILD)/sic_node_SS.lib $(NODE_BUILD)/sic_node_TT.lib $(NODE_BUILD)/sic_node_FF.lib
 
+# Top stage stamps, as the node's
+$(TOP_BUILD)/synth.hash: $(NODE_RTL) $(TOP_FLOW)/synth.tcl $(TOP_SETTINGS) $(NODE_VIEWS)/sic_node_SS.lib force
+	$(stamp)
+
+$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_SETTINGS) \
+  constraints/sic_top.func.sdc $(NODE_VIEW_FILES) force
+	$(stamp)
+
+$(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS) force
+	$(stamp)
+
+$(TOP_BUILD)/place.hash: $(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/fanout.tcl $(TOP_SETTINGS) \
+  constraints/sic_top.func.sdc $(NODE_VIEW_FILES) force
+	$(stamp)
+
 # Top stages
-$(TOP_BUILD)/synth.v: $(NODE_RTL) $(TOP_FLOW)/synth.tcl $(TOP_SETTINGS) $(NODE_VIEWS)/sic_node_SS.lib
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
 	@mkdir -p $(TOP_BUILD)/logs
-	NODE_DIR=$(NODE_VIEWS) yosys -c $(TOP_FLOW)/synth.tcl 2>&1 | tee $(TOP_BUILD)/logs/1_synth.log > /dev/null
+	$(TOP_ENV) yosys -c $(TOP_FLOW)/synth.tcl 2>&1 | tee $(TOP_BUILD)/logs/1_synth.log > /dev/null
 	@grep -A2 'Chip area for top module' $(TOP_BUILD)/reports/synth_stat.txt
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_SETTINGS) \
-  constraints/sic_top.func.sdc $(NODE_VIEW_FILES)
-	NODE_DIR=$(NODE_VIEWS) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/floorplan.tcl 2>&1 \
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.hash
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/floorplan.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/2_floorplan.log | grep -E '^(die|fence|scan:)'
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
-	NODE_DIR=$(NODE_VIEWS) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/pdn.tcl 2>&1 \
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/pdn.hash
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/pdn.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/2_pdn.log | grep -E 'PSM-0040|PDN-0001'
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl constraints/sic_top.func.sdc
-	NODE_DIR=$(NODE_VIEWS) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/place.tcl 2>&1 \
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.hash
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/place.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/3_place.log | grep -E '^(fence|scan:)'
 	@cat $(TOP_BUILD)/reports/place_timing.txt
 
