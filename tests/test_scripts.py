@@ -15,7 +15,7 @@ LEFS = [f"{PLATFORM}/lef/asap7_tech_1x_201209.lef"] + [
 
 def run(command, **options):
     print("running", " ".join(command))
-    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, **options)
+    result = subprocess.run(command, capture_output=True, text=True, **{"cwd": ROOT, **options})
     print(result.stdout[-4000:])
     print(result.stderr[-2000:])
     return result
@@ -61,21 +61,20 @@ def test_reset_xcheck_fails_on_unreset_valid(tmp_path):
     assert "reset_xcheck: PASS beat_marker" in good.stdout
 
 
-def test_scan_shift_fails_on_broken_chain(tmp_path):
-    # synthesise the small block
+def synthesise(folder, sources, top):
+    """A gate netlist of RTL sources in RVT cells of the slow corner, with no scan flops."""
     libraries = []
     for group in ("SIMPLE", "INVBUF", "AO", "OA"):
         packed = sorted(f for f in os.listdir(f"{PLATFORM}/lib/NLDM")
                         if re.fullmatch(rf"asap7sc7p5t_{group}_RVT_SS_nldm_\d+\.lib\.gz", f))[0]
-        unpacked = tmp_path / f"{group}.lib"
+        unpacked = folder / f"{group}.lib"
         unpacked.write_bytes(gzip.decompress(open(f"{PLATFORM}/lib/NLDM/{packed}", "rb").read()))
         libraries.append(str(unpacked))
     sequential = f"{PLATFORM}/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
-    synthesised = tmp_path / "synth.v"
+    synthesised = folder / f"{top}_synth.v"
     script = "".join(f"read_liberty -lib {lib}\n" for lib in [sequential] + libraries)
-    script += (f"read_slang {ROOT}/rtl/clock_mux.sv {ROOT}/rtl/clock_gate.sv "
-               f"{CASES}/scan_shift_broken/scan_demo.sv --top scan_demo\n"
-               "synth -top scan_demo -flatten\n"
+    script += (f"read_slang {' '.join(str(source) for source in sources)} --top {top}\n"
+               f"synth -top {top} -flatten\n"
                f"dfflibmap -liberty {sequential} -dont_use DFFHQx4* -dont_use DFFLQ* -dont_use DFFASRHQN* "
                "-dont_use SDF* -dont_use DHL* -dont_use DLL* -dont_use ICG*\n"
                "abc " + " ".join(f"-liberty {lib}" for lib in libraries) + " -dont_use *xp*_ASAP7*\n"
@@ -83,8 +82,25 @@ def test_scan_shift_fails_on_broken_chain(tmp_path):
                "hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L\n"
                "opt_clean -purge\ninsbuf -buf BUFx2_ASAP7_75t_R A Y\nopt_clean -purge\n"
                f"write_verilog -noattr {synthesised}\n")
-    (tmp_path / "synth.ys").write_text(script)
-    assert run(["yosys", "-q", "-s", str(tmp_path / "synth.ys")]).returncode == 0
+    (folder / f"{top}_synth.ys").write_text(script)
+    assert run(["yosys", "-q", "-s", str(folder / f"{top}_synth.ys")]).returncode == 0
+    return synthesised
+
+
+def as_routed(text):
+    """Netlist text as a layout writes it: supply pins on every cell, and tap, fill and decap cells."""
+    text = re.sub(r"^(\s*\w+_ASAP7_75t_\w+\s+\S+\s*\()", r"\1.VDD(VDD),\n    .VSS(VSS),\n    ", text, flags=re.M)
+    physical = (" TAPCELL_ASAP7_75t_R PHY_EDGE_ROW_0_Left_1 (.VDD(VDD),\n    .VSS(VSS));\n"
+                " TAPCELL_WITH_FILLER_ASAP7_75t_L TAP_2 ();\n"
+                " DECAPx2b_ASAP7_75t_SL FILLER_0_3 ();\n"
+                " FILLERxp5_ASAP7_75t_R FILLER_0_4 ();\n")
+    text = re.sub(r"^(module [^;]*;)", r"\1\n wire VDD;\n wire VSS;", text, count=1, flags=re.M)
+    return re.sub(r"^endmodule", lambda found: physical + "endmodule", text, flags=re.M)
+
+
+def test_scan_shift_fails_on_broken_chain(tmp_path):
+    synthesised = synthesise(tmp_path, [f"{ROOT}/rtl/clock_mux.sv", f"{ROOT}/rtl/clock_gate.sv",
+                                        f"{CASES}/scan_shift_broken/scan_demo.sv"], "scan_demo")
 
     # swap and stitch with the node flow's own scan procedures, on a grid placement
     stitched = tmp_path / "stitched.v"
@@ -158,3 +174,297 @@ def test_hold_buffers_fails_on_hold_heavy_block(tmp_path):
     good = openroad(str(tmp_path / "good.tcl"), f"source {script}\n", {"ODB": light})
     assert good.returncode == 0
     assert "hold_buffers: PASS" in good.stdout
+
+
+def test_reset_xcheck_fails_on_routed_unreset_valid(tmp_path):
+    script = os.path.join(ROOT, "scripts", "reset_xcheck.py")
+    case = os.path.join(CASES, "reset_xcheck_bad")
+    good = tmp_path / "beat_marker_final.v"
+    good.write_text(as_routed(synthesise(tmp_path, [os.path.join(case, "beat_marker.sv")], "beat_marker").read_text()))
+    passed = run([sys.executable, script, "--top", "beat_marker", "--netlist", str(good), "--work", str(tmp_path / "good")])
+    assert passed.returncode == 0
+    assert "4 fill, tap and decap cells" in passed.stdout
+    assert "reset_xcheck: PASS beat_marker" in passed.stdout
+    bad = tmp_path / "beat_marker_noreset_final.v"
+    bad.write_text(as_routed(synthesise(tmp_path, [os.path.join(case, "beat_marker_noreset.sv")],
+                                        "beat_marker_noreset").read_text()))
+    failed = run([sys.executable, script, "--top", "beat_marker_noreset", "--netlist", str(bad),
+                  "--work", str(tmp_path / "bad")])
+    assert failed.returncode == 1
+    assert "FAIL out_valid is X or Z after reset release" in failed.stdout
+
+
+# Two chains per node, one of two flops and one of one, each ending on a lockup latch
+NODE_CHAIN_NETLIST = """module sic_node (clk_scan, scan_en, scan_in, scan_mode, scan_out);
+ input clk_scan;
+ input scan_en;
+ input [1:0] scan_in;
+ input scan_mode;
+ output [1:0] scan_out;
+ wire f0_q;
+ wire f1_q;
+ wire f2_q;
+ SDFHx1_ASAP7_75t_L f0 (.CLK(clk_scan), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(f0_q));
+ SDFHx1_ASAP7_75t_L f1 (.CLK(clk_scan), .D(1'b0), .SE(scan_en), .SI(f0_q), .QN(f1_q));
+ DLLx1_ASAP7_75t_R lockup0 (.CLK(clk_scan), .D(f1_q), .Q(scan_out[0]));
+ SDFHx1_ASAP7_75t_R f2 (.CLK(clk_scan), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(f2_q));
+ DLLx1_ASAP7_75t_R lockup1 (.CLK(clk_scan), .D(f2_q), .Q(scan_out[1]));
+endmodule
+"""
+NODE_CHAINS = "0 0 f0 clk\n0 1 f1 clk\n0 2 lockup0 clk\n1 0 f2 clk\n1 1 lockup1 clk\n"
+
+
+def top_chain_netlist(nodes):
+    """A top whose chains pass its own flops and then the nodes in the given order."""
+    lines = ["module sic_top (clk_scan, scan_en, scan_in, scan_mode, scan_out);", " input clk_scan;",
+             " input scan_en;", " input [1:0] scan_in;", " input scan_mode;", " output [1:0] scan_out;",
+             " wire t0_q;", " wire t1_q;", " wire t2_q;"]
+    lines += [f" wire [1:0] link{index};" for index in range(len(nodes))]
+    lines += [" SDFHx1_ASAP7_75t_R t0 (.CLK(clk_scan), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(t0_q));",
+              " SDFHx1_ASAP7_75t_R t1 (.CLK(clk_scan), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(t1_q));",
+              " SDFHx1_ASAP7_75t_R t2 (.CLK(clk_scan), .D(1'b0), .SE(scan_en), .SI(t1_q), .QN(t2_q));"]
+    previous = "{t2_q, t0_q}"
+    for index, node in enumerate(nodes):
+        lines.append(f" sic_node {node} (.clk_scan(clk_scan), .scan_en(scan_en), .scan_mode(scan_mode), "
+                     f".scan_in({previous}), .scan_out(link{index}));")
+        previous = f"link{index}"
+    lines += [f" assign scan_out = {previous};", "endmodule", ""]
+    return "\n".join(lines)
+
+
+def top_chain_list(nodes):
+    """The top's chain list: chain 0 through t0, chain 1 through t1 and t2, each then through the nodes."""
+    lines = ["0 0 t0 clk"] + [f"0 {1 + index} {name} sic_node" for index, name in enumerate(nodes)]
+    lines += ["1 0 t1 clk", "1 1 t2 clk"] + [f"1 {2 + index} {name} sic_node" for index, name in enumerate(nodes)]
+    return "\n".join(lines) + "\n"
+
+
+def test_scan_shift_fails_on_top_chain_out_of_node_order(tmp_path):
+    nodes = ["u_node0", "u_node1", "u_node2", "u_node3"]
+    top = tmp_path / "top_final.v"
+    top.write_text(as_routed(top_chain_netlist(nodes)))
+    node = tmp_path / "node_final.v"
+    node.write_text(as_routed(NODE_CHAIN_NETLIST))
+    node_chains = tmp_path / "node_chains.txt"
+    node_chains.write_text(NODE_CHAINS)
+    script = os.path.join(ROOT, "scripts", "scan_shift.py")
+    arguments = ["--top", "sic_top", "--netlist", str(top), "--netlist", str(node), "--node-chains", str(node_chains)]
+
+    # chains through the top's own flops, then node0 to node3
+    chains = tmp_path / "top_chains.txt"
+    chains.write_text(top_chain_list(nodes))
+    good = run([sys.executable, script, *arguments, "--chains", str(chains), "--work", str(tmp_path / "good")])
+    assert good.returncode == 0
+    assert "every chain runs through the top's own elements, then u_node0, u_node1, u_node2, u_node3" in good.stdout
+    assert "chain 0: 9 flops, 4 lockup latches, inverting" in good.stdout
+    assert "scan_shift: PASS sic_top" in good.stdout
+
+    # a top wired and listed with node1 ahead of node0 on both chains still shifts, and fails the order
+    swapped = ["u_node1", "u_node0", "u_node2", "u_node3"]
+    top.write_text(as_routed(top_chain_netlist(swapped)))
+    chains.write_text(top_chain_list(swapped))
+    bad = run([sys.executable, script, *arguments, "--chains", str(chains), "--work", str(tmp_path / "bad")])
+    assert bad.returncode == 1
+    assert "FAIL chain 0 passes u_node1, u_node0, u_node2, u_node3" in bad.stdout
+    assert "scan_shift: FAIL sic_top, 2 chains broken" in bad.stdout
+
+
+def cell_design(name, ports, cells):
+    """Verilog and a lumped SPEF of a small netlist.
+
+    Ports are (direction, name); cells are (master, instance, {pin: net}), where pins Y, Q, QN and
+    d_out drive their nets.
+    """
+    drivers = {"Y", "Q", "QN", "d_out"}
+    nets = {}
+    for direction, port in ports:
+        nets.setdefault(port, []).append(f"*P {port} {'I' if direction == 'input' else 'O'}")
+    for master, instance, pins in cells:
+        for pin, net in pins.items():
+            nets.setdefault(net, []).append(f"*I {instance}:{pin} {'O' if pin in drivers else 'I'}")
+    lines = [f"module {name} ({', '.join(port for direction, port in ports)});"]
+    lines += [f" {direction} {port};" for direction, port in ports]
+    lines += [f" wire {net};" for net in nets if net not in dict((port, 1) for direction, port in ports)]
+    for master, instance, pins in cells:
+        lines.append(f" {master} {instance} (" + ", ".join(f".{pin}({net})" for pin, net in pins.items()) + ");")
+    lines.append("endmodule")
+    spef = ["*SPEF \"IEEE 1481-1998\"", f"*DESIGN \"{name}\"", "*DATE \"0\"", "*VENDOR \"test\"", "*PROGRAM \"test\"",
+            "*VERSION \"0\"", "*DESIGN_FLOW \"PIN_CAP NONE\"", "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+            "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 KOHM", "*L_UNIT 1 UH", "", "*PORTS"]
+    spef += [f"{port} {'I' if direction == 'input' else 'O'}" for direction, port in ports]
+    for net, connections in nets.items():
+        spef += ["", f"*D_NET {net} 1.0", "*CONN", *connections, "*CAP", f"1 {connections[0].split()[1]} 1.0", "*END"]
+    return "\n".join(lines) + "\n", "\n".join(spef) + "\n"
+
+
+def write_output(folder, design):
+    """A level's results laid out as signoff writes them: layout/final.v and parasitics/CORNER.spef."""
+    netlist, spef = design
+    (folder / "layout").mkdir(parents=True, exist_ok=True)
+    (folder / "parasitics").mkdir(parents=True, exist_ok=True)
+    (folder / "layout" / "final.v").write_text(netlist)
+    for corner in ("SS", "FF"):
+        (folder / "parasitics" / f"{corner}.spef").write_text(spef)
+    return folder
+
+
+def clocked_node(late_buffers):
+    """A node of three clk_core flops and a clk_fe flop; u_late sits behind a chain of buffers."""
+    cells = [("BUFx2_ASAP7_75t_R", "u_root", {"A": "clk_core", "Y": "c0"})]
+    cells += [("BUFx2_ASAP7_75t_R", f"u_delay{index}", {"A": f"c{index}", "Y": f"c{index + 1}"})
+              for index in range(late_buffers)]
+    cells += [("DFFHQNx1_ASAP7_75t_R", "u_early", {"CLK": "c0", "D": "d_in", "QN": "q0"}),
+              ("DFFHQNx1_ASAP7_75t_R", "u_plain", {"CLK": "c0", "D": "q0", "QN": "q1"}),
+              ("DFFHQNx1_ASAP7_75t_R", "u_late", {"CLK": f"c{late_buffers}", "D": "q1", "QN": "d_out"}),
+              ("DFFHQNx1_ASAP7_75t_R", "u_front", {"CLK": "clk_fe", "D": "d_in", "QN": "front_q"}),
+              ("BUFx2_ASAP7_75t_R", "u_front_out", {"A": "front_q", "Y": "front_out"})]
+    ports = [("input", "clk_core"), ("input", "clk_fe"), ("input", "d_in"), ("output", "d_out"),
+             ("output", "front_out")]
+    return cell_design("sic_node", ports, cells)
+
+
+CLOCK_SDC = """create_clock -name clk_core -period 888.9 [get_ports clk_core]
+create_clock -name clk_fe -period 2034.5 [get_ports clk_fe]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+"""
+
+
+def sta_script(script, environment):
+    return run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", os.path.join(ROOT, "scripts", script)],
+               env={**os.environ, **environment})
+
+
+def test_clock_tree_fails_on_skew_and_empty_group(tmp_path):
+    (tmp_path / "constraints").mkdir()
+    (tmp_path / "constraints" / "sic_node.func.sdc").write_text(CLOCK_SDC)
+    groups = tmp_path / "clock_groups.txt"
+    groups.write_text("# offset groups\nearly_flop  early  node  u_early/CLK\n")
+    settings = {"CONSTRAINTS": str(tmp_path / "constraints"), "CLOCK_GROUPS": str(groups)}
+
+    # balanced, at both corners
+    balanced = write_output(tmp_path / "balanced", clocked_node(0))
+    good = sta_script("clock_tree.tcl", {**settings, "NODE_OUT": str(balanced), "CORNER": ""})
+    assert good.returncode == 0
+    assert "clock_tree: PASS sic_node at SS" in good.stdout
+    assert "clock_tree: PASS sic_node at FF" in good.stdout
+    assert "clock_tree: PASS sic_node, SS and FF" in good.stdout
+
+    # u_late twelve buffers behind the others, and a group that matches nothing
+    groups.write_text("early_flop  early  node  u_early/CLK\nlost  late  node  u_nothing*/CLK\n")
+    skewed = write_output(tmp_path / "skewed", clocked_node(12))
+    bad = sta_script("clock_tree.tcl", {**settings, "NODE_OUT": str(skewed), "CORNER": "SS"})
+    assert bad.returncode == 1
+    verdict = [line for line in bad.stdout.splitlines() if line.startswith("clock_tree: FAIL")][-1]
+    assert "clk_core skew" in verdict
+    assert "group lost is empty" in verdict
+
+
+def test_clock_tree_fails_on_missing_and_unreadable_inputs(tmp_path):
+    (tmp_path / "constraints").mkdir()
+    (tmp_path / "constraints" / "sic_node.func.sdc").write_text(CLOCK_SDC)
+    settings = {"CONSTRAINTS": str(tmp_path / "constraints"), "CORNER": "SS"}
+    (tmp_path / "empty").mkdir()
+    missing = sta_script("clock_tree.tcl", {**settings, "NODE_OUT": str(tmp_path / "empty")})
+    assert missing.returncode == 1
+    assert "clock_tree: FAIL missing" in missing.stdout
+    broken = write_output(tmp_path / "broken", clocked_node(0))
+    (broken / "parasitics" / "SS.spef").write_text("*SPEF\nnot a parasitics file\n")
+    unreadable = sta_script("clock_tree.tcl", {**settings, "NODE_OUT": str(broken)})
+    assert unreadable.returncode == 1
+    assert "clock_tree: FAIL unreadable SPEF" in unreadable.stdout
+
+
+def flat_levels(folder, hops):
+    """A top whose own flop reaches a node's flop through hops buffers, and a node flop back to the top."""
+    node_cells = [("DFFHQNx1_ASAP7_75t_R", "u_capture", {"CLK": "clk_core", "D": "d_in", "QN": "n1"}),
+                  ("DFFHQNx1_ASAP7_75t_R", "u_launch", {"CLK": "clk_core", "D": "n1", "QN": "d_out"})]
+    node = cell_design("sic_node", [("input", "clk_core"), ("input", "d_in"), ("output", "d_out")], node_cells)
+    top_cells = [("DFFHQNx1_ASAP7_75t_R", "u_top_in", {"CLK": "clk_core", "D": "d_in", "QN": "a0"})]
+    top_cells += [("BUFx2_ASAP7_75t_R", f"u_hop{index}", {"A": f"a{index}", "Y": f"a{index + 1}"})
+                  for index in range(hops)]
+    top_cells += [("sic_node", "u_node0", {"clk_core": "clk_core", "d_in": f"a{hops}", "d_out": "b0"}),
+                  ("DFFHQNx1_ASAP7_75t_R", "u_top_out", {"CLK": "clk_core", "D": "b0", "QN": "d_out"})]
+    top = cell_design("sic_top", [("input", "clk_core"), ("input", "d_in"), ("output", "d_out")], top_cells)
+    return write_output(folder / "node", node), write_output(folder / "top", top)
+
+
+FLAT_SDC = """create_clock -name clk_core -period 888.9 [get_ports clk_core]
+set_input_delay 0 -clock clk_core [get_ports d_in]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+"""
+
+
+def test_flat_timing_fails_on_setup_across_levels(tmp_path):
+    constraints = tmp_path / "constraints"
+    constraints.mkdir()
+    (constraints / "sic_top.func.sdc").write_text(FLAT_SDC + "set_output_delay 0 -clock clk_core [get_ports d_out]\n")
+    settings = {"CONSTRAINTS": str(constraints), "MODE": "func", "CORNER": "SS", "REPORTS": str(tmp_path / "reports")}
+    node, top = flat_levels(tmp_path / "short", 2)
+    good = sta_script("flat_timing.tcl", {**settings, "NODE_OUT": str(node), "TOP_OUT": str(top)})
+    assert good.returncode == 0
+    assert "flat_timing: PASS func at SS" in good.stdout
+    node, top = flat_levels(tmp_path / "long", 80)
+    bad = sta_script("flat_timing.tcl", {**settings, "NODE_OUT": str(node), "TOP_OUT": str(top)})
+    assert bad.returncode == 1
+    assert "worst u_node0/u_capture/D" in bad.stdout
+    assert "flat_timing: FAIL func at SS: setup WNS -" in bad.stdout
+
+
+def test_flat_timing_fails_on_unconstrained_endpoint(tmp_path):
+    constraints = tmp_path / "constraints"
+    constraints.mkdir()
+    (constraints / "sic_top.func.sdc").write_text(FLAT_SDC)
+    node, top = flat_levels(tmp_path, 2)
+    unset = sta_script("flat_timing.tcl", {"NODE_OUT": "", "TOP_OUT": ""})
+    assert unset.returncode == 1
+    assert "flat_timing: FAIL set NODE_OUT and TOP_OUT" in unset.stdout
+    bad = sta_script("flat_timing.tcl", {"CONSTRAINTS": str(constraints), "MODE": "func", "CORNER": "SS",
+                                         "REPORTS": str(tmp_path / "reports"), "NODE_OUT": str(node), "TOP_OUT": str(top)})
+    assert bad.returncode == 1
+    assert "unconstrained d_out" in bad.stdout
+    assert "1 unconstrained endpoints" in bad.stdout
+
+
+def test_own_checks_fails_when_results_are_missing(tmp_path):
+    (tmp_path / "empty").mkdir()
+    environment = {**os.environ, "NODE_OUT": str(tmp_path / "empty"), "LOGS": str(tmp_path / "logs"),
+                   "NODE_CHAINS": str(tmp_path / "empty" / "scan_chains.txt")}
+    result = run(["bash", os.path.join(ROOT, "scripts", "own_checks.sh"), "node"], env=environment)
+    assert result.returncode == 1
+    rows = [line for line in result.stdout.splitlines()
+            if re.match(r"own_checks: node\s+\w+\s+(PASS|FAIL|ERROR)\s+\d+\s", line)]
+    assert len(rows) == 7
+    assert not [row for row in rows if " PASS " in row]
+    assert "own_checks: FAIL 7 of 7 checks failed or could not run" in result.stdout
+    usage = run(["bash", os.path.join(ROOT, "scripts", "own_checks.sh"), "everything"])
+    assert usage.returncode == 2
+
+
+def test_handoff_fails_on_missing_file(tmp_path):
+    build = tmp_path / "build"
+    out = tmp_path / "out"
+    (out / "parasitics").mkdir(parents=True)
+    (out / "layout").mkdir()
+    build.mkdir()
+    for name in ["6_final.gds", "sic_node.lef"] + [f"sic_node_{corner}.lib" for corner in ("SS", "TT", "FF")]:
+        (build / name).write_text(f"{name}\n")
+    for corner in ("SS", "TT", "FF"):
+        (out / "parasitics" / f"{corner}.spef").write_text(f"{corner}\n")
+    (out / "layout" / "final.v").write_text("module sic_node;\nendmodule\n")
+    environment = {**os.environ, "NODE_OUT": str(out), "NODE_BUILD": str(build), "HANDOFF": str(tmp_path / "handoff")}
+    script = os.path.join(ROOT, "scripts", "handoff.sh")
+
+    complete = run(["bash", script, "node"], env=environment)
+    assert complete.returncode == 0
+    assert "handoff: PASS node, 11 files" in complete.stdout
+    checked = run(["sha256sum", "-c", "MANIFEST.sha256"], cwd=str(tmp_path / "handoff" / "node"))
+    assert checked.returncode == 0
+    assert "sic_node.func.sdc: OK" in checked.stdout
+
+    (out / "parasitics" / "TT.spef").unlink()
+    partial = run(["bash", script, "node"], env=environment)
+    assert partial.returncode == 1
+    assert f"handoff: node missing {out}/parasitics/TT.spef" in partial.stdout
+    assert not (tmp_path / "handoff" / "node").exists()

@@ -1,0 +1,260 @@
+# Flat timing across the levels
+
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set kit_libraries $flow_home/platforms/asap7/lib/NLDM
+set memories {fakeram_256x128 fakeregfile_64x64 fakeram_256x64}
+set threads 4
+if {![info exists tool]} {
+  set tool flat_timing
+}
+
+proc say {text} {
+  puts "$::tool: $text"
+  flush stdout
+}
+
+proc finish {verdict text} {
+  say "$verdict $text"
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+proc captured {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  return $text
+}
+
+proc setting {name {default ""}} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
+# List the Liberty of one corner
+proc corner_libraries {corner} {
+  global kit_libraries memories
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      set path $kit_libraries/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$stamp.lib
+      lappend files [expr {[file exists $path] ? $path : "$path.gz"}]
+    }
+  }
+  foreach memory $memories {
+    lappend files $kit_libraries/$memory.lib
+  }
+  return $files
+}
+
+# Read parasitics onto the design or under an instance
+# A file that does not parse, or leaves more than 1 % of the drivers unannotated, stops the check.
+proc read_parasitics {files} {
+  set before [unannotated_drivers]
+  foreach {path instance} $files {
+    set options [expr {$instance eq "" ? {} : [list -path $instance]}]
+    if {[catch {read_spef {*}$options $path} message]} {
+      error "unreadable SPEF $path: $message"
+    }
+  }
+  set after [unannotated_drivers]
+  say [format "parasitics annotate %d of %d drivers" [expr {$before - $after}] $before]
+  if {$before == 0 || $after > 0.01 * $before} {
+    error "the SPEF leaves $after of $before drivers unannotated"
+  }
+}
+
+proc unannotated_drivers {} {
+  if {![regexp {Found (\d+) unannotated drivers} [captured report_parasitic_annotation] -> count]} {
+    error "report_parasitic_annotation gave no count"
+  }
+  return $count
+}
+
+# Read the node alone, or the top flat with its nodes
+proc read_levels {corner node_out top_out} {
+  set node_netlist $node_out/layout/final.v
+  set files [list $node_netlist]
+  set spefs [list $node_out/parasitics/$corner.spef]
+  if {$top_out ne ""} {
+    lappend files $top_out/layout/final.v
+    set spefs [list $top_out/parasitics/$corner.spef]
+  }
+  foreach path [concat [corner_libraries $corner] $files $spefs] {
+    if {![file isfile $path]} {
+      error "missing $path"
+    }
+  }
+
+  say "reading the $corner libraries"
+  foreach path [corner_libraries $corner] {
+    read_liberty $path
+  }
+  foreach path $files {
+    say "reading $path"
+    read_verilog $path
+  }
+  set level [expr {$top_out eq "" ? "sic_node" : "sic_top"}]
+  if {![link_design $level]} {
+    error "$level does not link"
+  }
+
+  set parasitics [list [lindex $spefs 0] ""]
+  set nodes {}
+  if {$top_out ne ""} {
+    set nodes [get_cells -quiet -filter "ref_name==sic_node" *]
+    if {[llength $nodes] == 0} {
+      error "$top_out/layout/final.v holds no sic_node instance"
+    }
+    foreach node $nodes {
+      lappend parasitics $node_out/parasitics/$corner.spef [get_full_name $node]
+    }
+  }
+  say "reading the parasitics of $level[expr {[llength $nodes] ? " and its [llength $nodes] nodes" : ""}]"
+  read_parasitics $parasitics
+  return $level
+}
+
+# Run each session in a child process
+proc run_sessions {script sessions} {
+  global threads
+  set program [expr {[info commands read_db] eq "" ? "sta" : "openroad"}]
+  set failed {}
+  foreach session $sessions {
+    dict for {name value} $session {
+      set ::env($name) $value
+    }
+    set verdict ""
+    set pipe [open "|[list $program -no_init -no_splash -threads $threads -exit $script] 2>@1" r]
+    while {[gets $pipe line] >= 0} {
+      puts $line
+      flush stdout
+      regexp "^$::tool: (PASS|FAIL) " $line -> verdict
+    }
+    catch {close $pipe}
+    if {$verdict ne "PASS"} {
+      lappend failed [join [dict values $session] /]
+    }
+  }
+  return $failed
+}
+
+if {[info exists ::flat_timing_procs_only]} {
+  return
+}
+
+# ---------------------------------------------------------------- one mode and corner per session
+
+set node_out [setting NODE_OUT]
+set top_out [setting TOP_OUT]
+set reports [setting REPORTS build/checks/flat_timing]
+if {$node_out eq "" || $top_out eq ""} {
+  finish FAIL "set NODE_OUT and TOP_OUT to the signoff output folders of the node and the top"
+}
+
+set mode [setting MODE]
+set corner [setting CORNER]
+if {$mode eq "" || $corner eq ""} {
+  set sessions {}
+  foreach each_mode {func shift} {
+    foreach each_corner {SS FF} {
+      if {($mode eq "" || $mode eq $each_mode) && ($corner eq "" || $corner eq $each_corner)} {
+        lappend sessions [dict create MODE $each_mode CORNER $each_corner]
+      }
+    }
+  }
+  set failed [run_sessions [info script] $sessions]
+  if {[llength $failed]} {
+    finish FAIL "sic_top flat, [join $failed {, }] failed"
+  }
+  finish PASS "sic_top flat, [llength $sessions] sessions met"
+}
+
+if {$mode ni {func shift} || $corner ni {SS FF}} {
+  finish FAIL "MODE must be func or shift and CORNER SS or FF"
+}
+set check [expr {$corner eq "SS" ? "max" : "min"}]
+set kind [expr {$corner eq "SS" ? "setup" : "hold"}]
+set sdc [setting CONSTRAINTS constraints]/sic_top.$mode.sdc
+if {![file isfile $sdc]} {
+  finish FAIL "missing $sdc"
+}
+
+suppress_msg 1212 1652
+say "$mode mode at $corner, $kind"
+if {[catch {read_levels $corner $node_out $top_out} message]} {
+  finish FAIL $message
+}
+
+# Read the constraints with the clocks propagated
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+  finish FAIL "$sdc: $message"
+}
+set_propagated_clock [all_clocks]
+
+# Free scan_en in shift
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so the SDC's case analysis would
+# leave every gated register untimed. Free, it times shift and capture paths both, as the node's SDC
+# does, and it takes the functional inputs' 2000 ps against clk_scan.
+if {$mode eq "shift" && [llength [get_ports -quiet scan_en]] && [llength [get_clocks -quiet clk_scan]]} {
+  unset_case_analysis [get_ports scan_en]
+  set scan [at_mean_arrival clk_scan]
+  set_input_delay {*}$scan -max 2000 [get_ports scan_en]
+  set_input_delay {*}$scan -min 0 [get_ports scan_en]
+  say "scan_en freed from its case analysis, so registers behind clock gates are timed"
+}
+
+# Derate the node memories as the node constraints do
+# The top's SDC names only its own memory, and the nodes' SDC is not read here.
+set node_memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $node_memories
+set_timing_derate -late 1.10 -cell_delay $node_memories
+set_timing_derate -early 1.10 -cell_check $node_memories
+set_timing_derate -late 1.10 -cell_check $node_memories
+
+# Bound the nodes' own crossings as the node constraints do
+# Inside a node, clk_fe meets clk_core in the sample FIFO and clk_ring in the scan lockup latches.
+# The top's SDC has no such paths of its own, so the node's bounds are restated between the top's clocks.
+set core_period 888.9
+foreach front_end [get_clocks -quiet clk_fe*] {
+  set front_end [get_name $front_end]
+  foreach {from to} [list $front_end clk_core clk_core $front_end clk_ring $front_end] {
+    if {[llength [get_clocks -quiet [list $from $to]]] == 2} {
+      set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+      set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
+
+# Report slack, worst paths and unconstrained endpoints
+file mkdir $reports
+set paths $reports/${mode}_$corner.txt
+report_checks -path_delay $check -group_path_count 20 -fields {slew cap input_pins} -digits 1 > $paths
+set worst [sta::time_sta_ui [sta::worst_slack_cmd $check]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
+set endpoints {}
+foreach line [split [captured { report_checks -path_delay $check -group_path_count 5 -format end -digits 1 }] \n] {
+  if {[regexp {^(\S+).*\s(-?[\d.]+) \((MET|VIOLATED)\)$} $line -> endpoint slack]} {
+    lappend endpoints [list $endpoint $slack]
+  }
+}
+foreach endpoint [lrange [lsort -real -index 1 $endpoints] 0 4] {
+  say [format "  worst %-60s %8.1f ps" {*}$endpoint]
+}
+set unconstrained [captured { check_setup -unconstrained_endpoints -verbose }]
+set missing [llength [lsearch -all -regexp [split $unconstrained \n] {^\s+\S+$}]]
+say [format "%s %s: WNS %.1f ps, TNS %.1f ps, %d unconstrained endpoints, paths in %s" \
+       $mode $kind $worst $total $missing $paths]
+if {$missing} {
+  foreach line [lrange [lsearch -all -inline -regexp [split $unconstrained \n] {^\s+\S+$}] 0 9] {
+    say "  unconstrained [string trim $line]"
+  }
+}
+
+# Judge
+if {$worst < 0 || $missing} {
+  finish FAIL [format "%s at %s: %s WNS %.1f ps, %d unconstrained endpoints" $mode $corner $kind $worst $missing]
+}
+finish PASS [format "%s at %s: %s WNS %.1f ps" $mode $corner $kind $worst]

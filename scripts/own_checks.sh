@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# Own checks on the final results of a level
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+case "${1:-}" in
+  node | top) levels=("$1") ;;
+  all) levels=(node top) ;;
+  *) echo "usage: scripts/own_checks.sh node|top|all" >&2; exit 2 ;;
+esac
+
+# Signoff output folders, flow results and logs
+NODE_OUT="${NODE_OUT:-build/signoff/sic_node}"
+TOP_OUT="${TOP_OUT:-build/signoff/sic_top}"
+NODE_CHAINS="${NODE_CHAINS:-build/sic_node/scan_chains.txt}"
+TOP_CHAINS="${TOP_CHAINS:-build/sic_top/reports/scan_chains.txt}"
+LOGS="${LOGS:-build/checks/own}"
+mkdir -p "$LOGS"
+
+rows=()
+bad=0
+
+# Run one check into its log and note its verdict
+# The verdict is the script's last PASS or FAIL line; a check that ends without one did not run.
+# ONLY, a list of check names, narrows the run while working.
+check() {
+  local level=$1 name=$2
+  shift 2
+  if [[ -n ${ONLY:-} && " $ONLY " != *" $name "* ]]; then
+    return
+  fi
+  local log="$LOGS/${level}_$name.log"
+  local start=$SECONDS
+  echo "own_checks: $level $name ($(date +%H:%M:%S)), log $log"
+  "$@" > "$log" 2>&1
+  local status=$?
+  local line
+  line=$(grep -E '^[a-z_]+: (PASS|FAIL)\b' "$log" | tail -n 1)
+  local result=ERROR
+  if [[ $line == *": PASS"* && $status -eq 0 ]]; then
+    result=PASS
+  elif [[ $line == *": FAIL"* ]]; then
+    result=FAIL
+  else
+    line="no verdict, exit $status: $(tail -n 1 "$log")"
+  fi
+  [[ $result == PASS ]] || bad=$((bad + 1))
+  echo "own_checks: $level $name $result in $((SECONDS - start)) s"
+  rows+=("$(printf '%-5s %-15s %-6s %6d  %s' "$level" "$name" "$result" $((SECONDS - start)) "${line:0:110}")")
+}
+
+run_level() {
+  local level=$1 design=sic_$1 out netlists chains
+  if [[ $level == node ]]; then
+    out=$NODE_OUT
+    netlists=(--netlist "$NODE_OUT/layout/final.v")
+    chains=(--chains "$NODE_CHAINS")
+  else
+    out=$TOP_OUT
+    netlists=(--netlist "$TOP_OUT/layout/final.v" --netlist "$NODE_OUT/layout/final.v")
+    chains=(--chains "$TOP_CHAINS" --node-chains "$NODE_CHAINS")
+  fi
+
+  # Simulations on the final netlist
+  check "$level" reset_xcheck python3 scripts/reset_xcheck.py --top "$design" "${netlists[@]}" \
+    --work "$LOGS/${level}_reset_xcheck"
+  check "$level" scan_shift python3 scripts/scan_shift.py --top "$design" "${netlists[@]}" "${chains[@]}" \
+    --work "$LOGS/${level}_scan_shift"
+
+  # Database checks
+  check "$level" vt_share env ODB="$out/layout/final.odb" openroad -no_init -no_splash -threads 4 -exit scripts/vt_share.tcl
+  check "$level" hold_buffers env ODB="$out/layout/final.odb" openroad -no_init -no_splash -threads 4 -exit scripts/hold_buffers.tcl
+  check "$level" check_place python3 scripts/check_place.py --level "$level" --db "$out/layout/final.odb" \
+    --log "$LOGS/${level}_check_place"
+
+  # Stage the final DEF beside the chain list, because check_floorplan looks for the list in the DEF's folder
+  local staged="$LOGS/${level}_floorplan" list
+  rm -rf "$staged"
+  mkdir -p "$staged/reports"
+  list=$([[ $level == node ]] && echo "$staged/scan_chains.txt" || echo "$staged/reports/scan_chains.txt")
+  ln -s "$(realpath -m "$out/layout/final.def")" "$staged/final.def"
+  ln -s "$(realpath -m "${chains[1]}")" "$list"
+  check "$level" check_floorplan python3 scripts/check_floorplan.py --level "$level" --def "$staged/final.def"
+
+  # Clock tree and flat timing across the levels
+  if [[ $level == node ]]; then
+    check "$level" clock_tree env NODE_OUT="$NODE_OUT" TOP_OUT= CORNER= \
+      sta -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl
+  else
+    check "$level" clock_tree env NODE_OUT="$NODE_OUT" TOP_OUT="$TOP_OUT" CORNER= \
+      sta -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl
+    check "$level" flat_timing env NODE_OUT="$NODE_OUT" TOP_OUT="$TOP_OUT" MODE= CORNER= REPORTS="$LOGS/flat_timing" \
+      sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+  fi
+}
+
+for each in "${levels[@]}"; do
+  run_level "$each"
+done
+
+# Summary
+echo
+printf 'own_checks: %-5s %-15s %-6s %6s  %s\n' level check result secs verdict
+printf 'own_checks: %s\n' "${rows[@]}"
+if (( ${#rows[@]} == 0 )); then
+  echo "own_checks: FAIL no check ran"
+  exit 1
+fi
+if (( bad )); then
+  echo "own_checks: FAIL $bad of ${#rows[@]} checks failed or could not run"
+  exit 1
+fi
+echo "own_checks: PASS all ${#rows[@]} checks"
