@@ -36,7 +36,11 @@ foreach port [all_inputs] {
     lappend data_inputs $port
   }
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+
+# Drive the clock ports like the data, from the last buffer of the top's trunk.
+# The node's timing views are written with this driver removed (flow/node/abstract.tcl),
+# because the view would otherwise count it into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [concat $data_inputs [all_outputs]]
 
 set_timing_derate -early 0.95 -cell_delay
@@ -75,9 +79,9 @@ set_output_delay {*}$core_reference -max $core_output_outside $core_outputs
 set_output_delay {*}$core_reference -min -30 $core_outputs
 
 # Asynchronous and static inputs, referred to the clock they enter.
-# The exceptions below bound the resets and scan_en; clk_scan reaches only the clock muxes'
-# test legs, which the case analysis cuts. The delay only gives each port a clock.
-set_input_delay {*}$core_reference 0 [get_ports {rst_core_n scan_en clk_scan}]
+# The exceptions below bound the resets and scan_en. clk_scan reaches only the clock muxes'
+# test legs, which the case analysis cuts, so it gets no delay in this mode.
+set_input_delay {*}$core_reference 0 [get_ports {rst_core_n scan_en}]
 
 # Sample interface on clk_fe.
 # The top's budget for samples is 815 ps outside its own pins, counted from the mean clock

@@ -26,7 +26,11 @@ foreach port [all_inputs] {
     lappend data_inputs $port
   }
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+
+# Drive the clock ports like the data, from the last buffer of the top's trunk.
+# The node's timing views are written with this driver removed (flow/node/abstract.tcl),
+# because the view would otherwise count it into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [concat $data_inputs [all_outputs]]
 
 set_timing_derate -early 0.95 -cell_delay
