@@ -96,7 +96,7 @@ set node_odb [setting NODE_ODB]
 set groups_file [setting CLOCK_GROUPS flow/clock_groups.txt]
 set level [expr {$top_out eq "" ? "sic_node" : "sic_top"}]
 if {$node_out eq "" && $node_odb eq ""} {
-  finish FAIL "set NODE_OUT to the node's signoff output folder (or NODE_ODB and NODE_OUT for its parasitics), and TOP_OUT for the top"
+  finish FAIL "set NODE_OUT to the node's signoff output folder, NODE_ODB for its database, TOP_OUT for the top"
 }
 
 set corner [setting CORNER]
@@ -236,11 +236,13 @@ set verdict [expr {$skew <= $skew_limit ? "ok" : "FAIL"}]
 if {$verdict eq "FAIL"} {
   lappend failures "clk_core skew [ps $skew] ps"
 }
-row "clk_core skew, not offset" [llength $plain] [ps $low] [ps $reference] [ps $high] $skew_limit "$verdict, skew [ps $skew]"
+row "clk_core skew, not offset" [llength $plain] [ps $low] [ps $reference] [ps $high] $skew_limit \
+  "$verdict, skew [ps $skew]"
 if {[llength $nodes]} {
   dict for {owner values} $by_owner {
     lassign [statistics $values] low mean high
-    row "  not offset, $owner" [llength $values] [ps $low] [ps $mean] [ps $high] - "mean [ps [expr {$mean - $reference}]] from all"
+    row "  not offset, $owner" [llength $values] [ps $low] [ps $mean] [ps $high] - \
+      "mean [ps [expr {$mean - $reference}]] from all"
   }
 }
 

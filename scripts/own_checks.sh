@@ -68,8 +68,9 @@ run_level() {
     --work "$LOGS/${level}_scan_shift"
 
   # Database checks
-  check "$level" vt_share env ODB="$out/layout/final.odb" openroad -no_init -no_splash -threads 4 -exit scripts/vt_share.tcl
-  check "$level" hold_buffers env ODB="$out/layout/final.odb" openroad -no_init -no_splash -threads 4 -exit scripts/hold_buffers.tcl
+  local openroad=(openroad -no_init -no_splash -threads 4 -exit)
+  check "$level" vt_share env ODB="$out/layout/final.odb" "${openroad[@]}" scripts/vt_share.tcl
+  check "$level" hold_buffers env ODB="$out/layout/final.odb" "${openroad[@]}" scripts/hold_buffers.tcl
   check "$level" check_place python3 scripts/check_place.py --level "$level" --db "$out/layout/final.odb" \
     --log "$LOGS/${level}_check_place"
 

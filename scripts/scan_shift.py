@@ -120,6 +120,14 @@ def diagnose(observed, pattern, start):
     return "output does not follow the input at any length"
 
 
+def port_drivers(body, name):
+    """Instance outputs and assignments that drive one bit of a port, by the netlist's text."""
+    bit = re.escape(name)
+    whole = re.escape(name.split("[")[0])
+    return (re.findall(rf"\.(?:Y|Q|QN|H|L|GCLK|CON|SN)\(\s*{bit}\s*\)", body)
+            + re.findall(rf"^\s*assign\s+(?:{bit}|{whole})\s*=", body, re.M))
+
+
 def node_order(chains, masters):
     """Chains at a top that do not run through the top's own elements first, then every node in order."""
     nodes = sorted(name for name, master in masters.items() if master == "sic_node")
@@ -128,8 +136,8 @@ def node_order(chains, masters):
         kinds = [masters[name] == "sic_node" for name, root in elements]
         passed = [name for name, root in elements if masters[name] == "sic_node"]
         if passed != nodes or kinds != sorted(kinds):
-            wrong.append(f"chain {chain} passes {', '.join(passed) or 'no node'}"
-                         + ("" if kinds == sorted(kinds) else " with top elements between them"))
+            wrong.append((chain, f"chain {chain} passes {', '.join(passed) or 'no node'}"
+                          + ("" if kinds == sorted(kinds) else " with top elements between them")))
     return nodes, wrong
 
 
@@ -177,14 +185,24 @@ def run(args):
         raise CheckError(f"{scan_flops - listed} scan flops of the netlist are in no chain")
 
     # Check that every chain at a top passes the nodes in order after the top's own elements
-    misordered = 0
+    broken = set()
     if node_lengths is not None:
         nodes, wrong = node_order(chains, masters)
-        for text in wrong:
+        for chain, text in wrong:
             say(f"FAIL {text}, not the top's own elements and then {', '.join(nodes)}")
+            broken.add(chain)
         if not wrong:
             say(f"every chain runs through the top's own elements, then {', '.join(nodes)}")
-        misordered = len(wrong)
+
+    # Check that each scan_out bit has one driver
+    # A tie-off left from the RTL can keep a net of the port's name, which the written netlist then
+    # shows as a second driver of the port.
+    for chain in range(count):
+        drivers = port_drivers(body, f"scan_out[{chain}]")
+        if len(drivers) > 1:
+            listed = "; ".join(driver.strip() for driver in drivers)
+            say(f"FAIL scan_out[{chain}] has {len(drivers)} drivers: {listed}")
+            broken.add(chain)
 
     # Write the testbench
     cycles = max(flops for flops, latches in lengths.values()) + EXTRA_BITS
@@ -203,7 +221,6 @@ def run(args):
         raise CheckError(f"{len(samples)} of {cycles} output samples could be read")
 
     # Compare each scan_out with its scan_in, delayed by the chain's flops
-    failures = misordered
     for chain in range(count):
         flops, latches = lengths[chain]
         invert = flops % 2
@@ -212,12 +229,12 @@ def run(args):
                  if observed[cycle] != str(patterns[chain][cycle - flops] ^ invert)]
         state = f"chain {chain}: {flops} flops, {latches} lockup latches, {'inverting' if invert else 'not inverting'}"
         if wrong:
-            failures += 1
+            broken.add(chain)
             say(f"FAIL {state}, {len(wrong)} of {cycles - flops} bits wrong from cycle {wrong[0]}; "
                 + diagnose(observed, patterns[chain], flops))
         else:
             say(f"ok   {state}, {cycles - flops} bits shifted through")
-    return failures
+    return len(broken)
 
 
 def main():

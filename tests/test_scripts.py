@@ -181,7 +181,8 @@ def test_reset_xcheck_fails_on_routed_unreset_valid(tmp_path):
     case = os.path.join(CASES, "reset_xcheck_bad")
     good = tmp_path / "beat_marker_final.v"
     good.write_text(as_routed(synthesise(tmp_path, [os.path.join(case, "beat_marker.sv")], "beat_marker").read_text()))
-    passed = run([sys.executable, script, "--top", "beat_marker", "--netlist", str(good), "--work", str(tmp_path / "good")])
+    passed = run([sys.executable, script, "--top", "beat_marker", "--netlist", str(good),
+                  "--work", str(tmp_path / "good")])
     assert passed.returncode == 0
     assert "4 fill, tap and decap cells" in passed.stdout
     assert "reset_xcheck: PASS beat_marker" in passed.stdout
@@ -267,6 +268,17 @@ def test_scan_shift_fails_on_top_chain_out_of_node_order(tmp_path):
     assert bad.returncode == 1
     assert "FAIL chain 0 passes u_node1, u_node0, u_node2, u_node3" in bad.stdout
     assert "scan_shift: FAIL sic_top, 2 chains broken" in bad.stdout
+
+    # a tie-off left on a net named like scan_out[0] drives the port a second time
+    tied = top_chain_netlist(nodes).replace(
+        " assign scan_out", " TIELOx1_ASAP7_75t_R tie (.L(low));\n"
+        " BUFx2_ASAP7_75t_R tie_buffer (.A(low), .Y(scan_out[0]));\n assign scan_out")
+    top.write_text(as_routed(tied))
+    chains.write_text(top_chain_list(nodes))
+    doubled = run([sys.executable, script, *arguments, "--chains", str(chains), "--work", str(tmp_path / "doubled")])
+    assert doubled.returncode == 1
+    assert "FAIL scan_out[0] has 2 drivers" in doubled.stdout
+    assert "scan_shift: FAIL sic_top, 1 chains broken" in doubled.stdout
 
 
 def cell_design(name, ports, cells):
@@ -421,7 +433,8 @@ def test_flat_timing_fails_on_unconstrained_endpoint(tmp_path):
     assert unset.returncode == 1
     assert "flat_timing: FAIL set NODE_OUT and TOP_OUT" in unset.stdout
     bad = sta_script("flat_timing.tcl", {"CONSTRAINTS": str(constraints), "MODE": "func", "CORNER": "SS",
-                                         "REPORTS": str(tmp_path / "reports"), "NODE_OUT": str(node), "TOP_OUT": str(top)})
+                                         "REPORTS": str(tmp_path / "reports"),
+                                         "NODE_OUT": str(node), "TOP_OUT": str(top)})
     assert bad.returncode == 1
     assert "unconstrained d_out" in bad.stdout
     assert "1 unconstrained endpoints" in bad.stdout
