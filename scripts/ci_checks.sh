@@ -3,8 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Mutants join the bench run once the testbench passes: set to ",mutants" then.
-MUTANTS="${MUTANTS:-}"
+# Checks of the sources at both levels
+SOURCE_CHECKS="${SOURCE_CHECKS:-lock,design,bench,coverage,mutants}"
 
 mkdir -p build/ci
 failures=()
@@ -23,10 +23,21 @@ status=$?
 set -e
 [ $status -eq 0 ] || fail "pytest (exit $status)"
 
-step "sign-off: lock, design and bench"
+# Run both levels side by side, four cores each, beside the node flow
+step "sign-off: $SOURCE_CHECKS at both levels"
 for level in node top; do
-  signoff run signoff/sic_$level.toml --only lock,design,bench$MUTANTS --out build/ci/$level \
-    || fail "signoff $level lock,design,bench"
+  signoff run signoff/sic_$level.toml --only $SOURCE_CHECKS -j 4 --out build/ci/$level \
+    > build/ci/sources_$level.log 2>&1 &
+  eval "sources_$level=$!"
+done
+for level in node top; do
+  pid_name="sources_$level"
+  if wait "${!pid_name}"; then
+    tail -n 12 build/ci/sources_$level.log
+  else
+    tail -n 40 build/ci/sources_$level.log
+    fail "signoff $level $SOURCE_CHECKS"
+  fi
 done
 
 step "wait for the node flow"
