@@ -94,7 +94,6 @@
       "tb/fe_source.sv",
       "tb/ring_master.sv",
       "tb/soft_monitor.sv",
-      "tb/slot_monitor.sv",
       "tb/sic_top_tb.sv"
     ],
     "instance": "dut.u_node0"
