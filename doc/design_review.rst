@@ -37,5 +37,9 @@ in ``tests/test_model.py``. "Open" means that the check does not exist yet.
    "U2", "First and Gram tokens wait at node0's single injection point behind returning tokens, which lengthens each slot's hold.", "not established", "None needed. The two spare slots absorb 32 cycles of wait, and a full first-token queue stops launches.", "``workload``, ``update``"
    "U3", "Gram terms of 9 bits may lose precision when the channel estimates sit well below full scale.", "not established", "None. The terms carry the residual's LSB, so their rounding matches the residual's own.", "open (a case with all estimates far below full scale)"
 
-The bench has no slot-occupancy assertion yet, so S2 rests on the workload and stalls runs and
-on the rule that a slot is reused only after token 7 of its RE has reached the top.
+The bench has no slot-occupancy assertion, so S2 rests on the workload and stalls runs and on
+the rule that a slot is reused only after token 7 of its RE has reached the top. No slot number
+reaches a port of ``sic_top``, and the sign-off rejects a bench that binds inside the design,
+so such an assertion would have to sit in the RTL of the launch unit. A bench monitor on the
+nodes' launch and chain ports passed every run and failed on a launch unit that never marked a
+slot busy, but it was taken out for that reason.
