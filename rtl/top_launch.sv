@@ -73,6 +73,8 @@ module top_launch
   logic [4:0]      group;
 
   // resources
+  logic            soft_room_q;
+  logic            first_room_q;
   logic [15:0]     slot_free;
   logic [3:0]      lowest_free;
   logic [3:0]      credit;
@@ -98,6 +100,18 @@ module top_launch
   end
 
   assign view_tuser_flat = view_tuser;
+
+  // Register the room flags of the far units. A launch shows in them three cycles after it
+  // fires and the next one comes 16 cycles later at the earliest, so the added cycle is safe.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      soft_room_q <= 1'b1;
+      first_room_q <= 1'b1;
+    end else begin
+      soft_room_q <= soft_room;
+      first_room_q <= first_room;
+    end
+  end
 
   // Compare the four heads
   always_comb begin
@@ -162,8 +176,8 @@ module top_launch
                      && !any_flushed
                      && group_valid[group]
                      && slot_free != 16'd0
-                     && soft_room
-                     && first_room;
+                     && soft_room_q
+                     && first_room_q;
 
   // Read the group's order ahead of the launch and hold it until the credit is full.
   // The slicer's reads take the table first, so the read may need several tries.

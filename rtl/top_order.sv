@@ -62,7 +62,8 @@ module top_order
     TERM_REAL,
     TERM_IMAG,
     TERM_ROW,
-    TERM_COLUMN
+    TERM_COLUMN,
+    TERM_WRITE
   } term_state_t;
 
   state_t      state;
@@ -74,7 +75,12 @@ module top_order
   logic [5:0]  received;
   logic [4:0]  inject_gap;
 
-  // Gram sums as registered at the input
+  // Gram sums as registered at the input, then with their magnitudes
+  logic        arrival_valid;
+  logic [2:0]  arrival_row;
+  logic [2:0]  arrival_column;
+  logic [20:0] arrival_i;
+  logic [20:0] arrival_q;
   logic        sum_valid;
   logic        sum_diagonal;
   logic [2:0]  sum_row;
@@ -113,14 +119,25 @@ module top_order
   logic [1:0]  multiply_index;
   logic [20:0] multiply_a;
   logic [20:0] multiply_digits;
-  logic        product_valid;
-  logic [1:0]  product_index;
-  logic [27:0] product;
+  logic        digit_valid;
+  logic [1:0]  digit_index;
+  logic [6:0]  digit;
+  logic [20:0] digit_a;
+  logic [22:0] digit_triple;
+  logic        partial_valid;
+  logic [1:0]  partial_index;
+  logic [24:0] partial_low;
+  logic [23:0] partial_high;
   logic        addend_valid;
   logic [47:0] addend;
+  logic        carry_valid;
+  logic        carry;
+  logic [23:0] carry_addend;
   logic        multiply_idle;
   logic        accumulator_load;
   logic [47:0] accumulator_value;
+  logic [23:0] accumulator_low;
+  logic [23:0] accumulator_high;
   logic [47:0] accumulator;
 
   // divider
@@ -203,13 +220,16 @@ module top_order
   end
 
   // Multiply-accumulate over three 7-bit digits of b, lowest first. The digits shift down a
-  // register, and each product is aligned in a stage of its own ahead of the accumulator.
+  // register. Each digit is registered with a and 3a, forms two partial products from two-bit
+  // digits, and the partials are added and aligned ahead of the accumulator.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       multiply_busy <= 1'b0;
       multiply_index <= 2'd0;
-      product_valid <= 1'b0;
+      digit_valid <= 1'b0;
+      partial_valid <= 1'b0;
       addend_valid <= 1'b0;
+      carry_valid <= 1'b0;
     end else begin
       if (multiply_start) begin
         multiply_busy <= 1'b1;
@@ -218,10 +238,23 @@ module top_order
         multiply_busy <= multiply_index != 2'd2;
         multiply_index <= multiply_index + 2'd1;
       end
-      product_valid <= multiply_busy;
-      addend_valid <= product_valid;
+      digit_valid <= multiply_busy;
+      partial_valid <= digit_valid;
+      addend_valid <= partial_valid;
+      carry_valid <= addend_valid;
     end
   end
+
+  // Pick 0, 1, 2 or 3 times a by a two-bit digit
+  function automatic logic [22:0] digit_multiple(input logic [1:0] pick, input logic [20:0] value,
+                                                 input logic [22:0] triple);
+    case (pick)
+      2'd1: digit_multiple = 23'(value);
+      2'd2: digit_multiple = 23'(value) << 1;
+      2'd3: digit_multiple = triple;
+      default: digit_multiple = 23'd0;
+    endcase
+  endfunction
 
   always_ff @(posedge clk) begin
     if (multiply_start) begin
@@ -230,17 +263,34 @@ module top_order
     end else if (multiply_busy) begin
       multiply_digits <= multiply_digits >> 7;
     end
-    product <= multiply_a * multiply_digits[6:0];
-    product_index <= multiply_index;
-    addend <= 48'(product) << (7 * product_index);
+    digit <= multiply_digits[6:0];
+    digit_index <= multiply_index;
+    digit_a <= multiply_a;
+    digit_triple <= 23'(multiply_a) + (23'(multiply_a) << 1);
+    partial_low <= 25'(digit_multiple(digit[1:0], digit_a, digit_triple))
+                 + (25'(digit_multiple(digit[3:2], digit_a, digit_triple)) << 2);
+    partial_high <= 24'(digit_multiple(digit[5:4], digit_a, digit_triple))
+                  + (digit[6] ? 24'(digit_a) << 2 : 24'd0);
+    partial_index <= digit_index;
+    addend <= (48'(partial_low) + (48'(partial_high) << 4)) << (7 * partial_index);
+  end
+
+  // Accumulate in two 24-bit halves, the upper one a cycle behind with the lower one's carry
+  always_ff @(posedge clk) begin
     if (accumulator_load) begin
-      accumulator <= accumulator_value;
-    end else if (addend_valid) begin
-      accumulator <= accumulator + addend;
+      accumulator_low <= accumulator_value[23:0];
+      accumulator_high <= accumulator_value[47:24];
+      carry <= 1'b0;
+      carry_addend <= 24'd0;
+    end else begin
+      {carry, accumulator_low} <= 25'(accumulator_low) + 25'(addend_valid ? addend[23:0] : 24'd0);
+      carry_addend <= addend_valid ? addend[47:24] : 24'd0;
+      accumulator_high <= accumulator_high + carry_addend + 24'(carry);
     end
   end
 
-  assign multiply_idle = !multiply_busy && !product_valid && !addend_valid;
+  assign accumulator = {accumulator_high, accumulator_low};
+  assign multiply_idle = !multiply_busy && !digit_valid && !partial_valid && !addend_valid && !carry_valid;
 
   // Divide with a 16-bit quotient, saturated to all ones. Capture the divisor at the
   // start so the subtractor sees a register, not the rank and layer selects.
@@ -313,7 +363,7 @@ module top_order
           multiply_start = 1'b1;
           multiply_a_next = sum_real_magnitude;
           multiply_b_next = sum_real_magnitude;
-        end else if (term_state == TERM_REAL && multiply_idle) begin
+        end else if (term_state == TERM_REAL && !multiply_busy) begin
           multiply_start = 1'b1;
           multiply_a_next = term_imag;
           multiply_b_next = term_imag;
@@ -353,22 +403,29 @@ module top_order
     endcase
   end
 
-  // Register the Gram sums where they arrive, with their magnitudes
+  // Register the Gram sums where they arrive, since they come from the slicer's far end,
+  // and take their magnitudes a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      arrival_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= gram_sum_valid;
+      arrival_valid <= gram_sum_valid;
+      sum_valid <= arrival_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_diagonal <= gram_sum_row == gram_sum_column;
-    sum_row <= gram_sum_row;
-    sum_column <= gram_sum_column;
-    sum_real <= gram_sum_i;
-    sum_real_magnitude <= magnitude(gram_sum_i);
-    sum_imag_magnitude <= magnitude(gram_sum_q);
+    arrival_row <= gram_sum_row;
+    arrival_column <= gram_sum_column;
+    arrival_i <= gram_sum_i;
+    arrival_q <= gram_sum_q;
+    sum_diagonal <= arrival_row == arrival_column;
+    sum_row <= arrival_row;
+    sum_column <= arrival_column;
+    sum_real <= arrival_i;
+    sum_real_magnitude <= magnitude(arrival_i);
+    sum_imag_magnitude <= magnitude(arrival_q);
   end
 
   // Collect Gram sums
@@ -390,8 +447,9 @@ module top_order
             end
           end
         end
+        // The imaginary part follows as soon as the multiplier takes digits again
         TERM_REAL: begin
-          if (multiply_idle) begin
+          if (!multiply_busy) begin
             term_state <= TERM_IMAG;
           end
         end
@@ -404,6 +462,9 @@ module top_order
           term_state <= TERM_COLUMN;
         end
         TERM_COLUMN: begin
+          term_state <= TERM_WRITE;
+        end
+        TERM_WRITE: begin
           term_state <= TERM_IDLE;
           received <= received + 6'd1;
         end
@@ -427,14 +488,15 @@ module top_order
 
   // Add the pair's power to its row and then its column with one adder. The bank is picked
   // a cycle ahead: the row's while the imaginary part is squared, the column's during the row.
+  // Each sum is registered and written a cycle later: the row's in TERM_COLUMN, the column's
+  // in TERM_WRITE.
   logic [43:0] cross_selected;
   logic [43:0] cross_sum;
 
   always_ff @(posedge clk) begin
     cross_selected <= cross_power[term_state == TERM_IMAG ? term_row : term_column];
+    cross_sum <= cross_selected + accumulator[43:0];
   end
-
-  assign cross_sum = cross_selected + accumulator[43:0];
 
   // Keep the cross powers in clock-gated banks
   for (genvar k = 0; k < LAYERS; k++) begin : g_cross
@@ -443,8 +505,8 @@ module top_order
 
     assign cross_enable = !rst_n
                        || order_start
-                       || (term_state == TERM_ROW && term_row == 3'(k))
-                       || (term_state == TERM_COLUMN && term_column == 3'(k));
+                       || (term_state == TERM_COLUMN && term_row == 3'(k))
+                       || (term_state == TERM_WRITE && term_column == 3'(k));
 
     clock_gate u_cross_gate (
       .clk         (clk),

@@ -96,8 +96,8 @@ module top_slicer
   logic [2:0]  s1_rank;
   logic [23:0] s1_order;
 
-  // stages 2 to 12
-  logic [12:2] stage_valid;
+  // stages 2 to 13
+  logic [13:2] stage_valid;
   logic        s2_last;
   logic [3:0]  s2_slot;
   logic [2:0]  s2_rank;
@@ -105,10 +105,14 @@ module top_slicer
   logic [2:0]  s2_next_layer;
   logic [20:0] s2_sum_i;
   logic [20:0] s2_sum_q;
+  logic [22:0] s2_triple_i;
+  logic [22:0] s2_triple_q;
   token_t      s3_token;
   logic [20:0] s3_sum_i;
   logic [20:0] s3_sum_q;
-  logic [15:0] s3_scale;
+  logic [22:0] s3_triple_i;
+  logic [22:0] s3_triple_q;
+  logic [2:0]  s3_pick [8];
   logic [5:0]  s3_shift;
   logic        s3_zero;
   logic [7:0]  s3_weight;
@@ -119,22 +123,24 @@ module top_slicer
   logic        s4_zero;
   logic [7:0]  s4_weight;
   token_t      s5_token;
-  logic [36:0] s5_product_i;
-  logic [36:0] s5_product_q;
+  logic [28:0] s5_half_i [2];
+  logic [28:0] s5_half_q [2];
   logic [5:0]  s5_shift;
   logic        s5_zero;
   logic [7:0]  s5_weight;
   token_t      s6_token;
-  logic [24:0] s6_value_i;
-  logic [24:0] s6_value_q;
+  logic [36:0] s6_product_i;
+  logic [36:0] s6_product_q;
+  logic [5:0]  s6_shift;
   logic        s6_zero;
   logic [7:0]  s6_weight;
   token_t      s7_token;
+  logic [24:0] s7_value_i;
+  logic [24:0] s7_value_q;
+  logic        s7_zero;
+  logic [7:0]  s7_weight;
   logic [11:0] s7_equalised_i;
   logic [11:0] s7_equalised_q;
-  logic [2:0]  s7_code_i;
-  logic [2:0]  s7_code_q;
-  logic [7:0]  s7_weight;
   token_t      s8_token;
   logic [5:0]  s8_symbol;
   logic        s8_negative_i;
@@ -143,12 +149,13 @@ module top_slicer
   logic [10:0] s8_magnitude_q;
   logic [7:0]  s8_weight;
 
-  // soft-bit stages 9 to 12
+  // soft-bit stages 9 to 13
   soft_t       s9_token;
-  logic [14:0] s9_low_i;
-  logic [14:0] s9_high_i;
-  logic [14:0] s9_low_q;
-  logic [14:0] s9_high_q;
+  logic [10:0] s9_magnitude_i;
+  logic [10:0] s9_magnitude_q;
+  logic [12:0] s9_triple_i;
+  logic [12:0] s9_triple_q;
+  logic [2:0]  s9_pick [4];
   logic        s9_negative_i;
   logic        s9_negative_q;
   logic        s9_outer_i;
@@ -157,8 +164,10 @@ module top_slicer
   logic [12:0] s9_weight_32;
   logic [14:0] s9_weight_96;
   soft_t       s10_token;
-  logic [18:0] s10_product_i;
-  logic [18:0] s10_product_q;
+  logic [14:0] s10_low_i;
+  logic [14:0] s10_high_i;
+  logic [14:0] s10_low_q;
+  logic [14:0] s10_high_q;
   logic        s10_negative_i;
   logic        s10_negative_q;
   logic        s10_outer_i;
@@ -167,16 +176,35 @@ module top_slicer
   logic [12:0] s10_weight_32;
   logic [14:0] s10_weight_96;
   soft_t       s11_token;
-  logic [19:0] s11_scaled_i [3];
-  logic [19:0] s11_scaled_q [3];
+  logic [18:0] s11_product_i;
+  logic [18:0] s11_product_q;
+  logic        s11_negative_i;
+  logic        s11_negative_q;
+  logic        s11_outer_i;
+  logic        s11_outer_q;
+  logic [13:0] s11_weight_64;
+  logic [12:0] s11_weight_32;
+  logic [14:0] s11_weight_96;
   soft_t       s12_token;
-  logic [31:0] s12_word;
+  logic [19:0] s12_signed_i;
+  logic [19:0] s12_signed_q;
+  logic [19:0] s12_linear_i;
+  logic [19:0] s12_linear_q;
+  logic [19:0] s12_outer_value_i;
+  logic [19:0] s12_outer_value_q;
+  logic [19:0] s12_inner_value_i;
+  logic [19:0] s12_inner_value_q;
+  logic        s12_outer_i;
+  logic        s12_outer_q;
+  soft_t       s13_token;
+  logic [31:0] s13_word;
 
   // first-token queue
   logic [7:0]  cycle;
   logic [3:0]  first_slot [FIRST_DEPTH];
   logic [2:0]  first_layer [FIRST_DEPTH];
   logic [7:0]  first_due [FIRST_DEPTH];
+  logic [FIRST_DEPTH-1:0] first_ready;
   logic [1:0]  first_read;
   logic [1:0]  first_write;
   logic [2:0]  first_count;
@@ -215,7 +243,7 @@ module top_slicer
       stage_valid <= '0;
       gram_sum_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[11:2], s1_data};
+      stage_valid <= {stage_valid[12:2], s1_data};
       gram_sum_valid <= s1_gram;
     end
   end
@@ -229,6 +257,8 @@ module top_slicer
     s2_next_layer <= s1_order[3*(s1_rank + 3'd1) +: 3];
     s2_sum_i <= s1_sum_i;
     s2_sum_q <= s1_sum_q;
+    s2_triple_i <= 23'($signed(s1_sum_i)) + (23'($signed(s1_sum_i)) << 1);
+    s2_triple_q <= 23'($signed(s1_sum_q)) + (23'($signed(s1_sum_q)) << 1);
     gram_sum_row <= s1_decided;
     gram_sum_column <= s1_next;
     gram_sum_i <= s1_sum_i;
@@ -276,7 +306,19 @@ module top_slicer
     end
   end
 
-  // Stage 3: register the layer, reciprocal, shift and weight
+  // Pick 0, 1, 2 or 3 times a value by a two-bit digit
+  function automatic logic [2:0] digit_pick(input logic [1:0] digit);
+    digit_pick = {digit == 2'd3, digit == 2'd2, digit == 2'd1};
+  endfunction
+
+  function automatic logic [22:0] sum_multiple(input logic [2:0] pick, input logic [20:0] value,
+                                               input logic [22:0] triple);
+    sum_multiple = ({23{pick[0]}} & 23'($signed(value)))
+                 | ({23{pick[1]}} & (23'($signed(value)) << 1))
+                 | ({23{pick[2]}} & triple);
+  endfunction
+
+  // Stage 3: register the layer, reciprocal digits, shift and weight
   always_ff @(posedge clk) begin
     s3_token.last <= s2_last;
     s3_token.slot <= s2_slot;
@@ -286,43 +328,59 @@ module top_slicer
     s3_token.next_layer <= s2_next_layer;
     s3_sum_i <= s2_sum_i;
     s3_sum_q <= s2_sum_q;
-    s3_scale <= table_data[18:3];
+    s3_triple_i <= s2_triple_i;
+    s3_triple_q <= s2_triple_q;
+    for (int d = 0; d < 8; d++) begin
+      s3_pick[d] <= digit_pick(table_data[3+2*d +: 2]);
+    end
     s3_shift <= 6'(table_data[23:19]) + 6'd11;
     s3_zero <= table_data[23:19] == 5'd0;
     s3_weight <= table_data[31:24];
   end
 
-  // Stage 4: multiply by the four nibbles of the reciprocal
+  // Stage 4: multiply by the four nibbles of the reciprocal, two digits each
   always_ff @(posedge clk) begin
     s4_token <= s3_token;
     for (int n = 0; n < 4; n++) begin
-      s4_part_i[n] <= 25'($signed(s3_sum_i) * $signed({1'b0, s3_scale[4*n +: 4]}));
-      s4_part_q[n] <= 25'($signed(s3_sum_q) * $signed({1'b0, s3_scale[4*n +: 4]}));
+      s4_part_i[n] <= 25'($signed(sum_multiple(s3_pick[2*n], s3_sum_i, s3_triple_i)))
+                    + (25'($signed(sum_multiple(s3_pick[2*n+1], s3_sum_i, s3_triple_i))) << 2);
+      s4_part_q[n] <= 25'($signed(sum_multiple(s3_pick[2*n], s3_sum_q, s3_triple_q)))
+                    + (25'($signed(sum_multiple(s3_pick[2*n+1], s3_sum_q, s3_triple_q))) << 2);
     end
     s4_shift <= s3_shift;
     s4_zero <= s3_zero;
     s4_weight <= s3_weight;
   end
 
-  // Stage 5: add the nibble products
+  // Stage 5: add the nibble products in pairs
   always_ff @(posedge clk) begin
     s5_token <= s4_token;
-    s5_product_i <= 37'($signed(s4_part_i[0])) + (37'($signed(s4_part_i[1])) << 4)
-                  + (37'($signed(s4_part_i[2])) << 8) + (37'($signed(s4_part_i[3])) << 12);
-    s5_product_q <= 37'($signed(s4_part_q[0])) + (37'($signed(s4_part_q[1])) << 4)
-                  + (37'($signed(s4_part_q[2])) << 8) + (37'($signed(s4_part_q[3])) << 12);
+    for (int h = 0; h < 2; h++) begin
+      s5_half_i[h] <= 29'($signed(s4_part_i[2*h])) + (29'($signed(s4_part_i[2*h+1])) << 4);
+      s5_half_q[h] <= 29'($signed(s4_part_q[2*h])) + (29'($signed(s4_part_q[2*h+1])) << 4);
+    end
     s5_shift <= s4_shift;
     s5_zero <= s4_zero;
     s5_weight <= s4_weight;
   end
 
-  // Stage 6: scale down by 2^(L+11)
+  // Stage 6: add the halves
   always_ff @(posedge clk) begin
     s6_token <= s5_token;
-    s6_value_i <= 25'($signed(s5_product_i) >>> s5_shift);
-    s6_value_q <= 25'($signed(s5_product_q) >>> s5_shift);
+    s6_product_i <= 37'($signed(s5_half_i[0])) + (37'($signed(s5_half_i[1])) << 8);
+    s6_product_q <= 37'($signed(s5_half_q[0])) + (37'($signed(s5_half_q[1])) << 8);
+    s6_shift <= s5_shift;
     s6_zero <= s5_zero;
     s6_weight <= s5_weight;
+  end
+
+  // Stage 7: scale down by 2^(L+11)
+  always_ff @(posedge clk) begin
+    s7_token <= s6_token;
+    s7_value_i <= 25'($signed(s6_product_i) >>> s6_shift);
+    s7_value_q <= 25'($signed(s6_product_q) >>> s6_shift);
+    s7_zero <= s6_zero;
+    s7_weight <= s6_weight;
   end
 
   // Clamp to +-2047 and pick the nearest level
@@ -346,20 +404,14 @@ module top_slicer
     end
   endfunction
 
-  // Stage 7: equalised value and decision
-  always_ff @(posedge clk) begin
-    s7_token <= s6_token;
-    s7_equalised_i <= s6_zero ? 12'd0 : clamp_equalised(s6_value_i);
-    s7_equalised_q <= s6_zero ? 12'd0 : clamp_equalised(s6_value_q);
-    s7_code_i <= s6_zero ? 3'd4 : level_code(s6_value_i[24:5]);
-    s7_code_q <= s6_zero ? 3'd4 : level_code(s6_value_q[24:5]);
-    s7_weight <= s6_weight;
-  end
+  assign s7_equalised_i = s7_zero ? 12'd0 : clamp_equalised(s7_value_i);
+  assign s7_equalised_q = s7_zero ? 12'd0 : clamp_equalised(s7_value_q);
 
   // Stage 8: decision symbol and soft-bit magnitudes
   always_ff @(posedge clk) begin
     s8_token <= s7_token;
-    s8_symbol <= {s7_code_q, s7_code_i};
+    s8_symbol[2:0] <= s7_zero ? 3'd4 : level_code(s7_value_i[24:5]);
+    s8_symbol[5:3] <= s7_zero ? 3'd4 : level_code(s7_value_q[24:5]);
     s8_negative_i <= s7_equalised_i[11];
     s8_negative_q <= s7_equalised_q[11];
     s8_magnitude_i <= s7_equalised_i[11] ? 11'(-s7_equalised_i) : s7_equalised_i[10:0];
@@ -394,8 +446,24 @@ module top_slicer
     end
   end
 
-  // A first token waits at most a few ring turns, so an 8-bit cycle difference is enough
-  assign first_due_now = !(8'(cycle - first_due[first_read]) >= 8'd128);
+  // Flag each queued first token as due a cycle ahead, so the injection choice, which the
+  // order unit's Gram sequencing waits on, starts from a register. A first token waits at
+  // most a few ring turns, so an 8-bit cycle difference is enough.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_ready <= '0;
+    end else begin
+      for (int e = 0; e < FIRST_DEPTH; e++) begin
+        if (event_valid && first_write == 2'(e)) begin
+          first_ready[e] <= 1'b0;
+        end else begin
+          first_ready[e] <= 8'(cycle + 8'd1 - first_due[e]) < 8'd128;
+        end
+      end
+    end
+  end
+
+  assign first_due_now = first_ready[first_read];
   assign first_room = first_count != 3'(FIRST_DEPTH);
 
   // Inject into node0: returning token, then first token, then Gram token
@@ -438,17 +506,27 @@ module top_slicer
 
   assign chain_in_valid = chain_in_valid_q && rst_n;
 
-  // Stages 9 and 10: |x|*c, in two nibble products and their sum. The three weighted soft
-  // values follow from it exactly: x*c = +-|x|c, (64-|x|)c = 64c - |x|c, and
+  // Stages 9 to 11: |x|*c, from two-digit partial products of the weight. The three weighted
+  // soft values follow from it exactly: x*c = +-|x|c, (64-|x|)c = 64c - |x|c, and
   // (32-||x|-64|)c = 96c - |x|c or |x|c - 32c.
+  function automatic logic [12:0] magnitude_multiple(input logic [2:0] pick, input logic [10:0] value,
+                                                     input logic [12:0] triple);
+    magnitude_multiple = ({13{pick[0]}} & 13'(value))
+                       | ({13{pick[1]}} & (13'(value) << 1))
+                       | ({13{pick[2]}} & triple);
+  endfunction
+
   always_ff @(posedge clk) begin
     s9_token.slot <= s8_token.slot;
     s9_token.rank <= s8_token.rank;
     s9_token.soft_slot <= s8_token.soft_slot;
-    s9_low_i <= s8_magnitude_i * s8_weight[3:0];
-    s9_high_i <= s8_magnitude_i * s8_weight[7:4];
-    s9_low_q <= s8_magnitude_q * s8_weight[3:0];
-    s9_high_q <= s8_magnitude_q * s8_weight[7:4];
+    s9_magnitude_i <= s8_magnitude_i;
+    s9_magnitude_q <= s8_magnitude_q;
+    s9_triple_i <= 13'(s8_magnitude_i) + (13'(s8_magnitude_i) << 1);
+    s9_triple_q <= 13'(s8_magnitude_q) + (13'(s8_magnitude_q) << 1);
+    for (int d = 0; d < 4; d++) begin
+      s9_pick[d] <= digit_pick(s8_weight[2*d +: 2]);
+    end
     s9_negative_i <= s8_negative_i;
     s9_negative_q <= s8_negative_q;
     s9_outer_i <= s8_magnitude_i >= 11'd64;
@@ -460,8 +538,14 @@ module top_slicer
 
   always_ff @(posedge clk) begin
     s10_token <= s9_token;
-    s10_product_i <= 19'(s9_low_i) + (19'(s9_high_i) << 4);
-    s10_product_q <= 19'(s9_low_q) + (19'(s9_high_q) << 4);
+    s10_low_i <= 15'(magnitude_multiple(s9_pick[0], s9_magnitude_i, s9_triple_i))
+               + (15'(magnitude_multiple(s9_pick[1], s9_magnitude_i, s9_triple_i)) << 2);
+    s10_high_i <= 15'(magnitude_multiple(s9_pick[2], s9_magnitude_i, s9_triple_i))
+                + (15'(magnitude_multiple(s9_pick[3], s9_magnitude_i, s9_triple_i)) << 2);
+    s10_low_q <= 15'(magnitude_multiple(s9_pick[0], s9_magnitude_q, s9_triple_q))
+               + (15'(magnitude_multiple(s9_pick[1], s9_magnitude_q, s9_triple_q)) << 2);
+    s10_high_q <= 15'(magnitude_multiple(s9_pick[2], s9_magnitude_q, s9_triple_q))
+                + (15'(magnitude_multiple(s9_pick[3], s9_magnitude_q, s9_triple_q)) << 2);
     s10_negative_i <= s9_negative_i;
     s10_negative_q <= s9_negative_q;
     s10_outer_i <= s9_outer_i;
@@ -471,15 +555,32 @@ module top_slicer
     s10_weight_96 <= s9_weight_96;
   end
 
-  // Stage 11: weighted soft values
   always_ff @(posedge clk) begin
     s11_token <= s10_token;
-    s11_scaled_i[0] <= s10_negative_i ? -20'(s10_product_i) : 20'(s10_product_i);
-    s11_scaled_q[0] <= s10_negative_q ? -20'(s10_product_q) : 20'(s10_product_q);
-    s11_scaled_i[1] <= 20'(s10_weight_64) - 20'(s10_product_i);
-    s11_scaled_q[1] <= 20'(s10_weight_64) - 20'(s10_product_q);
-    s11_scaled_i[2] <= s10_outer_i ? 20'(s10_weight_96) - 20'(s10_product_i) : 20'(s10_product_i) - 20'(s10_weight_32);
-    s11_scaled_q[2] <= s10_outer_q ? 20'(s10_weight_96) - 20'(s10_product_q) : 20'(s10_product_q) - 20'(s10_weight_32);
+    s11_product_i <= 19'(s10_low_i) + (19'(s10_high_i) << 4);
+    s11_product_q <= 19'(s10_low_q) + (19'(s10_high_q) << 4);
+    s11_negative_i <= s10_negative_i;
+    s11_negative_q <= s10_negative_q;
+    s11_outer_i <= s10_outer_i;
+    s11_outer_q <= s10_outer_q;
+    s11_weight_64 <= s10_weight_64;
+    s11_weight_32 <= s10_weight_32;
+    s11_weight_96 <= s10_weight_96;
+  end
+
+  // Stage 12: weighted soft values, both sides of the outer select
+  always_ff @(posedge clk) begin
+    s12_token <= s11_token;
+    s12_signed_i <= s11_negative_i ? -20'(s11_product_i) : 20'(s11_product_i);
+    s12_signed_q <= s11_negative_q ? -20'(s11_product_q) : 20'(s11_product_q);
+    s12_linear_i <= 20'(s11_weight_64) - 20'(s11_product_i);
+    s12_linear_q <= 20'(s11_weight_64) - 20'(s11_product_q);
+    s12_outer_value_i <= 20'(s11_weight_96) - 20'(s11_product_i);
+    s12_outer_value_q <= 20'(s11_weight_96) - 20'(s11_product_q);
+    s12_inner_value_i <= 20'(s11_product_i) - 20'(s11_weight_32);
+    s12_inner_value_q <= 20'(s11_product_q) - 20'(s11_weight_32);
+    s12_outer_i <= s11_outer_i;
+    s12_outer_q <= s11_outer_q;
   end
 
   // Saturate scaled soft values to six and five bits
@@ -507,15 +608,15 @@ module top_slicer
     end
   endfunction
 
-  // Stage 12: soft word
+  // Stage 13: soft word
   always_ff @(posedge clk) begin
-    s12_token <= s11_token;
-    s12_word <= {saturate_level(s11_scaled_q[2]),
-                 saturate_level(s11_scaled_i[2]),
-                 saturate_level(s11_scaled_q[1]),
-                 saturate_level(s11_scaled_i[1]),
-                 saturate_sign(s11_scaled_q[0]),
-                 saturate_sign(s11_scaled_i[0])};
+    s13_token <= s12_token;
+    s13_word <= {saturate_level(s12_outer_q ? s12_outer_value_q : s12_inner_value_q),
+                 saturate_level(s12_outer_i ? s12_outer_value_i : s12_inner_value_i),
+                 saturate_level(s12_linear_q),
+                 saturate_level(s12_linear_i),
+                 saturate_sign(s12_signed_q),
+                 saturate_sign(s12_signed_i)};
   end
 
   // Hold even ranks per slot and write them with the odd rank
@@ -523,7 +624,7 @@ module top_slicer
     logic even_enable;
     logic even_clock;
 
-    assign even_enable = (stage_valid[12] && !s12_token.rank[0] && s12_token.slot == 4'(s)) || !rst_n;
+    assign even_enable = (stage_valid[13] && !s13_token.rank[0] && s13_token.slot == 4'(s)) || !rst_n;
 
     clock_gate u_even_gate (
       .clk         (clk),
@@ -535,14 +636,14 @@ module top_slicer
     logic [31:0] bank;
 
     always_ff @(posedge even_clock) begin
-      bank <= s12_word;
+      bank <= s13_word;
     end
 
     assign even_word[s] = bank;
   end
 
-  assign soft_write = stage_valid[12] && s12_token.rank[0];
-  assign soft_address = {s12_token.soft_slot, s12_token.rank[2:1]};
-  assign soft_data = {s12_word, even_word[s12_token.slot]};
+  assign soft_write = stage_valid[13] && s13_token.rank[0];
+  assign soft_address = {s13_token.soft_slot, s13_token.rank[2:1]};
+  assign soft_data = {s13_word, even_word[s13_token.slot]};
 
 endmodule

@@ -45,6 +45,7 @@ module top_softbuf
   logic [6:0]   count;
   logic [6:0]   count_next;
   logic         release_entry;
+  logic [4:0]   query_group_q;
   logic [63:0]  group_match;
 
   // fetch into the output buffers
@@ -60,6 +61,7 @@ module top_softbuf
   logic [1:0]   buffer_valid;
   logic [255:0] buffer_word [2];
   logic [23:0]  buffer_order [2];
+  logic [2:0]   buffer_rank [2][LAYERS];
   logic [5:0]   buffer_tuser [2];
   logic         fill;
   logic         send;
@@ -112,10 +114,15 @@ module top_softbuf
     end
   end
 
-  // Look for the queried group among launched entries
+  // Look for the queried group among launched entries. The group is registered here first,
+  // since it comes from the far end of the strip and only changes at the start of an update.
+  always_ff @(posedge clk) begin
+    query_group_q <= query_group;
+  end
+
   always_comb begin
     for (int e = 0; e < SOFT_SLOTS; e++) begin
-      group_match[e] = occupied[e] && entry_group[e] == query_group;
+      group_match[e] = occupied[e] && entry_group[e] == query_group_q;
     end
   end
 
@@ -196,18 +203,25 @@ module top_softbuf
         buffer_tuser[b] <= {entry_sos[head], entry_group[head]};
       end
     end
-  end
 
-  // Find the rank of the layer sent in this beat
-  always_comb begin
-    beat_rank = 3'd0;
-    for (int r = 0; r < LAYERS; r++) begin
-      if (buffer_order[send][3*r +: 3] == beat) begin
-        beat_rank = 3'(r);
+    // Invert the order while the soft words arrive, so each beat finds its rank by a lookup
+    always_ff @(posedge clk) begin
+      if (capture_valid && capture_index == 3'd1 && fill == 1'(b)) begin
+        for (int l = 0; l < LAYERS; l++) begin
+          buffer_rank[b][l] <= 3'd0;
+          for (int r = 0; r < LAYERS; r++) begin
+            if (buffer_order[b][3*r +: 3] == 3'(l)) begin
+              buffer_rank[b][l] <= 3'(r);
+            end
+          end
+        end
       end
     end
-    beat_payload = {buffer_tuser[send], beat == 3'd7, buffer_word[send][32*beat_rank +: 32]};
   end
+
+  // Pick the word of the layer sent in this beat
+  assign beat_rank = buffer_rank[send][beat];
+  assign beat_payload = {buffer_tuser[send], beat == 3'd7, buffer_word[send][32*beat_rank +: 32]};
 
   assign push = buffer_valid[send] && !skid_valid;
 

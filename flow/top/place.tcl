@@ -43,8 +43,11 @@ buffer_high_fanout 48 16
 repair_design -max_wire_length 100
 repair_timing -setup -repair_tns 100 -max_utilization 75
 
-# Put the repair buffers into the fences: a unit's own by name, and any other by where it stands
-# (port buffers from the core's edge), since the legaliser keeps cells of no group out of the fences
+# Put the repair buffers into the fence they stand in (port buffers from the core's edge),
+# since the legaliser keeps cells of no group out of the fences.
+# A buffer is not joined by its unit's name: repair names a long-wire buffer after its load,
+# so joining by name pulled buffers placed next to a node back into the load's fence and left
+# the node pin driving 300 um of wire alone.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach {name span patterns} $strip_units {
@@ -56,14 +59,7 @@ foreach {name span patterns} $strip_units {
     lassign [$inst getLocation] x y
     set x [expr {max([$core xMin], min($x, [$core xMax] - 1))}]
     set y [expr {max([$core yMin], min($y, [$core yMax] - 1))}]
-    set inside [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set inside 1
-        break
-      }
-    }
-    if {$inside} {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
       $group addInst $inst
       incr joined
     }

@@ -52,12 +52,14 @@ yosys setundef -zero
 
 # Map for delay against a loaded output, so ABC sizes and buffers as the placed netlist needs.
 # Without a load it takes ripple carries and x1 gates for paths that miss by 100 to 500 ps.
+# The target is 700 ps, not the period, because ABC sees no wires: paths it closed at the
+# period came out 50 to 120 ps late once placed.
 set constraints $top_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
-yosys abc -D 888.9 -constr $constraints {*}$liberty_args {*}$dont_use_args
+yosys abc -D 700 -constr $constraints {*}$liberty_args {*}$dont_use_args
 yosys splitnets
 yosys opt_clean -purge
 
