@@ -4,8 +4,8 @@ Runs
 Every run that decided something, in order. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
-that rest on the memories' typical-only views are estimates. No run has reached the clock
-tree, so overflow and DRC counts do not exist yet.
+that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
+are propagated, and routed runs use extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,68 @@ tree, so overflow and DRC counts do not exist yet.
      - 
      - 
      - `bench_and_mutants.rst`_
+   * - top-p5 to top-p7
+     - sic_top
+     - global placement (variant, not kept)
+     - -39.8
+     - -45
+     - +1.3
+     - n/a
+     - n/a
+     - n/a
+     - `top_placement.rst`_
+   * - t4-a
+     - sic_top
+     - global placement
+     - -154.1
+     - -15,548
+     - +1.8
+     - n/a
+     - n/a
+     - n/a
+     - `top_placement.rst`_
+   * - t4-c
+     - sic_top
+     - global placement
+     - -53.5
+     - -236
+     - -0.6
+     - n/a
+     - n/a
+     - n/a
+     - `top_placement.rst`_
+   * - t4-e
+     - sic_top
+     - global placement (f301df6)
+     - -20.5
+     - -52
+     - -0.9
+     - n/a
+     - n/a
+     - n/a
+     - `top_placement.rst`_
+   * - node-r1
+     - sic_node
+     - routed, GDS, views, full sign-off (FAIL)
+     - -16.3 (scan_in[0]); clk_core +12.1
+     - -16.3
+     - -11.8
+     - 0
+     - 0
+     - 6,522
+     - `node_route.rst`_
+   * - so_top2, so_node2
+     - both, sources
+     - bench 12 of 12, coverage and mutants pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_and_mutants.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst
+.. _node_route.rst: node_route.rst

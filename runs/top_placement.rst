@@ -63,7 +63,9 @@ These runs place the top on a copy of the placed node's views in a build folder 
 (``make TOP_BUILD=... NODE_VIEWS=... top-place``). The copied views still carried the unbuffered
 node's clock insertion (5.5 ns on ``clk_core``), which made top-p1 read -5937 ps; from top-p2 on
 the copy has those arcs removed, as the views script does. The constraints are unchanged
-except for one line, described under top-p4.
+except for one line, described under top-p4. Top-p2 to top-p4 lead to the RTL committed at
+1368302. Top-p5 to top-p7 are a second line of changes made beside the t4 runs below, and the
+tree keeps the t4-e RTL, so they are recorded here for comparison only.
 
 Top-p2 moves the bit length of the reciprocal's diagonal into a state of its own ahead of the
 division, so the dividend comes from a register. The worst path then moved to the order unit's
@@ -75,8 +77,7 @@ digit-select multiplier and the slicer's byte multipliers::
 
 The placement step had no timing repair at all. From top-p3 on, global placement is timing
 driven, nets of more than 48 loads get a balanced buffer tree (as in the node), long wires are
-buffered every 100 um, and ``repair_timing`` runs after ``repair_design``. From top-p7 on,
-setup is repaired a second time after legalisation, which had cost up to 70 ps.
+buffered every 100 um, and ``repair_timing`` runs after ``repair_design``.
 
 Top-p4 pipelines the logic that no repair could close. The order unit shifts its multiplier
 digits down a register and aligns each product a stage ahead of the accumulator, picks the
@@ -88,19 +89,18 @@ get ``set_false_path -setup`` in the functional constraints, as in the node's: t
 node3's chain-end lockup latch, which opens at the falling edge, so no layout meets 444 ps
 outside. Hold to them is still checked.
 
-Top-p5 replaces the slicer's multipliers. The reciprocal product is built from the sixteen
-shifted copies of the sum in carry-save form, four rows in stage 4 and their sum in stage 5,
-so the nine-cycle return is unchanged. The soft-bit weight product takes one more stage, which
-only delays the soft-word write. The order unit forms each digit product in two halves.
-Synthesis maps with ABC against a loaded output at a 600 ps target and without the ``dc2`` and
-``dretime`` steps, which had turned the Kogge-Stone adders back into ripple chains. The launch
-controller and the estimate unit are no longer fenced, because their flags crossed 300 um of
-the strip in one cycle.
+The second line of changes reached -39.8 ps in top-p7. It differs from the t4 runs in these
+points:
 
-Top-p6 and top-p7 register the remaining flags next to their users, each from the value it
-would have one cycle later, so the behaviour is cycle for cycle the same: the first-token due
-flags, the returning-token flag and the tag comparison of the heads, the soft-bit buffer's
-head group and order-word request, and the configuration flag at the estimate unit.
+* The slicer's reciprocal product is built from the sixteen shifted copies of the sum in
+  carry-save form, reduced to four rows in stage 4 and summed in stage 5.
+* ABC maps at a 600 ps target without the stock script's ``dc2`` and ``dretime``, which turn
+  the Kogge-Stone adders into ripple chains even at a tight target.
+* The launch controller and the estimate unit are not fenced.
+* Setup is repaired a second time after legalisation, which had cost up to 70 ps.
+* The soft-bit buffer keeps its head entry's group in a register and requests the order word
+  from a register, the slicer registers its returning-token flag a stage early, and the
+  launch controller registers the heads' tag comparison with the tags.
 
 .. list-table::
    :header-rows: 1
@@ -148,17 +148,11 @@ head group and order-word request, and the configuration flag at the estimate un
      - 2
      - 77,920
 
-Top-p7 meets the placement target of -44 ps. Both failing endpoints are synchronous loads of
-the core reset in the estimate unit (``u_est/cfg_ready`` at -39.8 ps, ``est_tready`` at
--5.4 ps), which the clock-tree stage's repair is expected to close. All other clocks have
-positive slack at both corners. Synthesis gives 3,688 um2 of the top's own cells against
-3,365 um2 before, with 5,200 flops against 4,781.
-
-Every RTL change passed all twelve bench runs, and each changed unit matched its Yosys
-reading under random stimulus. The order unit was compared with its previous version over
-300 updates by the order-table words it writes, and the slicer with its previous version
-cycle by cycle, its soft-word writes one cycle later; mutants of both were seen to fail.
-Hold is checked here with ideal clocks only, and no run went past placement.
+In top-p7 both failing endpoints were synchronous loads of the core reset in the estimate unit
+(-39.8 ps and -5.4 ps at ``est_tready``). Every RTL change of these runs passed the bench,
+and each changed unit matched its Yosys reading under random stimulus. The order unit was also
+compared with its previous version over 300 updates by the order-table words it writes, and
+the slicer with its previous version cycle by cycle; mutants of both were seen to fail.
 
 Run t4-a: ABC mapped to a 700 ps target
 ---------------------------------------
