@@ -40,7 +40,9 @@ about 110,000 cells and 18 SRAMs as placed.
 
 .. note::
 
-   Cell counts: see runs/.
+   The first synthesis with every unit at full size gave 38,524 cells for the node and about
+   26,000 of the top's own, well above the planned 24,000 and 14,000. Nothing was cut or
+   padded to reach the plan. The runs are recorded in runs/.
 
 MACS, the node's number of complex multiply-accumulators, is the parameter ``MACS`` of
 ``sic_pkg``. It was set to 4 from the first synthesis and is never overridden at
@@ -652,3 +654,10 @@ cycles, because MACS = 3 gives 21.3 cycles (52.7 M RE/s). At MACS = 4, 14 of the
 residual slots are busy without early reuse, the lanes are 66% busy and no memory port
 exceeds 63%. MACS = 5 would need early reuse of residual slots with a second per-slot
 context, and its lanes would be 82% busy. MACS = 6 is out of reach with two residual macros.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit f301df6. A later change to rtl/ needs a reason
+from a timing or sign-off report, the design review or a failing test, and its commit
+message names that reason.
