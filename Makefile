@@ -12,7 +12,10 @@ NODE_RTL := rtl/sic_pkg.sv $(filter-out rtl/sic_pkg.sv,$(sort $(wildcard rtl/*.s
 export THREADS FLOW_HOME
 export BUILD_DIR := $(NODE_BUILD)
 
-.PHONY: node-synth node-floorplan node-pdn node-place node-cts node-route node-final node-gds node-views force
+.PHONY: node-synth node-floorplan node-pdn node-place node-cts node-route node-final node-eco node-gds node-views force
+
+# The node's final database: the ECO's once that stage has run or is asked for, else the finish stage's
+NODE_FINAL := $(if $(or $(filter node-eco,$(MAKECMDGOALS)),$(wildcard $(NODE_BUILD)/6_eco.odb)),6_eco,6_final)
 
 # Stage stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -45,10 +48,14 @@ $(NODE_BUILD)/route.hash: $(NODE_BUILD)/4_cts.odb $(NODE_FLOW)/route.tcl constra
 $(NODE_BUILD)/final.hash: $(NODE_BUILD)/5_route.odb $(NODE_FLOW)/finish.tcl force
 	$(stamp)
 
-$(NODE_BUILD)/gds.hash: $(NODE_BUILD)/6_final.def $(NODE_FLOW)/gds.py force
+$(NODE_BUILD)/eco.hash: $(NODE_BUILD)/6_final.odb $(NODE_FLOW)/eco.tcl $(NODE_FLOW)/shift_hold.tcl \
+  constraints/sic_node.func.sdc constraints/sic_node.shift.sdc force
 	$(stamp)
 
-$(NODE_BUILD)/views.hash: $(NODE_BUILD)/6_final.odb $(NODE_FLOW)/abstract.tcl constraints/sic_node.func.sdc force
+$(NODE_BUILD)/gds.hash: $(NODE_BUILD)/$(NODE_FINAL).def $(NODE_FLOW)/gds.py force
+	$(stamp)
+
+$(NODE_BUILD)/views.hash: $(NODE_BUILD)/$(NODE_FINAL).odb $(NODE_FLOW)/abstract.tcl constraints/sic_node.func.sdc force
 	$(stamp)
 
 force: ;
@@ -92,10 +99,24 @@ $(NODE_BUILD)/6_final.odb: $(NODE_BUILD)/final.hash
 $(NODE_BUILD)/6_final.def $(NODE_BUILD)/6_final.v: $(NODE_BUILD)/6_final.odb
 	@test -f $@
 
-# The fake memories have no layout in the kit and stay empty cells in the GDS
-$(NODE_BUILD)/6_final.gds: $(NODE_BUILD)/gds.hash
+# Timing ECO on the filled database, detailed route on 8 threads
+# The shift-mode hold misses are listed before the ECO, which mends them, and again after it.
+$(NODE_BUILD)/6_eco.odb: $(NODE_BUILD)/eco.hash
 	@mkdir -p $(NODE_BUILD)/logs
-	$(PYTHON_EXE) $(NODE_FLOW)/gds.py --def $(NODE_BUILD)/6_final.def --top sic_node --out $@ \
+	SOURCE=6_final openroad -no_init -exit $(NODE_FLOW)/shift_hold.tcl 2>&1 | tee $(NODE_BUILD)/logs/6_shift_hold.log \
+	  | grep '^shift_hold:'
+	ROUTE_THREADS=8 openroad -no_init -exit $(NODE_FLOW)/eco.tcl 2>&1 | tee $(NODE_BUILD)/logs/6_eco.log | grep '^eco:'
+	SOURCE=6_eco openroad -no_init -exit $(NODE_FLOW)/shift_hold.tcl 2>&1 | tee $(NODE_BUILD)/logs/6_eco_shift_hold.log \
+	  | grep '^shift_hold:'
+	@cat $(NODE_BUILD)/reports/eco_timing_before.txt $(NODE_BUILD)/reports/eco_timing.txt
+
+$(NODE_BUILD)/6_eco.def $(NODE_BUILD)/6_eco.v: $(NODE_BUILD)/6_eco.odb
+	@test -f $@
+
+# The fake memories have no layout in the kit and stay empty cells in the GDS
+$(NODE_BUILD)/$(NODE_FINAL).gds: $(NODE_BUILD)/gds.hash
+	@mkdir -p $(NODE_BUILD)/logs
+	$(PYTHON_EXE) $(NODE_FLOW)/gds.py --def $(NODE_BUILD)/$(NODE_FINAL).def --top sic_node --out $@ \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 	  2>&1 | tee $(NODE_BUILD)/logs/6_gds.log | grep '^gds:'
 
@@ -104,7 +125,7 @@ $(NODE_BUILD)/6_final.gds: $(NODE_BUILD)/gds.hash
 NODE_FINAL_VIEWS := $(NODE_BUILD)/views
 $(NODE_FINAL_VIEWS)/sic_node_%.lib: $(NODE_BUILD)/views.hash
 	@mkdir -p $(NODE_BUILD)/logs $(NODE_FINAL_VIEWS)
-	CORNER=$* VIEW_SOURCE=6_final VIEW_DIR=$(NODE_FINAL_VIEWS) openroad -no_init -exit $(NODE_FLOW)/abstract.tcl 2>&1 \
+	CORNER=$* VIEW_SOURCE=$(NODE_FINAL) VIEW_DIR=$(NODE_FINAL_VIEWS) openroad -no_init -exit $(NODE_FLOW)/abstract.tcl 2>&1 \
 	  | tee $(NODE_BUILD)/logs/7_views_$*.log | grep '^abstract:'
 
 $(NODE_FINAL_VIEWS)/sic_node.lef: $(NODE_FINAL_VIEWS)/sic_node_SS.lib
@@ -117,7 +138,8 @@ node-place: $(NODE_BUILD)/3_place.odb
 node-cts: $(NODE_BUILD)/4_cts.odb
 node-route: $(NODE_BUILD)/5_route.odb
 node-final: $(NODE_BUILD)/6_final.odb
-node-gds: $(NODE_BUILD)/6_final.gds
+node-eco: $(NODE_BUILD)/6_eco.odb
+node-gds: $(NODE_BUILD)/$(NODE_FINAL).gds
 node-views: $(NODE_FINAL_VIEWS)/sic_node.lef $(NODE_FINAL_VIEWS)/sic_node_SS.lib $(NODE_FINAL_VIEWS)/sic_node_TT.lib \
   $(NODE_FINAL_VIEWS)/sic_node_FF.lib
 
@@ -192,6 +214,61 @@ top-pdn: $(TOP_BUILD)/2_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/place.png
 top-picture: $(TOP_BUILD)/reports/place.png
 
+# ---------------------------------------------------------------- top back end
+# Clock trees, routing, fill and GDS of the top. NODE_GDS names the node's layout, its ECO'd
+# one when that exists.
+
+NODE_GDS ?= $(firstword $(wildcard $(NODE_BUILD)/6_eco.gds) $(NODE_BUILD)/6_final.gds)
+TOP_BACKEND := flow/backend.tcl $(TOP_SETTINGS) constraints/sic_top.func.sdc $(NODE_VIEW_FILES)
+
+.PHONY: top-cts top-route top-final top-gds
+
+$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACKEND) force
+	$(stamp)
+
+$(TOP_BUILD)/route.hash: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_BACKEND) force
+	$(stamp)
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_BACKEND) force
+	$(stamp)
+
+$(TOP_BUILD)/gds.hash: $(TOP_BUILD)/6_final.def flow/gds_merge.py $(NODE_VIEWS)/sic_node.lef $(NODE_GDS) force
+	$(stamp)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.hash
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/cts.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/4_cts.log | grep -E '^(clock port|balance|cts:)'
+	@cat $(TOP_BUILD)/reports/cts_timing.txt
+
+# Detailed routing runs on 8 threads, the rest of the stage on THREADS
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) ROUTE_THREADS=8 openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/route.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/5_route.log | grep -E '^route:'
+	@cat $(TOP_BUILD)/reports/grt_timing.txt $(TOP_BUILD)/reports/route_timing.txt
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.hash
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/finish.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_final.log | grep -E '^finish:'
+	@cat $(TOP_BUILD)/reports/final_timing.txt
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+	@test -f $@
+
+# The four node copies take the node's layout; the fake memories stay empty cells
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.hash
+	@mkdir -p $(TOP_BUILD)/logs
+	$(PYTHON_EXE) flow/gds_merge.py --def $(TOP_BUILD)/6_final.def --top sic_top --out $@ \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(NODE_VIEWS)/sic_node.lef \
+	  --block sic_node=$(NODE_GDS) 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log | grep '^gds:'
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+
 # ---------------------------------------------------------------- checks
 
 # The checks of every landing: model and script tests, sign-off of the sources and the
@@ -199,3 +276,24 @@ top-picture: $(TOP_BUILD)/reports/place.png
 .PHONY: ci
 ci:
 	bash scripts/ci_checks.sh
+
+# ---------------------------------------------------------------- sign-off and hand-off
+
+# Both levels from their sources to GDS, the sign-off command on each, then the own checks.
+# The top is built on the routed node's views. Every step runs even when an earlier one
+# fails, and the target fails if any did.
+SIGNOFF_CORES ?= 8
+ROUTED_VIEWS := $(NODE_BUILD)/views
+
+.PHONY: signoff handoff
+signoff:
+	@rm -f build/signoff.failed
+	$(MAKE) node-gds node-views THREADS=$(THREADS) || touch build/signoff.failed
+	$(MAKE) top-gds THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS) || touch build/signoff.failed
+	signoff run signoff/sic_node.toml -j $(SIGNOFF_CORES) || touch build/signoff.failed
+	signoff run signoff/sic_top.toml -j $(SIGNOFF_CORES) -D node_views=$(ROUTED_VIEWS) || touch build/signoff.failed
+	bash scripts/own_checks.sh all || touch build/signoff.failed
+	@test ! -f build/signoff.failed
+
+handoff:
+	NODE_VIEWS=$(ROUTED_VIEWS) NODE_GDS=$(NODE_BUILD)/$(NODE_FINAL).gds bash scripts/handoff.sh all

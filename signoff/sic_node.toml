@@ -186,8 +186,8 @@ reason = "asynchronous resets, released through reset_sync in their own domains"
 # Test inputs
 [[crossing]]
 scheme = "static"
-from = ["scan_mode", "scan_en"]
-reason = "test mode select, set before a test and held through it"
+from = ["scan_mode"]
+reason = "test mode select, set before a test and held through it; scan_en is timed as a clk_core input in func and a clk_scan input in shift"
 
 # Scan
 [[inserted]]

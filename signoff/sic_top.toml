@@ -4,13 +4,16 @@ design = "designs/sic_top.json"
 patience = 3
 
 # Node views; CI points them at the placed node with -D node_views=...
+# A run on another build folder names it with -D top_build=... and the node layout with -D node_gds=...
 [vars]
 node_views = "build/sic_node"
+node_gds = "build/sic_node/6_final.gds"
+top_build = "build/sic_top"
 
 [files]
-synth = "build/sic_top/synth.v"
-odb = "build/sic_top/6_final.odb"
-gds = "build/sic_top/6_final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 # Modes
 [[mode]]
@@ -54,7 +57,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "sic_node"
 lef = "$node_views/sic_node.lef"
-gds = "build/sic_node/6_final.gds"
+gds = "$node_gds"
 lib = { slow = "$node_views/sic_node_SS.lib", typical = "$node_views/sic_node_TT.lib", fast = "$node_views/sic_node_FF.lib" }
 model = [
   "rtl/sic_pkg.sv",

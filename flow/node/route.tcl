@@ -12,8 +12,8 @@ set stage_start [clock seconds]
 
 # ---------------------------------------------------------------- design and kit
 
-# Start from the tree, or from a saved step: the global route (detail) or the first
-# detailed route (eco)
+# Start from the tree, or from a saved step: the global route (detail) or the detailed
+# route (eco, for the steps on the routed wires)
 read_db $build_dir/[dict get {global 4_cts detail 5_1_grt eco 5_2_droute} $route_start].odb
 
 # Silence the kit's known Liberty remarks
@@ -142,7 +142,7 @@ if {$route_start ne "eco"} {
   puts [format "route: detailed route done at %d s" [expr {[clock seconds] - $stage_start}]]
 }
 
-# ---------------------------------------------------------------- hold on the routed wires
+# ---------------------------------------------------------------- routed wires
 
 # Rename the nets that share an instance's name
 # The fanout trees and the memory clock buffers name a buffer and its output net alike,
@@ -157,85 +157,20 @@ foreach net [$block getNets] {
 }
 puts "route: renamed $renamed nets"
 
+# Check antennas on the routed wires and write the layout before extraction, which drops the
+# router's patches
+check_antennas -report_file $reports/route_antennas.txt
+write_db $build_dir/5_route.odb
+
 # Extract the routed wires
 define_process_corner -ext_model_index 0 X
-proc read_extracted {} {
-  global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/5_route.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/5_route.spef
-  }
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/5_route.spef
 }
-read_extracted
-report_to route_timing_before.txt {
-  puts "detailed route, extracted, before the hold round"
-  report_slack_table
-}
-
-# Repair the hold misses that extraction shows by slower threshold voltages
-# The memory clock wires come out longer than the estimate, so a few memory input pins lose
-# their hold margin. Hold buffers would need the wires routed again, and detailed_route on
-# this routed database ran into a million markers and crashed. A cell of another threshold
-# voltage has the same outline and pins, so the wires stay as they are. On each missing
-# path the cell with the most setup slack (at least 40 ps) moves one step slower.
-proc slower_master {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> cell vt]} {
-    return ""
-  }
-  return [[ord::get_db] findMaster ${cell}_ASAP7_75t_[dict get {SL L L R} $vt]]
-}
-proc swap_for_hold {rounds} {
-  set swaps 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set chosen {}
-    foreach corner {ss ff} {
-      foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
-                     -endpoint_path_count 1 -slack_max 0] {
-        set start [get_property $end startpoint]
-        set best ""
-        set best_slack 40.0
-        foreach pin [[$end path] pins] {
-          if {$pin eq $start} {
-            break
-          }
-          if {[get_property $pin direction] ne "output"} {
-            continue
-          }
-          set inst [sta::sta_to_db_inst [$pin instance]]
-          if {[slower_master [[$inst getMaster] getName]] eq ""} {
-            continue
-          }
-          set slack [get_property $pin slack_max]
-          if {$slack > $best_slack} {
-            set best $inst
-            set best_slack $slack
-          }
-        }
-        if {$best ne "" && [lsearch -exact $chosen $best] < 0} {
-          lappend chosen $best
-        }
-      }
-    }
-    if {![llength $chosen]} {
-      break
-    }
-    foreach inst $chosen {
-      $inst swapMaster [slower_master [[$inst getMaster] getName]]
-    }
-    incr swaps [llength $chosen]
-    puts "route: hold round $round, [llength $chosen] cells one threshold voltage slower"
-  }
-  return $swaps
-}
-puts "route: [swap_for_hold 12] threshold voltage swaps for hold"
-
 report_to route_timing.txt {
   puts "detailed route, extracted"
   report_slack_table
 }
-
-# Check antennas on the routed wires
-check_antennas -report_file $reports/route_antennas.txt
-write_db $build_dir/5_route.odb
 puts [format "route: %d s" [expr {[clock seconds] - $stage_start}]]

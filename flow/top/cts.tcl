@@ -1,0 +1,452 @@
+# Top-level clock trees
+source flow/top/settings.tcl
+source flow/backend.tcl
+set flow_script flow/top/cts.tcl
+set flow_corners {SS FF}
+set reports $top_dir/reports
+file mkdir $reports
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set stage_start [clock seconds]
+
+# ---------------------------------------------------------------- design and kit
+
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1010
+
+read_top_database $top_dir/3_place.odb
+read_sdc constraints/sic_top.func.sdc
+
+# Estimate wires with the platform's layer values, clocks on M5
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M4-$signal_layer_max
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set port_buffer BUFx4f_ASAP7_75t_SL
+
+# ---------------------------------------------------------------- trunk helpers
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc place_buffer {name master x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name driver loads} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  $driver connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  return $net
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# Remove the buffers that repair put on a net and return its loads, disconnected
+proc collapse_buffers {net} {
+  set loads {}
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return [list $loads [llength $buffers]]
+}
+
+# Drive one input from a buffer position, with repeaters every segment um along the way
+# Returns the input that the driver's net must reach.
+proc repeated_branch {name from to input segment} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set repeaters [expr {max(0, int(ceil($distance / $segment)) - 1)}]
+  for {set index $repeaters} {$index > 0} {incr index -1} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set repeater [place_buffer ${name}_repeat$index $::trunk_buffer \
+      [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    clock_net ${name}_repeat${index}_net [$repeater findITerm Y] [list $input]
+    set input [$repeater findITerm A]
+  }
+  return $input
+}
+
+# Build a balanced buffer tree from a net to block clock pins
+# Neighbouring pins are paired at their midpoint on the trunk line, pairs are paired again,
+# and the last pair point is driven from a buffer at the given root position. The pins stand at
+# one pitch, so every branch of a level has the same length and the same number of repeaters.
+proc build_trunk {name root_net root_xy sinks trunk_y segment} {
+  set level {}
+  foreach sink $sinks {
+    lassign [pin_xy $sink] x y
+    lappend level [list $x $y $sink]
+  }
+  set level [lsort -real -index 0 $level]
+
+  set stage 0
+  while {[llength $level] > 1} {
+    set next {}
+    for {set index 0} {$index < [llength $level]} {incr index 2} {
+      set children [lrange $level $index [expr {$index + 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap child $children {lindex $child 0}]] / [llength $children]}]
+      set point ${name}_join${stage}_[expr {$index / 2}]
+      set buffer [place_buffer $point $::trunk_buffer $x $trunk_y]
+      set inputs {}
+      set branch 0
+      foreach child $children {
+        lassign $child child_x child_y input
+        lappend inputs [repeated_branch ${point}_branch$branch [list $x $trunk_y] [list $child_x $child_y] $input $segment]
+        incr branch
+      }
+      clock_net ${point}_net [$buffer findITerm Y] $inputs
+      lappend next [list $x $trunk_y [$buffer findITerm A]]
+    }
+    set level $next
+    incr stage
+  }
+
+  lassign [lindex $level 0] x y input
+  lassign $root_xy root_x root_y
+  set root [place_buffer ${name}_root $::trunk_buffer $root_x $root_y]
+  set top_input [repeated_branch ${name}_root_branch $root_xy [list $x $y] $input $segment]
+  clock_net ${name}_root_net [$root findITerm Y] [list $top_input]
+  [$root findITerm A] connect $root_net
+  return $root
+}
+
+# Put a small buffer beside a port, ahead of all its loads, and return its output net
+# The port's driver then sees one input, so the clock edge stays sharp.
+proc buffer_port {name} {
+  set port [$::block findBTerm $name]
+  set net [$port getNet]
+  lassign [$port getFirstPinLocation] found x y
+  set die [$::block getDieArea]
+  set x [expr {min(max($x / double($::dbu), 1.5), [$die dx] / double($::dbu) - 1.5)}]
+  set y [expr {min(max($y / double($::dbu), 1.5), [$die dy] / double($::dbu) - 1.5)}]
+  set buffer [place_buffer ${name}_port $::port_buffer $x $y]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] ""]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set output [clock_net ${name}_port_net [$buffer findITerm Y] $loads]
+  [$buffer findITerm A] connect $net
+  return [list $output [list $x $y]]
+}
+
+# ---------------------------------------------------------------- clock sources
+
+# Strip the repair buffers from the clock ports' nets
+set node_clock_pins {clk_core clk_ring clk_scan clk_fe}
+set port_loads {}
+foreach port {clk_core clk_ring clk_scan clk_fe0 clk_fe1 clk_fe2 clk_fe3} {
+  set net [[$block findBTerm $port] getNet]
+  lassign [collapse_buffers $net] loads removed
+  set node_loads {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] getName] eq "sic_node"} {
+      lappend node_loads $iterm
+    } else {
+      $iterm connect $net
+    }
+  }
+  dict set port_loads $port $node_loads
+  puts "clock port $port: [llength $node_loads] node pins, [expr {[llength $loads] - [llength $node_loads]}] own loads, $removed buffers removed"
+}
+
+# Move the core clock mux beside the clk_core pin
+# The mux was placed among the order unit's cells, a third of the die away from the pin.
+set port [$block findBTerm clk_core]
+lassign [$port getFirstPinLocation] found port_x port_y
+foreach {name dx dy} {u_core_clock_mux/u_mux 4.0 6.0 u_core_clock_mux/u_select_inv 4.0 7.0} {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {$port_x + [um $dx]}] [expr {$port_y + [um $dy]}]
+}
+
+# Move the clock muxes and clock gates to SLVT
+# Their RVT delay sets the gated branches' latency, which the tree builder then matches on
+# every register.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICGx1|AO22x2)_ASAP7_75t_[RL]$} $master -> cell]
+      && ($cell eq "ICGx1" || [string match *clock_mux* [$inst getName]])} {
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+puts "clock port: $swapped clock cells moved to SLVT"
+
+# Move each clock gate to the centre of its registers
+# Placed among their enable logic, some gates stood far from their registers, so the gated
+# trees came out deep.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr moved
+  }
+}
+puts "clock port: $moved clock gates moved to their registers"
+
+# Buffer the clock ports at their pins
+foreach port {clk_core clk_ring clk_scan} {
+  dict set port_nets $port [buffer_port $port]
+}
+
+# Take the memories' clock pins off their nets
+# The tree builder gives macros a tree of their own, which clocks them well ahead of the
+# registers. They are hung on the register tree once it is built.
+set memory_clocks [detach_memory_clocks]
+
+# ---------------------------------------------------------------- own trees
+
+# Build the trees of clk_core and clk_ring from the clock muxes
+# The node pins are off their nets here, so the tree builder sees only the top's own sinks.
+# Non-default rules stay off because repair_timing on such trees stops with ODB-0445.
+# The builder counts the clock gates as macros and, with their insertion delay, padded the
+# ungated registers with 17 delay buffers (250 ps), which put the top's registers 170 ps after
+# the nodes'. Without it the mean meets the nodes' and only the gated registers run late.
+clock_tree_synthesis -root_buf $clock_buffer \
+  -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
+
+# Hang each memory clock pin two levels above its nearest register leaf
+# The order-table and soft-buffer reads feed the slicer, so their clocks run early.
+attach_memory_clocks $memory_clocks {clk 2} $clock_buffer
+
+# ---------------------------------------------------------------- trunks to the nodes
+
+# Build a balanced trunk from each clock port to the four node pins
+# The trunk line runs in the band under the nodes. The pair points drive the node pins
+# directly, and repeaters stand at most 150 um apart, which keeps clk_core within its 180 ps.
+set node_bottom 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sic_node"} {
+    set node_bottom [expr {min($node_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+set trunk_y [expr {$node_bottom - 6.0}]
+foreach {port name} {clk_core trunk_core clk_ring trunk_ring clk_scan trunk_scan} {
+  lassign [dict get $port_nets $port] net xy
+  build_trunk $name $net $xy [dict get $port_loads $port] $trunk_y 150.0
+}
+
+# Give the core clock mux's scan leg its own repeated branch from the west pin
+lassign [dict get $port_nets clk_scan] net xy
+set scan_leg [[$block findInst u_core_clock_mux/u_mux] findITerm B1]
+$scan_leg disconnect
+set input [repeated_branch trunk_scan_mux $xy [pin_xy $scan_leg] $scan_leg 80.0]
+set scan_root [place_buffer trunk_scan_mux $trunk_buffer {*}$xy]
+clock_net trunk_scan_mux_net [$scan_root findITerm Y] [list $input]
+[$scan_root findITerm A] connect $net
+
+# Drive each clk_fe pin from one buffer beside its node
+# The front-end clocks have 55 ps at the top, so one buffer serves.
+foreach index {0 1 2 3} {
+  set port [$block findBTerm clk_fe$index]
+  set sink [dict get $port_loads clk_fe$index]
+  lassign [pin_xy $sink] x y
+  set buffer [place_buffer trunk_fe${index}_root $clock_buffer $x [expr {$y + 3.0}]]
+  clock_net trunk_fe${index}_net [$buffer findITerm Y] $sink
+  [$buffer findITerm A] connect [$port getNet]
+}
+
+# Legalize the trunks, the tree and the moved mux
+puts "cts: [join_region_groups] new cells join the strip's fences"
+detailed_placement
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+write_db $top_dir/4_1_tree.odb
+
+# Time the ports against the built trees
+set ::clock_tree_built 1
+read_sdc constraints/sic_top.func.sdc
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- balance to the nodes
+
+# Read a node view's clk_core insertion, the midpoint of its clock tree path arcs, in ps
+# A placed node view has none, so the routed node's measured mean stands in.
+set node_latency_default {SS 227.3 FF 152.0}
+proc node_latency {corner} {
+  set handle [open $::node_dir/sic_node_$corner.lib]
+  set text [read $handle]
+  close $handle
+  set values {}
+  set start [string first {pin("clk_core")} $text]
+  if {$start >= 0} {
+    set end [string first {pin(} $text [expr {$start + 10}]]
+    set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    foreach {match value} [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)} $body] {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} {
+    return [list [dict get $::node_latency_default $corner] default]
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}] liberty]
+}
+
+# Mean arrival of the top's own clk_core registers and of the node pins, in ps
+proc top_register_mean {corner} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set times [lmap {pin corners} [dict get $all clk_core] {dict get $corners $corner}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+}
+proc node_pin_arrivals {corner} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach node {u_node0 u_node1 u_node2 u_node3} {
+    set vertex [lindex [[get_pins $node/clk_core] vertices] 0]
+    lappend times [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_core $corner] * 1e12}]
+  }
+  return $times
+}
+proc balance_gap {corner} {
+  lassign [node_latency $corner] latency
+  set pins [node_pin_arrivals $corner]
+  set node_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $latency}]
+  return [expr {$node_mean - [top_register_mean $corner]}]
+}
+
+# Delay the top's own tree until its registers meet the node registers' mean at SS
+# Buffers go on the functional leg of the core clock mux, so the trunk and clk_scan keep their
+# delay. Each step is a buffer pair; the loop stops within half a step.
+set mux_input [[$block findInst u_core_clock_mux/u_mux] findITerm A1]
+set delay_buffers 0
+for {set step 0} {$step < 24} {incr step} {
+  set gap [balance_gap SS]
+  puts [format "balance: step %d, node registers %.1f ps after the top's own at SS" $step $gap]
+  if {$gap < 20.0} {
+    break
+  }
+  set source [$mux_input getNet]
+  lassign [pin_xy $mux_input] x y
+  set buffer [place_buffer trunk_core_delay$step BUFx4f_ASAP7_75t_SL [expr {$x - 2.0}] $y]
+  $mux_input disconnect
+  [$buffer findITerm A] connect $source
+  clock_net trunk_core_delay${step}_net [$buffer findITerm Y] [list $mux_input]
+  incr delay_buffers
+  estimate_parasitics -placement
+}
+puts "balance: $delay_buffers delay buffers ahead of the core clock mux"
+if {$delay_buffers} {
+  join_region_groups
+  detailed_placement
+  global_connect
+  read_sdc constraints/sic_top.func.sdc
+  estimate_parasitics -placement
+}
+
+proc report_balance {} {
+  puts "clk_core at the node pins and the registers, ps (node register mean = pin + view insertion)"
+  puts "corner  node pins (min..max)  view insertion  node registers  top registers  gap"
+  foreach corner $::flow_corners {
+    set pins [node_pin_arrivals $corner]
+    lassign [node_latency $corner] latency source
+    set top [top_register_mean $corner]
+    set node_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $latency}]
+    puts [format "%-7s %7.1f..%-7.1f       %7.1f %-7s %12.1f %14.1f %6.1f" $corner \
+      [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $latency $source $node_mean $top \
+      [expr {$node_mean - $top}]]
+  }
+  foreach port {clk_fe0 clk_fe1 clk_fe2 clk_fe3} node {u_node0 u_node1 u_node2 u_node3} {
+    set vertex [lindex [[get_pins $node/clk_fe] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    puts [format "%s at %s/clk_fe: SS %.1f ps, FF %.1f ps" $port $node \
+      [expr {[dict get $arrivals $port SS] * 1e12}] [expr {[dict get $arrivals $port FF] * 1e12}]]
+  }
+}
+
+report_to cts_tree.txt {
+  puts "after the tree and trunks, before repair"
+  report_clock_arrivals
+  report_balance
+  report_slack_table
+}
+
+# ---------------------------------------------------------------- repair
+
+# Repair slew and capacitance, setup, then hold at both corners
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_utilization 75
+
+# Legalize and join the new cells' supplies
+puts "cts: [join_region_groups] repair cells join the strip's fences"
+detailed_placement
+global_connect
+check_placement -verbose
+write_db $top_dir/4_cts.odb
+
+# ---------------------------------------------------------------- reports
+
+estimate_parasitics -placement
+report_to cts_timing.txt {
+  puts "after the tree and repair, propagated clocks, placement parasitics"
+  report_clock_arrivals
+  report_balance
+  report_slack_table
+}
+report_to cts_paths.txt {
+  report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1
+  report_checks -path_delay min -scenes FF -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1
+}
+report_to cts_area.txt {
+  report_design_area
+  report_cell_usage
+}
+puts [format "cts: %d s" [expr {[clock seconds] - $stage_start}]]

@@ -1,0 +1,89 @@
+# Top-level finishing
+source flow/top/settings.tcl
+source flow/backend.tcl
+set flow_script flow/top/finish.tcl
+set flow_corners {SS FF}
+set reports $top_dir/reports
+file mkdir $reports
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set stage_start [clock seconds]
+
+# ---------------------------------------------------------------- design and kit
+
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1010
+
+read_top_database $top_dir/5_route.odb
+
+set ::clock_tree_built 1
+read_sdc constraints/sic_top.func.sdc
+
+# ---------------------------------------------------------------- fill and checks
+
+# Fill every gap in the rows
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+set fillers {}
+foreach vt $threshold_voltages {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+
+# Join every supply pin, fillers and the repair buffers too
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Write the layout before extraction, which drops the router's patches
+write_db $top_dir/6_final.odb
+write_def $top_dir/6_final.def
+write_verilog -remove_cells [physical_masters] $top_dir/6_final.v
+
+# ---------------------------------------------------------------- reports
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $top_dir/6_final.spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $top_dir/6_final.spef
+}
+
+report_to final_timing.txt {
+  puts "routed, extracted parasitics, propagated clocks"
+  report_slack_table
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+}
+report_to final_clocks.txt {
+  report_clock_arrivals
+}
+report_to final_paths.txt {
+  report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout cap slew} -digits 1
+  report_checks -path_delay min -scenes FF -group_path_count 5 -fields {fanout cap slew} -digits 1
+}
+report_to final_checks.txt {
+  check_setup -verbose
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_to final_area.txt {
+  report_design_area
+  report_cell_usage
+}
+
+# Estimate the static drop on the supply mesh
+# The platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021), so they get
+# the extraction rules' values. The grid is fed over all its M9 straps here, which reads low.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+report_to final_ir.txt {
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner SS
+  }
+}
+puts [format "finish: %d s" [expr {[clock seconds] - $stage_start}]]

@@ -1,0 +1,124 @@
+# Top-level routing
+source flow/top/settings.tcl
+source flow/backend.tcl
+set flow_script flow/top/route.tcl
+set flow_corners {SS FF}
+set reports $top_dir/reports
+file mkdir $reports
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set route_start [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "global"}]
+set_thread_count $threads
+set stage_start [clock seconds]
+
+# ---------------------------------------------------------------- design and kit
+
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1010
+
+# Start from the tree, or from a saved step: the global route (detail) or the first
+# detailed route (eco)
+read_top_database $top_dir/[dict get {global 4_cts detail 5_1_grt eco 5_2_droute} $route_start].odb
+
+set ::clock_tree_built 1
+read_sdc constraints/sic_top.func.sdc
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+
+# ---------------------------------------------------------------- global route
+
+# Route signals on M2 to M7 and clocks on M4 to M7
+# M8 and M9 carry only the supply mesh. M2 carries the follow-pin rails and the pin access of
+# every cell, so it gets the largest reduction.
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M4-$signal_layer_max
+if {$route_start eq "global"} {
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-$signal_layer_max 0.2
+
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+  estimate_parasitics -global_routing
+  report_to grt_timing_before.txt {
+    puts "global route, before repair"
+    report_slack_table
+  }
+
+  # Repair at global route
+  # Placement parasitics understate the long nets between the strip and the nodes, so setup and
+  # hold are repaired again on the routed estimate.
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_utilization 75
+  repair_timing -hold -hold_margin 10 -max_utilization 75
+
+  # Legalize the repaired cells and route the nets that moved
+  global_route -start_incremental
+  puts "route: [join_region_groups] repair cells join the strip's fences"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  report_to grt_timing.txt {
+    puts "global route, after repair"
+    report_slack_table
+    report_check_types -max_slew -max_capacitance -max_fanout
+  }
+  report_to grt_paths.txt {
+    report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout cap slew} -digits 1
+    report_checks -path_delay min -scenes FF -group_path_count 5 -fields {fanout cap slew} -digits 1
+  }
+  check_antennas -report_file $reports/grt_antennas.txt
+
+  write_db $top_dir/5_1_grt.odb
+  puts [format "route: global route done at %d s" [expr {[clock seconds] - $stage_start}]]
+
+  # Stop ahead of detailed routing unless timing is nearly met
+  # ROUTE_ANYWAY lets a development run go on, to see the router's figures.
+  set setup [worst_slack max SS]
+  set hold [expr {min([worst_slack min SS], [worst_slack min FF])}]
+  if {($setup < -20.0 || $hold < -5.0) && ![info exists ::env(ROUTE_ANYWAY)]} {
+    error [format "route: setup %.1f ps, hold %.1f ps at global route; not worth a detailed route" $setup $hold]
+  }
+}
+
+# ---------------------------------------------------------------- detailed route
+
+if {$route_start ne "eco"} {
+  set_thread_count $route_threads
+  detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set_thread_count $threads
+  write_db $top_dir/5_2_droute.odb
+  puts [format "route: detailed route done at %d s" [expr {[clock seconds] - $stage_start}]]
+}
+
+# ---------------------------------------------------------------- hold on the routed wires
+
+puts "route: renamed [rename_instance_nets] nets"
+
+define_process_corner -ext_model_index 0 X
+read_extracted $top_dir/5_route.spef
+report_to route_timing_before.txt {
+  puts "detailed route, extracted, before the hold round"
+  report_slack_table
+}
+
+# Repair the hold misses that extraction shows by slower threshold voltages
+# Hold buffers would need the wires routed again, so cells move one threshold voltage slower in place.
+puts "route: [swap_for_hold 12 {SL L R}] threshold voltage swaps for hold"
+
+report_to route_timing.txt {
+  puts "detailed route, extracted"
+  report_slack_table
+}
+
+check_antennas -report_file $reports/route_antennas.txt
+write_db $top_dir/5_route.odb
+puts [format "route: %d s" [expr {[clock seconds] - $stage_start}]]
