@@ -18,21 +18,25 @@ failed=0
 
 # Copy one level's views, or nothing if any is missing
 handoff() {
-  local level=$1 design=sic_$1 out build
+  local level=$1 design=sic_$1 out build views gds
   if [[ $level == node ]]; then
     out=$NODE_OUT
     build=$NODE_BUILD
+    views=${NODE_VIEWS:-$NODE_BUILD/views}
+    gds=${NODE_GDS:-$NODE_BUILD/6_final.gds}
   else
     out=$TOP_OUT
     build=$TOP_BUILD
+    views=${TOP_VIEWS:-$TOP_BUILD/views}
+    gds=${TOP_GDS:-$TOP_BUILD/6_final.gds}
   fi
 
   # List the sources and their names in the hand-off
-  local sources=("$build/6_final.gds" "$build/$design.lef")
+  local sources=("$gds" "$views/$design.lef")
   local names=("$design.gds" "$design.lef")
   local corner mode
   for corner in SS TT FF; do
-    sources+=("$build/${design}_$corner.lib" "$out/parasitics/$corner.spef")
+    sources+=("$views/${design}_$corner.lib" "$out/parasitics/$corner.spef")
     names+=("${design}_$corner.lib" "${design}_$corner.spef")
   done
   sources+=("$out/layout/final.v")

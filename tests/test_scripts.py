@@ -460,9 +460,10 @@ def test_handoff_fails_on_missing_file(tmp_path):
     out = tmp_path / "out"
     (out / "parasitics").mkdir(parents=True)
     (out / "layout").mkdir()
-    build.mkdir()
-    for name in ["6_final.gds", "sic_node.lef"] + [f"sic_node_{corner}.lib" for corner in ("SS", "TT", "FF")]:
-        (build / name).write_text(f"{name}\n")
+    (build / "views").mkdir(parents=True)
+    (build / "6_final.gds").write_text("6_final.gds\n")
+    for name in ["sic_node.lef"] + [f"sic_node_{corner}.lib" for corner in ("SS", "TT", "FF")]:
+        (build / "views" / name).write_text(f"{name}\n")
     for corner in ("SS", "TT", "FF"):
         (out / "parasitics" / f"{corner}.spef").write_text(f"{corner}\n")
     (out / "layout" / "final.v").write_text("module sic_node;\nendmodule\n")
