@@ -190,8 +190,49 @@ are propagated, and routed runs use extracted parasitics.
      -
      -
      - `bench_and_mutants.rst`_
+   * - rel-3
+     - both, CI
+     - clean clone of a97bf14, 28 min 47 s; every step passed but the early top (scan_out exception, now pending)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_and_mutants.rst`_
+   * - so_top_src
+     - sic_top, sources
+     - lock, design, bench, coverage and mutants pass on f301df6
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_and_mutants.rst`_
+   * - node-r2
+     - sic_node
+     - routed on 81ddaea constraints; sign-off so_pre stopped before ir and drc
+     - -15.5 (scan_in[0])
+     - -15.5
+     - -10.4 (shift -184 at SS)
+     - 0
+     - 0
+     - 6,459
+     - `node_route.rst`_
+   * - top-r1
+     - sic_top
+     - routed and GDS on the 1368302 placement; sign-off stopped early
+     - -31.7
+     - -51.4
+     - -2.6
+     - 0
+     - 0
+     - about 5,300
+     - `top_route.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst
 .. _node_route.rst: node_route.rst
+.. _top_route.rst: top_route.rst
