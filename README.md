@@ -84,8 +84,9 @@ targets), and `signoff run --early` on the placed node and the synthesised top.
 The flow runs stage by stage, each saving a database under `build/` (a link to a folder of
 your own, kept out of git). A stage is rebuilt when the content of its inputs changes.
 
-    make node-views THREADS=4      # node: synthesis to routing, fill, ECO, GDS and views
-    make top-gds THREADS=4         # top on the routed node's views, to GDS
+    make node-gds node-views THREADS=4                          # node to GDS and routed views
+    make node-eco THREADS=4                                     # hold and slew ECO on the routed node
+    make top-gds THREADS=4 NODE_VIEWS=build/sic_node/views      # top on the routed node's views
     make signoff                   # both levels from scratch, signoff and the own checks
     make handoff                   # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 
