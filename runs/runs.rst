@@ -230,6 +230,16 @@ are propagated, and routed runs use extracted parasitics.
      - 0
      - about 5,300
      - `top_route.rst`_
+   * - rel-4
+     - both, CI
+     - clean clone of b8121ce, 28 min 11 s; every step passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_and_mutants.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst

@@ -24,6 +24,7 @@ Figures that rest on the memories' typical-only views are estimates.
 |---|---|---|---|---|
 | Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | so_top_src (bench, workload) | f301df6 |
 | Bench runs | all pass | 12 of 12 | so_top_src | f301df6 |
+| CI from a clean clone | passes, about 20 minutes | passes in 28 min 11 s | rel-4 | b8121ce |
 | Mutants caught, all modules | 26 of 30 | top 26, node 28 | so_top_src, so_node2 | f301df6, 6740aaf |
 | Mutants caught, control logic | 14 of 20 | top 19, node 15 | so_top_src, so_node2 | f301df6, 6740aaf |
 | Coverage, lines and branches | 90% | top 98.9% / 98.6%, node 99.8% / 99.7% | so_top2, so_node2 | 6740aaf |
