@@ -12,7 +12,7 @@ NODE_RTL := rtl/sic_pkg.sv $(filter-out rtl/sic_pkg.sv,$(sort $(wildcard rtl/*.s
 export THREADS FLOW_HOME
 export BUILD_DIR := $(NODE_BUILD)
 
-.PHONY: node-synth node-floorplan node-pdn node-place node-cts node-route node-final node-eco node-gds node-views force
+.PHONY: node-synth node-floorplan node-pdn node-place node-cts node-shift node-route node-final node-eco node-gds node-views force
 
 # The node's final database: the ECO's once that stage has run or is asked for, else the finish stage's
 NODE_FINAL := $(if $(or $(filter node-eco,$(MAKECMDGOALS)),$(wildcard $(NODE_BUILD)/6_eco.odb)),6_eco,6_final)
@@ -42,7 +42,10 @@ $(NODE_BUILD)/place.hash: $(NODE_BUILD)/2_pdn.odb $(NODE_FLOW)/place.tcl $(NODE_
 $(NODE_BUILD)/cts.hash: $(NODE_BUILD)/3_place.odb $(NODE_FLOW)/cts.tcl constraints/sic_node.func.sdc force
 	$(stamp)
 
-$(NODE_BUILD)/route.hash: $(NODE_BUILD)/4_cts.odb $(NODE_FLOW)/route.tcl constraints/sic_node.func.sdc force
+$(NODE_BUILD)/shift.hash: $(NODE_BUILD)/4_cts.odb $(NODE_FLOW)/shift_repair.tcl constraints/sic_node.shift.sdc force
+	$(stamp)
+
+$(NODE_BUILD)/route.hash: $(NODE_BUILD)/4_shift.odb $(NODE_FLOW)/route.tcl constraints/sic_node.func.sdc force
 	$(stamp)
 
 $(NODE_BUILD)/final.hash: $(NODE_BUILD)/5_route.odb $(NODE_FLOW)/finish.tcl force
@@ -84,6 +87,12 @@ $(NODE_BUILD)/4_cts.odb: $(NODE_BUILD)/cts.hash
 	@mkdir -p $(NODE_BUILD)/logs
 	openroad -no_init -exit $(NODE_FLOW)/cts.tcl 2>&1 | tee $(NODE_BUILD)/logs/4_cts.log > /dev/null
 	@cat $(NODE_BUILD)/reports/cts_timing.txt
+
+# Hold repair in scan shift, on the tree's placement
+$(NODE_BUILD)/4_shift.odb: $(NODE_BUILD)/shift.hash
+	@mkdir -p $(NODE_BUILD)/logs
+	openroad -no_init -exit $(NODE_FLOW)/shift_repair.tcl 2>&1 | tee $(NODE_BUILD)/logs/4_shift.log | grep '^shift_repair:'
+	@cat $(NODE_BUILD)/reports/shift_repair.txt
 
 # Detailed routing runs on 8 threads, the rest of the stage on THREADS
 $(NODE_BUILD)/5_route.odb: $(NODE_BUILD)/route.hash
@@ -136,6 +145,7 @@ node-floorplan: $(NODE_BUILD)/2_floorplan.odb
 node-pdn: $(NODE_BUILD)/2_pdn.odb
 node-place: $(NODE_BUILD)/3_place.odb
 node-cts: $(NODE_BUILD)/4_cts.odb
+node-shift: $(NODE_BUILD)/4_shift.odb
 node-route: $(NODE_BUILD)/5_route.odb
 node-final: $(NODE_BUILD)/6_final.odb
 node-eco: $(NODE_BUILD)/6_eco.odb
@@ -280,20 +290,39 @@ ci:
 # ---------------------------------------------------------------- sign-off and hand-off
 
 # Both levels from their sources to GDS, the sign-off command on each, then the own checks.
-# The top is built on the routed node's views. Every step runs even when an earlier one
-# fails, and the target fails if any did.
+# The top is built on the routed node's views while the node's sign-off runs; the top's
+# sign-off follows the node's, whose result it reads. Every step runs even when an earlier
+# one fails, and the target fails if any did. Each run writes its figures to runs/signoff.csv.
 SIGNOFF_CORES ?= 8
+SIGNOFF_OUT ?= build/signoff
 ROUTED_VIEWS := $(NODE_BUILD)/views
+FAILED := build/signoff.failed
 
-.PHONY: signoff handoff
+.PHONY: signoff handoff signoff-node-build signoff-top-build signoff-node-run signoff-top-run \
+  signoff-own-node signoff-own-top
 signoff:
-	@rm -f build/signoff.failed
-	$(MAKE) node-gds node-views THREADS=$(THREADS) || touch build/signoff.failed
-	$(MAKE) top-gds THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS) || touch build/signoff.failed
-	signoff run signoff/sic_node.toml -j $(SIGNOFF_CORES) || touch build/signoff.failed
-	signoff run signoff/sic_top.toml -j $(SIGNOFF_CORES) -D node_views=$(ROUTED_VIEWS) || touch build/signoff.failed
-	bash scripts/own_checks.sh all || touch build/signoff.failed
-	@test ! -f build/signoff.failed
+	@mkdir -p build && rm -f $(FAILED)
+	$(MAKE) -j 3 signoff-own-node signoff-own-top
+	@test ! -f $(FAILED)
+
+signoff-node-build:
+	$(MAKE) node-gds node-views THREADS=$(THREADS) || touch $(FAILED)
+
+signoff-top-build: signoff-node-build
+	$(MAKE) top-gds THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED)
+
+signoff-node-run: signoff-node-build
+	signoff run signoff/sic_node.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_node || touch $(FAILED)
+
+signoff-top-run: signoff-top-build signoff-node-run
+	signoff run signoff/sic_top.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_top \
+	  -D node_views=$(ROUTED_VIEWS) || touch $(FAILED)
+
+signoff-own-node: signoff-node-run
+	NODE_OUT=$(SIGNOFF_OUT)/sic_node bash scripts/own_checks.sh node || touch $(FAILED)
+
+signoff-own-top: signoff-top-run
+	NODE_OUT=$(SIGNOFF_OUT)/sic_node TOP_OUT=$(SIGNOFF_OUT)/sic_top bash scripts/own_checks.sh top || touch $(FAILED)
 
 handoff:
 	NODE_VIEWS=$(ROUTED_VIEWS) NODE_GDS=$(NODE_BUILD)/$(NODE_FINAL).gds bash scripts/handoff.sh all

@@ -120,6 +120,13 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fe_n rst_ring_n}]
 # lockup latch adds half a period by design, so setup is not checked here; hold is.
 set_false_path -setup -to [get_ports scan_out*]
 
+# scan_in feeds only the SI pins of the chain heads, which a scan flop selects while scan_en
+# is high, that is in shift mode, where constraints/sic_node.shift.sdc times it on clk_scan.
+# In this mode its data is never captured (the bench toggles scan_in through every functional
+# run and the results still match the model), and the driving side is a chain-end lockup
+# latch whose setup to scan_out is cut above. So setup is not checked here; hold is.
+set_false_path -setup -from [get_ports scan_in*]
+
 # scan_en is held static in functional operation, yet it is left free here so that the
 # shift paths get hold repair. Bound its distribution to one core period, without hold.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]

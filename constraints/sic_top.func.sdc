@@ -66,8 +66,8 @@ set_output_delay {*}$ring -max 5000 [get_ports {ring_out_data ring_out_frame}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data ring_out_frame}]
 
 # Scan ports
-# They carry no data in this mode. Half a core period outside keeps the path from scan_in
-# to node0 and from node3 to scan_out timed like any other port.
+# They carry no data in this mode. Half a core period outside gives them a budget like any
+# other port; the exceptions below leave hold checked on both.
 set_input_delay {*}$core -max 444 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 444 [get_ports {scan_out[*]}]
@@ -75,6 +75,11 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # scan_out leaves node3's chain-end lockup latch, which opens at the falling edge, so setup
 # is checked in shift mode only, as in the node's own constraints; hold stays.
 set_false_path -setup -to [get_ports {scan_out[*]}]
+# scan_in reaches only the SI pins of the chain heads, which capture while scan_en is high,
+# that is in shift mode (constraints/sic_top.shift.sdc). In this mode its data is never
+# captured: the bench toggles scan_in through every functional run and the results still
+# match the model. So setup is not checked here either; hold stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # Resets
 # The resets assert asynchronously and are released through reset_sync in every domain, so bound their delay

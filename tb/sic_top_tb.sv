@@ -177,6 +177,16 @@ module sic_top_tb;
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
 
+  // scan_in carries no data outside shift: it toggles through every functional run, so that any
+  // dependence of the functional results on it shows as a mismatch. The setup false paths from
+  // scan_in in both levels' functional constraints rest on this.
+  logic [7:0] scan_noise = 8'h5a;
+  always @(negedge clk_core)
+    if (!scan_mode && !scan_en) begin
+      scan_noise <= {scan_noise[6:0], scan_noise[7] ^ scan_noise[5] ^ scan_noise[4] ^ scan_noise[3]};
+      scan_in <= scan_noise;
+    end
+
   //--------------------------------------------------------------------------------------------------
   // Sample ports, one source per node, each on its own clock phase
 

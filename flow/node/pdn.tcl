@@ -15,11 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # M1 and M2 rails follow the rows. M5 straps run north-south and cross the macros, whose
 # supply pins are M4 bars across their full width. M6 straps run east-west and become the
-# block's supply pins, which the top reaches from M7.
+# block's supply pins, which the top reaches from M7. The M5 straps stand 2.7 um apart: at
+# 5.4 um the routed node-r1 dropped 1.43% of VDD against the 1.0% share, worst over the
+# residual memories, which draw from the M5 straps that cross them.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

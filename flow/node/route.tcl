@@ -12,9 +12,9 @@ set stage_start [clock seconds]
 
 # ---------------------------------------------------------------- design and kit
 
-# Start from the tree, or from a saved step: the global route (detail) or the detailed
-# route (eco, for the steps on the routed wires)
-read_db $build_dir/[dict get {global 4_cts detail 5_1_grt eco 5_2_droute} $route_start].odb
+# Start from the tree after the shift hold repair, or from a saved step: the global route
+# (detail) or the detailed route (eco, for the steps on the routed wires)
+read_db $build_dir/[dict get {global 4_shift detail 5_1_grt eco 5_2_droute} $route_start].odb
 
 # Silence the kit's known Liberty remarks
 suppress_message STA 1212
@@ -93,10 +93,13 @@ if {$route_start eq "global"} {
 
   # Repair at global route
   # Placement parasitics understate the long nets, so setup and hold are repaired again on the
-  # routed estimate, with the same hold margin as after the tree.
-  repair_design
+  # routed estimate.
+  # The slew margin and the larger hold margin cover what extraction adds to the estimate:
+  # on node-r2, with no slew margin and a 6 ps hold margin, 28 long nets ended over the
+  # 320 ps slew limit and 17 memory input pins 10 ps short of hold at FF.
+  repair_design -slew_margin 15
   repair_timing -setup -repair_tns 100 -max_utilization 75
-  repair_timing -hold -hold_margin 6 -max_utilization 75
+  repair_timing -hold -hold_margin 20 -max_utilization 75
 
   # Legalize the repaired cells and route the nets that moved
   global_route -start_incremental

@@ -62,6 +62,35 @@ proc output_net {block inst pin} {
   return $net
 }
 
+# Remove a tie-off buffer, and the cell behind it once that drives nothing more
+proc drop_tie_driver {block inst} {
+  set input_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {$input_net eq "NULL"} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {!$loads && ![llength [$input_net getBTerms]]} {
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $input_net
+  }
+}
+
 # Add a lockup latch behind the last element, clocked by that element's tree
 proc add_lockup {block chain index source_net clock_net near} {
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] "scan_lockup_${chain}_$index"]
@@ -147,10 +176,22 @@ proc scan_stitch {chains report} {
     foreach node $nodes {
       puts $file "$chain [incr position] $node sic_node"
     }
-    set exit_net [output_net $block [$block findInst [lindex $nodes end]] "scan_out\[$chain\]"]
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    $port disconnect
-    $port connect $exit_net
+    # The RTL ties scan_out low through a buffer on the port's net. Remove that buffer, and the
+    # tie cell once it drives nothing, then hang the last node's scan_out on the port's net, so
+    # the net keeps the port's name and has one driver.
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        drop_tie_driver $block [$iterm getInst]
+      }
+    }
+    set exit_iterm [[$block findInst [lindex $nodes end]] findITerm "scan_out\[$chain\]"]
+    set old_net [$exit_iterm getNet]
+    $exit_iterm disconnect
+    $exit_iterm connect $port_net
+    if {$old_net ne "NULL" && ![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
+      odb::dbNet_destroy $old_net
+    }
     puts "scan: chain $chain holds $length top flops"
   }
   close $file
