@@ -274,6 +274,23 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.hash
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(NODE_VIEWS)/sic_node.lef \
 	  --block sic_node=$(NODE_GDS) 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log | grep '^gds:'
 
+# Hand-off views of the routed top, one corner per session
+TOP_VIEWS := $(TOP_BUILD)/views
+$(TOP_BUILD)/views.hash: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/abstract.tcl constraints/sic_top.func.sdc \
+  $(NODE_VIEWS)/sic_node_TT.lib $(NODE_VIEW_FILES) force
+	$(stamp)
+
+$(TOP_VIEWS)/sic_top_%.lib: $(TOP_BUILD)/views.hash
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_VIEWS)
+	$(TOP_ENV) CORNER=$* openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/abstract.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/7_views_$*.log | grep '^abstract:'
+
+$(TOP_VIEWS)/sic_top.lef: $(TOP_VIEWS)/sic_top_SS.lib
+	@test -f $@
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/sic_top.lef $(TOP_VIEWS)/sic_top_SS.lib $(TOP_VIEWS)/sic_top_TT.lib $(TOP_VIEWS)/sic_top_FF.lib
+
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
@@ -324,5 +341,8 @@ signoff-own-node: signoff-node-run
 signoff-own-top: signoff-top-run
 	NODE_OUT=$(SIGNOFF_OUT)/sic_node TOP_OUT=$(SIGNOFF_OUT)/sic_top bash scripts/own_checks.sh top || touch $(FAILED)
 
+# The views, GDS, netlists, parasitics and constraints of both levels, from the sign-off runs
 handoff:
-	NODE_VIEWS=$(ROUTED_VIEWS) NODE_GDS=$(NODE_BUILD)/$(NODE_FINAL).gds bash scripts/handoff.sh all
+	$(MAKE) top-views NODE_VIEWS=$(ROUTED_VIEWS)
+	NODE_VIEWS=$(ROUTED_VIEWS) NODE_GDS=$(NODE_BUILD)/$(NODE_FINAL).gds NODE_OUT=$(SIGNOFF_OUT)/sic_node \
+	  TOP_OUT=$(SIGNOFF_OUT)/sic_top bash scripts/handoff.sh all
