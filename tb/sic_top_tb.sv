@@ -1572,6 +1572,11 @@ module sic_top_tb;
       rst_fe_n[n] = 1'b0;
     #(RING_RESET_NS);
     armed = 1'b0;
+
+    // Turn the design's protocol assertions off in test mode, since shifting fills the
+    // registers with arbitrary states and scan_mode holds the reset synchronisers released.
+    // They are turned on again after the functional reset that follows.
+    $assertoff(0, dut);
     scan_mode = 1'b1;
     #0.1;
     scan_expected = functional_outputs;
@@ -1600,6 +1605,7 @@ module sic_top_tb;
 
     // run the case from a fresh reset
     power_on();
+    $asserton(0, dut);
     configure();
     load_all();
     new_stream(0, case_res);
