@@ -211,6 +211,39 @@ foreach inst [$block getInsts] {
 }
 puts "clock port: $swapped clock cells moved to SLVT"
 
+# Move each lockup latch on a gated clock to the centre of that clock's registers
+# Scan places the latch at the start of the next chain segment, often across the die from its
+# clock gate, and the gated tree then runs a repeater chain out to it (290 ps late at SS).
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL" || [set gate [net_driver $clock]] eq ""
+      || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$clock getITerms] {
+    if {![$iterm isOutputSignal] && ![string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr moved
+}
+puts "clock port: $moved lockup latches moved to their gated registers"
+
 # Move each clock gate to the centre of its registers
 # Placed among their enable logic, some gates stood far from their registers, so the gated
 # trees came out deep.
@@ -315,6 +348,146 @@ write_db $top_dir/4_1_tree.odb
 set ::clock_tree_built 1
 read_sdc constraints/sic_top.func.sdc
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------- late branches
+
+# Arrival of clk_core at a pin at SS, in ps
+proc core_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_core SS] * 1e12}]
+}
+
+# Return the register clock pins below a clock input, through buffers and clock gates
+proc branch_sinks {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[regexp {^(BUF|INV)} [$master getName]]} {
+    set output [[$iterm getInst] findITerm Y]
+  } elseif {[string match ICG* [$master getName]]} {
+    set output [[$iterm getInst] findITerm GCLK]
+  } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+    return [list $iterm]
+  } else {
+    return {}
+  }
+  set sinks {}
+  if {[$output getNet] ne "NULL"} {
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend sinks {*}[branch_sinks $load]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Collect the highest buffer and clock gate inputs below a net whose registers run late
+# A branch is late when none of its registers is early and their mean is over the threshold.
+# Returns {input lateness limit} triples: the lateness is the registers' mean less the target,
+# and the limit is the most the branch may be advanced, so that none of them ends up more than
+# the threshold early.
+proc late_branches {net arrivals target threshold} {
+  set branches {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set sinks [branch_sinks $load]
+    if {![llength $sinks] || [lindex $sinks 0] eq $load} {
+      continue
+    }
+    set times [lmap sink $sinks {dict get $arrivals $sink}]
+    set first [expr {[tcl::mathfunc::min {*}$times] - $target}]
+    set lateness [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    if {$first > 0.0 && $lateness > $threshold} {
+      lappend branches [list $load $lateness [expr {$first + $threshold}]]
+      continue
+    }
+    set output [[$load getInst] findITerm [expr {[[$load getMTerm] getName] eq "A" ? "Y" : "GCLK"}]]
+    if {[$output getNet] ne "NULL"} {
+      lappend branches {*}[late_branches [$output getNet] $arrivals $target $threshold]
+    }
+  }
+  return $branches
+}
+
+# Move a clock input up the tree to the net whose arrival best takes up its lateness
+# Each ancestor net is judged by the arrival at its driver's output, and the advance never
+# exceeds the limit. Only drivers within reach (um) are taken, because a long wire on a net
+# near the root slows the whole tree. Returns the levels moved.
+proc hang_higher {load lateness limit reach} {
+  lassign [pin_xy $load] x y
+  set driver [net_driver [$load getNet]]
+  set start [core_arrival $driver]
+  set best ""
+  set best_levels 0
+  set best_error $lateness
+  set levels 0
+  while {[regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    incr levels
+    lassign [pin_xy $driver] driver_x driver_y
+    set advance [expr {$start - [core_arrival $driver]}]
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach || $advance > $limit} {
+      continue
+    }
+    set error [expr {abs($lateness - $advance)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_levels $levels
+      set best_error $error
+    }
+  }
+  if {$best ne ""} {
+    $load disconnect
+    $load connect $best
+  }
+  return $best_levels
+}
+
+# Hang the late branches of the core tree higher, in rounds
+# The tree builder takes a clock gate's input for a register, so each gated branch ends one gate
+# and two buffer levels behind its neighbours. Repeater chains out to the ring node's registers
+# run late too. The target is the median register arrival at SS, and every round measures again,
+# since the moved inputs load the nets they join.
+set core_root [[[$block findInst u_core_clock_mux/u_mux] findITerm Y] getNet]
+for {set round 0} {$round < 4} {incr round} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set times {}
+  foreach load [$core_root getITerms] {
+    if {![$load isOutputSignal]} {
+      foreach sink [branch_sinks $load] {
+        set time [core_arrival $sink]
+        dict set arrivals $sink $time
+        lappend times $time
+      }
+    }
+  }
+  set times [lsort -real $times]
+  set target [lindex $times [expr {[llength $times] / 2}]]
+  set branches [late_branches $core_root $arrivals $target 20.0]
+  set moved 0
+  foreach branch $branches {
+    lassign $branch load lateness limit
+    set levels [hang_higher $load $lateness $limit 130.0]
+    if {$levels} {
+      incr moved
+    }
+    puts [format "late branch: round %d, %s/%s %.1f ps late, %d levels up" $round \
+      [[$load getInst] getName] [[$load getMTerm] getName] $lateness $levels]
+  }
+  puts [format "late branch: round %d, registers %.1f to %.1f ps at SS (median %.1f), %d of %d branches moved" \
+    $round [lindex $times 0] [lindex $times end] $target $moved [llength $branches]]
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------- balance to the nodes
 
