@@ -36,6 +36,12 @@ global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1 -keep_res
 scan_stitch $scan_chains $top_dir/reports/scan_chains.txt
 global_connect
 
+# Give every constant load its own tie cell beside it
+# Synthesis maps all constants to one tie cell of each kind, whose nets then cross the die:
+# in run rel-5 a tied status bit into the ring node read 1.87 ns of slew at global route.
+repair_tie_fanout -separation 1 [join $tie_low /]
+repair_tie_fanout -separation 1 [join $tie_high /]
+
 # Buffer the ports and the high-fanout nets, then repair slew, capacitance, fanout and setup
 # scan_mode is held by case analysis, which keeps buffer_ports and repair_design off its net
 # (top-r1 left it unbuffered, with 1.6 ns of slew at SS), so the case analysis is lifted
