@@ -81,12 +81,13 @@ if {$route_start eq "global"} {
   puts [format "route: global route done at %d s" [expr {[clock seconds] - $stage_start}]]
 
   # Stop ahead of detailed routing unless timing is nearly met
-  # The global route's estimate reads setup about 35 ps worse than the routed extraction here
-  # (top-r1: -66.9 ps against -31.7 ps), so setup may stand up to 40 ps short.
+  # The global route's estimate reads setup about 35 ps and hold about 23 ps worse than the
+  # routed extraction and the hold swaps below (top-r1: setup -66.9 against -31.7 ps, hold
+  # -25.6 against -2.6 ps), so setup may stand up to 40 ps and hold up to 25 ps short.
   # ROUTE_ANYWAY lets a development run go on, to see the router's figures.
   set setup [worst_slack max SS]
   set hold [expr {min([worst_slack min SS], [worst_slack min FF])}]
-  if {($setup < -40.0 || $hold < -5.0) && ![info exists ::env(ROUTE_ANYWAY)]} {
+  if {($setup < -40.0 || $hold < -25.0) && ![info exists ::env(ROUTE_ANYWAY)]} {
     error [format "route: setup %.1f ps, hold %.1f ps at global route; not worth a detailed route" $setup $hold]
   }
 }
