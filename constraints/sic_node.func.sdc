@@ -124,8 +124,9 @@ set_false_path -setup -to [get_ports scan_out*]
 # is high, that is in shift mode, where constraints/sic_node.shift.sdc times it on clk_scan.
 # In this mode its data is never captured (the bench toggles scan_in through every functional
 # run and the results still match the model), and the driving side is a chain-end lockup
-# latch whose setup to scan_out is cut above. So setup is not checked here; hold is.
-set_false_path -setup -from [get_ports scan_in*]
+# latch whose setup to scan_out is cut above. So setup is not checked here; hold is. Every
+# chain starts on the core tree (flow/node/scan.tcl), so the exception covers no crossing.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk_core]
 
 # scan_en is held static in functional operation, yet it is left free here so that the
 # shift paths get hold repair. Bound its distribution to one core period, without hold.

@@ -96,10 +96,11 @@ if {$route_start eq "global"} {
   # routed estimate.
   # The slew margin and the larger hold margin cover what extraction adds to the estimate:
   # on node-r2, with no slew margin and a 6 ps hold margin, 28 long nets ended over the
-  # 320 ps slew limit and 17 memory input pins 10 ps short of hold at FF.
+  # 320 ps slew limit and 17 memory input pins 10 ps short of hold at FF. A 20 ps margin
+  # (rel-5) left 7.9 ps at FF but took hold buffers to 10.47% of the cell area.
   repair_design -slew_margin 15
   repair_timing -setup -repair_tns 100 -max_utilization 75
-  repair_timing -hold -hold_margin 20 -max_utilization 75
+  repair_timing -hold -hold_margin 14 -max_utilization 75
 
   # Legalize the repaired cells and route the nets that moved
   global_route -start_incremental

@@ -168,6 +168,14 @@ proc scan_stitch {chains report} {
     }
   }
 
+  # Start chain 0 on the core tree
+  # A head on another tree makes the path from scan_in, whose budget counts from clk_core, a
+  # crossing that must meet one core period; node-r2 missed it by 15.5 ps on the ring tree's
+  # head. The first eight core flops now lead, ahead of the smaller trees.
+  set core_start [expr {[llength $sequence] - [llength [dict get $trees [lindex [lsort -integer -index 0 $order] end 1]]]}]
+  set sequence [concat [lrange $sequence $core_start [expr {$core_start + 7}]] \
+    [lrange $sequence 0 [expr {$core_start - 1}]] [lrange $sequence [expr {$core_start + 8}] end]]
+
   # stitch each chain
   set total [llength $sequence]
   set latches 0

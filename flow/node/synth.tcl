@@ -45,10 +45,17 @@ foreach file [lsort [glob rtl/*.sv]] {
 read_slang --ignore-assertions {*}$sources --top $top
 hierarchy -check -top $top
 
+# Map register arrays to flops
+# Arrays are mapped word by word ahead of synth. Otherwise opt_mem_widen packs the words of
+# u_mf.result_q into wide rows, and the flops of those rows no longer carry the RTL's names.
+memory_collect
+memory_map
+
 # Elaborate and optimise without ABC
 # Multipliers are Booth-encoded and adders built as Kogge-Stone trees; the kit's full and
 # half adders are not used, since their ripple chains set the critical cycle.
-synth -top $top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
+# FSM extraction is off, since it recodes the datapath register u_gram.row_exponent_q to one-hot.
+synth -top $top -flatten -noabc -nofsm -booth -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # Name every register after its output
