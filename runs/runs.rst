@@ -241,8 +241,62 @@ are propagated, and routed runs use extracted parasitics.
      -
      - `bench_and_mutants.rst`_
 
+   * - ci-5
+     - both, CI
+     - clean clone of c1ce93b, 31 min 13 s under load; failed the early node check (the
+       scan_in exception left a crossing unbounded)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel5.rst`_
+   * - rel-5 node
+     - sic_node
+     - make signoff from a clean clone, node inputs of 1f82020; sign-off on d8eb99b: OPEN,
+       23 passed, rtl, electrical and constrained open
+     - +9.6
+     - 0
+     - +7.9 (shift +0.6)
+     - 0
+     - 0
+     - 6,983
+     - `signoff_rel5.rst`_
+   * - n6
+     - sic_node
+     - scratch build with every chain starting on the core tree, to final
+     - +14.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - n/a
+     - `signoff_rel5.rst`_
+   * - rel-5 top
+     - sic_top
+     - placed and routed on the routed node's views; route restarted from the saved global route on 5397f29, sign-off started after it; no result recorded here yet
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel5.rst`_
+   * - ci-6
+     - both, CI
+     - clean clone of 776744c, started; no result recorded here yet
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_and_mutants.rst`_
+
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst
 .. _node_route.rst: node_route.rst
 .. _top_route.rst: top_route.rst
+.. _signoff_rel5.rst: signoff_rel5.rst

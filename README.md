@@ -16,54 +16,56 @@ node, launch, order unit and slicer along the south. The routed node alone is in
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are routed to GDS with no overflow and no router marker, but no whole sign-off run has finished at either level, and timing misses remain. Every miss stands in `signoff/pending` with its
-figure and cause, and runs are recorded in `runs/`. Slack is at SS for setup and FF for hold.
-Figures that rest on the memories' typical-only views are estimates.
+The design is **not signed off**. Run rel-5 ran `make signoff` from a clean clone: the node
+was built to GDS and views and its sign-off run ended OPEN with 23 checks passed (timing,
+drc, lvs, ir, power, gatesim and the rest) and three items open. The top's part is recorded
+in `runs/signoff_rel5.rst`. Every miss stands in `signoff/pending` with its figure and
+cause, and runs are recorded in `runs/`. Slack is at SS for setup and FF for hold. Figures
+that rest on the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | so_top_src (bench, workload) | f301df6 |
-| Bench runs | all pass | 12 of 12 | so_top_src | f301df6 |
-| CI from a clean clone | passes, about 20 minutes | passes in 28 min 11 s | rel-4 | b8121ce |
-| Mutants caught, all modules | 26 of 30 | top 26, node 28 | so_top_src, so_node2 | f301df6, 6740aaf |
-| Mutants caught, control logic | 14 of 20 | top 19, node 15 | so_top_src, so_node2 | f301df6, 6740aaf |
-| Coverage, lines and branches | 90% | top 98.9% / 98.6%, node 99.8% / 99.7% | so_top2, so_node2 | 6740aaf |
-| Top setup at placement, SS | no worse than -44 ps | -20.5 ps (estimate) | t4-e | f301df6 |
-| Node routed setup, SS | 0 | -15.5 ps, one path from scan_in[0] (clk_core +12 ps) (estimate) | node-r2, so_pre | 81ddaea |
-| Node routed hold, FF (func / shift) | 0 | -10.4 ps / -184 ps at SS (estimate) | node-r2, so_pre | 81ddaea |
-| Node overflow, router markers | 0, 0 | 0, 0 | node-r2 | 81ddaea |
-| Node cells, utilization | 24,000 planned (limit 48,000 x 1.5), 53% start | 43,756 routed, 56% | node-r2 | 81ddaea |
-| Node clk_core insertion, skew | 590 ps, 100 ps | 292.6 ps, 37.9 ps at SS | node-r1, own clock_tree | 3a340fc |
-| Node SLVT share, hold-buffer area | 32%, 10% | 3.39%, 3.29% | node-r2, own checks | 81ddaea |
-| Node static IR drop | 1.0% | 1.43% VDD, 1.30% VSS | node-r1 | 3a340fc |
-| Top routed setup / hold | 0 / 0 | -31.7 ps SS / -2.6 ps FF (flow report) | top-r1 | 1368302 placement |
-| Top clk_core trunk | at most 180 ps | 194 to 220 ps routed | top-r1 | 1368302 placement |
-| Top overflow, router markers | 0, 0 | 0, 0 | top-r1 | 1368302 placement |
-| Flat timing across the hierarchy | met | not run on routed databases of both levels | | |
-| Scan shift, four-state reset | pass | node pass (node-r2); top fails: scan_out has two drivers | own checks | 81ddaea |
+| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-5 (bench, workload) | d8eb99b |
+| Bench runs | all pass | 12 of 12 at both levels | rel-5 | d8eb99b |
+| CI from a clean clone | passes, about 20 minutes | see `runs/runs.rst` (ci-6) | ci-6 | 776744c |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | node 93.3% / 75% | rel-5 node | d8eb99b |
+| Coverage, lines and branches | 90% | node 99.8% / 99.7% | rel-5 node | d8eb99b |
+| Node sign-off | SIGNOFF PASS | OPEN: 23 passed, rtl, electrical, constrained open | rel-5 node | d8eb99b |
+| Node routed setup / hold, func (estimate) | 0 / 0 | +9.6 ps SS / +7.9 ps FF | rel-5 node | d8eb99b |
+| Node hold in shift (estimate) | 0 | +0.6 ps FF | rel-5 node | d8eb99b |
+| Node slew at SS | 320 ps | 21 pins over, worst 394.6 ps | rel-5 node | d8eb99b |
+| Node overflow, router markers, drc | 0, 0, 0 | 0, 0, 0 | rel-5 node | d8eb99b |
+| Node static IR drop | 1.0% | 0.76% | rel-5 node | d8eb99b |
+| Node power, workload (estimate) | | 44.6 mW | rel-5 node | d8eb99b |
+| Node cells, utilization | limit 72,000 placed cells | 50,910, 59.5% | rel-5 node | d8eb99b |
+| Node clk_core insertion, skew | 590 ps, 100 ps | 306.4 ps, 38.4 ps at SS | rel-5, own clock_tree | d8eb99b |
+| Node clk_fe insertion | 350 ps | 188.5 ps at SS | rel-5, own clock_tree | d8eb99b |
+| Node SLVT share | 32% | 3.06% | rel-5, own vt_share | d8eb99b |
+| Node hold-buffer area | under 10% | 10.47% (fails) | rel-5, own hold_buffers | d8eb99b |
+| Node scan shift, four-state reset | pass | pass, all 8 chains | rel-5, own checks | d8eb99b |
+| Top placed setup, SS | no worse than -44 ps | -61.4 ps on the routed node's views | rel-5 top | d8eb99b |
+| Top clk_core register spread after the tree | 100 ps | 161.8 ps SS, 126.1 ps FF | rel-5 top | d8eb99b |
+| Top routed timing, sign-off, flat timing | met | see `runs/signoff_rel5.rst` | rel-5 top | 5397f29 |
 
 ## Status
 
 Closed: the specification, the reference model, the whole RTL at full size with MACS = 4
 (frozen at f301df6), the twelve-run testbench with coverage and mutants above their bars at
-both levels and in CI, both levels placed with scan chains, the node routed to GDS with its
-views for every corner, the top routed to GDS on the routed node's views, and the own checks
-(scan shift, four-state reset, clock tree, flat timing, SLVT share, hold-buffer area,
-floorplan, placement), each seen to fail on a bad input.
+both levels and in CI, both levels placed with scan chains and routed, the node's GDS and
+views for every corner, and the own checks (scan shift, four-state reset, clock tree, flat
+timing, SLVT share, hold-buffer area, floorplan, placement), each seen to fail on a bad input.
+`make signoff` has run from a clean clone (rel-5), and `make handoff` writes the views of
+both levels once it has.
 
 Open, each with its figure in `signoff/pending`:
 
-- No whole `signoff run` has finished at either level. The node's run on node-r2 judged
-  timing, layout, lvs, equiv and power before it was stopped; ir, drc and the rest were
-  not reached.
-- Node timing: one setup path from `scan_in[0]` (-15.5 ps, a constraint matter), hold at
-  the memory inputs (-10.4 ps) and in shift mode (-184 ps), and 28 slew pins. The scripted
-  ECO stage (`make node-eco`) mends them but its run did not finish.
-- Node static IR drop is 1.43% against its 1.0% share.
-- The top was routed from a placement older than the frozen RTL (run top-r1). Its trunk is
-  over budget after routing, gated registers run late, `scan_out` has two drivers, and the
-  scan inputs miss setup across the strip.
-- `make signoff` has not yet been run from a clean checkout.
+- Node: `constrained` (the `scan_in` exception covered the crossing into chain 0's ring
+  head), `rtl` (75 registers renamed by synthesis) and `electrical` (21 slew pins), and the
+  hold-buffer area at 10.47%. The fixes for the first three causes and a lower hold margin are
+  on main from 776744c; they have not been through a layout run.
+- Top: its route stage stopped twice at its own guard in rel-5 and was rerun; see
+  `runs/signoff_rel5.rst` for what its sign-off and own checks found. The clk_core register
+  spread is over the 100 ps target.
 
 `signoff` is the machine's sign-off command, and this project needs it: only its SIGNOFF
 PASS counts as signed off.
