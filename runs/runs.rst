@@ -285,7 +285,8 @@ are propagated, and routed runs use extracted parasitics.
      - `signoff_rel5.rst`_
    * - ci-6
      - both, CI
-     - clean clone of 776744c, started; no result recorded here yet
+     - clean clone of 776744c, empty HOME, 31 min 3 s beside the top's routing; every step
+       passed (early top OPEN under its pending row)
      -
      -
      -

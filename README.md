@@ -27,7 +27,7 @@ that rest on the memories' typical-only views are estimates.
 |---|---|---|---|---|
 | Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-5 (bench, workload) | d8eb99b |
 | Bench runs | all pass | 12 of 12 at both levels | rel-5 | d8eb99b |
-| CI from a clean clone | passes, about 20 minutes | see `runs/runs.rst` (ci-6) | ci-6 | 776744c |
+| CI from a clean clone | passes, about 20 minutes | passes in 31 min 3 s, beside a routing run | ci-6 | 776744c |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | node 93.3% / 75% | rel-5 node | d8eb99b |
 | Coverage, lines and branches | 90% | node 99.8% / 99.7% | rel-5 node | d8eb99b |
 | Node sign-off | SIGNOFF PASS | OPEN: 23 passed, rtl, electrical, constrained open | rel-5 node | d8eb99b |
