@@ -107,3 +107,66 @@ Gram-store clock pins, whose early offset was dropped (`node_route.rst`_), arriv
 lies within 120 ps of the mean.
 
 .. _node_route.rst: node_route.rst
+
+Top
+---
+
+The top was placed on the routed node's views, with the late clock branches hung higher and
+the gated lockup latches moved to their registers (``flow/top/cts.tcl``). Three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Placed setup
+     - After the tree (setup / hold, spread SS)
+     - Global route, after repair
+     - Outcome
+   * - 647b537
+     - -41.9
+     - -2.7 / +9.6, 183.1
+     - setup -28.7, hold +9.6, one net at 1.87 ns slew
+     - stopped at the guard (setup under -20)
+   * - d8eb99b
+     - -61.4
+     - see the tree report, 161.8 (FF 126.1)
+     - setup -31.6, hold -12.8
+     - stopped at the guard (hold under -5)
+   * - 5397f29
+     - same placement and tree
+     - same
+     - same global route, restarted at detailed routing
+     - detailed routing not converged at the time of writing
+
+The first stop's worst path runs from the slicer's ``s1_slot[2]`` (clock at 396.4 ps, a late
+branch) into the order table's address (clock at 288.8 ps, hung two levels early for the
+reciprocal read)::
+
+     u_slicer/s1_slot[2]$_DFF_P_/CLK      396.4
+     u_order/u_order_table.u_macro/addr_in[6]   1148.6 arrival
+     data required                              1119.9   slack -28.7
+
+The same run showed 1.87 ns of slew on ``u_ring_node/u_status_sync.stage1_q[5]/D``: Yosys's
+``hilomap -singleton`` gives the whole top one tie cell of each kind, so tied bits cross the
+die. From d8eb99b ``place.tcl`` runs ``repair_tie_fanout`` (79 ties). The second stop's hold
+path is a scan shift path inside the order unit, ``divisor[30]`` (clock 234.4 ps) into
+``sum_imag_magnitude[14]/SI`` (clock 308.1 ps, a branch hung late by the new balancing).
+On top-r1 the global route's estimate read setup 35 ps and hold 23 ps worse than the routed
+extraction, so the guard now allows 40 ps of setup and 25 ps of hold (5397f29).
+
+Detailed routing of the third attempt left 8,724, 3,636, 3,012, 1,245, 946, 885 and 728
+violations after its first seven iterations, against 6,438 to 0 in eight on top-r1. Every
+marker of the sixth lies in one spot, 375 to 400 um east and 0 to 25 um north, at the south
+edge of the order unit's fence: shorts and end-of-line spacing on M2 and M3 between order-unit
+nets and the scan-enable tree.
+
+Because ``make signoff`` goes on after a failed step, the top's sign-off ran twice on the
+missing top database. Those runs judged only the source checks (design, bench 21 of 21,
+coverage) and are not counted as sign-off runs of the top.
+
+Hand-off
+--------
+
+``scripts/handoff.sh node`` (the node's half of ``make handoff``) on rel-5's results wrote 11
+files with ``MANIFEST.sha256``: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist and
+the SDC of both modes. The top's half needs a routed top.

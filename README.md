@@ -28,8 +28,9 @@ that rest on the memories' typical-only views are estimates.
 | Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-5 (bench, workload) | d8eb99b |
 | Bench runs | all pass | 12 of 12 at both levels | rel-5 | d8eb99b |
 | CI from a clean clone | passes, about 20 minutes | passes in 31 min 3 s, beside a routing run | ci-6 | 776744c |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | node 93.3% / 75% | rel-5 node | d8eb99b |
-| Coverage, lines and branches | 90% | node 99.8% / 99.7% | rel-5 node | d8eb99b |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | node 93.3% / 75%, top 86.7% / 95% | rel-5 | d8eb99b |
+| Coverage, lines and branches | 90% | node 99.8% / 99.7%, top 99.0% / 98.6% | rel-5 | d8eb99b |
+| Top cells of its own after synthesis | size check | 25,624, size passes | rel-5 top (source checks) | d8eb99b |
 | Node sign-off | SIGNOFF PASS | OPEN: 23 passed, rtl, electrical, constrained open | rel-5 node | d8eb99b |
 | Node routed setup / hold, func (estimate) | 0 / 0 | +9.6 ps SS / +7.9 ps FF | rel-5 node | d8eb99b |
 | Node hold in shift (estimate) | 0 | +0.6 ps FF | rel-5 node | d8eb99b |
@@ -45,7 +46,9 @@ that rest on the memories' typical-only views are estimates.
 | Node scan shift, four-state reset | pass | pass, all 8 chains | rel-5, own checks | d8eb99b |
 | Top placed setup, SS | no worse than -44 ps | -61.4 ps on the routed node's views | rel-5 top | d8eb99b |
 | Top clk_core register spread after the tree | 100 ps | 161.8 ps SS, 126.1 ps FF | rel-5 top | d8eb99b |
-| Top routed timing, sign-off, flat timing | met | see `runs/signoff_rel5.rst` | rel-5 top | 5397f29 |
+| Top global route, after repair (estimate) | near 0 | setup -31.6 ps SS, hold -12.8 ps FF | rel-5 top | d8eb99b |
+| Top detailed routing | 0 markers | not converged: 664 after 8 iterations, one spot in the order fence | rel-5 top | 5397f29 |
+| Top sign-off, flat timing, own checks on the top | pass | not run: no routed top | rel-5 | |
 
 ## Status
 
@@ -54,8 +57,10 @@ Closed: the specification, the reference model, the whole RTL at full size with 
 both levels and in CI, both levels placed with scan chains and routed, the node's GDS and
 views for every corner, and the own checks (scan shift, four-state reset, clock tree, flat
 timing, SLVT share, hold-buffer area, floorplan, placement), each seen to fail on a bad input.
-`make signoff` has run from a clean clone (rel-5), and `make handoff` writes the views of
-both levels once it has.
+`make signoff` has run from a clean clone (rel-5). The node's hand-off
+(`scripts/handoff.sh node`, run by `make handoff`) wrote its GDS, LEF, Liberty and SPEF for
+three corners, netlist and both SDCs with a checksum manifest from rel-5; the top's needs a
+routed top.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -63,9 +68,11 @@ Open, each with its figure in `signoff/pending`:
   head), `rtl` (75 registers renamed by synthesis) and `electrical` (21 slew pins), and the
   hold-buffer area at 10.47%. The fixes for the first three causes and a lower hold margin are
   on main from 776744c; they have not been through a layout run.
-- Top: its route stage stopped twice at its own guard in rel-5 and was rerun; see
-  `runs/signoff_rel5.rst` for what its sign-off and own checks found. The clk_core register
-  spread is over the 100 ps target.
+- Top: in rel-5 its route stage stopped twice at its own guard, and the third attempt's
+  detailed routing had not converged when this was written (one congested spot at the south
+  edge of the order unit's fence). So no sign-off run, flat timing or own check has judged a
+  routed top from this RTL; top-r1, routed from an older placement, is the last routed top.
+  The clk_core register spread after the tree is 161.8 ps against the 100 ps target.
 
 `signoff` is the machine's sign-off command, and this project needs it: only its SIGNOFF
 PASS counts as signed off.
