@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something, in order. Slack is in ps at the slow corner (setup, SS,
+Every run that decided something, in order. ``runs/signoff.csv`` is written by ``signoff run
+--record`` (from ``make signoff``) and holds rel-5's figures. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
 that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
@@ -275,7 +276,8 @@ are propagated, and routed runs use extracted parasitics.
      - `signoff_rel5.rst`_
    * - rel-5 top
      - sic_top
-     - placed and routed on the routed node's views; route restarted from the saved global route on 5397f29, sign-off started after it; no result recorded here yet
+     - placed on the routed node's views; route stopped at the guard twice, then detailed
+       routing stopped unconverged (639 markers after nine iterations) on 5397f29
      -
      -
      -

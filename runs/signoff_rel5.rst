@@ -136,7 +136,7 @@ the gated lockup latches moved to their registers (``flow/top/cts.tcl``). Three 
      - same placement and tree
      - same
      - same global route, restarted at detailed routing
-     - detailed routing not converged at the time of writing
+     - detailed routing stopped, not converging
 
 The first stop's worst path runs from the slicer's ``s1_slot[2]`` (clock at 396.4 ps, a late
 branch) into the order table's address (clock at 288.8 ps, hung two levels early for the
@@ -154,11 +154,20 @@ path is a scan shift path inside the order unit, ``divisor[30]`` (clock 234.4 ps
 On top-r1 the global route's estimate read setup 35 ps and hold 23 ps worse than the routed
 extraction, so the guard now allows 40 ps of setup and 25 ps of hold (5397f29).
 
-Detailed routing of the third attempt left 8,724, 3,636, 3,012, 1,245, 946, 885 and 728
-violations after its first seven iterations, against 6,438 to 0 in eight on top-r1. Every
+Detailed routing of the third attempt left 8,724, 3,636, 3,012, 1,245, 946, 885, 728, 664
+and 639 violations after its first nine iterations, against 6,438 to 0 in eight on top-r1,
+and was stopped there, since each iteration took eight minutes and removed about 4%. Every
 marker of the sixth lies in one spot, 375 to 400 um east and 0 to 25 um north, at the south
 edge of the order unit's fence: shorts and end-of-line spacing on M2 and M3 between order-unit
-nets and the scan-enable tree.
+nets and the scan-enable tree. That 25 um square holds 2,091 placed cells, the most of any on
+the die (the next: 1,755 just north of it, 1,687 in the slicer's corner). The order unit's
+fence holds 8,219 cells in its 83 um of the strip (99 cells a micron of width), against 87
+for the slicer and 3 to 8 for the ring node, launch and estimate fences, so the strip's
+fractions in ``flow/top/settings.tcl`` need to give the order unit more width; that has not
+been tried at placement yet.
+
+So rel-5 ends without a routed top: no sign-off run, flat timing or own check has judged the
+top on this RTL.
 
 Because ``make signoff`` goes on after a failed step, the top's sign-off ran twice on the
 missing top database. Those runs judged only the source checks (design, bench 21 of 21,

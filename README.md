@@ -47,7 +47,7 @@ that rest on the memories' typical-only views are estimates.
 | Top placed setup, SS | no worse than -44 ps | -61.4 ps on the routed node's views | rel-5 top | d8eb99b |
 | Top clk_core register spread after the tree | 100 ps | 161.8 ps SS, 126.1 ps FF | rel-5 top | d8eb99b |
 | Top global route, after repair (estimate) | near 0 | setup -31.6 ps SS, hold -12.8 ps FF | rel-5 top | d8eb99b |
-| Top detailed routing | 0 markers | not converged: 664 after 8 iterations, one spot in the order fence | rel-5 top | 5397f29 |
+| Top detailed routing | 0 markers | stopped unconverged: 639 after 9 iterations, one spot in the order fence | rel-5 top | 5397f29 |
 | Top sign-off, flat timing, own checks on the top | pass | not run: no routed top | rel-5 | |
 
 ## Status
@@ -69,8 +69,8 @@ Open, each with its figure in `signoff/pending`:
   hold-buffer area at 10.47%. The fixes for the first three causes and a lower hold margin are
   on main from 776744c; they have not been through a layout run.
 - Top: in rel-5 its route stage stopped twice at its own guard, and the third attempt's
-  detailed routing had not converged when this was written (one congested spot at the south
-  edge of the order unit's fence). So no sign-off run, flat timing or own check has judged a
+  detailed routing was stopped unconverged (one congested spot at the south edge of the order
+  unit's fence, whose share of the strip is too narrow for its cells). So no sign-off run, flat timing or own check has judged a
   routed top from this RTL; top-r1, routed from an older placement, is the last routed top.
   The clk_core register spread after the tree is 161.8 ps against the 100 ps target.
 
