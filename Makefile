@@ -317,29 +317,39 @@ FAILED := build/signoff.failed
 
 .PHONY: signoff handoff signoff-node-build signoff-top-build signoff-node-run signoff-top-run \
   signoff-own-node signoff-own-top
+# A level whose build failed is not signed off or checked; the target then fails.
+BUILD_FAILED = build/$(1)_build.failed
 signoff:
-	@mkdir -p build && rm -f $(FAILED)
+	@mkdir -p build && rm -f $(FAILED) $(call BUILD_FAILED,node) $(call BUILD_FAILED,top)
 	$(MAKE) -j 3 signoff-own-node signoff-own-top
 	@test ! -f $(FAILED)
 
 signoff-node-build:
-	$(MAKE) node-gds node-views THREADS=$(THREADS) || touch $(FAILED)
+	$(MAKE) node-gds node-views THREADS=$(THREADS) || touch $(FAILED) $(call BUILD_FAILED,node)
 
 signoff-top-build: signoff-node-build
-	$(MAKE) top-gds THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED)
+	$(MAKE) top-gds THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED) $(call BUILD_FAILED,top)
+
+# Run a level's step unless its build (or the node's) failed
+define unless_failed
+	@if [ -f $(call BUILD_FAILED,$(1)) ] || [ -f $(call BUILD_FAILED,node) ]; then \
+	  echo "signoff: a build that the $(1) needs failed, so its $(2) not run"; touch $(FAILED); \
+	else \
+	  echo "$(3)"; $(3) || touch $(FAILED); \
+	fi
+endef
 
 signoff-node-run: signoff-node-build
-	signoff run signoff/sic_node.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_node || touch $(FAILED)
+	$(call unless_failed,node,sign-off is,signoff run signoff/sic_node.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_node)
 
 signoff-top-run: signoff-top-build signoff-node-run
-	signoff run signoff/sic_top.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_top \
-	  -D node_views=$(ROUTED_VIEWS) || touch $(FAILED)
+	$(call unless_failed,top,sign-off is,signoff run signoff/sic_top.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_top -D node_views=$(ROUTED_VIEWS))
 
 signoff-own-node: signoff-node-run
-	NODE_OUT=$(SIGNOFF_OUT)/sic_node bash scripts/own_checks.sh node || touch $(FAILED)
+	$(call unless_failed,node,own checks are,NODE_OUT=$(SIGNOFF_OUT)/sic_node bash scripts/own_checks.sh node)
 
 signoff-own-top: signoff-top-run
-	NODE_OUT=$(SIGNOFF_OUT)/sic_node TOP_OUT=$(SIGNOFF_OUT)/sic_top bash scripts/own_checks.sh top || touch $(FAILED)
+	$(call unless_failed,top,own checks are,NODE_OUT=$(SIGNOFF_OUT)/sic_node TOP_OUT=$(SIGNOFF_OUT)/sic_top bash scripts/own_checks.sh top)
 
 # The views, GDS, netlists, parasitics and constraints of both levels, from the sign-off runs
 handoff:
