@@ -163,8 +163,10 @@ nets and the scan-enable tree. That 25 um square holds 2,091 placed cells, the m
 the die (the next: 1,755 just north of it, 1,687 in the slicer's corner). The order unit's
 fence holds 8,219 cells in its 83 um of the strip (99 cells a micron of width), against 87
 for the slicer and 3 to 8 for the ring node, launch and estimate fences, so the strip's
-fractions in ``flow/top/settings.tcl`` need to give the order unit more width; that has not
-been tried at placement yet.
+fractions in ``flow/top/settings.tcl`` need to give the order unit more width. A placement
+trial (t7) with ring 0 to 0.14, launch 0.14 to 0.26, estimate 0.26 to 0.36, order 0.36 to
+0.62 and slicer 0.62 to 1.00 placed at -82.5 ps setup against -61.4 ps, so it was not kept;
+its routability was not judged.
 
 So rel-5 ends without a routed top: no sign-off run, flat timing or own check has judged the
 top on this RTL.
