@@ -324,7 +324,15 @@ signoff:
 	$(MAKE) -j 3 signoff-own-node signoff-own-top
 	@test ! -f $(FAILED)
 
+# The node's timing ECO mends the slew and hold misses on its routed wires. Should the ECO
+# fail, the node goes on from the finish stage's database, and the target fails.
+NODE_ECO_FAILED := build/node_eco.failed
 signoff-node-build:
+	@rm -f $(NODE_ECO_FAILED)
+	$(MAKE) node-final THREADS=$(THREADS) || touch $(FAILED) $(call BUILD_FAILED,node)
+	@if [ ! -f $(call BUILD_FAILED,node) ]; then \
+	  $(MAKE) node-eco THREADS=$(THREADS) || { echo "signoff: the node's ECO failed, the node goes on from 6_final"; \
+	    rm -f $(NODE_BUILD)/6_eco.odb; touch $(FAILED) $(NODE_ECO_FAILED); }; fi
 	$(MAKE) node-gds node-views THREADS=$(THREADS) || touch $(FAILED) $(call BUILD_FAILED,node)
 
 signoff-top-build: signoff-node-build
@@ -339,11 +347,14 @@ define unless_failed
 	fi
 endef
 
+# The node's final database as the build left it, read when the recipe runs
+NODE_FINAL_NOW := $$(test -f $(NODE_BUILD)/6_eco.odb && echo 6_eco || echo 6_final)
+
 signoff-node-run: signoff-node-build
-	$(call unless_failed,node,sign-off is,signoff run signoff/sic_node.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_node)
+	$(call unless_failed,node,sign-off is,signoff run signoff/sic_node.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_node -D node_final=$(NODE_FINAL_NOW))
 
 signoff-top-run: signoff-top-build signoff-node-run
-	$(call unless_failed,top,sign-off is,signoff run signoff/sic_top.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_top -D node_views=$(ROUTED_VIEWS))
+	$(call unless_failed,top,sign-off is,signoff run signoff/sic_top.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_top -D node_views=$(ROUTED_VIEWS) -D node_gds=$(NODE_BUILD)/$(NODE_FINAL_NOW).gds)
 
 signoff-own-node: signoff-node-run
 	$(call unless_failed,node,own checks are,NODE_OUT=$(SIGNOFF_OUT)/sic_node bash scripts/own_checks.sh node)

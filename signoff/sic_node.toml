@@ -2,10 +2,14 @@
 include = "signoff/sic_node.limits.toml"
 design = "designs/sic_node.json"
 
+# The node's final database: 6_eco once the timing ECO has run (-D node_final=6_eco)
+[vars]
+node_final = "6_final"
+
 [files]
 synth = "build/sic_node/synth.v"
-odb = "build/sic_node/6_final.odb"
-gds = "build/sic_node/6_final.gds"
+odb = "build/sic_node/$node_final.odb"
+gds = "build/sic_node/$node_final.gds"
 
 # Modes
 [[mode]]
