@@ -339,6 +339,17 @@ proc join_region_groups {} {
 # Read a top database with both corners' views
 # SLVT serves the clock trees, as in the node, and repair may take it too. The placed database
 # carries only the flavours of synthesis, so its LEF is added when missing.
+# Repair slew, capacitance and fanout with the test ports' case analysis lifted
+# The functional SDC holds scan_mode and scan_en at 0, and repair_design leaves nets behind a
+# constant alone: top-r1 left scan_mode unbuffered (1.6 ns of slew at SS), and rel-5 read 1.64 ns
+# on a scan_en tree branch at global route. The case analysis is restored afterwards.
+proc repair_design_with_test_ports {args} {
+  set ports [get_ports {scan_mode scan_en}]
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis 0 $ports
+}
+
 proc read_top_database {odb} {
   global threshold_voltages platform_dir memories lib_dir node_dir
   define_corners {*}$::flow_corners

@@ -454,8 +454,10 @@ proc hang_higher {load lateness limit reach} {
 # and two buffer levels behind its neighbours. Repeater chains out to the ring node's registers
 # run late too. The target is the median register arrival at SS, and every round measures again,
 # since the moved inputs load the nets they join.
+# rel-5 still moved branches in its fourth and last round (registers up to 397 ps against a
+# 330 ps median), so up to eight rounds run.
 set core_root [[[$block findInst u_core_clock_mux/u_mux] findITerm Y] getNet]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   sta::worst_slack_cmd max
   set arrivals {}
   set times {}
@@ -594,7 +596,7 @@ report_to cts_tree.txt {
 # ---------------------------------------------------------------- repair
 
 # Repair slew and capacitance, setup, then hold at both corners
-repair_design
+repair_design_with_test_ports
 repair_timing -setup -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75
 

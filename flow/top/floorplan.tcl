@@ -57,8 +57,44 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location "$x $core_margin" -orientation R0
 }
 
-# Cut the rows around the macros and add taps
+# Cut the rows around the macros
 cut_rows -halo_width_x 2 -halo_width_y 2
+
+# Keep cells out of a channel in front of each memory's pin edge
+# All 141 pins of a memory lie on its west edge on M4, 0.29 um apart. In rel-5 the placer
+# packed the order unit's cells up to the 2 um halo, and every marker that detailed routing
+# left (639 after nine iterations) lay in the 5 um in front of the order table's pins. The
+# channel leaves room for the pins' wires to drop to M2 and M3 beside the cells. The rows that
+# run into a memory's west edge are shortened to end at the channel (a placement blockage over
+# the rows, in scratch run t8, left 1,908 cells that legalisation could not put in rows).
+set pin_channel_um 6.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $memories} continue
+  set box [$inst getBBox]
+  set limit [expr {[$box xMin] - round(($pin_channel_um + 2.0) * $dbu)}]
+  set shortened 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]
+        || [$row_box xMax] <= $limit || [$row_box xMin] >= [$box xMin]} {
+      continue
+    }
+    set row_site [$row getSite]
+    set sites [expr {($limit - [$row_box xMin]) / [$row_site getWidth]}]
+    lassign [$row getOrigin] row_x row_y
+    set row_name [$row getName]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $row_name $row_site $row_x $row_y $orient HORIZONTAL $sites $spacing
+    }
+    incr shortened
+  }
+  puts [format "fence: pin channel of %.1f um west of %s, %d rows shortened" $pin_channel_um [$inst getName] $shortened]
+}
+
+# Add taps at the rows' ends
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 2
 
 # Swap the flops for scan flops

@@ -43,15 +43,16 @@ repair_tie_fanout -separation 1 [join $tie_low /]
 repair_tie_fanout -separation 1 [join $tie_high /]
 
 # Buffer the ports and the high-fanout nets, then repair slew, capacitance, fanout and setup
-# scan_mode is held by case analysis, which keeps buffer_ports and repair_design off its net
-# (top-r1 left it unbuffered, with 1.6 ns of slew at SS), so the case analysis is lifted
-# while the ports and wires are repaired.
+# scan_mode and scan_en are held by case analysis, which keeps buffer_ports and repair_design
+# off their nets (top-r1 left scan_mode unbuffered, with 1.6 ns of slew at SS; rel-5 read
+# 1.64 ns on a scan_en tree branch), so the case analysis is lifted while the ports and wires
+# are repaired.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports {scan_mode scan_en}]
 buffer_ports
 buffer_high_fanout 48 16
 repair_design -max_wire_length 100
-set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 repair_timing -setup -repair_tns 100 -max_utilization 75
 
 # Put the repair buffers into the fence they stand in (port buffers from the core's edge),

@@ -51,7 +51,7 @@ if {$route_start eq "global"} {
   # Repair at global route
   # Placement parasitics understate the long nets between the strip and the nodes, so setup and
   # hold are repaired again on the routed estimate.
-  repair_design
+  repair_design_with_test_ports
   repair_timing -setup -repair_tns 100 -max_utilization 75
   repair_timing -hold -hold_margin 10 -max_utilization 75
 
@@ -80,14 +80,16 @@ if {$route_start eq "global"} {
   write_db $top_dir/5_1_grt.odb
   puts [format "route: global route done at %d s" [expr {[clock seconds] - $stage_start}]]
 
-  # Stop ahead of detailed routing unless timing is nearly met
+  # Stop ahead of detailed routing unless timing is nearly met, in development runs
   # The global route's estimate reads setup about 35 ps and hold about 23 ps worse than the
   # routed extraction and the hold swaps below (top-r1: setup -66.9 against -31.7 ps, hold
   # -25.6 against -2.6 ps), so setup may stand up to 40 ps and hold up to 25 ps short.
-  # ROUTE_ANYWAY lets a development run go on, to see the router's figures.
+  # A development run sets ROUTE_GUARD to stop here. make signoff routes in full whatever the
+  # estimate, so that sign-off judges the result.
   set setup [worst_slack max SS]
   set hold [expr {min([worst_slack min SS], [worst_slack min FF])}]
-  if {($setup < -40.0 || $hold < -25.0) && ![info exists ::env(ROUTE_ANYWAY)]} {
+  puts [format "route: setup %.1f ps, hold %.1f ps at global route" $setup $hold]
+  if {($setup < -40.0 || $hold < -25.0) && [info exists ::env(ROUTE_GUARD)]} {
     error [format "route: setup %.1f ps, hold %.1f ps at global route; not worth a detailed route" $setup $hold]
   }
 }
@@ -95,8 +97,10 @@ if {$route_start eq "global"} {
 # ---------------------------------------------------------------- detailed route
 
 if {$route_start ne "eco"} {
+  # The router stops after 20 iterations: rel-5's top, unconverged, still had 639 markers after
+  # nine. What is left then stands in the sign-off run's routing and drc checks.
   set_thread_count $route_threads
-  detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
   set_thread_count $threads
   write_db $top_dir/5_2_droute.odb
   puts [format "route: detailed route done at %d s" [expr {[clock seconds] - $stage_start}]]

@@ -30,8 +30,13 @@ foreach unit $units {
 
 # Elaborate and flatten inside each unit
 yosys chformal -remove
-# Map adders to Kogge-Stone: the ripple map left the order unit's 48-bit divider 1.1 ns short
-yosys synth -top sic_top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v -run :check
+# Map register arrays to flops word by word ahead of synth, as the node does: otherwise
+# opt_mem_widen packs words into wide rows whose flops lose the RTL's register names.
+yosys memory_collect
+yosys memory_map
+# Map adders to Kogge-Stone: the ripple map left the order unit's 48-bit divider 1.1 ns short.
+# FSM extraction is off, since it recodes datapath registers and renames their flops.
+yosys synth -top sic_top -flatten -noabc -nofsm -booth -extra-map +/choices/kogge-stone.v -run :check
 
 # Name the flops after their registers
 yosys splitnets
