@@ -126,10 +126,10 @@ reason = "test mode select, set before a test and held through it"
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_node0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after synthesis"
+reason = "scan flops are swapped in and the chains stitched after synthesis; each chain runs through the top's own flops before node0, so node0's scan inputs, read only in shift, are rewired and held in the functional comparison"
 
 [[allow]]
 what = "latch"
