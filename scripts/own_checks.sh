@@ -17,8 +17,12 @@ TOP_CHAINS="${TOP_CHAINS:-build/sic_top/reports/scan_chains.txt}"
 LOGS="${LOGS:-build/checks/own}"
 mkdir -p "$LOGS"
 
-rows=()
-bad=0
+# Each check runs in the background and leaves its summary row in a file of its own, named by
+# its place in the order, so that the long simulations overlap the database and timing checks.
+ROWS="$LOGS/rows.$$"
+rm -rf "$ROWS"
+mkdir -p "$ROWS"
+order=0
 
 # Run one check into its log and note its verdict
 # The verdict is the script's last PASS or FAIL line; a check that ends without one did not run.
@@ -29,24 +33,28 @@ check() {
   if [[ -n ${ONLY:-} && " $ONLY " != *" $name "* ]]; then
     return
   fi
-  local log="$LOGS/${level}_$name.log"
-  local start=$SECONDS
-  echo "own_checks: $level $name ($(date +%H:%M:%S)), log $log"
-  "$@" > "$log" 2>&1
-  local status=$?
-  local line
-  line=$(grep -E '^[a-z_]+: (PASS|FAIL)\b' "$log" | tail -n 1)
-  local result=ERROR
-  if [[ $line == *": PASS"* && $status -eq 0 ]]; then
-    result=PASS
-  elif [[ $line == *": FAIL"* ]]; then
-    result=FAIL
-  else
-    line="no verdict, exit $status: $(tail -n 1 "$log")"
-  fi
-  [[ $result == PASS ]] || bad=$((bad + 1))
-  echo "own_checks: $level $name $result in $((SECONDS - start)) s"
-  rows+=("$(printf '%-5s %-15s %-6s %6d  %s' "$level" "$name" "$result" $((SECONDS - start)) "${line:0:110}")")
+  order=$((order + 1))
+  local row_file
+  row_file=$(printf '%s/%03d' "$ROWS" "$order")
+  (
+    log="$LOGS/${level}_$name.log"
+    start=$SECONDS
+    echo "own_checks: $level $name ($(date +%H:%M:%S)), log $log"
+    "$@" > "$log" 2>&1
+    status=$?
+    line=$(grep -E '^[a-z_]+: (PASS|FAIL)\b' "$log" | tail -n 1)
+    result=ERROR
+    if [[ $line == *": PASS"* && $status -eq 0 ]]; then
+      result=PASS
+    elif [[ $line == *": FAIL"* ]]; then
+      result=FAIL
+    else
+      line="no verdict, exit $status: $(tail -n 1 "$log")"
+    fi
+    echo "own_checks: $level $name $result in $((SECONDS - start)) s"
+    printf '%s %-5s %-15s %-6s %6d  %s\n' "$result" "$level" "$name" "$result" $((SECONDS - start)) "${line:0:110}" \
+      > "$row_file"
+  ) &
 }
 
 run_level() {
@@ -98,11 +106,29 @@ run_level() {
 for each in "${levels[@]}"; do
   run_level "$each"
 done
+wait
 
-# Summary
+# Summary, in the order the checks were started
+# A check whose row is missing ended without writing it, and counts as failed.
+rows=()
+bad=0
+for ((index = 1; index <= order; index++)); do
+  row_file=$(printf '%s/%03d' "$ROWS" "$index")
+  if [[ -s $row_file ]]; then
+    read -r result row < "$row_file"
+  else
+    result=ERROR
+    row="check $index wrote no summary row"
+  fi
+  [[ $result == PASS ]] || bad=$((bad + 1))
+  rows+=("$row")
+done
+rm -rf "$ROWS"
 echo
 printf 'own_checks: %-5s %-15s %-6s %6s  %s\n' level check result secs verdict
-printf 'own_checks: %s\n' "${rows[@]}"
+if (( ${#rows[@]} )); then
+  printf 'own_checks: %s\n' "${rows[@]}"
+fi
 if (( ${#rows[@]} == 0 )); then
   echo "own_checks: FAIL no check ran"
   exit 1
