@@ -40,7 +40,11 @@ if {$route_start eq "global"} {
   set_global_routing_layer_adjustment M4-$signal_layer_max 0.2
 
   pin_access
-  global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+  # A few overflows may be left to the detailed router, which has every track: scratch run t8
+  # ended with 6, all in gcells beside the order table's pin channel. Whatever the router leaves
+  # stands in the sign-off run's routing and drc checks.
+  global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose \
+    -allow_congestion
 
   estimate_parasitics -global_routing
   report_to grt_timing_before.txt {
@@ -59,7 +63,7 @@ if {$route_start eq "global"} {
   global_route -start_incremental
   puts "route: [join_region_groups] repair cells join the strip's fences"
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt -allow_congestion
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   global_connect
