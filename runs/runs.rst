@@ -296,6 +296,50 @@ are propagated, and routed runs use extracted parasitics.
      -
      -
      - `bench_and_mutants.rst`_
+   * - rel-6 node
+     - sic_node
+     - make signoff from a clean clone of db3fa43, with the timing ECO; sign-off FAIL on three
+       stale pending rows, OPEN with them removed: slack (hold) and clocks (TT clock slew)
+     - +10.3
+     - 0
+     - -3.76 (shift -3.76)
+     - 0
+     - 0
+     - 6,658
+     - `signoff_rel6.rst`_
+   * - t8
+     - sic_top
+     - scratch, rel-5's node views: top synthesis without FSM extraction, the order table's pin
+       channel; placed -104.5, after the tree -7.6 / +7.8; global route ended with 6 overflows
+     - -104.5 (placed)
+     -
+     - +7.8 (tree)
+     - 6
+     -
+     - n/a
+     - `signoff_rel6.rst`_
+   * - t10
+     - sic_top
+     - scratch as t8, order fence 0.52 to 0.70; global route without overflow, setup -157.7 after
+       repair, stopped at the guard
+     - -157.7
+     - n/a
+     - -10.8
+     - 0
+     -
+     - n/a
+     - `signoff_rel6.rst`_
+   * - rel-6 top, first attempt
+     - sic_top
+     - on rel-6's node views with the order fence at 0.56 to 0.70: 162 overflows at global
+       route, setup -518.8 after repair; stopped and rebuilt with t10's fence
+     - -518.8
+     - -25,064
+     - -36.5
+     - 162
+     -
+     - n/a
+     - `signoff_rel6.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
@@ -303,3 +347,4 @@ are propagated, and routed runs use extracted parasitics.
 .. _node_route.rst: node_route.rst
 .. _top_route.rst: top_route.rst
 .. _signoff_rel5.rst: signoff_rel5.rst
+.. _signoff_rel6.rst: signoff_rel6.rst

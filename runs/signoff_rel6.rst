@@ -98,3 +98,54 @@ Own checks on the node (``scripts/own_checks.sh node``) all pass:
      - 192.1 / 119.9 ps (limit 350)
    * - placement, floorplan
      - pass
+
+Top: changes and trials ahead of the top's build
+------------------------------------------------
+
+rel-5's top detailed routing was stopped unconverged with every marker in the 5 um in front of
+the order table's pins: each memory has all 141 pins on its west edge on M4, and the order
+unit's cells were packed up to the 2 um halo. Changes made for this run, each judged on
+scratch builds on rel-5's routed node views:
+
+- Floorplan: the rows that run into a memory's pin edge end 8 um short of it (a 6 um channel
+  plus the halo). A placement blockage over the rows, tried first in t8, left 1,908 cells that
+  legalisation could not put in rows.
+- Synthesis maps register arrays word by word and leaves out FSM extraction, as the node's
+  does. The rtl check, run with ``--only rtl`` on t8's placement (nets renamed as the route
+  stage does), passed with node0's scan inputs held in the functional comparison; on rel-5's
+  synthesis it read 643 of 5,797 registers different.
+- scan_mode and scan_en are free of case analysis while placement, the tree and global route
+  repair wires (rel-5 read 1.64 ns of slew on a scan_en tree branch at global route).
+- The global-route guard stops only development runs (``ROUTE_GUARD``); detailed routing ends
+  after 20 iterations; global routing may leave overflows to the detailed router.
+- The order fence takes 0.52 to 0.70 of the strip (from 0.56), from the estimation fence.
+
+.. list-table:: Scratch trials
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - t8
+     - pin channel, new synthesis, 0.56 to 0.70
+     - placed -104.5 ps (ideal clocks; the worst path a 44-bit add into ``u_order/cross_sum``),
+       after the tree -7.6 / +7.8 ps, clk_core spread 195.9 ps at SS; global route 6
+       overflows beside the channel
+   * - t8, second route
+     - M4 to M6 reduction taken off in front of the memories
+     - 13 overflows; not kept
+   * - t9
+     - ``clock_tree_synthesis -balance_levels``
+     - the tree came out the same to the tenth of a ps; not kept
+   * - t10
+     - order fence 0.52 to 0.70
+     - placed -177.2 ps, after the tree -8.7 / +7.3 ps; global route without overflow, setup
+       -157.7 ps after repair (a long select net in ``u_order`` with 53 ps of adverse skew)
+
+rel-6's first top attempt (fence 0.56 to 0.70, rel-6's node views) ended global routing with
+162 overflows at 380 to 400 um east, 0 to 40 um north, and setup -518.8 ps after repair
+(``u_order/trial[9]`` driving 29.6 fF through detours, 116 ps of adverse skew), hold -36.5 ps
+at FF (scan paths into late gated soft-buffer registers). It was stopped, the fence change
+was committed (f75fb8b) and pulled, and ``make signoff`` was started again in the same clone:
+the node's stages were up to date and did not rerun, its sign-off ran again with the stale
+rows removed, and the top was built anew from synthesis.
