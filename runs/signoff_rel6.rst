@@ -53,16 +53,17 @@ clk_core, the global-route hold margin is 14 ps, and ``make signoff`` runs the t
      - -3.76
      - shift: setup +306.0, hold -3.76 at FF
 
-The node's sign-off run reads ``SIGNOFF FAIL sic_node (not signed off): 21 passed; failed:
-rtl, slack, clocks, electrical, constrained``. Three of the five failures are pending rows
-that nothing failed under any more (rtl, electrical, constrained, fixed by the changes above),
-which the command fails until the rows go. With the rows removed, ``signoff run --only
-rtl,slack,clocks,electrical,constrained`` on the same build (out folder
-``build/signoff_node_pending``) passes rtl, electrical and constrained and reads slack and
-clocks OPEN under their new rows. Passed in the full run: size, structure, design, grid,
-parasitics, corners, equiv, lvs, placement, crossings, exceptions, sdc, bench, coverage
-(99.79% lines, 99.73% branches), macros, power (44.56 mW), routing (0 router violations), ir
-(0.76% of the supply), drc (0 violations), gatesim and mutants (93.3%, control 75%).
+The node's sign-off ran twice in this clone. The first run (first ``make signoff``) read
+``SIGNOFF FAIL sic_node: 21 passed; failed: rtl, slack, clocks, electrical, constrained``:
+rtl, electrical and constrained passed their items and failed only because their pending
+rows had nothing left under them. The rows were removed (7138e85) and the second ``make
+signoff`` in the same clone, with the node's stages up to date, ran it again:
+``SIGNOFF OPEN sic_node (not signed off): 24 passed; open: slack, clocks``. Passed: size,
+structure, design, grid, parasitics, corners, equiv, lvs, placement, crossings, electrical,
+constrained, exceptions, sdc, bench, coverage (99.79% lines, 99.73% branches), macros, power
+(44.56 mW), routing (0 router violations), ir (0.76% of the supply), drc (0 violations), rtl,
+gatesim and mutants (93.3%, control 75%). The node has 46,417 placed cells at 57.6%
+utilization (cell area 6,658 um2).
 
 The two real misses, each with its row in ``signoff/pending``:
 
