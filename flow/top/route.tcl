@@ -101,10 +101,12 @@ if {$route_start eq "global"} {
 # ---------------------------------------------------------------- detailed route
 
 if {$route_start ne "eco"} {
-  # The router stops after 20 iterations: rel-5's top, unconverged, still had 639 markers after
-  # nine. What is left then stands in the sign-off run's routing and drc checks.
+  # The router stops after 20 iterations, or DROUTE_END_ITER: rel-5's top, unconverged, still
+  # had 639 markers after nine. What is left then stands in the sign-off run's routing and drc
+  # checks.
+  set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 20}]
   set_thread_count $route_threads
-  detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $end_iter -verbose 1
   set_thread_count $threads
   write_db $top_dir/5_2_droute.odb
   puts [format "route: detailed route done at %d s" [expr {[clock seconds] - $stage_start}]]
