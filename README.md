@@ -11,68 +11,72 @@ this repository. The RTL is frozen at commit f301df6.
 ![Routed top with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
 
 The routed top (run top-r1): the four nodes in a row along the north, the strip with the ring
-node, launch, order unit and slicer along the south. The routed node alone is in
+node, launch, order unit and slicer along the south. The routed node alone (run rel-6) is in
 `runs/sic_node_route.png`.
 
 ## Targets and results
 
-The design is **not signed off**. Run rel-5 ran `make signoff` from a clean clone: the node
-was built to GDS and views and its sign-off run ended OPEN with 23 checks passed (timing,
-drc, lvs, ir, power, gatesim and the rest) and three items open. The top's part is recorded
-in `runs/signoff_rel5.rst`. Every miss stands in `signoff/pending` with its figure and
-cause, and runs are recorded in `runs/`. Slack is at SS for setup and FF for hold. Figures
-that rest on the memories' typical-only views are estimates.
+The design is **not signed off**. Run rel-6 ran `make signoff` from a clean clone: the node
+was built from synthesis through its timing ECO to GDS and views, and its sign-off run reads
+SIGNOFF OPEN with 24 checks passed and two open (one hold endpoint at -3.8 ps, one clock pin
+1.8 ps over its slew limit at the typical corner); every own check on the node passes. The
+top's part is described under Status and in `runs/signoff_rel6.rst`. Every miss stands in
+`signoff/pending` with its figure and cause, and runs are recorded in `runs/runs.rst`. Slack
+is at SS for setup and FF for hold. Figures that rest on the memories' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-5 (bench, workload) | d8eb99b |
-| Bench runs | all pass | 12 of 12 at both levels | rel-5 | d8eb99b |
-| CI from a clean clone | passes, about 20 minutes | passes in 31 min 3 s, beside a routing run | ci-6 | 776744c |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | node 93.3% / 75%, top 86.7% / 95% | rel-5 | d8eb99b |
-| Coverage, lines and branches | 90% | node 99.8% / 99.7%, top 99.0% / 98.6% | rel-5 | d8eb99b |
-| Top cells of its own after synthesis | size check | 25,624, size passes | rel-5 top (source checks) | d8eb99b |
-| Node sign-off | SIGNOFF PASS | OPEN: 23 passed, rtl, electrical, constrained open | rel-5 node | d8eb99b |
-| Node routed setup / hold, func (estimate) | 0 / 0 | +9.6 ps SS / +7.9 ps FF | rel-5 node | d8eb99b |
-| Node hold in shift (estimate) | 0 | +0.6 ps FF | rel-5 node | d8eb99b |
-| Node slew at SS | 320 ps | 21 pins over, worst 394.6 ps | rel-5 node | d8eb99b |
-| Node overflow, router markers, drc | 0, 0, 0 | 0, 0, 0 | rel-5 node | d8eb99b |
-| Node static IR drop | 1.0% | 0.76% | rel-5 node | d8eb99b |
-| Node power, workload (estimate) | | 44.6 mW | rel-5 node | d8eb99b |
-| Node cells, utilization | limit 72,000 placed cells | 50,910, 59.5% | rel-5 node | d8eb99b |
-| Node clk_core insertion, skew | 590 ps, 100 ps | 306.4 ps, 38.4 ps at SS | rel-5, own clock_tree | d8eb99b |
-| Node clk_fe insertion | 350 ps | 188.5 ps at SS | rel-5, own clock_tree | d8eb99b |
-| Node SLVT share | 32% | 3.06% | rel-5, own vt_share | d8eb99b |
-| Node hold-buffer area | under 10% | 10.47% (fails) | rel-5, own hold_buffers | d8eb99b |
-| Node scan shift, four-state reset | pass | pass, all 8 chains | rel-5, own checks | d8eb99b |
-| Top placed setup, SS | no worse than -44 ps | -61.4 ps on the routed node's views | rel-5 top | d8eb99b |
-| Top clk_core register spread after the tree | 100 ps | 161.8 ps SS, 126.1 ps FF | rel-5 top | d8eb99b |
-| Top global route, after repair (estimate) | near 0 | setup -31.6 ps SS, hold -12.8 ps FF | rel-5 top | d8eb99b |
-| Top detailed routing | 0 markers | stopped unconverged: 639 after 9 iterations, one spot in the order fence | rel-5 top | 5397f29 |
-| Top sign-off, flat timing, own checks on the top | pass | not run: no routed top | rel-5 | |
+| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-6 node (bench) | f75fb8b |
+| Bench runs | all pass | 18 of 18 items at the node | rel-6 node | f75fb8b |
+| CI from a clean clone | passes, about 20 minutes | passes in 27 min 49 s, beside a sign-off run | ci-7 | 7138e85 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | node 93.3% / 75%; top 86.7% / 95% (rel-5) | rel-6 node, rel-5 top | f75fb8b, d8eb99b |
+| Coverage, lines and branches | 90% | node 99.8% / 99.7%; top 99.0% / 98.6% (rel-5) | rel-6 node, rel-5 top | f75fb8b, d8eb99b |
+| Node sign-off | SIGNOFF PASS | OPEN: 24 passed, slack and clocks open | rel-6 node | f75fb8b (built on db3fa43) |
+| Node setup / hold, func (estimate) | 0 / 0 | +10.3 ps SS / -3.76 ps FF (one endpoint) | rel-6 node | f75fb8b |
+| Node setup / hold, shift (estimate) | 0 / 0 | +306.0 ps SS / -3.76 ps FF | rel-6 node | f75fb8b |
+| Node clock slew | 60 ps | 61.78 ps at TT on one of 7,807 pins | rel-6 node | f75fb8b |
+| Node slew, capacitance (electrical) | within limits | pass | rel-6 node | f75fb8b |
+| Node router markers, drc, lvs | 0, 0, pass | 0, 0, pass | rel-6 node | f75fb8b |
+| Node static IR drop | 1.0% | 0.76% | rel-6 node | f75fb8b |
+| Node power, workload (estimate) | | 44.6 mW | rel-6 node | f75fb8b |
+| Node cells, utilization | limit 72,000 placed cells | 46,417, 57.6% | rel-6 node | f75fb8b |
+| Node clk_core insertion, skew | 590 ps, 100 ps | 300.8 ps, 42.8 ps at SS; 185.2, 34.1 ps at FF | rel-6, own clock_tree | f75fb8b |
+| Node clk_fe insertion | 350 ps | 192.1 ps at SS | rel-6, own clock_tree | f75fb8b |
+| Node SLVT share | 32% | 3.53% | rel-6, own vt_share | f75fb8b |
+| Node hold-buffer area | under 10% | 6.00% | rel-6, own hold_buffers | f75fb8b |
+| Node scan shift, four-state reset | pass | pass, all 8 chains | rel-6, own checks | f75fb8b |
+| Top synthesis, rtl check | registers match the RTL | pass on scratch placement t8 (rel-5's synthesis: 643 of 5,797 differed) | t8 | 3e4ebf1 |
+| Top clk_core register spread after the tree | 100 ps | 198.2 ps SS, 136.9 ps FF (derated) | rel-6 top | f75fb8b |
+| Top after the tree, placement parasitics | 0 / 0 | setup -3.7 ps SS, hold +7.4 ps FF | rel-6 top | f75fb8b |
+| Top global route, after repair (estimate) | 0 overflow, near 0 | 0 overflow; setup -114.6 ps SS, hold -5.7 ps FF | rel-6 top | f75fb8b |
+| Top detailed routing | 0 markers | unconverged: 15,964 to 3,802 in six iterations, 3,660 in front of the order table's pins | rel-6 top | f75fb8b |
 
 ## Status
 
 Closed: the specification, the reference model, the whole RTL at full size with MACS = 4
 (frozen at f301df6), the twelve-run testbench with coverage and mutants above their bars at
-both levels and in CI, both levels placed with scan chains and routed, the node's GDS and
-views for every corner, and the own checks (scan shift, four-state reset, clock tree, flat
-timing, SLVT share, hold-buffer area, floorplan, placement), each seen to fail on a bad input.
-`make signoff` has run from a clean clone (rel-5). The node's hand-off
-(`scripts/handoff.sh node`, run by `make handoff`) wrote its GDS, LEF, Liberty and SPEF for
-three corners, netlist and both SDCs with a checksum manifest from rel-5; the top's needs a
-routed top.
+both levels and in CI, both levels placed with scan chains, the node routed through its
+timing ECO with GDS and views for every corner, and the own checks (scan shift, four-state
+reset, clock tree, flat timing, SLVT share, hold-buffer area, floorplan, placement), each
+seen to fail on a bad input. `make signoff` ran from a clean clone (rel-6): the node's sign-off
+reads OPEN with 24 checks passed and all seven own checks on the node pass. The node's
+hand-off (`scripts/handoff.sh node`, run by `make handoff`) wrote its GDS, LEF, Liberty and
+SPEF for three corners, netlist and both SDCs with a checksum manifest from rel-6.
 
 Open, each with its figure in `signoff/pending`:
 
-- Node: `constrained` (the `scan_in` exception covered the crossing into chain 0's ring
-  head), `rtl` (75 registers renamed by synthesis) and `electrical` (21 slew pins), and the
-  hold-buffer area at 10.47%. The fixes for the first three causes and a lower hold margin are
-  on main from 776744c; they have not been through a layout run.
-- Top: in rel-5 its route stage stopped twice at its own guard, and the third attempt's
-  detailed routing was stopped unconverged (one congested spot at the south edge of the order
-  unit's fence, whose share of the strip is too narrow for its cells). So no sign-off run, flat timing or own check has judged a
-  routed top from this RTL; top-r1, routed from an older placement, is the last routed top.
-  The clk_core register spread after the tree is 161.8 ps against the 100 ps target.
+- Node: `slack` (hold -3.76 ps at one endpoint, in both modes at FF) and `clocks` (61.78 ps
+  of clock slew at TT on one pin against 60 ps).
+- Top: rel-6's detailed routing of the top did not converge (3,802 markers after six
+  iterations, nearly all in front of the order table's pins, where each memory has 141 pins
+  on its west edge on M4). The route was stopped, and the top was taken on from its saved
+  global route with the router bounded to five iterations, so that the sign-off command, flat
+  timing and the own checks judge a routed top however dirty; see `runs/signoff_rel6.rst`.
+  The top's timing after global route is -114.6 ps (the order unit's divider, long select
+  nets and adverse skew), and its clk_core register spread after the tree is 198.2 ps against
+  the 100 ps target (late gated soft-buffer branches and the ring node's registers at the
+  west end).
 
 `signoff` is the machine's sign-off command, and this project needs it: only its SIGNOFF
 PASS counts as signed off.
