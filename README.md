@@ -8,10 +8,12 @@ SINR, slices 64-QAM decisions with soft bits and streams them to the decoder. Th
 reference model, the testbench, the constraints and the Yosys and OpenROAD flow are all in
 this repository. The RTL is frozen at commit f301df6.
 
-![Routed top with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
+![Top of run rel-6 with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
 
-The routed top (run top-r1): the four nodes in a row along the north, the strip with the ring
-node, launch, order unit and slicer along the south. The routed node alone (run rel-6) is in
+The top of run rel-6, whose detailed routing was stopped after five iterations with 3,731
+markers: the four nodes in a row along the north, the strip with the ring node, launch,
+estimation, order unit and slicer along the south, the order table and the soft-bit buffer
+at its south edge. The routed node alone (run rel-6) is in
 `runs/sic_node_route.png`.
 
 ## Targets and results
@@ -50,7 +52,8 @@ estimates.
 | Top clk_core register spread after the tree | 100 ps | 198.2 ps SS, 136.9 ps FF (derated) | rel-6 top | f75fb8b |
 | Top after the tree, placement parasitics | 0 / 0 | setup -3.7 ps SS, hold +7.4 ps FF | rel-6 top | f75fb8b |
 | Top global route, after repair (estimate) | 0 overflow, near 0 | 0 overflow; setup -114.6 ps SS, hold -5.7 ps FF | rel-6 top | f75fb8b |
-| Top detailed routing | 0 markers | unconverged: 15,964 to 3,802 in six iterations, 3,660 in front of the order table's pins | rel-6 top | f75fb8b |
+| Top detailed routing | 0 markers | unconverged: 15,964 to 3,802 in six iterations, 3,660 in front of the order table's pins; taken on bounded to five: 3,731 | rel-6 top | f75fb8b, 12fd060 |
+| Top routed, extracted (flow report) | 0 / 0 | setup -124.0 ps SS, hold -33.8 ps FF | rel-6 top | 12fd060 |
 
 ## Status
 
