@@ -150,3 +150,53 @@ at FF (scan paths into late gated soft-buffer registers). It was stopped, the fe
 was committed (f75fb8b) and pulled, and ``make signoff`` was started again in the same clone:
 the node's stages were up to date and did not rerun, its sign-off ran again with the stale
 rows removed, and the top was built anew from synthesis.
+
+Top: the build
+--------------
+
+The second ``make signoff`` built the top anew on f75fb8b with the order fence at 0.52 to
+0.70, on rel-6's routed node views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - placement, ideal clocks
+     - -178.4
+     - +4.6
+     - SS setup, FF hold
+   * - clock tree and repair
+     - -3.7
+     - +7.4
+     - clk_core spread 198.2 ps at SS, 136.9 ps at FF (derated)
+   * - global route, before repair
+     - -88.6
+     - -12.0
+     - no overflow
+   * - global route, after repair
+     - -114.6
+     - -5.7
+     - worst path ``u_order/addend_valid`` to ``u_order/trial[18]``: three BUFx2 in series
+       from synthesis, a NAND2x1 and a BUFx2 on 13 and 17 fF, 28 ps of adverse skew;
+       slew 658.8 ps at ``u_slicer/_15446_/Y``
+   * - detailed route (make signoff)
+     -
+     -
+     - 15,964 markers after the first iteration, 3,802 after the sixth, 3,660 of them at 380
+       to 400 um east and 0 to 40 um north, in front of the order table's pins; each
+       iteration slower than the one before; stopped at 19:25
+   * - detailed route, taken on
+     - -124.0
+     - -33.8
+     - ``ROUTE_START=detail DROUTE_END_ITER=5 make top-gds`` on 12fd060 from the saved
+       global route: 3,731 markers after five iterations, extracted; one threshold-voltage
+       swap for hold
+
+Stopping the route made ``make signoff`` mark the top's build failed and skip the top's
+sign-off and own checks. They were then run by the commands that ``make signoff`` uses, on
+the GDS of the continued build: ``signoff run signoff/sic_top.toml --record -j 8 --out
+build/signoff/sic_top -D node_views=build/sic_node/views -D node_gds=build/sic_node/6_eco.gds``
+and ``scripts/own_checks.sh top``.
