@@ -187,7 +187,7 @@ The second ``make signoff`` built the top anew on f75fb8b with the order fence a
      -
      - 15,964 markers after the first iteration, 3,802 after the sixth, 3,660 of them at 380
        to 400 um east and 0 to 40 um north, in front of the order table's pins; each
-       iteration slower than the one before; stopped at 19:25
+       iteration slower than the one before; then stopped
    * - detailed route, taken on
      - -124.0
      - -33.8

@@ -15,6 +15,9 @@ TOP_OUT="${TOP_OUT:-build/signoff/sic_top}"
 NODE_CHAINS="${NODE_CHAINS:-build/sic_node/scan_chains.txt}"
 TOP_CHAINS="${TOP_CHAINS:-build/sic_top/reports/scan_chains.txt}"
 LOGS="${LOGS:-build/checks/own}"
+# The top's placement and floorplan checks read the node's views from NODE_DIR: the routed
+# node's, as the top was built on them (the placed node's views lie in build/sic_node).
+export NODE_DIR="${NODE_DIR:-build/sic_node/views}"
 mkdir -p "$LOGS"
 
 # Each check runs in the background and leaves its summary row in a file of its own, named by
