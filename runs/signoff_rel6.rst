@@ -200,3 +200,41 @@ sign-off and own checks. They were then run by the commands that ``make signoff`
 the GDS of the continued build: ``signoff run signoff/sic_top.toml --record -j 8 --out
 build/signoff/sic_top -D node_views=build/sic_node/views -D node_gds=build/sic_node/6_eco.gds``
 and ``scripts/own_checks.sh top``.
+
+Own checks on the top
+---------------------
+
+``scripts/own_checks.sh top`` ran beside the top's sign-off run, on its netlist and
+parasitics. In that run ``check_place`` and ``check_floorplan`` stopped on a missing
+``build/sic_node/sic_node.lef``: they read the node's views from ``NODE_DIR``, whose default
+was the placed node's folder. From 4d2d788 the script points them at the routed node's views,
+and both were run again with ``ONLY="check_place check_floorplan"`` on the same results; both
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset
+     - pass, no control output X or Z after reset
+   * - SLVT share
+     - 3.45% of 33,723 cells (limit 32%)
+   * - hold-buffer area
+     - 358.7 um2, 7.20% of the standard-cell area (limit under 10%)
+   * - placement, floorplan
+     - pass (second run)
+   * - clk_core insertion, flat, SS / FF
+     - 477.5 / 337.8 ps (limit 590)
+   * - clk_core skew, flat, not offset, SS / FF
+     - 197.6 / 158.5 ps (limit 100): fails. At FF the top's own registers span 178.0 to
+       271.1 ps, node0 and node1's 302 to 336 ps, node2 and node3's 266 to 301 ps, so the
+       routed trunk delivers the west pair about 35 ps after the east pair
+   * - offset groups
+     - within 120 ps; the memory clocks of the top (order_soft) are 95.9 ps early at SS
+   * - clk_fe insertion, SS
+     - 208.4 ps (limit 350)
+   * - flat timing, func
+     - setup -124.0 ps SS, TNS -9,313 ps; hold -76.6 ps FF, TNS -3,584 ps: fails
+   * - flat timing, shift
+     - setup +487.0 ps SS; hold -196.6 ps FF at ``ring_out_frame``, TNS -29,774 ps: fails

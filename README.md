@@ -54,6 +54,13 @@ estimates.
 | Top global route, after repair (estimate) | 0 overflow, near 0 | 0 overflow; setup -114.6 ps SS, hold -5.7 ps FF | rel-6 top | f75fb8b |
 | Top detailed routing | 0 markers | unconverged: 15,964 to 3,802 in six iterations, 3,660 in front of the order table's pins; taken on bounded to five: 3,731 | rel-6 top | f75fb8b, 12fd060 |
 | Top routed, extracted (flow report) | 0 / 0 | setup -124.0 ps SS, hold -33.8 ps FF | rel-6 top | 12fd060 |
+| Flat timing across the hierarchy, func | 0 / 0 | setup -124.0 ps SS, hold -76.6 ps FF (fails) | rel-6, own flat_timing | 12fd060 |
+| Flat timing, shift | 0 / 0 | setup +487.0 ps SS, hold -196.6 ps FF (fails) | rel-6, own flat_timing | 12fd060 |
+| Top clk_core insertion, flat | 590 ps | 477.5 ps SS, 337.8 ps FF | rel-6, own clock_tree | 12fd060 |
+| Top clk_core skew, flat, not offset | 100 ps | 197.6 ps SS, 158.5 ps FF (fails) | rel-6, own clock_tree | 12fd060 |
+| Top clk_fe insertion | 350 ps | 208.4 ps SS | rel-6, own clock_tree | 12fd060 |
+| Top SLVT share, hold-buffer area | 32%, under 10% | 3.45% of 33,723 cells, 7.20% | rel-6, own checks | 12fd060 |
+| Top four-state reset, placement, floorplan | pass | pass | rel-6, own checks | 4d2d788 |
 
 ## Status
 
