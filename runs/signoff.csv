@@ -16,5 +16,17 @@ sic_node,timed_endpoints,47787
 sic_node,wire_length_um,264340
 sic_top,bench_macs,4
 sic_top,bench_re_cycles,16
+sic_top,cell_area_um2,4982.64
+sic_top,core_area_um2,120889
+sic_top,die_area_um2,122615
+sic_top,excepted_endpoints,138
+sic_top,exceptions,15
+sic_top,hold_slack_ns,-0.229797
+sic_top,max_delays_ns,0.8889
+sic_top,period_ns,0.8889
+sic_top,power_mw,200.23
 sic_top,re_cycles_times_macs,64
-sic_top,synth_cells,25624
+sic_top,setup_slack_ns,-0.123983
+sic_top,synth_cells,25288
+sic_top,timed_endpoints,24298
+sic_top,wire_length_um,430946
