@@ -341,6 +341,30 @@ are propagated, and routed runs use extracted parasitics.
      - n/a
      - `signoff_rel6.rst`_
 
+   * - rel-6 top
+     - sic_top
+     - make signoff on f75fb8b; detailed routing unconverged (3,802 markers after six
+       iterations) and stopped; taken on with five iterations on 12fd060; sign-off FAIL, 7
+       passed, 10 open, 12 failing only on stale rows
+     - -124.0
+     - -5,674
+     - -33.8 (shift -229.8)
+     - 0
+     - 29,477
+     - 4,983
+     - `signoff_rel6.rst`_
+   * - ci-7
+     - both, CI
+     - clean clone of 7138e85, empty HOME, 27 min 49 s beside the node's sign-off; every step
+       passed (early top OPEN under its pending row)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_and_mutants.rst`_
+
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst

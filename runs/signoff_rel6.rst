@@ -238,3 +238,51 @@ pass.
      - setup -124.0 ps SS, TNS -9,313 ps; hold -76.6 ps FF, TNS -3,584 ps: fails
    * - flat timing, shift
      - setup +487.0 ps SS; hold -196.6 ps FF at ``ring_out_frame``, TNS -29,774 ps: fails
+
+Top: sign-off
+-------------
+
+The top's sign-off run on the continued build (12fd060, pending rows of 6bd871f) reads
+``SIGNOFF FAIL sic_top (not signed off): 7 passed``. Twelve checks passed all their items and
+failed only on pending rows left from rel-5 with nothing under them (gatesim, equiv,
+structure, placement, macros, grid, antenna, power, corners, parasitics, sdc, exceptions);
+their rows were removed in c621f0a, and a run of those checks with ``--only`` on the same
+build was started (out folder ``build/signoff_top_pending``). Passed outright: size, design,
+bench (21 of 21 items), coverage, rtl (with node0's scan inputs held), mutants and goals.
+Open, each under its row in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - routing
+     - 30,458 router violations: 19,335 M2 minimum area, 2,917 M3 corner spacing, 830 shorts,
+       the rest spacing and end-of-line, most at 380 to 400 um east, 0 to 40 um north
+   * - drc
+     - 29,477 violations (26,215 V1.M2.EN.2, 2,278 M3.S.6, 549 M2.S.6 and others); 9 database
+       shapes missing from the GDS
+   * - lvs
+     - 105 shorts, VDD to VSS among them
+   * - slack
+     - setup -124.0 ps SS (``u_order/trial[6]`` to ``u_order/trial[1]``, 83 endpoints); hold
+       -33.8 ps FF (``u_ring_node/data_out_q`` to ``u_node0/ring_in_data``); shift hold -229.8
+       ps SS (``u_ring_node/toggle_q`` into its synchroniser's first stage) and
+       ``ring_out_frame`` -70.1 ps FF
+   * - clocks
+     - clk_core port skew 70.9 ps at SS against 44.4 ps, 130 of 218 port registers over
+   * - electrical
+     - slew over 320 ps on 81 pins at SS (worst ``u_slicer/_15445_/Y``, 1.014 ns), 28 at TT,
+       1 at FF
+   * - ir
+     - static drop 2.04% on VDD, 1.98% on VSS, against 1.9%
+   * - crossings
+     - ``u_node*.scan_out`` matches no listed crossing
+   * - constrained
+     - in shift, the 8 ``scan_out`` ports are unconstrained
+   * - levels
+     - the node's run reads OPEN
+
+Figures the run recorded: 25,288 synthesised cells, cell area 4,982.6 um2 of the top's own,
+die 595 x 206 um, wire length 430,946 um, power 200.2 mW with the four nodes (an estimate: the
+memories' power is what their views state).

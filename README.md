@@ -22,7 +22,9 @@ The design is **not signed off**. Run rel-6 ran `make signoff` from a clean clon
 was built from synthesis through its timing ECO to GDS and views, and its sign-off run reads
 SIGNOFF OPEN with 24 checks passed and two open (one hold endpoint at -3.8 ps, one clock pin
 1.8 ps over its slew limit at the typical corner); every own check on the node passes. The
-top's part is described under Status and in `runs/signoff_rel6.rst`. Every miss stands in
+top was built to GDS on the routed node's views, but its detailed routing did not converge;
+it was taken on with the router bounded, and the sign-off command, flat timing and the own
+checks then judged it: SIGNOFF FAIL with ten items open, as `runs/signoff_rel6.rst` records. Every miss stands in
 `signoff/pending` with its figure and cause, and runs are recorded in `runs/runs.rst`. Slack
 is at SS for setup and FF for hold. Figures that rest on the memories' typical-only views are
 estimates.
@@ -48,6 +50,13 @@ estimates.
 | Node SLVT share | 32% | 3.53% | rel-6, own vt_share | f75fb8b |
 | Node hold-buffer area | under 10% | 6.00% | rel-6, own hold_buffers | f75fb8b |
 | Node scan shift, four-state reset | pass | pass, all 8 chains | rel-6, own checks | f75fb8b |
+| Top sign-off | SIGNOFF PASS | FAIL: 7 passed, 12 failed only on stale pending rows, 10 open (routing, drc, lvs, slack, clocks, electrical, ir, crossings, constrained, levels) | rel-6 top | 12fd060 (pending at 6bd871f) |
+| Top setup / hold, func | 0 / 0 | -124.0 ps SS / -33.8 ps FF | rel-6 top | 12fd060 |
+| Top hold, shift | 0 | -229.8 ps SS (a ring-node synchroniser input) | rel-6 top | 12fd060 |
+| Top router violations, drc | 0, 0 | 30,458, 29,477 (unconverged route) | rel-6 top | 12fd060 |
+| Top static IR drop | 1.9% | 2.04% VDD, 1.98% VSS | rel-6 top | 12fd060 |
+| Top power, workload (estimate) | | 200.2 mW with the four nodes | rel-6 top | 12fd060 |
+| Top bench, coverage, mutants, rtl | pass | pass (21 of 21 bench items) | rel-6 top | 12fd060 |
 | Top synthesis, rtl check | registers match the RTL | pass on scratch placement t8 (rel-5's synthesis: 643 of 5,797 differed) | t8 | 3e4ebf1 |
 | Top clk_core register spread after the tree | 100 ps | 198.2 ps SS, 136.9 ps FF (derated) | rel-6 top | f75fb8b |
 | Top after the tree, placement parasitics | 0 / 0 | setup -3.7 ps SS, hold +7.4 ps FF | rel-6 top | f75fb8b |
@@ -66,27 +75,35 @@ estimates.
 
 Closed: the specification, the reference model, the whole RTL at full size with MACS = 4
 (frozen at f301df6), the twelve-run testbench with coverage and mutants above their bars at
-both levels and in CI, both levels placed with scan chains, the node routed through its
-timing ECO with GDS and views for every corner, and the own checks (scan shift, four-state
-reset, clock tree, flat timing, SLVT share, hold-buffer area, floorplan, placement), each
-seen to fail on a bad input. `make signoff` ran from a clean clone (rel-6): the node's sign-off
-reads OPEN with 24 checks passed and all seven own checks on the node pass. The node's
-hand-off (`scripts/handoff.sh node`, run by `make handoff`) wrote its GDS, LEF, Liberty and
-SPEF for three corners, netlist and both SDCs with a checksum manifest from rel-6.
+both levels and in CI, both levels placed with scan chains and routed to GDS, the node through
+its timing ECO with views for every corner, and the own checks (scan shift, four-state reset,
+clock tree, flat timing, SLVT share, hold-buffer area, floorplan, placement), each seen to fail
+on a bad input. `make signoff` ran from a clean clone (rel-6): the node's sign-off reads OPEN
+with 24 checks passed and all seven own checks on the node pass. The sign-off command, flat
+timing and every own check have judged the routed top. The node's hand-off
+(`scripts/handoff.sh node`, run by `make handoff`) wrote its GDS, LEF, Liberty and SPEF for
+three corners, netlist and both SDCs with a checksum manifest from rel-6.
 
 Open, each with its figure in `signoff/pending`:
 
 - Node: `slack` (hold -3.76 ps at one endpoint, in both modes at FF) and `clocks` (61.78 ps
   of clock slew at TT on one pin against 60 ps).
-- Top: rel-6's detailed routing of the top did not converge (3,802 markers after six
-  iterations, nearly all in front of the order table's pins, where each memory has 141 pins
-  on its west edge on M4). The route was stopped, and the top was taken on from its saved
-  global route with the router bounded to five iterations, so that the sign-off command, flat
-  timing and the own checks judge a routed top however dirty; see `runs/signoff_rel6.rst`.
-  The top's timing after global route is -114.6 ps (the order unit's divider, long select
-  nets and adverse skew), and its clk_core register spread after the tree is 198.2 ps against
-  the 100 ps target (late gated soft-buffer branches and the ring node's registers at the
-  west end).
+- Top routing: rel-6's detailed routing of the top did not converge (3,802 markers after six
+  iterations, nearly all in front of the order table's pins, where each memory has 141 pins on
+  its west edge on M4). The route was stopped and the top taken on from its saved global route
+  with the router bounded to five iterations; `make signoff` had marked the top's build failed,
+  so its sign-off and own checks were run by the same commands by hand. The result carries
+  30,458 router violations, 29,477 drc violations and 105 shorts.
+- Top timing and clocks: setup -124.0 ps (the order unit's divider: series buffers from
+  synthesis, slow cells on long wires, adverse skew), hold -33.8 ps in func and -229.8 ps in
+  shift (the top has no shift-mode hold repair), 81 slew pins over the limit at SS, port skew
+  70.9 ps against 44.4 ps, flat clk_core skew 197.6 ps against 100 ps (late gated soft-buffer
+  branches, the ring node's registers at the west end), static drop 2.04% against 1.9%.
+- Top constraints: the shift SDC gives `scan_out` no output delay, and no crossing entry
+  covers the nodes' scan outputs into the top's chains.
+- The top's own-check run printed no summary: `scripts/own_checks.sh` was replaced on disk
+  while it ran. Each check's verdict stands in its log, and a full second run was started.
+  Its hand-off (`make handoff` for the top) has not been written.
 
 `signoff` is the machine's sign-off command, and this project needs it: only its SIGNOFF
 PASS counts as signed off.
