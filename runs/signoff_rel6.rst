@@ -286,3 +286,11 @@ Open, each under its row in ``signoff/pending``:
 Figures the run recorded: 25,288 synthesised cells, cell area 4,982.6 um2 of the top's own,
 die 595 x 206 um, wire length 430,946 um, power 200.2 mW with the four nodes (an estimate: the
 memories' power is what their views state).
+
+Hand-off
+--------
+
+``make handoff`` in the clone wrote the top's views for three corners (one session a corner)
+and ``scripts/handoff.sh all``: 11 files a level with a checksum manifest, GDS, LEF, Liberty
+and SPEF for SS, TT and FF, netlist and the SDC of both modes. The top's files come from the
+continued build above and carry its open routing.

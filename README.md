@@ -80,9 +80,9 @@ its timing ECO with views for every corner, and the own checks (scan shift, four
 clock tree, flat timing, SLVT share, hold-buffer area, floorplan, placement), each seen to fail
 on a bad input. `make signoff` ran from a clean clone (rel-6): the node's sign-off reads OPEN
 with 24 checks passed and all seven own checks on the node pass. The sign-off command, flat
-timing and every own check have judged the routed top. The node's hand-off
-(`scripts/handoff.sh node`, run by `make handoff`) wrote its GDS, LEF, Liberty and SPEF for
-three corners, netlist and both SDCs with a checksum manifest from rel-6.
+timing and every own check have judged the routed top. `make handoff` wrote the
+hand-off of both levels from rel-6 (GDS, LEF, Liberty and SPEF for three corners, netlist and
+both SDCs, 11 files a level with a checksum manifest); the top's carries its open routing.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -101,9 +101,9 @@ Open, each with its figure in `signoff/pending`:
   branches, the ring node's registers at the west end), static drop 2.04% against 1.9%.
 - Top constraints: the shift SDC gives `scan_out` no output delay, and no crossing entry
   covers the nodes' scan outputs into the top's chains.
-- The top's own-check run printed no summary: `scripts/own_checks.sh` was replaced on disk
-  while it ran. Each check's verdict stands in its log, and a full second run was started.
-  Its hand-off (`make handoff` for the top) has not been written.
+- The top's first own-check run printed no summary: `scripts/own_checks.sh` was replaced on
+  disk while it ran. Each check's verdict stands in its log, and a full second run was made
+  (`runs/signoff_rel6.rst`).
 
 `signoff` is the machine's sign-off command, and this project needs it: only its SIGNOFF
 PASS counts as signed off.
