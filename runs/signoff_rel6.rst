@@ -246,8 +246,11 @@ The top's sign-off run on the continued build (12fd060, pending rows of 6bd871f)
 ``SIGNOFF FAIL sic_top (not signed off): 7 passed``. Twelve checks passed all their items and
 failed only on pending rows left from rel-5 with nothing under them (gatesim, equiv,
 structure, placement, macros, grid, antenna, power, corners, parasitics, sdc, exceptions);
-their rows were removed in c621f0a, and a run of those checks with ``--only`` on the same
-build was started (out folder ``build/signoff_top_pending``). Passed outright: size, design,
+their rows were removed in c621f0a, and those checks were run again with ``--only`` on the
+same build (out folder ``build/signoff_top_pending``): structure, equiv, gatesim, grid,
+placement, macros, parasitics, corners and power passed there, crossings read OPEN under its
+new row; antenna, sdc, exceptions, constrained and levels had not reported when this record
+was written. Passed outright: size, design,
 bench (21 of 21 items), coverage, rtl (with node0's scan inputs held), mutants and goals.
 Open, each under its row in ``signoff/pending``:
 
