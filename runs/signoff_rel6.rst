@@ -209,7 +209,11 @@ parasitics. In that run ``check_place`` and ``check_floorplan`` stopped on a mis
 ``build/sic_node/sic_node.lef``: they read the node's views from ``NODE_DIR``, whose default
 was the placed node's folder. From 4d2d788 the script points them at the routed node's views,
 and both were run again with ``ONLY="check_place check_floorplan"`` on the same results; both
-pass.
+pass. That first run printed no summary: the script file was replaced in the clone while it
+ran, and bash reads a script as it goes. A full second run on the same results (4d2d788,
+``build/checks/own3``) reads ``own_checks: FAIL 2 of 8 checks failed``: reset, scan shift
+(every chain, 2,827 s), SLVT share, hold-buffer area, placement and floorplan pass; clock tree
+and flat timing fail, with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +252,10 @@ failed only on pending rows left from rel-5 with nothing under them (gatesim, eq
 structure, placement, macros, grid, antenna, power, corners, parasitics, sdc, exceptions);
 their rows were removed in c621f0a, and those checks were run again with ``--only`` on the
 same build (out folder ``build/signoff_top_pending``): structure, equiv, gatesim, grid,
-placement, macros, parasitics, corners and power passed there, crossings read OPEN under its
-new row; antenna, sdc, exceptions, constrained and levels had not reported when this record
-was written. Passed outright: size, design,
+placement, macros, parasitics, corners, power, sdc and exceptions passed there, antenna is
+not applicable (the kit has no antenna rules), and crossings, constrained and levels read OPEN
+under their new rows: ``SIGNOFF PARTIAL sic_top: 11 passed; open: crossings, constrained,
+levels``. Passed outright: size, design,
 bench (21 of 21 items), coverage, rtl (with node0's scan inputs held), mutants and goals.
 Open, each under its row in ``signoff/pending``:
 

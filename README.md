@@ -69,7 +69,7 @@ estimates.
 | Top clk_core skew, flat, not offset | 100 ps | 197.6 ps SS, 158.5 ps FF (fails) | rel-6, own clock_tree | 12fd060 |
 | Top clk_fe insertion | 350 ps | 208.4 ps SS | rel-6, own clock_tree | 12fd060 |
 | Top SLVT share, hold-buffer area | 32%, under 10% | 3.45% of 33,723 cells, 7.20% | rel-6, own checks | 12fd060 |
-| Top four-state reset, placement, floorplan | pass | pass | rel-6, own checks | 4d2d788 |
+| Top four-state reset, scan shift, placement, floorplan | pass | pass, all 8 chains | rel-6, own checks | 4d2d788 |
 
 ## Status
 
@@ -101,9 +101,10 @@ Open, each with its figure in `signoff/pending`:
   branches, the ring node's registers at the west end), static drop 2.04% against 1.9%.
 - Top constraints: the shift SDC gives `scan_out` no output delay, and no crossing entry
   covers the nodes' scan outputs into the top's chains.
-- The top's first own-check run printed no summary: `scripts/own_checks.sh` was replaced on
-  disk while it ran. Each check's verdict stands in its log, and a full second run was made
-  (`runs/signoff_rel6.rst`).
+- Own checks on the top (second, complete run): reset, scan shift through every chain, SLVT
+  share, hold-buffer area, placement and floorplan pass; flat timing and clock skew fail. The
+  first run printed no summary, since `scripts/own_checks.sh` was replaced on disk while it
+  ran (`runs/signoff_rel6.rst`).
 
 `signoff` is the machine's sign-off command, and this project needs it: only its SIGNOFF
 PASS counts as signed off.
