@@ -19,8 +19,9 @@ suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1010
 
-define_corners ss ff
-foreach corner {ss ff} {
+# TT is loaded for the clock-pin slew, which sign-off reads at TT (60 ps on ASAP7)
+define_corners ss ff tt
+foreach corner {ss ff tt} {
   set tag [string toupper $corner]
   foreach vt {LVT RVT SLVT} {
     foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
@@ -36,7 +37,7 @@ set ::clock_tree_built 1
 read_sdc constraints/sic_node.func.sdc
 
 # Time the routed wires from their extraction
-foreach corner {ss ff} {
+foreach corner {ss ff tt} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
 
@@ -173,7 +174,7 @@ repair_timing -hold -hold_margin 6 -max_utilization 80
 # repair_timing -hold can stop with a few endpoints still short (RSZ-0064). Each round puts one
 # buffer, sized to the miss, in front of every short endpoint pin.
 proc hold_buffer_for {slack} {
-  if {$slack > -8.0} {
+  if {$slack > -5.0} {
     return BUFx2_ASAP7_75t_R
   }
   if {$slack > -16.0} {
@@ -182,11 +183,14 @@ proc hold_buffer_for {slack} {
   return BUFx4_ASAP7_75t_R
 }
 set inserted 0
+# The rounds take every endpoint under 3 ps: in rel-6 one endpoint that this ECO left at
+# -1.0 ps on its estimate read -3.76 ps at sign-off, once its rewired nets were extracted.
+set hold_floor 3.0
 for {set round 0} {$round < 4} {incr round} {
   set short {}
   foreach corner {ss ff} {
     foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
-                   -endpoint_path_count 1 -slack_max 0] {
+                   -endpoint_path_count 1 -slack_max $hold_floor] {
       set pin [[$end vertex] pin]
       set slack [get_property $end slack]
       set name [get_full_name $pin]
@@ -243,6 +247,59 @@ dict for {name slacks} $shift_misses {
   incr chains
 }
 puts "eco: $chains shift hold chains, $chain_buffers buffers, $short_chains cut short by setup"
+
+# ---------------------------------------------------------------- clock-pin slew
+
+# Return the worst TT slew at a pin in ps, rising or falling
+proc tt_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes tt -digits 2 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall]} {
+    error "eco: cannot read the slew of [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# Drive the clock pins whose TT slew is near sign-off's 60 ps limit harder
+# rel-6's sign-off read 61.78 ps at TT on one register clock pin, which the flow, timing SS
+# and FF only, had not seen. A clock buffer or gate that drives such a pin moves up one size;
+# any other driver (a clock mux) gets a BUFx8 in front of the slow pins.
+set clock_slew_target 55.0
+set upsize {
+  BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL
+  ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+  ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+}
+set slow_pins {}
+foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+  set slew [tt_slew $pin]
+  if {$slew > $clock_slew_target} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    dict lappend slow_pins [get_full_name $driver] [list $pin $slew]
+  }
+}
+set resized 0
+set buffered 0
+dict for {driver loads} $slow_pins {
+  set sta_inst [[get_pins $driver] instance]
+  set master [[[sta::sta_to_db_inst $sta_inst] getMaster] getName]
+  set worst [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
+  puts [format "eco: %s (%s) drives %d clock pins over %.0f ps at TT, worst %.1f ps" \
+    $driver $master [llength $loads] $clock_slew_target $worst]
+  if {[dict exists $upsize $master]} {
+    replace_cell $sta_inst [dict get $upsize $master]
+    incr resized
+  } else {
+    lassign [[sta::sta_to_db_inst [[lindex $loads 0 0] instance]] getLocation] x y
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins [lmap load $loads {lindex $load 0}] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_slew_$buffered \
+      -net_name clock_slew_${buffered}_net
+    incr buffered
+  }
+}
+puts "eco: clock-pin slew at TT, $resized drivers upsized, $buffered buffers inserted"
 
 # ---------------------------------------------------------------- legalize
 
@@ -398,7 +455,7 @@ write_verilog -remove_cells $physical $build_dir/6_eco.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_eco.spef
-foreach corner {ss ff} {
+foreach corner {ss ff tt} {
   read_spef -corner $corner $build_dir/6_eco.spef
 }
 
@@ -413,6 +470,16 @@ report_to eco_paths.txt {
 report_to eco_checks.txt {
   check_setup -verbose
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+    set slew [tt_slew $pin]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "worst clock-pin slew at TT: %.2f ps at %s" $worst $worst_pin]
 }
 report_to eco_area.txt {
   report_design_area
