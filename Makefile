@@ -188,6 +188,7 @@ $(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_SE
 	$(stamp)
 
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/fanout.tcl $(TOP_SETTINGS) \
+  flow/backend.tcl \
   constraints/sic_top.func.sdc $(NODE_VIEW_FILES) force
 	$(stamp)
 
@@ -231,12 +232,16 @@ top-picture: $(TOP_BUILD)/reports/place.png
 NODE_GDS ?= $(firstword $(wildcard $(NODE_BUILD)/6_eco.gds) $(NODE_BUILD)/6_final.gds)
 TOP_BACKEND := flow/backend.tcl $(TOP_SETTINGS) constraints/sic_top.func.sdc $(NODE_VIEW_FILES)
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-shift top-route top-final top-gds
 
 $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACKEND) force
 	$(stamp)
 
-$(TOP_BUILD)/route.hash: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_BACKEND) force
+$(TOP_BUILD)/shift.hash: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/shift_repair.tcl $(TOP_BACKEND) \
+  constraints/sic_top.shift.sdc force
+	$(stamp)
+
+$(TOP_BUILD)/route.hash: $(TOP_BUILD)/4_shift.odb $(TOP_FLOW)/route.tcl $(TOP_BACKEND) force
 	$(stamp)
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_BACKEND) force
@@ -250,6 +255,13 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.hash
 	$(TOP_ENV) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/cts.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/4_cts.log | grep -E '^(clock port|balance|cts:)'
 	@cat $(TOP_BUILD)/reports/cts_timing.txt
+
+# Hold repair in scan shift, on the tree's placement
+$(TOP_BUILD)/4_shift.odb: $(TOP_BUILD)/shift.hash
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/shift_repair.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/4_shift.log | grep -E '^shift_repair:'
+	@cat $(TOP_BUILD)/reports/shift_repair.txt $(TOP_BUILD)/reports/shift_repair_func.txt
 
 # Detailed routing runs on 8 threads, the rest of the stage on THREADS
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash
@@ -292,6 +304,7 @@ $(TOP_VIEWS)/sic_top.lef: $(TOP_VIEWS)/sic_top_SS.lib
 top-views: $(TOP_VIEWS)/sic_top.lef $(TOP_VIEWS)/sic_top_SS.lib $(TOP_VIEWS)/sic_top_TT.lib $(TOP_VIEWS)/sic_top_FF.lib
 
 top-cts: $(TOP_BUILD)/4_cts.odb
+top-shift: $(TOP_BUILD)/4_shift.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds

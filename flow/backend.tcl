@@ -3,6 +3,21 @@
 # A script sets ::flow_script (its own path, for report titles), ::reports and ::flow_corners
 # (the corner names it defined) before it calls these.
 
+# Begin a top stage: its script's name for report titles, both corners, the report folder, the
+# thread count and the kit's known Liberty remarks silenced
+proc begin_top_stage {script} {
+  set ::flow_script $script
+  set ::flow_corners {SS FF}
+  set ::reports $::top_dir/reports
+  file mkdir $::reports
+  set ::threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  set_thread_count $::threads
+  set ::stage_start [clock seconds]
+  suppress_message STA 1212
+  suppress_message STA 1111
+  suppress_message STA 1010
+}
+
 # Write a report with a title line
 proc report_to {file script} {
   set handle [open $::reports/$file w]
@@ -302,7 +317,10 @@ proc physical_masters {} {
 
 # Put every movable cell of no group into the group whose region holds it
 # The legaliser keeps cells of no group out of the regions, so new clock and repair buffers
-# that stand inside a fence join that fence's group. Returns the number of cells that joined.
+# that stand inside a fence join that fence's group. A cell in the fences' band but between
+# them, over a memory or its pin channel, joins the nearest fence: the legaliser reaches no free
+# row from there (19 repair buffers failed DPL-0036 on the first placement with fences that stop
+# at the memories). Returns the number of cells that joined.
 proc join_region_groups {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -324,13 +342,22 @@ proc join_region_groups {} {
     lassign [$inst getLocation] x y
     set x [expr {max([$core xMin], min($x, [$core xMax] - 1))}]
     set y [expr {max([$core yMin], min($y, [$core yMax] - 1))}]
+    set nearest ""
+    set distance 1e12
     foreach box $boxes {
       lassign $box group x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
-        break
+      if {$y < $y0 || $y >= $y1} {
+        continue
       }
+      set gap [expr {$x < $x0 ? $x0 - $x : ($x >= $x1 ? $x - $x1 + 1 : 0)}]
+      if {$gap < $distance} {
+        set nearest $group
+        set distance $gap
+      }
+    }
+    if {$nearest ne ""} {
+      $nearest addInst $inst
+      incr joined
     }
   }
   return $joined

@@ -1,18 +1,9 @@
 # Top-level finishing
 source flow/top/settings.tcl
 source flow/backend.tcl
-set flow_script flow/top/finish.tcl
-set flow_corners {SS FF}
-set reports $top_dir/reports
-file mkdir $reports
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set stage_start [clock seconds]
+begin_top_stage flow/top/finish.tcl
 
 # ---------------------------------------------------------------- design and kit
-
-suppress_message STA 1212
-suppress_message STA 1111
-suppress_message STA 1010
 
 read_top_database $top_dir/5_route.odb
 

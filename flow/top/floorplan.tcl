@@ -103,10 +103,32 @@ scan_swap
 # Fence the strip's units from west to east, on the site and row grid. Repair buffers join no
 # group, so the fences are inclusive: they hold their units and let other cells in.
 set fence_top [expr {$core_margin + floor(($strip_top - $strip_band_um - $core_margin) / $row_height) * $row_height}]
+# A fence stops short of each memory with its halo and pin channel. The global placer spreads a
+# fence's cells over the whole box, the memory and the channel included (it counts no fixed
+# area inside a region), and the legaliser then packs the cells that it put there against the
+# nearest rows: on the first placement of this session the 5 um column in front of the order
+# table's channel held 65 to 105% of its area in cells and 20 to 35 pins per um2, against 35%
+# and 9 elsewhere in the fence, where rel-6's detailed routing left its markers.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $memories} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[$box xMin] / double($dbu) - $pin_channel_um - 2.0}] \
+    [expr {[$box xMax] / double($dbu) + 2.0}]]
+}
 foreach {name span patterns} $strip_units {
   lassign $span left right
   set x0 [expr {max($core_margin, round($left * $die_width / $site_width) * $site_width)}]
   set x1 [expr {min($core_right, round($right * $die_width / $site_width) * $site_width)}]
+  foreach keepout $keepouts {
+    lassign $keepout k0 k1
+    if {$k1 <= $x0 || $k0 >= $x1} continue
+    if {$k0 - $x0 >= $x1 - $k1} {
+      set x1 [expr {floor($k0 / $site_width) * $site_width}]
+    } else {
+      set x0 [expr {ceil($k1 / $site_width) * $site_width}]
+    }
+  }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_margin * $dbu)}] \

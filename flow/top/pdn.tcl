@@ -17,7 +17,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+# M8 at half M9's pitch: rel-6's sign-off read 2.04% of static drop on VDD at node0 and 1.98% on
+# VSS at node3 against 1.9% with both at 21.6 um, and M8 is the layer that carries the current
+# across to the M7 straps over the nodes.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -29,8 +32,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Nodes: M7 straps across their M6 pins, joined to the mesh above
+# At 5.4 um, twice as many M7 straps (and V6 cuts) feed the nodes' M6 pins as the strip's
+# grid has, since the drop of rel-6 peaked inside the nodes.
 define_pdn_grid -name node -voltage_domains CORE -macro -cells sic_node -grid_over_boundary -halo {1 1 1 1}
-add_pdn_stripe -grid node -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid node -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid node -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid node -layers {M7 M8}
 

@@ -2,6 +2,8 @@
 source flow/top/settings.tcl
 source flow/top/scan.tcl
 source flow/top/fanout.tcl
+source flow/backend.tcl
+set flow_script flow/top/place.tcl
 
 # Read the grid and both corners
 define_corners SS FF
@@ -60,24 +62,7 @@ repair_timing -setup -repair_tns 100 -max_utilization 75
 # A buffer is not joined by its unit's name: repair names a long-wire buffer after its load,
 # so joining by name pulled buffers placed next to a node back into the load's fence and left
 # the node pin driving 300 um of wire alone.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-foreach {name span patterns} $strip_units {
-  set group [$block findGroup $name]
-  set box [lindex [[$group getRegion] getBoundaries] 0]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    set x [expr {max([$core xMin], min($x, [$core xMax] - 1))}]
-    set y [expr {max([$core yMin], min($y, [$core yMax] - 1))}]
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $group addInst $inst
-      incr joined
-    }
-  }
-  puts "fence $name takes $joined new cells"
-}
+puts "fence: [join_region_groups] new cells join the strip's fences"
 
 # Legalise and join the new cells to the supplies
 detailed_placement

@@ -1,25 +1,15 @@
 # Top-level routing
 source flow/top/settings.tcl
 source flow/backend.tcl
-set flow_script flow/top/route.tcl
-set flow_corners {SS FF}
-set reports $top_dir/reports
-file mkdir $reports
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+begin_top_stage flow/top/route.tcl
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set route_start [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "global"}]
-set_thread_count $threads
-set stage_start [clock seconds]
 
 # ---------------------------------------------------------------- design and kit
 
-suppress_message STA 1212
-suppress_message STA 1111
-suppress_message STA 1010
-
-# Start from the tree, or from a saved step: the global route (detail) or the first
-# detailed route (eco)
-read_top_database $top_dir/[dict get {global 4_cts detail 5_1_grt eco 5_2_droute} $route_start].odb
+# Start from the tree after the shift-mode hold repair, or from a saved step: the global route
+# (detail) or the first detailed route (eco)
+read_top_database $top_dir/[dict get {global 4_shift detail 5_1_grt eco 5_2_droute} $route_start].odb
 
 set ::clock_tree_built 1
 read_sdc constraints/sic_top.func.sdc

@@ -37,15 +37,16 @@ set signal_layer_max M7
 
 # Strip units from west to east, as fractions of the die width. The band under the nodes stays
 # outside the fences, for the top's own cells and the chain's return path.
-# The order unit's 8,000 cells take 0.52 to 0.70, from the sparse estimation fence (573 cells):
-# at 0.56 to 0.70, with the order table's pin channel, global routing overflowed beside the
-# table (scratch run t8: 6; rel-6's first attempt: 162, setup -518.8 ps from the detours),
-# and at 0.52 it ended with none (scratch run t10). The slicer's edge stays where it was.
+# The order unit's 8,000 cells take 0.46 to the order table's pin channel, from the sparse
+# estimation fence (573 cells, 114 um2): at 0.56 to 0.70, with the order table's pin channel,
+# global routing overflowed beside the table (scratch run t8: 6; rel-6's first attempt: 162,
+# setup -518.8 ps from the detours), and at 0.52 it ended with none (scratch run t10). Each
+# fence stops at the memories' halos and pin channels (floorplan.tcl).
 set strip_units {
   ring    {0.00 0.22} {u_ring_node/*}
   launch  {0.22 0.40} {u_launch/*}
-  est     {0.40 0.52} {u_est/*}
-  order   {0.52 0.70} {u_order/*}
+  est     {0.40 0.46} {u_est/*}
+  order   {0.46 0.70} {u_order/*}
   slicer  {0.70 1.00} {u_slicer/* u_softbuf/*}
 }
 set strip_band_um 12.0
