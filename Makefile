@@ -261,7 +261,7 @@ $(TOP_BUILD)/4_shift.odb: $(TOP_BUILD)/shift.hash
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/shift_repair.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/4_shift.log | grep -E '^shift_repair:'
-	@cat $(TOP_BUILD)/reports/shift_repair.txt $(TOP_BUILD)/reports/shift_repair_func.txt
+	@cat $(TOP_BUILD)/reports/shift_repair.txt
 
 # Detailed routing runs on 8 threads, the rest of the stage on THREADS
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash

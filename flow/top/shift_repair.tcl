@@ -53,10 +53,4 @@ report_to shift_repair.txt {
   report_slack_table
 }
 
-# The functional mode after the shift repair, which adds delay on paths that it also times
-read_sdc constraints/sic_top.func.sdc
-report_to shift_repair_func.txt {
-  puts "functional mode after the shift hold repair, placement parasitics"
-  report_slack_table
-}
 puts [format "shift_repair: %d s" [expr {[clock seconds] - $stage_start}]]
