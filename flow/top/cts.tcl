@@ -587,8 +587,11 @@ report_to cts_tree.txt {
 # ---------------------------------------------------------------- repair
 
 # Repair slew and capacitance, setup, then hold at both corners
-repair_design_with_test_ports
-repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_design_with_test_ports -max_wire_length 100
+# No buffer removal: it took the wire buffers off launch_valid[3], whose 300 um to node3
+# then read 911 ps of slew at the block pin (which has no slew limit for repair_design to
+# see) and set the worst path after the tree (-113.7 ps on the first scratch top).
+repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_utilization 75
 
 # Legalize and join the new cells' supplies

@@ -101,3 +101,57 @@ proc buffer_high_fanout {limit size} {
   }
   return $trees
 }
+
+# Remove the buffers that carry a tie cell's constant, so that each load gets its own tie
+# Synthesis buffers the constant outputs of a unit (insbuf), and repair_tie_fanout then places
+# a tie cell beside the buffer, not beside the load: on the first placement of this session 43
+# such buffers in the slicer drove constants over 400 um of wire to node0's chain inputs
+# (520 ps of slew at SS, 1.01 ns in rel-6's routed top). The tie cell's net takes the buffer's
+# loads and ports. Returns the number of buffers removed.
+proc remove_tie_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL" || $output eq "" || $output eq "NULL"} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    foreach bterm [$output getBTerms] {
+      $bterm disconnect
+      $bterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  return $removed
+}

@@ -41,6 +41,7 @@ global_connect
 # Give every constant load its own tie cell beside it
 # Synthesis maps all constants to one tie cell of each kind, whose nets then cross the die:
 # in run rel-5 a tied status bit into the ring node read 1.87 ns of slew at global route.
+puts "fence: [remove_tie_buffers] buffers of tied constants removed"
 repair_tie_fanout -separation 1 [join $tie_low /]
 repair_tie_fanout -separation 1 [join $tie_high /]
 
@@ -55,7 +56,10 @@ buffer_ports
 buffer_high_fanout 48 16
 repair_design -max_wire_length 100
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
-repair_timing -setup -repair_tns 100 -max_utilization 75
+# No buffer removal: it took the wire buffers off launch_valid[3], whose 300 um to node3
+# then read 911 ps of slew at the block pin (which has no slew limit for repair_design to
+# see) and set the worst path after the tree (-113.7 ps on the first scratch top).
+repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
 
 # Put the repair buffers into the fence they stand in (port buffers from the core's edge),
 # since the legaliser keeps cells of no group out of the fences.
