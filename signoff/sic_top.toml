@@ -92,10 +92,13 @@ from = ["u_ring_node.rw_q"]
 to = ["u_ring_node.cfg_value_q"]
 reason = "the core copies the register only after the synchronised toggle changes, while the ring holds it"
 
-# Scan path between the nodes
+# Scan path from the top's chain segments into node0
+# The lockup latches that end the top's segments stand on the ring tree and feed node0's scan
+# inputs on clk_core. The nodes' scan outputs into the next node's scan inputs stay on clk_core
+# and form no crossing.
 [[crossing]]
 scheme = "other"
-from = ["u_node*.scan_out", "scan_lockup_*"]
+from = ["scan_lockup_*"]
 to = ["u_node*.scan_in"]
 reason = "scan data moves only in shift, where every flop runs on clk_scan; scan_en holds it off in func"
 
