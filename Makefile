@@ -58,7 +58,8 @@ $(NODE_BUILD)/eco.hash: $(NODE_BUILD)/6_final.odb $(NODE_FLOW)/eco.tcl $(NODE_FL
 $(NODE_BUILD)/gds.hash: $(NODE_BUILD)/$(NODE_FINAL).def $(NODE_FLOW)/gds.py force
 	$(stamp)
 
-$(NODE_BUILD)/views.hash: $(NODE_BUILD)/$(NODE_FINAL).odb $(NODE_FLOW)/abstract.tcl constraints/sic_node.func.sdc force
+$(NODE_BUILD)/views.hash: $(NODE_BUILD)/$(NODE_FINAL).odb $(NODE_FLOW)/abstract.tcl $(NODE_FLOW)/merge_views.py \
+  constraints/sic_node.func.sdc constraints/sic_node.shift.sdc force
 	$(stamp)
 
 force: ;
@@ -131,11 +132,17 @@ $(NODE_BUILD)/$(NODE_FINAL).gds: $(NODE_BUILD)/gds.hash
 
 # Hand-off views of the routed node, one corner per session, in a folder of their own
 # The top reads them with NODE_VIEWS=$(NODE_BUILD)/views; node-abstract keeps the placed views.
+# A second session per corner writes the shift-mode view, whose clk_scan arcs on the scan pins
+# join the functional view, so that the top times its chains through the nodes in shift.
 NODE_FINAL_VIEWS := $(NODE_BUILD)/views
 $(NODE_FINAL_VIEWS)/sic_node_%.lib: $(NODE_BUILD)/views.hash
 	@mkdir -p $(NODE_BUILD)/logs $(NODE_FINAL_VIEWS)
+	CORNER=$* VIEW_MODE=shift VIEW_SOURCE=$(NODE_FINAL) VIEW_DIR=$(NODE_FINAL_VIEWS) openroad -no_init -exit \
+	  $(NODE_FLOW)/abstract.tcl 2>&1 | tee $(NODE_BUILD)/logs/7_views_$*_shift.log | grep '^abstract:'
 	CORNER=$* VIEW_SOURCE=$(NODE_FINAL) VIEW_DIR=$(NODE_FINAL_VIEWS) openroad -no_init -exit $(NODE_FLOW)/abstract.tcl 2>&1 \
 	  | tee $(NODE_BUILD)/logs/7_views_$*.log | grep '^abstract:'
+	$(PYTHON_EXE) $(NODE_FLOW)/merge_views.py --func $@ --shift $(NODE_FINAL_VIEWS)/sic_node_$*_shift.lib \
+	  --pins 'scan_in[*]' 'scan_out[*]'
 
 $(NODE_FINAL_VIEWS)/sic_node.lef: $(NODE_FINAL_VIEWS)/sic_node_SS.lib
 	@test -f $@
