@@ -168,11 +168,9 @@ repair_design -max_utilization 80
 if {[corner_slack max ss] < 0} {
   repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal -skip_gate_cloning
 }
-repair_timing -hold -hold_margin 6 -max_utilization 80
 
-# Mend what hold repair leaves with a delay buffer at the failing pin
-# repair_timing -hold can stop with a few endpoints still short (RSZ-0064). Each round puts one
-# buffer, sized to the miss, in front of every short endpoint pin.
+# Put a delay buffer at every endpoint pin under the hold floor
+# Each round puts one buffer, sized to the miss, in front of every short endpoint pin.
 proc hold_buffer_for {slack} {
   if {$slack > -5.0} {
     return BUFx2_ASAP7_75t_R
@@ -183,34 +181,43 @@ proc hold_buffer_for {slack} {
   return BUFx4_ASAP7_75t_R
 }
 set inserted 0
-# The rounds take every endpoint under 3 ps: in rel-6 one endpoint that this ECO left at
-# -1.0 ps on its estimate read -3.76 ps at sign-off, once its rewired nets were extracted.
-set hold_floor 3.0
-for {set round 0} {$round < 4} {incr round} {
-  set short {}
-  foreach corner {ss ff} {
-    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
-                   -endpoint_path_count 1 -slack_max $hold_floor] {
-      set pin [[$end vertex] pin]
-      set slack [get_property $end slack]
-      set name [get_full_name $pin]
-      if {![dict exists $short $name] || [dict get $short $name] > $slack} {
-        dict set short $name $slack
+proc hold_rounds {floor} {
+  global inserted
+  for {set round 0} {$round < 4} {incr round} {
+    set short {}
+    foreach corner {ss ff} {
+      foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
+                     -endpoint_path_count 1 -slack_max $floor] {
+        set pin [[$end vertex] pin]
+        set slack [get_property $end slack]
+        set name [get_full_name $pin]
+        if {![dict exists $short $name] || [dict get $short $name] > $slack} {
+          dict set short $name $slack
+        }
       }
     }
+    if {![dict size $short]} {
+      break
+    }
+    dict for {name slack} $short {
+      lassign [endpoint $name] target x y
+      set tag "hold_eco_$inserted"
+      insert_buffer -buffer_cell [hold_buffer_for [expr {$slack - $floor}]] -load_pins $target \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $tag -net_name ${tag}_net
+      incr inserted
+    }
+    puts "eco: hold round $round, [dict size $short] endpoints under $floor ps, $inserted delay buffers so far"
   }
-  if {![dict size $short]} {
-    break
-  }
-  dict for {name slack} $short {
-    lassign [endpoint $name] target x y
-    set tag "hold_eco_$inserted"
-    insert_buffer -buffer_cell [hold_buffer_for $slack] -load_pins $target \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $tag -net_name ${tag}_net
-    incr inserted
-  }
-  puts "eco: hold round $round, [dict size $short] endpoints short, $inserted delay buffers so far"
 }
+
+# First on the extracted wires, where the slack is the finish stage's: in rel-6 and in this
+# run's first ECO, the endpoint u_est.beat_data_q[31]_reg/SI read -1.0 ps there, hold repair
+# left it without a buffer on its estimate, and it read -3.8 ps once the ECO's routing was
+# extracted. Then hold repair at both corners, and the rounds again for what it leaves
+# (repair_timing -hold can stop with endpoints still short, RSZ-0064).
+hold_rounds 3.0
+repair_timing -hold -hold_margin 6 -max_utilization 80
+hold_rounds 0.0
 
 # Delay the endpoints that still miss hold in scan shift
 # Each endpoint gets a chain of buffers sized to its remaining miss at both corners, at about
@@ -467,19 +474,22 @@ report_to eco_paths.txt {
   report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} -digits 1
   report_checks -path_delay min -scenes ff -group_path_count 5 -fields {fanout cap slew} -digits 1
 }
+# The worst clock-pin slew at TT, read outside report_to, whose log redirect tt_slew's string
+# redirect cannot nest in (UTL-0102)
+set worst_clock_slew 0.0
+set worst_clock_pin ""
+foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+  set slew [tt_slew $pin]
+  if {$slew > $worst_clock_slew} {
+    set worst_clock_slew $slew
+    set worst_clock_pin [get_full_name $pin]
+  }
+}
+puts [format "eco: worst clock-pin slew at TT %.2f ps at %s" $worst_clock_slew $worst_clock_pin]
 report_to eco_checks.txt {
   check_setup -verbose
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set worst 0.0
-  set worst_pin ""
-  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
-    set slew [tt_slew $pin]
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-  }
-  puts [format "worst clock-pin slew at TT: %.2f ps at %s" $worst $worst_pin]
+  puts [format "worst clock-pin slew at TT: %.2f ps at %s" $worst_clock_slew $worst_clock_pin]
 }
 report_to eco_area.txt {
   report_design_area
