@@ -302,6 +302,52 @@ proc swap_for_hold {rounds vts} {
   return $swaps
 }
 
+# Repair setup misses on routed wires by faster threshold voltages
+# As swap_for_hold, in the other direction: on each path under the margin at the slow corner,
+# every cell that has a faster flavour and at least 20 ps of hold slack moves one step faster.
+proc faster_master {master vts} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> cell vt]} {
+    return ""
+  }
+  set index [lsearch -exact $vts $vt]
+  if {$index <= 0} {
+    return ""
+  }
+  return [[ord::get_db] findMaster ${cell}_ASAP7_75t_[lindex $vts [expr {$index - 1}]]]
+}
+
+proc swap_for_setup {rounds vts corner margin} {
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set chosen {}
+    foreach end [find_timing_paths -path_delay max -corner $corner -group_path_count 10000 \
+                   -endpoint_path_count 1 -slack_max $margin] {
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [faster_master [[$inst getMaster] getName] $vts] eq ""} {
+          continue
+        }
+        if {[get_property $pin slack_min] < 20.0 || [lsearch -exact $chosen $inst] >= 0} {
+          continue
+        }
+        lappend chosen $inst
+      }
+    }
+    if {![llength $chosen]} {
+      break
+    }
+    foreach inst $chosen {
+      $inst swapMaster [faster_master [[$inst getMaster] getName] $vts]
+    }
+    incr swaps [llength $chosen]
+    puts "setup round $round, [llength $chosen] cells one threshold voltage faster"
+  }
+  return $swaps
+}
+
 # Name the physical-only masters, to leave out of a netlist
 proc physical_masters {} {
   set physical {}

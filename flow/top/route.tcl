@@ -116,8 +116,11 @@ report_to route_timing_before.txt {
   report_slack_table
 }
 
-# Repair the hold misses that extraction shows by slower threshold voltages
-# Hold buffers would need the wires routed again, so cells move one threshold voltage slower in place.
+# Repair the setup, then the hold misses that extraction shows by other threshold voltages
+# Buffers would need the wires routed again, so cells move one threshold voltage faster or
+# slower in place: faster on paths within 5 ps of setup at SS, where a cell keeps 20 ps of hold
+# slack, then slower on hold misses where a cell keeps 40 ps of setup slack.
+puts "route: [swap_for_setup 6 {SL L R} SS 5.0] threshold voltage swaps for setup"
 puts "route: [swap_for_hold 12 {SL L R}] threshold voltage swaps for hold"
 
 report_to route_timing.txt {
