@@ -5,7 +5,36 @@ begin_top_stage flow/top/finish.tcl
 
 # ---------------------------------------------------------------- design and kit
 
-read_top_database $top_dir/5_route.odb
+# Start from the detailed route's database, which holds the router's patches, and take over the
+# threshold-voltage swaps that the route stage made on it
+# The route stage swaps on extracted wires and writes 5_route.odb after extraction, which drops
+# the patches: a scratch top signed off on it read 19,050 M2 and 2,300 other minimum-area
+# violations on wires that the router had left clean (rel-6's 19,335 M2 minimum-area markers
+# are the same loss). The swaps keep every cell's outline and pins, so no wire changes.
+set masters_file $reports/route_masters.txt
+exec env SOURCE_DB=$top_dir/5_route.odb MASTERS_OUT=$masters_file \
+  openroad -no_init -exit flow/top/dump_masters.tcl >@ stdout 2>@ stderr
+read_top_database $top_dir/5_2_droute.odb
+puts "finish: renamed [rename_instance_nets] nets"
+set block [ord::get_db_block]
+set swapped 0
+set handle [open $masters_file]
+foreach line [split [read $handle] "\n"] {
+  if {[llength $line] != 2} {
+    continue
+  }
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "finish: $name of 5_route.odb is not in 5_2_droute.odb"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr swapped
+  }
+}
+close $handle
+puts "finish: $swapped threshold-voltage swaps of the route stage taken over"
 
 set ::clock_tree_built 1
 read_sdc constraints/sic_top.func.sdc
