@@ -248,7 +248,7 @@ $(TOP_BUILD)/shift.hash: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/shift_repair.tcl $(T
   constraints/sic_top.shift.sdc force
 	$(stamp)
 
-$(TOP_BUILD)/route.hash: $(TOP_BUILD)/4_shift.odb $(TOP_FLOW)/route.tcl $(TOP_BACKEND) force
+$(TOP_BUILD)/route.hash: $(TOP_BUILD)/4_shift.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/swaps.tcl $(TOP_BACKEND) force
 	$(stamp)
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/dump_masters.tcl $(TOP_BACKEND) force

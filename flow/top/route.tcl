@@ -1,6 +1,7 @@
 # Top-level routing
 source flow/top/settings.tcl
 source flow/backend.tcl
+source flow/top/swaps.tcl
 begin_top_stage flow/top/route.tcl
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set route_start [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "global"}]
@@ -118,10 +119,10 @@ report_to route_timing_before.txt {
 
 # Repair the setup, then the hold misses that extraction shows by other threshold voltages
 # Buffers would need the wires routed again, so cells move one threshold voltage faster or
-# slower in place: faster on paths within 5 ps of setup at SS, where a cell keeps 20 ps of hold
+# slower in place: faster on paths within 5 ps of setup, where a cell keeps 20 ps of hold
 # slack, then slower on hold misses where a cell keeps 40 ps of setup slack.
-puts "route: [swap_for_setup 6 {SL L R} SS 5.0] threshold voltage swaps for setup"
-puts "route: [swap_for_hold 12 {SL L R}] threshold voltage swaps for hold"
+puts "route: [vt_swaps_for_setup 6 {SL L R} 5.0] threshold voltage swaps for setup"
+puts "route: [vt_swaps_for_hold 12 {SL L R}] threshold voltage swaps for hold"
 
 report_to route_timing.txt {
   puts "detailed route, extracted"
