@@ -33,46 +33,9 @@ config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + [
 ] + [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
 
-# Drop the zero-extension end points that lie within a wire width of the point before them
-# The router ends some wires with a jog of a few nanometres, written as a last point with an
-# extension of 0 ("( 348270 20097 ) ( 348273 * 0 )"). The database keeps the segment before it
-# with its own half-width extension (to 348279), but KLayout reads the points as one path that
-# ends flush at the last one (348273), so the GDS lost 6 nm of M2 at each such jog: nine shapes
-# that the sign-off's GDS comparison found missing on the scratch top and in rel-6. Without
-# the last point, the path ends with the default extension and covers both database shapes.
-JOG = 18
-def drop_flush_jogs(text):
-    start = text.index("\nNETS ")
-    end = text.index("\nEND NETS", start)
-    nets = text[start:end]
-    dropped = 0
-    def horizontal(match):
-        nonlocal dropped
-        if abs(int(match.group(3)) - int(match.group(1))) > JOG:
-            return match.group(0)
-        dropped += 1
-        return f"( {match.group(1)} {match.group(2)} )"
-    def vertical(match):
-        nonlocal dropped
-        if abs(int(match.group(3)) - int(match.group(2))) > JOG:
-            return match.group(0)
-        dropped += 1
-        return f"( {match.group(1)} {match.group(2)} )"
-    nets = re.sub(r"\( (-?\d+) (\*|-?\d+) \) \( (-?\d+) \* 0 \)", horizontal, nets)
-    nets = re.sub(r"\( (\*|-?\d+) (-?\d+) \) \( \* (-?\d+) 0 \)", vertical, nets)
-    return text[:start] + nets + text[end:], dropped
-
-with open(args.def_file) as handle:
-    def_text, jogs = drop_flush_jogs(handle.read())
-def_copy = os.path.abspath(args.out) + ".def"
-with open(def_copy, "w") as handle:
-    handle.write(def_text)
-print(f"gds: {jogs} flush jog end points dropped from the DEF")
-
 # Read the routed DEF
 layout = db.Layout()
-layout.read(def_copy, options)
-os.remove(def_copy)
+layout.read(args.def_file, options)
 top = layout.cell(args.top)
 if top is None:
     sys.exit(f"gds: no cell {args.top} in {args.def_file}")
