@@ -21,6 +21,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 set_case_analysis 0 [get_ports scan_mode]
 # Holding scan_en low takes every scan flop's functional input.
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds clk_scan low in functional operation. The node views time the nodes' scan
+# pins against their clk_scan pins as well (arcs from the shift-mode view), which this keeps out
+# of the functional mode.
+set_case_analysis 0 [get_ports clk_scan]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
