@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, in order. ``runs/signoff.csv`` is written by ``signoff run
---record`` (from ``make signoff``) and holds rel-5's figures. Slack is in ps at the slow corner (setup, SS,
+--record`` (from ``make signoff``) and holds rel-7's figures. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
 that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
@@ -365,6 +365,52 @@ are propagated, and routed runs use extracted parasitics.
      -
      - `bench_and_mutants.rst`_
 
+   * - rel-7 node
+     - sic_node
+     - make signoff from a clean clone on a new machine, node inputs of 1f09626 (ECO with TT
+       clock slew and hold rounds on the extracted wires); sign-off **PASS**, 26 passed, on
+       8f7867b; own checks all pass
+     - +10.0
+     - 0
+     - +6.0 (shift +6.0)
+     - 0
+     - 0
+     - 6,658
+     - `signoff_rel7.rst`_
+   * - t11
+     - sic_top
+     - scratch, rel-7's placed node views: fences stop at the memories; placed -31.9 (from
+       -186.2 with the pile-up), 0 router markers in seven iterations; full sign-off found the
+       lost patches, the flush jogs, the tie buffers and the scan crossing entry
+     - -18.9
+     - -18.9
+     - +4.5
+     - 0
+     - 27,256 (lost patches)
+     - n/a
+     - `signoff_rel7.rst`_
+   * - rel-7 top
+     - sic_top
+     - make signoff on 6c6493c; 0 router markers; sign-off OPEN, 25 passed, slack,
+       electrical and constrained open (second run, GDS of 43616b4); own checks 5 of 8 pass
+     - -3.6
+     - -6.0
+     - -27.7 (shift -3.0)
+     - 0
+     - 0
+     - 4,972
+     - `signoff_rel7.rst`_
+   * - ci-8
+     - both, CI
+     - clean clone of ada9882, empty HOME, 22 min 2 s beside rel-7's top; every step passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_and_mutants.rst`_
+
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst
@@ -372,3 +418,4 @@ are propagated, and routed runs use extracted parasitics.
 .. _top_route.rst: top_route.rst
 .. _signoff_rel5.rst: signoff_rel5.rst
 .. _signoff_rel6.rst: signoff_rel6.rst
+.. _signoff_rel7.rst: signoff_rel7.rst

@@ -8,103 +8,95 @@ SINR, slices 64-QAM decisions with soft bits and streams them to the decoder. Th
 reference model, the testbench, the constraints and the Yosys and OpenROAD flow are all in
 this repository. The RTL is frozen at commit f301df6.
 
-![Top of run rel-6 with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
+![Top of run rel-7 with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
 
-The top of run rel-6, whose detailed routing was stopped after five iterations with 3,731
-markers: the four nodes in a row along the north, the strip with the ring node, launch,
-estimation, order unit and slicer along the south, the order table and the soft-bit buffer
-at its south edge. The routed node alone (run rel-6) is in
-`runs/sic_node_route.png`.
+The routed top of run rel-7: the four nodes in a row along the north, the strip with the ring
+node, launch, estimation, order unit and slicer along the south, the order table and the
+soft-bit buffer at its south edge. The routed node alone (run rel-6, whose layout rel-7
+repeats up to its ECO) is in `runs/sic_node_route.png`.
 
 ## Targets and results
 
-The design is **not signed off**. Run rel-6 ran `make signoff` from a clean clone: the node
-was built from synthesis through its timing ECO to GDS and views, and its sign-off run reads
-SIGNOFF OPEN with 24 checks passed and two open (one hold endpoint at -3.8 ps, one clock pin
-1.8 ps over its slew limit at the typical corner); every own check on the node passes. The
-top was built to GDS on the routed node's views, but its detailed routing did not converge;
-it was taken on with the router bounded, and the sign-off command, flat timing and the own
-checks then judged it: SIGNOFF FAIL with ten items open, as `runs/signoff_rel6.rst` records. Every miss stands in
-`signoff/pending` with its figure and cause, and runs are recorded in `runs/runs.rst`. Slack
-is at SS for setup and FF for hold. Figures that rest on the memories' typical-only views are
-estimates.
+The node is **signed off**; the top is **not**. Run rel-7 ran `make signoff` from a clean
+clone on a new machine (`runs/signoff_rel7.rst` gives each invocation and commit). The node
+was built from synthesis through its timing ECO to GDS and views, and its sign-off reads
+SIGNOFF PASS with 26 checks passed; all seven own checks on the node pass. The top was built
+by `make signoff` to GDS on the routed node's views, its detailed routing converged to no
+markers, and its sign-off passes 22 checks (routing, ir, crossings, levels and clocks among
+them); open are slack (hold -27.7 ps at FF on the ring node's outputs into node0, setup
+-3.6 ps at SS on three endpoints, shift hold -3.0 ps on five), electrical (10 pins up to 328.9 ps of slew against 320 ps)
+and constrained (the functional SDC does not hold clk_scan, whose arcs the node views now
+carry). Every miss stands in `signoff/pending` with its figure and cause, and runs are
+recorded in `runs/runs.rst`. Slack is at SS for setup and FF for hold. Figures that rest on
+the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-6 node (bench) | f75fb8b |
-| Bench runs | all pass | 18 of 18 items at the node | rel-6 node | f75fb8b |
-| CI from a clean clone | passes, about 20 minutes | passes in 27 min 49 s, beside a sign-off run | ci-7 | 7138e85 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | node 93.3% / 75%; top 86.7% / 95% (rel-5) | rel-6 node, rel-5 top | f75fb8b, d8eb99b |
-| Coverage, lines and branches | 90% | node 99.8% / 99.7%; top 99.0% / 98.6% (rel-5) | rel-6 node, rel-5 top | f75fb8b, d8eb99b |
-| Node sign-off | SIGNOFF PASS | OPEN: 24 passed, slack and clocks open | rel-6 node | f75fb8b (built on db3fa43) |
-| Node setup / hold, func (estimate) | 0 / 0 | +10.3 ps SS / -3.76 ps FF (one endpoint) | rel-6 node | f75fb8b |
-| Node setup / hold, shift (estimate) | 0 / 0 | +306.0 ps SS / -3.76 ps FF | rel-6 node | f75fb8b |
-| Node clock slew | 60 ps | 61.78 ps at TT on one of 7,807 pins | rel-6 node | f75fb8b |
-| Node slew, capacitance (electrical) | within limits | pass | rel-6 node | f75fb8b |
-| Node router markers, drc, lvs | 0, 0, pass | 0, 0, pass | rel-6 node | f75fb8b |
-| Node static IR drop | 1.0% | 0.76% | rel-6 node | f75fb8b |
-| Node power, workload (estimate) | | 44.6 mW | rel-6 node | f75fb8b |
-| Node cells, utilization | limit 72,000 placed cells | 46,417, 57.6% | rel-6 node | f75fb8b |
-| Node clk_core insertion, skew | 590 ps, 100 ps | 300.8 ps, 42.8 ps at SS; 185.2, 34.1 ps at FF | rel-6, own clock_tree | f75fb8b |
-| Node clk_fe insertion | 350 ps | 192.1 ps at SS | rel-6, own clock_tree | f75fb8b |
-| Node SLVT share | 32% | 3.53% | rel-6, own vt_share | f75fb8b |
-| Node hold-buffer area | under 10% | 6.00% | rel-6, own hold_buffers | f75fb8b |
-| Node scan shift, four-state reset | pass | pass, all 8 chains | rel-6, own checks | f75fb8b |
-| Top sign-off | SIGNOFF PASS | FAIL: 7 passed, 12 failed only on stale pending rows, 10 open (routing, drc, lvs, slack, clocks, electrical, ir, crossings, constrained, levels) | rel-6 top | 12fd060 (pending at 6bd871f) |
-| Top setup / hold, func | 0 / 0 | -124.0 ps SS / -33.8 ps FF | rel-6 top | 12fd060 |
-| Top hold, shift | 0 | -229.8 ps SS (a ring-node synchroniser input) | rel-6 top | 12fd060 |
-| Top router violations, drc | 0, 0 | 30,458, 29,477 (unconverged route) | rel-6 top | 12fd060 |
-| Top static IR drop | 1.9% | 2.04% VDD, 1.98% VSS | rel-6 top | 12fd060 |
-| Top power, workload (estimate) | | 200.2 mW with the four nodes | rel-6 top | 12fd060 |
-| Top bench, coverage, mutants, rtl | pass | pass (21 of 21 bench items) | rel-6 top | 12fd060 |
-| Top synthesis, rtl check | registers match the RTL | pass on scratch placement t8 (rel-5's synthesis: 643 of 5,797 differed) | t8 | 3e4ebf1 |
-| Top clk_core register spread after the tree | 100 ps | 198.2 ps SS, 136.9 ps FF (derated) | rel-6 top | f75fb8b |
-| Top after the tree, placement parasitics | 0 / 0 | setup -3.7 ps SS, hold +7.4 ps FF | rel-6 top | f75fb8b |
-| Top global route, after repair (estimate) | 0 overflow, near 0 | 0 overflow; setup -114.6 ps SS, hold -5.7 ps FF | rel-6 top | f75fb8b |
-| Top detailed routing | 0 markers | unconverged: 15,964 to 3,802 in six iterations, 3,660 in front of the order table's pins; taken on bounded to five: 3,731 | rel-6 top | f75fb8b, 12fd060 |
-| Top routed, extracted (flow report) | 0 / 0 | setup -124.0 ps SS, hold -33.8 ps FF | rel-6 top | 12fd060 |
-| Flat timing across the hierarchy, func | 0 / 0 | setup -124.0 ps SS, hold -76.6 ps FF (fails) | rel-6, own flat_timing | 12fd060 |
-| Flat timing, shift | 0 / 0 | setup +487.0 ps SS, hold -196.6 ps FF (fails) | rel-6, own flat_timing | 12fd060 |
-| Top clk_core insertion, flat | 590 ps | 477.5 ps SS, 337.8 ps FF | rel-6, own clock_tree | 12fd060 |
-| Top clk_core skew, flat, not offset | 100 ps | 197.6 ps SS, 158.5 ps FF (fails) | rel-6, own clock_tree | 12fd060 |
-| Top clk_fe insertion | 350 ps | 208.4 ps SS | rel-6, own clock_tree | 12fd060 |
-| Top SLVT share, hold-buffer area | 32%, under 10% | 3.45% of 33,723 cells, 7.20% | rel-6, own checks | 12fd060 |
-| Top four-state reset, scan shift, placement, floorplan | pass | pass, all 8 chains | rel-6, own checks | 4d2d788 |
+| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-7 (bench) | 8f7867b |
+| Bench runs | all pass | 18 of 18 items at the node, 21 of 21 at the top | rel-7 | 8f7867b, 43616b4 |
+| CI from a clean clone | passes, about 20 minutes | passes in 22 min 2 s, beside a sign-off run | ci-8 | ada9882 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | node 93.3% / 75%; top 86.7% / 95% | rel-7 | 8f7867b, 43616b4 |
+| Coverage, lines and branches | 90% | node 99.8% / 99.7%; top 99.0% / 98.6% | rel-7 | 8f7867b, 43616b4 |
+| Node sign-off | SIGNOFF PASS | **PASS**, 26 passed | rel-7 node | 8f7867b (node inputs of 1f09626) |
+| Node setup / hold, func and shift (estimate) | 0 / 0 | +10.0 ps SS / +6.0 ps FF | rel-7 node | 1f09626 |
+| Node clock slew | 60 ps at TT | 59.96 ps on the worst of 7,807 pins (ECO's extraction) | rel-7 node | 1f09626 |
+| Node router markers, drc, lvs | 0, 0, pass | 0, 0, pass | rel-7 node | 1f09626 |
+| Node static IR drop | 1.0% | pass (0.76% in rel-6, same grid) | rel-7 node | 1f09626 |
+| Node power, workload (estimate) | | 44.6 mW | rel-7 node | 1f09626 |
+| Node cells, utilization | limit 72,000 placed cells | 46,416, 57.6% | rel-7 node | 1f09626 |
+| Node clk_core insertion, skew; clk_fe insertion | 590, 100, 350 ps | pass at SS and FF (own clock_tree) | rel-7 node | 1f09626 |
+| Node SLVT share, hold-buffer area | 32%, under 10% | 3.53%, 6.00% | rel-7 node, own checks | 1f09626 |
+| Node scan shift, four-state reset | pass | pass, all 8 chains | rel-7 node, own checks | 1f09626 |
+| Top sign-off | SIGNOFF PASS | OPEN: 25 passed, slack, electrical and constrained open | rel-7 top | 43616b4 |
+| Top setup / hold, func | 0 / 0 | -3.6 ps SS (3 endpoints) / -27.7 ps FF (10 endpoints) | rel-7 top | 6c6493c |
+| Top hold, shift | 0 | -3.0 ps FF (5 endpoints, scan paths in the slicer) | rel-7 top | 6c6493c |
+| Top detailed routing, router violations, drc | 0, 0, 0 | 0 markers after seven iterations; 0; 0 | rel-7 top | 6c6493c |
+| Top slew (electrical) | 320 ps at SS | 328.9 ps worst, 10 pins over | rel-7 top | 6c6493c |
+| Top static IR drop | 1.9% | pass | rel-7 top | 6c6493c |
+| Top clocks (port skew, clock slew at TT) | sign-off's | pass | rel-7 top | 6c6493c |
+| Top power, workload (estimate) | | 199.9 mW with the four nodes | rel-7 top | 6c6493c |
+| Top cells, utilization | | 33,415 cells (25,288 synthesised), 65% of the core | rel-7 top | 6c6493c |
+| Top after the tree, placement parasitics | 0 / 0 | setup +0.1 ps SS, hold -0.1 ps FF; clk_core spread 140.2 ps SS | rel-7 top | 6c6493c |
+| Top global route, after repair (estimate) | 0 overflow, near 0 | 0 overflow; setup -12.3 ps SS, hold +7.7 ps FF | rel-7 top | 6c6493c |
+| Flat timing across the hierarchy, func / shift | 0 / 0 | func setup -112.6 ps, hold -55.1 ps; shift hold -126.8 ps (fails) | rel-7, own flat_timing | 6c6493c |
+| Top clk_core insertion, skew (flat) | 590 ps, 100 ps | 492.1 ps; skew 198.0 ps SS, 149.1 ps FF (fails) | rel-7, own clock_tree | 6c6493c |
+| Top SLVT share, hold-buffer area | 32%, under 10% | 3.38% of 33,415 cells, 6.23% | rel-7, own checks | 6c6493c |
+| Top four-state reset, scan shift, placement, floorplan | pass | reset, scan shift (all 8 chains), floorplan pass; placement fails in func (33 items) | rel-7, own checks | 6c6493c |
 
 ## Status
 
 Closed: the specification, the reference model, the whole RTL at full size with MACS = 4
 (frozen at f301df6), the twelve-run testbench with coverage and mutants above their bars at
-both levels and in CI, both levels placed with scan chains and routed to GDS, the node through
-its timing ECO with views for every corner, and the own checks (scan shift, four-state reset,
+both levels and in CI, both levels placed with scan chains and routed to GDS by `make
+signoff`, the node signed off (SIGNOFF PASS), and the own checks (scan shift, four-state reset,
 clock tree, flat timing, SLVT share, hold-buffer area, floorplan, placement), each seen to fail
-on a bad input. `make signoff` ran from a clean clone (rel-6): the node's sign-off reads OPEN
-with 24 checks passed and all seven own checks on the node pass. The sign-off command, flat
-timing and every own check have judged the routed top. `make handoff` wrote the
-hand-off of both levels from rel-6 (GDS, LEF, Liberty and SPEF for three corners, netlist and
-both SDCs, 11 files a level with a checksum manifest); the top's carries its open routing.
+on a bad input. `make handoff` wrote the hand-off of both levels from rel-7 (GDS, LEF,
+Liberty and SPEF for three corners, netlist and both SDCs, with a checksum manifest).
 
 Open, each with its figure in `signoff/pending`:
 
-- Node: `slack` (hold -3.76 ps at one endpoint, in both modes at FF) and `clocks` (61.78 ps
-  of clock slew at TT on one pin against 60 ps).
-- Top routing: rel-6's detailed routing of the top did not converge (3,802 markers after six
-  iterations, nearly all in front of the order table's pins, where each memory has 141 pins on
-  its west edge on M4). The route was stopped and the top taken on from its saved global route
-  with the router bounded to five iterations; `make signoff` had marked the top's build failed,
-  so its sign-off and own checks were run by the same commands by hand. The result carries
-  30,458 router violations, 29,477 drc violations and 105 shorts.
-- Top timing and clocks: setup -124.0 ps (the order unit's divider: series buffers from
-  synthesis, slow cells on long wires, adverse skew), hold -33.8 ps in func and -229.8 ps in
-  shift (the top has no shift-mode hold repair), 81 slew pins over the limit at SS, port skew
-  70.9 ps against 44.4 ps, flat clk_core skew 197.6 ps against 100 ps (late gated soft-buffer
-  branches, the ring node's registers at the west end), static drop 2.04% against 1.9%.
-- Top constraints: the shift SDC gives `scan_out` no output delay, and no crossing entry
-  covers the nodes' scan outputs into the top's chains.
-- Own checks on the top (second, complete run): reset, scan shift through every chain, SLVT
-  share, hold-buffer area, placement and floorplan pass; flat timing and clock skew fail. The
-  first run printed no summary, since `scripts/own_checks.sh` was replaced on disk while it
-  ran (`runs/signoff_rel6.rst`).
+- Top slack: hold -27.7 ps at FF from `u_ring_node/data_out_q` into node0's `ring_in_data`
+  and nine more endpoints on the ring node's outputs into node0 (the ring node's clk_ring
+  registers are clocked about 150 ps before the nodes' clk_ring pins at FF); setup -3.6 ps at
+  SS from `soft_tready` into the soft-bit buffer's skid register; hold -3.0 ps at FF in shift
+  on five scan paths in the slicer. After detailed routing the
+  top can only swap threshold voltages; it has no ECO stage that adds delay cells on routed
+  wires, as the node has.
+- Top electrical: 10 pins over the 320 ps slew limit at SS (worst 328.9 ps), with no slew
+  repair on the routed wires.
+- Top constrained: in the functional mode clk_scan has no input delay and the nodes' clk_scan
+  pins no clock, since the node views now carry the scan pins' clk_scan arcs. Holding clk_scan
+  at 0 in the functional SDC cures it on rel-7's layout (`--only constrained`,
+  `runs/signoff_rel7.rst`); the layout was built before that change.
+- Own checks on the top: flat timing fails (func setup -112.6 ps at the soft-bit buffer's
+  skid register from `soft_tready`, func hold -55.1 ps and shift hold -126.8 ps at node1's
+  registers on the launch and Gram inputs from the top), and flat clk_core skew is 198.0 ps
+  against 100 ps: the nodes' registers arrive about 130 ps after the top's at SS in flat
+  timing, while the tree balanced the top against the node views' insertion to 12.9 ps; the
+  difference between the views' insertion and the flat one is not traced. The node views
+  carry clk_scan arcs on the scan pins only, so the nodes' data inputs are not timed in shift
+  at the top. `check_place` fails in func on the nodes' `scan_in` and `clk_scan` pins for the
+  same merged arcs.
 
 `signoff` is the machine's sign-off command, and this project needs it: only its SIGNOFF
 PASS counts as signed off.
