@@ -243,10 +243,7 @@ proc read_extracted {spef} {
   }
 }
 
-# Repair hold misses on routed wires by slower threshold voltages
-# A cell of another threshold voltage has the same outline and pins, so the wires stay as they
-# are. On each missing path the cell with the most setup slack (at least 40 ps) moves one step
-# slower. Only the flavours named in vts are taken, fastest first.
+# The next slower flavour of a master among vts (fastest first), or ""
 proc slower_master {master vts} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> cell vt]} {
     return ""
@@ -258,53 +255,7 @@ proc slower_master {master vts} {
   return [[ord::get_db] findMaster ${cell}_ASAP7_75t_[lindex $vts [expr {$index + 1}]]]
 }
 
-proc swap_for_hold {rounds vts} {
-  set swaps 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set chosen {}
-    foreach corner $::flow_corners {
-      foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
-                     -endpoint_path_count 1 -slack_max 0] {
-        set start [get_property $end startpoint]
-        set best ""
-        set best_slack 40.0
-        foreach pin [[$end path] pins] {
-          if {$pin eq $start} {
-            break
-          }
-          if {[get_property $pin direction] ne "output"} {
-            continue
-          }
-          set inst [sta::sta_to_db_inst [$pin instance]]
-          if {[slower_master [[$inst getMaster] getName] $vts] eq ""} {
-            continue
-          }
-          set slack [get_property $pin slack_max]
-          if {$slack > $best_slack} {
-            set best $inst
-            set best_slack $slack
-          }
-        }
-        if {$best ne "" && [lsearch -exact $chosen $best] < 0} {
-          lappend chosen $best
-        }
-      }
-    }
-    if {![llength $chosen]} {
-      break
-    }
-    foreach inst $chosen {
-      $inst swapMaster [slower_master [[$inst getMaster] getName] $vts]
-    }
-    incr swaps [llength $chosen]
-    puts "hold round $round, [llength $chosen] cells one threshold voltage slower"
-  }
-  return $swaps
-}
-
-# Repair setup misses on routed wires by faster threshold voltages
-# As swap_for_hold, in the other direction: on each path under the margin at the slow corner,
-# every cell that has a faster flavour and at least 20 ps of hold slack moves one step faster.
+# The next faster flavour of a master, or "" (the swaps in flow/top/swaps.tcl use both)
 proc faster_master {master vts} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> cell vt]} {
     return ""
@@ -314,38 +265,6 @@ proc faster_master {master vts} {
     return ""
   }
   return [[ord::get_db] findMaster ${cell}_ASAP7_75t_[lindex $vts [expr {$index - 1}]]]
-}
-
-proc swap_for_setup {rounds vts corner margin} {
-  set swaps 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set chosen {}
-    foreach end [find_timing_paths -path_delay max -corner $corner -group_path_count 10000 \
-                   -endpoint_path_count 1 -slack_max $margin] {
-      foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[[$inst getMaster] isBlock] || [faster_master [[$inst getMaster] getName] $vts] eq ""} {
-          continue
-        }
-        if {[get_property $pin slack_min] < 20.0 || [lsearch -exact $chosen $inst] >= 0} {
-          continue
-        }
-        lappend chosen $inst
-      }
-    }
-    if {![llength $chosen]} {
-      break
-    }
-    foreach inst $chosen {
-      $inst swapMaster [faster_master [[$inst getMaster] getName] $vts]
-    }
-    incr swaps [llength $chosen]
-    puts "setup round $round, [llength $chosen] cells one threshold voltage faster"
-  }
-  return $swaps
 }
 
 # Name the physical-only masters, to leave out of a netlist

@@ -1,8 +1,8 @@
 # Threshold-voltage swaps on routed wires, for the top's route stage
 # A cell of another threshold voltage has the same outline and pins, so the wires stay as they
-# are. These trace the failing paths through the netlist by pin slack: backend.tcl's
-# swap_for_hold, which expands path ends (get_property startpoint), and path ends themselves
-# (Path::vertex) crashed OpenSTA with signal 11 on rel-7's routed top.
+# are. These trace the failing paths through the netlist by pin slack: the earlier swaps, which
+# expanded path ends (get_property startpoint), and path ends themselves (Path::vertex) crashed
+# OpenSTA with signal 11 on rel-7's routed top.
 
 # Return the cells on the worst path into a pin, endpoint first, as {instance output_pin}
 # The path is traced back through the netlist by the pins' slack (slack_min for hold, slack_max
