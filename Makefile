@@ -55,7 +55,7 @@ $(NODE_BUILD)/eco.hash: $(NODE_BUILD)/6_final.odb $(NODE_FLOW)/eco.tcl $(NODE_FL
   constraints/sic_node.func.sdc constraints/sic_node.shift.sdc force
 	$(stamp)
 
-$(NODE_BUILD)/gds.hash: $(NODE_BUILD)/$(NODE_FINAL).def $(NODE_FLOW)/gds.py force
+$(NODE_BUILD)/gds.hash: $(NODE_BUILD)/$(NODE_FINAL).def flow/gds_merge.py force
 	$(stamp)
 
 $(NODE_BUILD)/views.hash: $(NODE_BUILD)/$(NODE_FINAL).odb $(NODE_FLOW)/abstract.tcl $(NODE_FLOW)/merge_views.py \
@@ -126,7 +126,7 @@ $(NODE_BUILD)/6_eco.def $(NODE_BUILD)/6_eco.v: $(NODE_BUILD)/6_eco.odb
 # The fake memories have no layout in the kit and stay empty cells in the GDS
 $(NODE_BUILD)/$(NODE_FINAL).gds: $(NODE_BUILD)/gds.hash
 	@mkdir -p $(NODE_BUILD)/logs
-	$(PYTHON_EXE) $(NODE_FLOW)/gds.py --def $(NODE_BUILD)/$(NODE_FINAL).def --top sic_node --out $@ \
+	$(PYTHON_EXE) flow/gds_merge.py --def $(NODE_BUILD)/$(NODE_FINAL).def --top sic_node --out $@ \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 	  2>&1 | tee $(NODE_BUILD)/logs/6_gds.log | grep '^gds:'
 
