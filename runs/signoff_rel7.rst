@@ -236,8 +236,10 @@ Own checks on the top
    * - clk_core skew, not offset (flat)
      - 198.0 ps at SS, 149.1 ps at FF (limit 100): the top's registers average 330.8 ps and
        the nodes' 457 to 464 ps at SS, though the tree balanced the top's registers against
-       the node views' insertion to 12.9 ps; the views' insertion and the flat one differ by
-       about 110 ps, not traced
+       the node views' insertion to 12.9 ps. The node's SS view gives clk_core a clock-tree
+       path of 144.8 to 207.7 ps (the tree stage takes the mean, 172.2 ps), while the node's
+       own clock_tree check measures 243.0 to 300.8 ps from the block pin at SS; why the view
+       reads about 100 ps less was not traced
    * - flat timing, func
      - setup -112.6 ps (``u_softbuf/skid_payload[34]``), hold -55.1 ps
        (``u_node1/launch_order_q[20]_reg``)

@@ -92,8 +92,9 @@ Open, each with its figure in `signoff/pending`:
   skid register from `soft_tready`, func hold -55.1 ps and shift hold -126.8 ps at node1's
   registers on the launch and Gram inputs from the top), and flat clk_core skew is 198.0 ps
   against 100 ps: the nodes' registers arrive about 130 ps after the top's at SS in flat
-  timing, while the tree balanced the top against the node views' insertion to 12.9 ps; the
-  difference between the views' insertion and the flat one is not traced. The node views
+  timing, while the tree balanced the top against the node views' insertion to 12.9 ps. The
+  node's SS view gives clk_core a clock-tree path of 144.8 to 207.7 ps, where the node's own
+  clock_tree check measures 243.0 to 300.8 ps from the block pin; the cause is not traced. The node views
   carry clk_scan arcs on the scan pins only, so the nodes' data inputs are not timed in shift
   at the top. `check_place` fails in func on the nodes' `scan_in` and `clk_scan` pins for the
   same merged arcs.
