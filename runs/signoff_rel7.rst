@@ -238,8 +238,13 @@ Own checks on the top
        the nodes' 457 to 464 ps at SS, though the tree balanced the top's registers against
        the node views' insertion to 12.9 ps. The node's SS view gives clk_core a clock-tree
        path of 144.8 to 207.7 ps (the tree stage takes the mean, 172.2 ps), while the node's
-       own clock_tree check measures 243.0 to 300.8 ps from the block pin at SS; why the view
-       reads about 100 ps less was not traced
+       own clock_tree check measures 243.0 to 300.8 ps from the block pin at SS. A session on
+       6_eco with the view's SDC (ideal clock edge) read 176.0 to 263.3 ps of latency at SS
+       (a register at 232.4 ps), and with the node's own SDC (BUFx2 driving the port) 37 ps
+       more: the view's clock-tree path lies 30 to 55 ps under the timer's latency, the tree
+       stage takes the mean of its least and greatest value where the registers sit near the
+       greatest, and the view assumes an ideal edge at the pin, which the top's trunk does not
+       give
    * - flat timing, func
      - setup -112.6 ps (``u_softbuf/skid_payload[34]``), hold -55.1 ps
        (``u_node1/launch_order_q[20]_reg``)

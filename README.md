@@ -94,7 +94,9 @@ Open, each with its figure in `signoff/pending`:
   against 100 ps: the nodes' registers arrive about 130 ps after the top's at SS in flat
   timing, while the tree balanced the top against the node views' insertion to 12.9 ps. The
   node's SS view gives clk_core a clock-tree path of 144.8 to 207.7 ps, where the node's own
-  clock_tree check measures 243.0 to 300.8 ps from the block pin; the cause is not traced. The node views
+  clock_tree check measures 243.0 to 300.8 ps from the block pin: the view's path lies 30 to
+  55 ps under the timer's latency, the tree stage balances against the mean of its least and
+  greatest value, and the view assumes an ideal edge at the pin (`runs/signoff_rel7.rst`). The node views
   carry clk_scan arcs on the scan pins only, so the nodes' data inputs are not timed in shift
   at the top. `check_place` fails in func on the nodes' `scan_in` and `clk_scan` pins for the
   same merged arcs.
