@@ -21,8 +21,9 @@ The node is **signed off**; the top is **not**. Run rel-7 ran `make signoff` fro
 clone on a new machine (`runs/signoff_rel7.rst` gives each invocation and commit). The node
 was built from synthesis through its timing ECO to GDS and views, and its sign-off reads
 SIGNOFF PASS with 26 checks passed; all seven own checks on the node pass. The top was built
-by `make signoff` to GDS on the routed node's views, its detailed routing converged to no
-markers, and its sign-off passes 22 checks (routing, ir, crossings, levels and clocks among
+by `make signoff` to GDS on the routed node's views (the GDS written again by `make top-gds`
+after a fix to the merge), its detailed routing converged to no markers, and its sign-off reads
+SIGNOFF OPEN with 25 checks passed (routing, drc, lvs, ir, crossings, clocks and levels among
 them); open are slack (hold -27.7 ps at FF on the ring node's outputs into node0, setup
 -3.6 ps at SS on three endpoints, shift hold -3.0 ps on five), electrical (10 pins up to 328.9 ps of slew against 320 ps)
 and constrained (the functional SDC does not hold clk_scan, whose arcs the node views now
