@@ -411,6 +411,18 @@ are propagated, and routed runs use extracted parasitics.
      -
      - `bench_and_mutants.rst`_
 
+   * - ci-9
+     - both, CI
+     - clean clone of b9cea14 (rel-7's flow with the functional SDC holding clk_scan and the
+       merged GDS script), empty HOME, 19 min 45 s; every step passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_and_mutants.rst`_
+
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst

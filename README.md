@@ -35,7 +35,7 @@ the memories' typical-only views are estimates.
 |---|---|---|---|---|
 | Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-7 (bench) | 8f7867b |
 | Bench runs | all pass | 18 of 18 items at the node, 21 of 21 at the top | rel-7 | 8f7867b, 43616b4 |
-| CI from a clean clone | passes, about 20 minutes | passes in 22 min 2 s, beside a sign-off run | ci-8 | ada9882 |
+| CI from a clean clone | passes, about 20 minutes | passes in 19 min 45 s | ci-9 | b9cea14 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | node 93.3% / 75%; top 86.7% / 95% | rel-7 | 8f7867b, 43616b4 |
 | Coverage, lines and branches | 90% | node 99.8% / 99.7%; top 99.0% / 98.6% | rel-7 | 8f7867b, 43616b4 |
 | Node sign-off | SIGNOFF PASS | **PASS**, 26 passed | rel-7 node | 8f7867b (node inputs of 1f09626) |
