@@ -37,6 +37,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.060]
 
+# Outline at RTL freeze: the core sized for 53 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18000
+
 [power.macro_mw]
 fakeram_256x128 = 3.5
 fakeregfile_64x64 = 1.5

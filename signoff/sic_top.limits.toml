@@ -89,5 +89,10 @@ figure = "re_cycles_times_macs"
 value = "bench_re_cycles * bench_macs"
 max = 64.0
 
+# Outline at RTL freeze: four node outlines in a row, channels of at most 12 um, the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 123000
+
 [power.macro_mw]
 fakeram_256x64 = 2.0
