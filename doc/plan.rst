@@ -24,25 +24,74 @@ Levels and instances
 
    * - Level
      - Module and instances
-     - Planned cells
+     - Cells
      - Memories
    * - Node
      - ``sic_node``, as ``u_node0`` to ``u_node3`` in ``sic_top``
-     - 24,000 each
+     - 46,416 each
      - two fakeram_256x128 (channel store, Gram store), two fakeregfile_64x64 (residual A and B)
    * - Top
      - ``sic_top``, the block
-     - 14,000 of its own
+     - 33,415 of its own
      - two fakeram_256x64 (order table, soft-bit buffer)
 
 The node is hardened once and placed four times, ``u_node0`` in the west. The block holds
-about 110,000 cells and 18 SRAMs as placed.
+219,079 standard cells and 18 SRAMs in its signed-off layout of run rel-7, against the
+110,000 cells first estimated.
 
-.. note::
+The first estimate, 24,000 cells per node and 14,000 of the top's own, was made before the
+RTL. The full-size design measures as below, in standard cells without tap and filler
+cells or memories. Nothing was cut or padded to reach the estimate.
 
-   The first synthesis with every unit at full size gave 38,524 cells for the node and about
-   26,000 of the top's own, well above the planned 24,000 and 14,000. Nothing was cut or
-   padded to reach the plan. The runs are recorded in runs/.
+.. list-table:: Cells, run rel-7 (node 1f09626, top 6c6493c)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - First estimate
+     - Synthesised
+     - Placed
+     - Final layout
+   * - Node, each
+     - 24,000
+     - 38,592
+     - 39,782
+     - 46,416
+   * - Top, own cells
+     - 14,000
+     - 25,288
+     - 27,815
+     - 33,415
+   * - Block, four nodes and the top
+     - 110,000
+     - 179,656
+     - 186,943
+     - 219,079
+
+The estimate falls short in three places.
+
+* Registers. The node's synthesis holds 7,796 flops, a fifth of its cells. Counted by
+  instance name in the synthesised netlist, the cancellation unit holds 2,257 (1,932 of
+  them in its two lanes), the rest of the chain unit 1,765, the matched filter 1,283, the
+  sample FIFO and head 953, the node's own port, write-data and diagonal registers 722 and
+  the Gram former 612. The top holds 5,730.
+* Arithmetic. The node's four complex MACs, the Gram former's MAC and the two lanes'
+  multiply-subtracts map to adders and selects of several thousand cells. The node is
+  synthesised flat, so its logic cannot be split by unit. The top's own logic is mostly the
+  slicer (9,434 cells) with its multipliers, the order unit (8,027) with the SINR
+  arithmetic and the divider for the reciprocals, and the soft-bit buffer (5,972) with the
+  per-slot soft-word hold registers and the two 256-bit output registers. Launch (828),
+  estimate distribution (573) and the ring node (415) are small.
+* Physical cells. Placement adds port buffers (384 in the node, 386 at the top), tie
+  cells, a tree of 546 buffers on ``scan_en`` at each level and repair buffers, 3% more
+  cells in the node and 10% at the top. The clock trees and hold repair add the rest:
+  1,095 clock buffers and 5,481 hold buffers in the node, 677 clock buffers and 4,251 hold
+  buffers at the top. The hold buffers take 6.0% and 6.2% of the standard-cell area,
+  within the specification's 10%.
+
+The sign-off's size check counts the synthesised cells without buffers and ties. It reads
+35,944 per node and 23,308 at the top, against the 48,000 and 28,000 that the
+specification's limits plan and their bounds of 72,000 and 42,000.
 
 MACS, the node's number of complex multiply-accumulators, is the parameter ``MACS`` of
 ``sic_pkg``. It was set to 4 from the first synthesis and is never overridden at
@@ -554,6 +603,9 @@ Order-table and soft-buffer clocks  early                reciprocal read into th
 
 Sinks that are not offset stay within 100 ps of each other, and each offset group stays
 within 120 ps of the mean.
+
+The measured schedule, with each group's offset, the path that justifies it and its
+arrival at both corners, is kept in the `Sandhill-SIC skew schedule <skew_schedule.rst>`_.
 
 Modes and scan
 --------------
