@@ -439,10 +439,17 @@ reset.
 
 A beat offered at the asserting edge is not taken, and you send it again after the reset
 if it is still wanted. A core reset can cut a soft-bit RE before its tlast, so the decoder
-must discard a partial RE at a core reset. A sample source may resume at any beat after a
-reset, because the node hunts for the next start of symbol. The effect of each reset on the
-state behind the ports and the minimum reset lengths are given in the Sandhill-SIC plan, section
-Resets.
+must discard a partial RE at a core reset. The effect of each reset on the state behind the
+ports and the minimum reset lengths are given in the Sandhill-SIC plan, section Resets.
+
+A sample source may resume at any beat after a reset, because the node drops beats until the
+first beat of an RE with sos set. After a core reset alone the node still knows where each RE
+starts. After a front-end reset it cannot see where the source stopped, so it takes the first
+beat it receives as the start of an RE. If the source resumed in the middle of a
+start-of-symbol RE, that beat carries sos, and the rest of the RE is taken as a new RE until
+its tlast shows it misframed. A misframe of the first RE that a node starts after any reset
+is therefore not reported. The node discards the partial RE and drops beats as after a
+misframe, and MISFRAME stays clear. A misframe of any later RE sets MISFRAME.
 
 Realignment
 -----------

@@ -409,3 +409,69 @@ def sample_beats(node_samples):
 
 def tuser(group, sos, symbol):
     return (group & 31) | (int(sos) << 5) | ((symbol & 15) << 6)
+
+
+# sample framing
+
+SOS_BIT = 5
+
+
+class Ingest:
+    """One node's RE framing, beat by accepted beat, with the resets that flush it."""
+
+    def __init__(self):
+        self.misframe = False
+        self.boundary = True
+        self.reset("front_end")
+
+    def reset(self, kind):
+        """kind is "front_end" or "core". Only a front-end reset loses the port's place in the stream."""
+        if kind == "front_end":
+            self.boundary = True
+        elif kind == "core":
+            self.misframe = False
+        else:
+            raise ValueError(kind)
+        self.hunting = True
+        self.dropping = False
+        self.flushed = True
+        self.first = False
+        self.beats = []
+        self.user = None
+
+    def beat(self, last, user, data):
+        """Take one beat. Returns (tuser, samples, flushed) when it completes an RE, else None."""
+        start = self.boundary and bool((user >> SOS_BIT) & 1)
+        self.boundary = bool(last)
+
+        # hunt for a start of symbol after a flush or a misframe
+        if self.hunting or self.dropping:
+            if not start:
+                return None
+            self.first = self.hunting
+            self.hunting = False
+            self.dropping = False
+            self.beats = []
+
+        # The first RE after a flush may be the tail of an RE that the source began before the
+        # reset, so its misframe is not reported.
+        position = len(self.beats)
+        if bool(last) != (position == 3):
+            if not self.first:
+                self.misframe = True
+            self.dropping = True
+            self.flushed = True
+            self.beats = []
+            return None
+
+        if position == 0:
+            self.user = user
+        self.beats.append(data)
+        if position < 3:
+            return None
+        samples = sum(word << (32 * index) for index, word in enumerate(self.beats))
+        flushed = self.flushed
+        self.flushed = False
+        self.first = False
+        self.beats = []
+        return self.user, samples, flushed

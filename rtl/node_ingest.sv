@@ -174,6 +174,8 @@ module node_ingest
   logic                        beat_misframed;
   logic                        beat_store;
   logic                        beat_complete;
+  logic                        assembly_first_q;
+  logic                        beat_reported;
 
   assign {pop_flushed, pop_last, pop_user, pop_data} = fifo_data;
 
@@ -237,11 +239,21 @@ module node_ingest
     end
   end
 
+  // A source may resume in mid-RE after a reset, so a misframe of the RE begun by the first
+  // beat after a flush is not reported.
+  always_ff @(posedge clk_core) begin
+    if (beat_store && beat_position == 2'd0) begin
+      assembly_first_q <= pop_flushed;
+    end
+  end
+
+  assign beat_reported = beat_misframed & !(beat_position == 2'd0 ? pop_flushed : assembly_first_q);
+
   // record framing errors until the next core reset
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       misframe_q <= 1'b0;
-    end else if (beat_misframed) begin
+    end else if (beat_reported) begin
       misframe_q <= 1'b1;
     end
   end

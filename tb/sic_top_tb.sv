@@ -1011,6 +1011,18 @@ module sic_top_tb;
     end
   endtask
 
+  // wait until source n has sent all it may before its stop index
+  task automatic wait_source_stopped(input int n, input int limit);
+    int waited;
+    waited = 0;
+    while (source_front(n) != stop_at[n] || fe_tvalid[n]) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("test setup: fe%0d did not reach beat %0d of its stream", n, stop_at[n]));
+    end
+  endtask
+
   task automatic power_on();
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -1264,6 +1276,23 @@ module sic_top_tb;
     drain(3000, stream_length);
     configure();
     check_node_status(4'b0000);
+
+    // Each front end reset while its source holds beat 1, 2 or 3 of a start-of-symbol RE, where the
+    // source resumes. The node takes the rest of that RE as a new one and drops it at its tlast.
+    // MISFRAME must stay clear, because a source may resume at any beat after a reset.
+    for (int n = 0; n < 4; n++) begin
+      new_group_stream(32'h3, 24);
+      s1 = stream_symbol(1);
+      stop_at[n] = 4 * s1 + 1 + n % 3;
+      push_all();
+      wait_source_stopped(n, 20000);
+      repeat (40) @(posedge clk_core);
+      strike(1'b0, 4'b0001 << n, 1'b0, 1'b0);
+      stop_at[n] = NEVER;
+      drain(3000, 6);
+      ring_expect(n + 1, REG_STATUS, 'h3, 'h0, $sformatf("node %0d STATUS after its source resumed at beat %0d of a start-of-symbol RE",
+                                                          n, 1 + n % 3));
+    end
   endtask
 
   // All resets together at their minimum lengths, swept over the phases of a front-end beat crossing.

@@ -291,6 +291,79 @@ def test_ties_order_by_layer():
     assert states[3].reciprocals[5] == (0, 0)
 
 
+# sample framing
+
+def framing_stream(res, per_symbol):
+    """Beats (last, tuser, data) of res REs in group 3, with a start of symbol every per_symbol REs."""
+    beats = []
+    for index in range(res):
+        user = model.tuser(3, index % per_symbol == 0, index // per_symbol)
+        for beat in range(4):
+            beats.append((beat == 3, user, 16 * index + beat))
+    return beats
+
+
+def feed(ingest, beats):
+    return [re for re in (ingest.beat(*beat) for beat in beats) if re is not None]
+
+
+def re_index(re):
+    return (re[1] & 0xFFFFFFFF) // 16
+
+
+def test_front_end_reset_resumes_at_any_beat():
+    beats = framing_stream(12, 3)
+    for resume_re in range(3, 9):
+        for resume_beat in range(4):
+            ingest = model.Ingest()
+            taken = feed(ingest, beats[:4 * resume_re + resume_beat])
+            assert len(taken) == resume_re
+            ingest.reset("front_end")
+            taken = feed(ingest, beats[4 * resume_re + resume_beat:])
+            sos = resume_re % 3 == 0
+            first = resume_re if sos and resume_beat == 0 else 3 * (resume_re // 3 + 1)
+            assert [re_index(re) for re in taken] == list(range(first, 12)), (resume_re, resume_beat)
+            assert [re[2] for re in taken] == [True] + [False] * (len(taken) - 1)
+            assert not ingest.misframe, (resume_re, resume_beat)
+
+
+def test_core_reset_keeps_the_place_in_the_stream():
+    beats = framing_stream(9, 3)
+    for cut in range(12, 24):
+        ingest = model.Ingest()
+        feed(ingest, beats[:cut])
+        ingest.reset("core")
+        taken = feed(ingest, beats[cut:])
+        first = 3 if cut == 12 else 6
+        assert [re_index(re) for re in taken] == list(range(first, 9)), cut
+        assert taken[0][2] and not ingest.misframe
+
+
+def test_misframe_after_the_first_re_is_reported():
+    beats = framing_stream(9, 3)
+
+    # tlast on beat 2 of RE 4, then beat 3 without tlast in RE 1 after a resume
+    early = beats[:18] + [(True, beats[18][1], beats[18][2])] + beats[20:]
+    ingest = model.Ingest()
+    taken = feed(ingest, early)
+    assert [re_index(re) for re in taken] == [0, 1, 2, 3, 6, 7, 8]
+    assert taken[4][2] and ingest.misframe
+
+    late = beats[:7] + [(False, beats[7][1], beats[7][2])] + beats[8:]
+    ingest = model.Ingest()
+    feed(ingest, beats[:2])
+    ingest.reset("front_end")
+    taken = feed(ingest, late)
+    assert [re_index(re) for re in taken] == [0, 3, 4, 5, 6, 7, 8]
+    assert ingest.misframe
+
+    # a core reset clears MISFRAME, a front-end reset keeps it
+    ingest.reset("front_end")
+    assert ingest.misframe
+    ingest.reset("core")
+    assert not ingest.misframe
+
+
 # generated files
 
 @pytest.mark.parametrize("name", sorted(gen_cases.BUILDERS))
