@@ -16,15 +16,19 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 60 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
+# Scan clock
+# The node views time the nodes' scan pins against their clk_scan pins as well (arcs from the
+# shift-mode view). Clocking clk_scan here keeps those pins clocked, and the groups keep its
+# arcs apart from the functional clocks, because with scan_mode low no register runs on it.
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+set_clock_groups -logically_exclusive -group [get_clocks clk_scan] \
+  -group [get_clocks {clk_core clk_ring clk_fe*}]
+
 # Test mode off
 # Holding scan_mode low selects the functional leg of every clock mux and lets the reset synchronisers act.
 set_case_analysis 0 [get_ports scan_mode]
 # Holding scan_en low takes every scan flop's functional input.
 set_case_analysis 0 [get_ports scan_en]
-# The tester holds clk_scan low in functional operation. The node views time the nodes' scan
-# pins against their clk_scan pins as well (arcs from the shift-mode view), which this keeps out
-# of the functional mode.
-set_case_analysis 0 [get_ports clk_scan]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
@@ -33,9 +37,12 @@ set_load 10 [all_outputs]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# Apply 10% to the order table and soft-bit buffer, because the kit ships only a typical view of them.
+# Apply 10% to the order table and soft-bit buffer, delays and checks, because the kit ships
+# only a typical view of them.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Estimate stream
 set core [at_mean_arrival clk_core]

@@ -22,9 +22,12 @@ set_load 10 [all_outputs]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# Apply 10% to the order table and soft-bit buffer, because the kit ships only a typical view of them.
+# Apply 10% to the order table and soft-bit buffer, delays and checks, because the kit ships
+# only a typical view of them.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Scan chains
 set scan [at_mean_arrival clk_scan]

@@ -140,6 +140,16 @@ proc build_trunk {name root_net root_xy sinks trunk_y segment} {
   return $root
 }
 
+# Put a delay buffer in front of a clock input, offset from it by dx and dy um
+proc delay_input {input name dx dy} {
+  set source [$input getNet]
+  lassign [pin_xy $input] x y
+  set buffer [place_buffer $name BUFx4f_ASAP7_75t_SL [expr {$x + $dx}] [expr {$y + $dy}]]
+  $input disconnect
+  [$buffer findITerm A] connect $source
+  clock_net ${name}_net [$buffer findITerm Y] [list $input]
+}
+
 # Put a small buffer beside a port, ahead of all its loads, and return its output net
 # The port's driver then sees one input, so the clock edge stays sharp.
 proc buffer_port {name} {
@@ -482,35 +492,110 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
-# ---------------------------------------------------------------- balance to the nodes
-
-# Read a node view's clk_core insertion, the midpoint of its clock tree path arcs, in ps
-# A placed node view has none, so the routed node's measured mean stands in.
-set node_latency_default {SS 227.3 FF 152.0}
-proc node_latency {corner} {
-  set handle [open $::node_dir/sic_node_$corner.lib]
-  set text [read $handle]
-  close $handle
-  set values {}
-  set start [string first {pin("clk_core")} $text]
-  if {$start >= 0} {
-    set end [string first {pin(} $text [expr {$start + 10}]]
-    set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    foreach {match value} [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)} $body] {
-      lappend values $value
+# Return the buffer and clock gate inputs of a clock net's subtree that drive register clock pins
+proc leaf_buffers {net} {
+  set leaves {}
+  set registers 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|ICG)} $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output ne "NULL"} {
+        lassign [leaf_buffers $output] below direct
+        lappend leaves {*}$below
+        if {$direct} {
+          lappend leaves $load
+        }
+      }
+    } elseif {[[$load getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      incr registers
     }
   }
-  if {![llength $values]} {
-    return [list [dict get $::node_latency_default $corner] default]
-  }
-  return [list [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}] liberty]
+  return [list $leaves $registers]
 }
 
-# Mean arrival of the top's own clk_core registers and of the node pins, in ps
-proc top_register_mean {corner} {
+# Delay the early leaves of the core tree, in rounds
+# A leaf buffer whose registers' mean arrival at SS is more than the threshold ahead of the
+# median gets a delay buffer in front of its input, one a round. In rel-7 the slicer's and the
+# soft-bit buffer's leaves ran 30 to 40 ps ahead of the median, which the late branches alone
+# could not close (flat skew of the top's own registers 106 ps at SS).
+proc delay_early_leaves {root threshold rounds} {
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    lassign [leaf_buffers $root] leaves
+    set means {}
+    set all {}
+    foreach leaf $leaves {
+      set master [[[$leaf getInst] getMaster] getName]
+      set output [[$leaf getInst] findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      set times {}
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isOutputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+          lappend times [core_arrival $load]
+        }
+      }
+      if {[llength $times]} {
+        lappend means [list $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+        lappend all {*}$times
+      }
+    }
+    set all [lsort -real $all]
+    set target [lindex $all [expr {[llength $all] / 2}]]
+    set moved 0
+    foreach entry $means {
+      lassign $entry leaf mean
+      if {$mean < $target - $threshold} {
+        delay_input $leaf clock_early_[expr {$added + $moved}] 0.0 0.0
+        incr moved
+      }
+    }
+    incr added $moved
+    puts [format "early leaf: round %d, registers %.1f to %.1f ps at SS (median %.1f), %d of %d leaves delayed" \
+      $round [lindex $all 0] [lindex $all end] $target $moved [llength $means]]
+    if {!$moved} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+puts "early leaf: [delay_early_leaves $core_root 15.0 3] delay buffers"
+
+# ---------------------------------------------------------------- balance to the nodes
+
+# Read the centre of the nodes' clk_core register arrivals from the pin, in ps
+# The routed node's views come with its earliest and latest register arrival
+# (sic_node_CORNER.arrivals). A placed node view has none, so the routed node's figures of
+# run rel-7 stand in.
+set node_latency_default {SS 225.0 FF 146.1}
+proc node_latency {corner} {
+  set path $::node_dir/sic_node_$corner.arrivals
+  if {![file isfile $path]} {
+    return [list [dict get $::node_latency_default $corner] default]
+  }
+  set handle [open $path]
+  set arrivals [regsub -all -line {^#.*$} [read $handle] ""]
+  close $handle
+  set core [dict get $arrivals clk_core]
+  return [list [expr {([dict get $core min] + [dict get $core max]) / 2.0}] measured]
+}
+
+# Centre of the top's own clk_core register arrivals, between the 1st and 99th percentiles, in ps
+# The flat skew is the spread of the top's and the nodes' registers together, which is least
+# when the centres of the two spreads meet.
+proc top_register_centre {corner} {
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
-  set times [lmap {pin corners} [dict get $all clk_core] {dict get $corners $corner}]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+  set times [lsort -real [lmap {pin corners} [dict get $all clk_core] {dict get $corners $corner}]]
+  set count [llength $times]
+  set low [lindex $times [expr {int(0.01 * $count)}]]
+  set high [lindex $times [expr {int(0.99 * $count)}]]
+  return [expr {($low + $high) / 2.0 * 1e12}]
 }
 proc node_pin_arrivals {corner} {
   sta::worst_slack_cmd max
@@ -524,50 +609,94 @@ proc node_pin_arrivals {corner} {
 proc balance_gap {corner} {
   lassign [node_latency $corner] latency
   set pins [node_pin_arrivals $corner]
-  set node_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $latency}]
-  return [expr {$node_mean - [top_register_mean $corner]}]
+  set node_centre [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $latency}]
+  return [expr {$node_centre - [top_register_centre $corner]}]
 }
 
-# Delay the top's own tree until its registers meet the node registers' mean at SS
+# Delay the top's own tree until its registers' centre meets the node registers' centre at SS
 # Buffers go on the functional leg of the core clock mux, so the trunk and clk_scan keep their
-# delay. Each step is a buffer pair; the loop stops within half a step.
+# delay. Each step is one buffer (about 14 ps at SS); the loop stops within half a step.
 set mux_input [[$block findInst u_core_clock_mux/u_mux] findITerm A1]
 set delay_buffers 0
 for {set step 0} {$step < 24} {incr step} {
   set gap [balance_gap SS]
-  puts [format "balance: step %d, node registers %.1f ps after the top's own at SS" $step $gap]
-  if {$gap < 20.0} {
+  puts [format "balance: step %d, node registers' centre %.1f ps after the top's own at SS" $step $gap]
+  if {$gap < 7.0} {
     break
   }
-  set source [$mux_input getNet]
-  lassign [pin_xy $mux_input] x y
-  set buffer [place_buffer trunk_core_delay$step BUFx4f_ASAP7_75t_SL [expr {$x - 2.0}] $y]
-  $mux_input disconnect
-  [$buffer findITerm A] connect $source
-  clock_net trunk_core_delay${step}_net [$buffer findITerm Y] [list $mux_input]
+  delay_input $mux_input trunk_core_delay$step -2.0 0.0
   incr delay_buffers
   estimate_parasitics -placement
 }
 puts "balance: $delay_buffers delay buffers ahead of the core clock mux"
-if {$delay_buffers} {
-  join_region_groups
-  detailed_placement
-  global_connect
-  read_sdc constraints/sic_top.func.sdc
+
+# Delay the scan leg of the core clock mux until the top's registers meet the nodes' in shift
+# In shift and capture the top's registers take clk_scan through the mux's scan leg and the
+# nodes' registers through their clk_scan pins, whose tree inside the node is about 155 ps
+# longer than clk_core's at SS (mean 389 ps against 232 ps). Without this the top's registers
+# ran about 240 ps ahead of the nodes' on clk_scan in rel-7 (flat shift hold -126.8 ps at node
+# input registers). The scan leg must trail the functional leg by as much as the nodes' shift
+# registers trail their functional ones; the nodes' shift mean stands for their registers,
+# since the few front-end and ring registers on clk_scan run far earlier.
+set node_shift_default {SS 388.7 FF 233.2}
+proc node_shift_latency {corner} {
+  set path $::node_dir/sic_node_${corner}_shift.arrivals
+  if {![file isfile $path]} {
+    return [dict get $::node_shift_default $corner]
+  }
+  set handle [open $path]
+  set arrivals [regsub -all -line {^#.*$} [read $handle] ""]
+  close $handle
+  return [dict get $arrivals clk_scan mean]
+}
+proc pin_arrival {pin clock corner} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] $clock $corner] * 1e12}]
+}
+proc node_pin_mean {pin clock corner} {
+  set times [lmap node {u_node0 u_node1 u_node2 u_node3} {pin_arrival $node/$pin $clock $corner}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc scan_gap {corner} {
+  sta::worst_slack_cmd max
+  lassign [node_latency $corner] functional_latency
+  set node_functional [expr {[node_pin_mean clk_core clk_core $corner] + $functional_latency}]
+  set node_shift [expr {[node_pin_mean clk_scan clk_scan $corner] + [node_shift_latency $corner]}]
+  set legs [expr {[pin_arrival u_core_clock_mux/u_mux/B1 clk_scan $corner] - [pin_arrival u_core_clock_mux/u_mux/A1 clk_core $corner]}]
+  return [expr {$node_shift - $node_functional - $legs}]
+}
+set scan_input [[$block findInst u_core_clock_mux/u_mux] findITerm B1]
+set scan_buffers 0
+for {set step 0} {$step < 32} {incr step} {
+  set gap [scan_gap SS]
+  puts [format "balance: scan step %d, the nodes' shift registers %.1f ps after the top's at SS" $step $gap]
+  if {$gap < 7.0} {
+    break
+  }
+  delay_input $scan_input trunk_scan_delay$step -2.0 1.0
+  incr scan_buffers
   estimate_parasitics -placement
 }
+puts "balance: $scan_buffers delay buffers ahead of the mux's scan leg"
+
+# Legalize the delay buffers and time the ports again
+join_region_groups
+detailed_placement
+global_connect
+read_sdc constraints/sic_top.func.sdc
+estimate_parasitics -placement
 
 proc report_balance {} {
-  puts "clk_core at the node pins and the registers, ps (node register mean = pin + view insertion)"
-  puts "corner  node pins (min..max)  view insertion  node registers  top registers  gap"
+  puts "clk_core at the node pins and the registers' centres, ps (node registers = pin + node insertion)"
+  puts "corner  node pins (min..max)  node insertion  node registers  top registers  gap"
   foreach corner $::flow_corners {
     set pins [node_pin_arrivals $corner]
     lassign [node_latency $corner] latency source
-    set top [top_register_mean $corner]
-    set node_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $latency}]
+    set top [top_register_centre $corner]
+    set node_centre [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $latency}]
     puts [format "%-7s %7.1f..%-7.1f       %7.1f %-7s %12.1f %14.1f %6.1f" $corner \
-      [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $latency $source $node_mean $top \
-      [expr {$node_mean - $top}]]
+      [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $latency $source $node_centre $top \
+      [expr {$node_centre - $top}]]
   }
   foreach port {clk_fe0 clk_fe1 clk_fe2 clk_fe3} node {u_node0 u_node1 u_node2 u_node3} {
     set vertex [lindex [[get_pins $node/clk_fe] vertices] 0]
@@ -587,11 +716,13 @@ report_to cts_tree.txt {
 # ---------------------------------------------------------------- repair
 
 # Repair slew and capacitance, setup, then hold at both corners
-repair_design_with_test_ports -max_wire_length 100
+repair_design_with_test_ports -max_wire_length 100 -slew_margin 15
 # No buffer removal: it took the wire buffers off launch_valid[3], whose 300 um to node3
 # then read 911 ps of slew at the block pin (which has no slew limit for repair_design to
 # see) and set the worst path after the tree (-113.7 ps on the first scratch top).
-repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
+# The setup margin covers what detailed routing takes: rel-7 read -3.6 ps at sign-off from
+# soft_tready into the soft-bit buffer's skid register, which had passed here.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_utilization 75
 
 # Legalize and join the new cells' supplies

@@ -46,11 +46,15 @@ if {$route_start eq "global"} {
   # Repair at global route
   # Placement parasitics understate the long nets between the strip and the nodes, so setup and
   # hold are repaired again on the routed estimate.
-  repair_design_with_test_ports
+  # The slew margin leaves room for the detours of detailed routing: rel-7 routed ten pins of
+  # the order unit over the 320 ps limit at SS (up to 328.9 ps) after they had passed here.
+  repair_design_with_test_ports -slew_margin 15
   # No buffer removal: it took the wire buffers off launch_valid[3], whose 300 um to node3
   # then read 911 ps of slew at the block pin (which has no slew limit for repair_design to
   # see) and set the worst path after the tree (-113.7 ps on the first scratch top).
-  repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffer_removal
+  # The setup margin covers what detailed routing takes: rel-7 read -3.6 ps at sign-off from
+  # soft_tready into the soft-bit buffer's skid register, which had passed here.
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75 -skip_buffer_removal
   repair_timing -hold -hold_margin 10 -max_utilization 75
 
   # Legalize the repaired cells and route the nets that moved
