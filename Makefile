@@ -51,7 +51,7 @@ $(NODE_BUILD)/route.hash: $(NODE_BUILD)/4_shift.odb $(NODE_FLOW)/route.tcl const
 $(NODE_BUILD)/final.hash: $(NODE_BUILD)/5_route.odb $(NODE_FLOW)/finish.tcl force
 	$(stamp)
 
-$(NODE_BUILD)/eco.hash: $(NODE_BUILD)/6_final.odb $(NODE_FLOW)/eco.tcl $(NODE_FLOW)/shift_hold.tcl \
+$(NODE_BUILD)/eco.hash: $(NODE_BUILD)/6_final.odb $(NODE_FLOW)/eco.tcl flow/eco_procs.tcl $(NODE_FLOW)/shift_hold.tcl \
   constraints/sic_node.func.sdc constraints/sic_node.shift.sdc force
 	$(stamp)
 
@@ -239,7 +239,7 @@ top-picture: $(TOP_BUILD)/reports/place.png
 NODE_GDS ?= $(firstword $(wildcard $(NODE_BUILD)/6_eco.gds) $(NODE_BUILD)/6_final.gds)
 TOP_BACKEND := flow/backend.tcl $(TOP_SETTINGS) constraints/sic_top.func.sdc $(NODE_VIEW_FILES)
 
-.PHONY: top-cts top-shift top-route top-final top-gds
+.PHONY: top-cts top-shift top-route top-final top-eco top-gds
 
 $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACKEND) force
 	$(stamp)
@@ -254,7 +254,11 @@ $(TOP_BUILD)/route.hash: $(TOP_BUILD)/4_shift.odb $(TOP_FLOW)/route.tcl $(TOP_FL
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/dump_masters.tcl $(TOP_BACKEND) force
 	$(stamp)
 
-$(TOP_BUILD)/gds.hash: $(TOP_BUILD)/6_final.def flow/gds_merge.py $(NODE_VIEWS)/sic_node.lef $(NODE_GDS) force
+$(TOP_BUILD)/eco.hash: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/shift_hold.tcl flow/eco_procs.tcl \
+  $(TOP_BACKEND) constraints/sic_top.shift.sdc force
+	$(stamp)
+
+$(TOP_BUILD)/gds.hash: $(TOP_BUILD)/6_eco.def flow/gds_merge.py $(NODE_VIEWS)/sic_node.lef $(NODE_GDS) force
 	$(stamp)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.hash
@@ -283,19 +287,31 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.hash
 	  | tee $(TOP_BUILD)/logs/6_final.log | grep -E '^finish:'
 	@cat $(TOP_BUILD)/reports/final_timing.txt
 
-$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+# Timing ECO on the routed wires: the shift-mode misses are listed first, since the ECO times
+# the functional mode, and listed again after it
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.hash
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) SOURCE=6_final openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/shift_hold.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_shift_hold.log | grep '^shift_hold:'
+	$(TOP_ENV) ROUTE_THREADS=8 openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/eco.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_eco.log | grep -E '^eco:'
+	$(TOP_ENV) SOURCE=6_eco openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/shift_hold.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/6_eco_shift_hold.log | grep '^shift_hold:'
+	@cat $(TOP_BUILD)/reports/eco_timing.txt
+
+$(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.v: $(TOP_BUILD)/6_eco.odb
 	@test -f $@
 
 # The four node copies take the node's layout; the fake memories stay empty cells
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.hash
+$(TOP_BUILD)/6_eco.gds: $(TOP_BUILD)/gds.hash
 	@mkdir -p $(TOP_BUILD)/logs
-	$(PYTHON_EXE) flow/gds_merge.py --def $(TOP_BUILD)/6_final.def --top sic_top --out $@ \
+	$(PYTHON_EXE) flow/gds_merge.py --def $(TOP_BUILD)/6_eco.def --top sic_top --out $@ \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(NODE_VIEWS)/sic_node.lef \
 	  --block sic_node=$(NODE_GDS) 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log | grep '^gds:'
 
 # Hand-off views of the routed top, one corner per session
 TOP_VIEWS := $(TOP_BUILD)/views
-$(TOP_BUILD)/views.hash: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/abstract.tcl constraints/sic_top.func.sdc \
+$(TOP_BUILD)/views.hash: $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/abstract.tcl constraints/sic_top.func.sdc \
   $(NODE_VIEWS)/sic_node_TT.lib $(NODE_VIEW_FILES) force
 	$(stamp)
 
@@ -314,7 +330,8 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 top-shift: $(TOP_BUILD)/4_shift.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
-top-gds: $(TOP_BUILD)/6_final.gds
+top-eco: $(TOP_BUILD)/6_eco.odb
+top-gds: $(TOP_BUILD)/6_eco.gds
 
 # ---------------------------------------------------------------- checks
 

@@ -362,3 +362,35 @@ proc read_top_database {odb} {
     read_liberty -corner $corner $node_dir/sic_node_$corner.lib
   }
 }
+
+# ---------------------------------------------------------------- finishing
+
+# Fill the rows, join every supply pin, write the layout and extract it
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+# The layout is written before extraction, which drops the router's patches, and the
+# extraction is read back for each corner.
+proc write_routed_layout {name} {
+  global top_dir threshold_voltages platform_dir
+  set fillers {}
+  foreach vt $threshold_voltages {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+  check_placement -verbose
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  write_db $top_dir/$name.odb
+  write_def $top_dir/$name.def
+  write_verilog -remove_cells [physical_masters] $top_dir/$name.v
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $top_dir/$name.spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $top_dir/$name.spef
+  }
+}

@@ -12,8 +12,8 @@ top_build = "build/sic_top"
 
 [files]
 synth = "$top_build/synth.v"
-odb = "$top_build/6_final.odb"
-gds = "$top_build/6_final.gds"
+odb = "$top_build/6_eco.odb"
+gds = "$top_build/6_eco.gds"
 
 # Modes
 [[mode]]

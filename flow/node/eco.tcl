@@ -81,81 +81,15 @@ report_to eco_timing_before.txt {
 
 # ---------------------------------------------------------------- snapshot
 
-# Record every cell's master and place and every net's pins
-# The cells that are left alike are locked during legalization, and only the nets whose pins
-# changed or moved lose their wires.
+source flow/eco_procs.tcl
 set block [ord::get_db_block]
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc snapshot {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] [net_pins $net]
-    }
-  }
-  return [list $cells $nets]
-}
 
 remove_fillers
 lassign [snapshot] cells_before nets_before
 
 # ---------------------------------------------------------------- repair
 
-# Return a pin or port and its location in dbu
-# The instance is looked up through the timer, because the database keeps the escapes in
-# names such as cfg_value\[8\]_reg, which the timer's names drop.
-proc endpoint {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm ne "NULL"} {
-    set box [$bterm getBBox]
-    return [list [get_ports $name] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set pin [get_pins $name]
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  lassign [[$inst findITerm [lindex [split $name /] end]] getAvgXY] found x y
-  return [list $pin $x $y]
-}
-
-# Return the functional slack at an endpoint, from its driver for a port
-proc endpoint_slack {target property} {
-  if {[catch {get_property $target $property} slack]} {
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"] 0]
-    set slack [get_property $driver $property]
-  }
-  return $slack
-}
-
-# Read the shift-mode hold misses with the functional hold slack at each endpoint
-# This session times the functional mode only, so shift_hold.tcl lists the shift misses
-# beforehand. What the functional hold repair adds at an endpoint counts for shift too.
-set shift_list $reports/shift_hold_6_final.txt
-set shift_misses {}
-if {[file exists $shift_list]} {
-  set handle [open $shift_list]
-  foreach line [split [read $handle] "\n"] {
-    if {![string match "#*" $line] && [llength $line] == 3} {
-      lassign $line name ss ff
-      dict set shift_misses $name [list $ss $ff [endpoint_slack [lindex [endpoint $name] 0] slack_min]]
-    }
-  }
-  close $handle
-  puts "eco: [dict size $shift_misses] endpoints under the hold margin in shift"
-} else {
-  puts "eco: no shift hold list ($shift_list)"
-}
+set shift_misses [read_shift_misses $reports/shift_hold_6_final.txt]
 
 global_route -start_incremental
 
@@ -169,91 +103,16 @@ if {[corner_slack max ss] < 0} {
   repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal -skip_gate_cloning
 }
 
-# Put a delay buffer at every endpoint pin under the hold floor
-# Each round puts one buffer, sized to the miss, in front of every short endpoint pin.
-proc hold_buffer_for {slack} {
-  if {$slack > -5.0} {
-    return BUFx2_ASAP7_75t_R
-  }
-  if {$slack > -16.0} {
-    return BUFx2_ASAP7_75t_L
-  }
-  return BUFx4_ASAP7_75t_R
-}
-set inserted 0
-proc hold_rounds {floor} {
-  global inserted
-  for {set round 0} {$round < 4} {incr round} {
-    set short {}
-    foreach corner {ss ff} {
-      foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
-                     -endpoint_path_count 1 -slack_max $floor] {
-        set pin [[$end vertex] pin]
-        set slack [get_property $end slack]
-        set name [get_full_name $pin]
-        if {![dict exists $short $name] || [dict get $short $name] > $slack} {
-          dict set short $name $slack
-        }
-      }
-    }
-    if {![dict size $short]} {
-      break
-    }
-    dict for {name slack} $short {
-      lassign [endpoint $name] target x y
-      set tag "hold_eco_$inserted"
-      insert_buffer -buffer_cell [hold_buffer_for [expr {$slack - $floor}]] -load_pins $target \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $tag -net_name ${tag}_net
-      incr inserted
-    }
-    puts "eco: hold round $round, [dict size $short] endpoints under $floor ps, $inserted delay buffers so far"
-  }
-}
-
 # First on the extracted wires, where the slack is the finish stage's: in rel-6 and in this
 # run's first ECO, the endpoint u_est.beat_data_q[31]_reg/SI read -1.0 ps there, hold repair
 # left it without a buffer on its estimate, and it read -3.8 ps once the ECO's routing was
 # extracted. Then hold repair at both corners, and the rounds again for what it leaves
 # (repair_timing -hold can stop with endpoints still short, RSZ-0064).
-hold_rounds 3.0
+hold_rounds 3.0 {ss ff}
 repair_timing -hold -hold_margin 6 -max_utilization 80
-hold_rounds 0.0
+hold_rounds 0.0 {ss ff}
 
-# Delay the endpoints that still miss hold in scan shift
-# Each endpoint gets a chain of buffers sized to its remaining miss at both corners, at about
-# 12 ps a BUFx2 at FF and 25 ps at SS, as far as the functional setup slack at the pin allows.
-set chains 0
-set chain_buffers 0
-set short_chains 0
-dict for {name slacks} $shift_misses {
-  lassign $slacks ss ff func_before
-  lassign [endpoint $name] target x y
-  set func_after [endpoint_slack $target slack_min]
-  set gained 0.0
-  if {abs($func_before) < 1e6 && abs($func_after) < 1e6} {
-    set gained [expr {$func_after - $func_before}]
-  }
-  set stages [expr {int(ceil(max((6.0 - $ff - $gained) / 12.0, (6.0 - $ss - $gained) / 25.0)))}]
-  if {$stages <= 0} {
-    continue
-  }
-  set setup [endpoint_slack $target slack_max]
-  set allowed [expr {int(floor(($setup - 20.0) / 30.0))}]
-  if {$allowed < $stages} {
-    puts [format "eco: %s needs %d stages for shift hold, functional setup (%.1f ps) allows %d" \
-      $name $stages $setup $allowed]
-    set stages [expr {max($allowed, 0)}]
-    incr short_chains
-  }
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $target \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name hold_shift_${chains}_$stage -net_name hold_shift_${chains}_${stage}_net
-    incr chain_buffers
-  }
-  incr chains
-}
-puts "eco: $chains shift hold chains, $chain_buffers buffers, $short_chains cut short by setup"
+shift_chains $shift_misses hold_shift
 
 # ---------------------------------------------------------------- clock-pin slew
 
@@ -270,9 +129,12 @@ proc tt_slew {pin} {
 
 # Drive the clock pins whose TT slew is near sign-off's 60 ps limit harder
 # rel-6's sign-off read 61.78 ps at TT on one register clock pin, which the flow, timing SS
-# and FF only, had not seen. A clock buffer or gate that drives such a pin moves up one size;
-# any other driver (a clock mux) gets a BUFx8 in front of the slow pins.
-set clock_slew_target 55.0
+# and FF only, had not seen. Where the slow pins lie over 20 um from their driver the wire sets
+# the slew, so a BUFx8 goes halfway along it: rel-7 upsized the driver of the ring reset
+# synchroniser's first stage to the largest buffer and still read 59.96 ps there. A nearer clock
+# buffer or gate moves up one size, and any other driver (a clock mux) gets a BUFx8 in front of
+# the slow pins.
+set clock_slew_target 50.0
 set upsize {
   BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL
@@ -291,145 +153,50 @@ set resized 0
 set buffered 0
 dict for {driver loads} $slow_pins {
   set sta_inst [[get_pins $driver] instance]
-  set master [[[sta::sta_to_db_inst $sta_inst] getMaster] getName]
+  set db_inst [sta::sta_to_db_inst $sta_inst]
+  set master [[$db_inst getMaster] getName]
   set worst [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
-  puts [format "eco: %s (%s) drives %d clock pins over %.0f ps at TT, worst %.1f ps" \
-    $driver $master [llength $loads] $clock_slew_target $worst]
-  if {[dict exists $upsize $master]} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [[lindex $load 0] instance]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$db_inst getLocation] driver_x driver_y
+  set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}]
+  puts [format "eco: %s (%s) drives %d clock pins over %.0f ps at TT, worst %.1f ps, %.0f um away" \
+    $driver $master [llength $loads] $clock_slew_target $worst $distance]
+  if {$distance <= 20.0 && [dict exists $upsize $master]} {
     replace_cell $sta_inst [dict get $upsize $master]
     incr resized
-  } else {
-    lassign [[sta::sta_to_db_inst [[lindex $loads 0 0] instance]] getLocation] x y
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins [lmap load $loads {lindex $load 0}] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_slew_$buffered \
-      -net_name clock_slew_${buffered}_net
-    incr buffered
+    continue
   }
+  if {$distance > 20.0} {
+    set load_x [expr {($load_x + $driver_x) / 2}]
+    set load_y [expr {($load_y + $driver_y) / 2}]
+  }
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins [lmap load $loads {lindex $load 0}] \
+    -location [list [expr {$load_x / 1000.0}] [expr {$load_y / 1000.0}]] -buffer_name clock_slew_$buffered \
+    -net_name clock_slew_${buffered}_net
+  incr buffered
 }
 puts "eco: clock-pin slew at TT, $resized drivers upsized, $buffered buffers inserted"
 
 # ---------------------------------------------------------------- legalize
 
-# Legalize with every unchanged cell locked
-# Only new and resized cells may move, so the wires of all other cells stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $cells_before
 
 # ---------------------------------------------------------------- reroute
 
-# Strip the wires of every net whose pins changed, moved or were resized
-# The resizer already drops the wires of the nets that it rewires, so this catches the nets of
-# resized and moved cells.
-lassign [snapshot] cells_after nets_after
-set changed_cells {}
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    dict set changed_cells $name 1
-  }
-}
-set touched_nets 0
-set stripped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {!$touched} {
-    continue
-  }
-  incr touched_nets
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr stripped
-  }
-}
-puts "eco: [dict size $changed_cells] cells new, resized or moved, $touched_nets nets to route, $stripped wires stripped here"
-
-# Strip the signal nets of the cells that abut a changed cell in its row
-# The router chooses pin access for a row of cells together, so a new neighbour can leave an
-# old wire ending where its pin no longer has an access point, and detailed_route then stops
-# with DRT-1231. Clock nets keep their wires.
-proc strip_cell_nets {inst} {
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-set rows {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours 0
-set stripped 0
-dict for {name flag} $changed_cells {
-  set box [[$block findInst $name] getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x0 x1 inst
-    if {$x1 >= [$box xMin] - 1000 && $x0 <= [$box xMax] + 1000 && ![dict exists $changed_cells [$inst getName]]} {
-      incr stripped [strip_cell_nets $inst]
-      incr neighbours
-    }
-  }
-}
-puts "eco: $neighbours neighbouring cells, $stripped more wires stripped"
+strip_changed $cells_before $nets_before
 
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-# Route, and route again where a pin lost its access point
-# DRT-1231 names one pin at a time. That cell's nets lose their wires before the next try.
 set_thread_count $route_threads
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $reports/6_eco_route_$attempt.log
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1]} message]} {
-    break
-  }
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-    error "eco: detailed route failed: $message"
-  }
-  set inst_name [join [lrange [split $pin /] 0 end-1] /]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
-  }
-  puts "eco: $pin has no access point, [strip_cell_nets $inst] nets of [$inst getName] stripped, routing again"
-}
+route_eco $reports 6_eco
 set_thread_count $threads
 puts [format "eco: detailed route done at %d s" [expr {[clock seconds] - $stage_start}]]
 

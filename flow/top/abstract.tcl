@@ -12,7 +12,7 @@ suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1010
 set flow_corners [list $corner]
-read_top_database $top_dir/6_final.odb
+read_top_database $top_dir/6_eco.odb
 
 # Drop the input drivers from the constraints, because write_timing_model would add the
 # driver's delay to every arc and the integrator sets the drivers
@@ -31,14 +31,15 @@ read_sdc $filtered
 # Give the clock ports an ideal edge
 set_input_transition 0 [get_ports {clk_core clk_ring clk_scan clk_fe*}]
 
-# Take the wires from the routed layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Take the wires from the ECO's parasitics
+# Parasitics extracted in this session time the clocks about 50 ps early against the same
+# extraction read back as SPEF, which sign-off reads.
+read_spef $top_dir/6_eco.spef
 
 # Write the views
 set view $view_dir/sic_top_$corner.lib
 write_timing_model -library_name sic_top_$corner -cell_name sic_top $view
-puts "abstract: wrote $view from 6_final.odb with propagated clocks"
+puts "abstract: wrote $view from 6_eco.odb with propagated clocks"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/sic_top.lef
   puts "abstract: wrote $view_dir/sic_top.lef"

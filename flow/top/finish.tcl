@@ -39,38 +39,11 @@ puts "finish: $swapped threshold-voltage swaps of the route stage taken over"
 set ::clock_tree_built 1
 read_sdc constraints/sic_top.func.sdc
 
-# ---------------------------------------------------------------- fill and checks
+# ---------------------------------------------------------------- fill, write and extract
 
-# Fill every gap in the rows
-# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-set fillers {}
-foreach vt $threshold_voltages {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-
-# Join every supply pin, fillers and the repair buffers too
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-# Write the layout before extraction, which drops the router's patches
-write_db $top_dir/6_final.odb
-write_def $top_dir/6_final.def
-write_verilog -remove_cells [physical_masters] $top_dir/6_final.v
+write_routed_layout 6_final
 
 # ---------------------------------------------------------------- reports
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $top_dir/6_final.spef
-foreach corner $flow_corners {
-  read_spef -corner $corner $top_dir/6_final.spef
-}
 
 report_to final_timing.txt {
   puts "routed, extracted parasitics, propagated clocks"

@@ -1,0 +1,83 @@
+# Top-level timing ECO
+source flow/top/settings.tcl
+source flow/backend.tcl
+source flow/eco_procs.tcl
+begin_top_stage flow/top/eco.tcl
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+
+# ---------------------------------------------------------------- design and kit
+
+# Start from the filled database and the parasitics that finish.tcl extracted from it
+read_top_database $top_dir/6_final.odb
+set ::clock_tree_built 1
+read_sdc constraints/sic_top.func.sdc
+foreach corner $flow_corners {
+  read_spef -corner $corner $top_dir/6_final.spef
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M4-$signal_layer_max
+set_dont_use $dont_use
+
+report_to eco_timing_before.txt {
+  puts "6_final, extracted parasitics, before the ECO"
+  report_slack_table
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# ---------------------------------------------------------------- repair
+
+set block [ord::get_db_block]
+remove_fillers
+lassign [snapshot] cells_before nets_before
+set shift_misses [read_shift_misses $reports/shift_hold_6_final.txt]
+
+global_route -start_incremental
+
+# Repair slew on the routed wires with a margin, setup where it fails, then hold at both corners
+# Buffer removal and gate cloning stay off because both rewire nets far from the failing
+# paths. The test ports' case analysis is lifted for slew repair, as in the other stages.
+repair_design_with_test_ports -slew_margin 10 -max_utilization 80
+if {[worst_slack max SS] < 0} {
+  repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal -skip_gate_cloning
+}
+hold_rounds 3.0 $flow_corners
+repair_timing -hold -hold_margin 6 -max_utilization 80
+hold_rounds 0.0 $flow_corners
+shift_chains $shift_misses hold_shift
+
+# ---------------------------------------------------------------- legalize and reroute
+
+puts "eco: [join_region_groups] new cells join the strip's fences"
+legalize_changed $cells_before
+strip_changed $cells_before $nets_before
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt -allow_congestion
+
+set_thread_count $route_threads
+route_eco $reports 6_eco
+set_thread_count $threads
+puts [format "eco: detailed route done at %d s" [expr {[clock seconds] - $stage_start}]]
+
+# ---------------------------------------------------------------- fill, write and extract
+
+write_routed_layout 6_eco
+
+# ---------------------------------------------------------------- reports
+
+report_to eco_timing.txt {
+  puts "after the ECO, routed, extracted parasitics, propagated clocks"
+  report_slack_table
+}
+report_to eco_paths.txt {
+  report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout cap slew} -digits 1
+  report_checks -path_delay min -scenes FF -group_path_count 5 -fields {fanout cap slew} -digits 1
+}
+report_to eco_checks.txt {
+  check_setup -verbose
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_to eco_area.txt {
+  report_design_area
+  report_cell_usage
+}
+puts [format "eco: %d s" [expr {[clock seconds] - $stage_start}]]
