@@ -206,6 +206,28 @@ if {$mode eq "shift" && [llength [get_ports -quiet scan_en]] && [llength [get_cl
   say "scan_en freed from its case analysis, so registers behind clock gates are timed"
 }
 
+# Leave the scan inputs out of the functional mode where scan_en is held low
+# A scan flop whose SE the case analysis holds at 0 never captures SI, so its SI checks are no
+# functional paths: the chain crossings between nodes (a lockup latch opening on the falling
+# edge into the next node's first flop) read as half-cycle paths otherwise (scratch top s3:
+# -61.5 ps at SS). Only flops whose SE is held at 0 here are taken out, each by name; shift
+# mode times SI in full.
+if {$mode eq "func"} {
+  sta::worst_slack_cmd max
+  set held 0
+  set free 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $enable] eq "0"} {
+      set_disable_timing -from CLK -to SI $cell
+      incr held
+    } else {
+      incr free
+    }
+  }
+  say "func: SI checks left out on $held scan flops whose SE is held at 0, kept on $free others"
+}
+
 # Derate the node memories as the node constraints do
 # The top's SDC names only its own memory, and the nodes' SDC is not read here.
 set node_memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
