@@ -616,12 +616,19 @@ proc balance_gap {corner} {
 # Delay the top's own tree until its registers' centre meets the node registers' centre at SS
 # Buffers go on the functional leg of the core clock mux, so the trunk and clk_scan keep their
 # delay. Each step is one buffer (about 14 ps at SS); the loop stops within half a step.
+# Routing lengthens the trunks to the node pins more than placement parasitics show: scratch top
+# s3, balanced here to 6 ps, read its registers' centre 18 ps (SS) and 35 ps (FF) ahead of the
+# nodes' flat after routing, and in shift 57 ps (SS) and 37 ps (FF) ahead, where this stage
+# had 7 ps. The top's registers are set that much later here; the scan leg, which trails the
+# functional leg, takes the difference of the two.
+set routed_drift_core 20.0
+set routed_drift_scan 50.0
 set mux_input [[$block findInst u_core_clock_mux/u_mux] findITerm A1]
 set delay_buffers 0
 for {set step 0} {$step < 24} {incr step} {
   set gap [balance_gap SS]
   puts [format "balance: step %d, node registers' centre %.1f ps after the top's own at SS" $step $gap]
-  if {$gap < 7.0} {
+  if {$gap < 7.0 - $routed_drift_core} {
     break
   }
   delay_input $mux_input trunk_core_delay$step -2.0 0.0
@@ -670,7 +677,7 @@ set scan_buffers 0
 for {set step 0} {$step < 32} {incr step} {
   set gap [scan_gap SS]
   puts [format "balance: scan step %d, the nodes' shift registers %.1f ps after the top's at SS" $step $gap]
-  if {$gap < 7.0} {
+  if {$gap < 7.0 - ($routed_drift_scan - $routed_drift_core)} {
     break
   }
   delay_input $scan_input trunk_scan_delay$step -2.0 1.0
