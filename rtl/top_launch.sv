@@ -286,4 +286,20 @@ module top_launch
 
   assign launch_valid = launch_valid_q & {4{rst_n}};
 
+  // Check slot occupancy here, because no slot number reaches a port of the block (design
+  // review, item S2). The check stays out of synthesis: the top's read keeps the logic of an
+  // assertion's condition even after chformal -remove, which changed the mapped unit.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (fire) begin
+        launch_into_free_slot : assert (slot_free[lowest_free]);
+      end
+      if (slot_free_valid) begin
+        free_a_busy_slot : assert (!slot_free[slot_free_index]);
+      end
+    end
+  end
+`endif
+
 endmodule
