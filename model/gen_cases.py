@@ -295,6 +295,21 @@ def build_ordering():
     return case
 
 
+def build_weak():
+    rng = np.random.default_rng(1007)
+
+    # estimates 18 dB (group 6) and 22 dB (group 7) below full scale
+    channels = {6: spread_users(rng, 0.02, 10.0, peak=16.0), 7: spread_users(rng, 0.02, 10.0, peak=10.0)}
+    sigma = 0.5
+    amplitude = amplitude_for(channels.values(), 28.0)
+    case = Case("weak", amplitude, noise_register(sigma, amplitude))
+    for group in (6, 7):
+        case.add_update(group, channels[group])
+    traffic(case, rng, channels, [6, 7], 48, sigma)
+    case.notes["peaks"] = {6: 16.0, 7: 10.0}
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "fullscale": build_fullscale,
@@ -302,6 +317,7 @@ BUILDERS = {
     "ordering": build_ordering,
     "update": build_update,
     "small": build_small,
+    "weak": build_weak,
 }
 
 

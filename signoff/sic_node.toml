@@ -11,6 +11,14 @@ synth = "build/sic_node/synth.v"
 odb = "build/sic_node/$node_final.odb"
 gds = "build/sic_node/$node_final.gds"
 
+# A bench at the node's own ports, for what the top never drives: every slot with overlapping
+# REs and noise on the idle chain, a data token ahead of its lane job (LANE_LATE), and est_ready
+# after a core reset during a ring write
+[[extra_bench]]
+top = "sic_node_tb"
+files = ["tb/fe_source.sv", "tb/ring_master.sv", "tb/sic_node_tb.sv"]
+plusargs = ["+test=slots", "+test=late"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -1038,6 +1038,35 @@ module sic_top_tb;
     armed = 1'b1;
   endtask
 
+  // Power on with the core held in reset while the ring writes NOISE and AMPLITUDE, then release it
+  task automatic power_on_configured();
+    int ignored;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    foreach (rst_fe_n[n])
+      rst_fe_n[n] = 1'b0;
+    #50.0;
+    rst_ring_n = 1'b1;
+    foreach (rst_fe_n[n])
+      rst_fe_n[n] = 1'b1;
+    ring_defaults();
+    wait_ring_idle();
+    armed = 1'b1;
+    configure();
+
+    // Release the core during a 32-bit frame. The ring answers the core's copy request only after
+    // the frame, about 350 core cycles later, when a node that took estimates at once would
+    // already have formed its Gram rows with an amplitude it never copied.
+    fork
+      ring_transfer(6, 1'b0, REG_ID, 'h0, 32, ignored);
+    join_none
+    repeat (2) @(posedge clk_ring);
+    while (near_edge())
+      #0.005;
+    rst_core_n = 1'b1;
+    $display("%0.3f ns: core released after NOISE and AMPLITUDE were written", $realtime);
+  endtask
+
   //--------------------------------------------------------------------------------------------------
   // Runs
 
@@ -1095,6 +1124,20 @@ module sic_top_tb;
       repeat ($urandom_range(50, 300)) @(posedge clk_core);
       gap_percent[n] = keep;
     end
+  endtask
+
+  // Extreme samples and channels, then channel estimates far below full scale on the same power-on
+  task automatic run_fullscale();
+    run_strict("fullscale", 10, 80, 1'b0);
+    load_case("weak", 1'b0);
+    configure();
+    load_all();
+    $display("%0.1f ns: weak estimates loaded, streaming %0d REs", $realtime, case_res);
+    new_stream(0, case_res);
+    push_all();
+    ready_percent = 80;
+    drain(3000, case_res);
+    check_node_status(4'b0000);
   endtask
 
   task automatic run_workload();
@@ -1203,9 +1246,18 @@ module sic_top_tb;
     bit cut;
     bit aborted;
     load_case("correlated", 1'b0);
-    power_on();
-    configure();
-    load_groups(32'h3, 1'b0);
+
+    // Estimates offered in the first cycle after the power-on reset, whose configuration was
+    // written during it. The Gram formers must scale by the written AMPLITUDE, not the reset value.
+    power_on_configured();
+    est_offer_now = 1'b1;
+    fork
+      load_groups(32'h3, 1'b0);
+    join_none
+    #0.001;
+    if (!est_tvalid)
+      fail("test setup: no estimate beat offered in the first cycle after the power-on reset");
+    wait (loaders == 0);
     ready_percent = 100;
 
     // core reset while an update is offered and REs are in flight
@@ -1277,21 +1329,23 @@ module sic_top_tb;
     configure();
     check_node_status(4'b0000);
 
-    // Each front end reset while its source holds beat 1, 2 or 3 of a start-of-symbol RE, where the
-    // source resumes. The node takes the rest of that RE as a new one and drops it at its tlast.
-    // MISFRAME must stay clear, because a source may resume at any beat after a reset.
-    for (int n = 0; n < 4; n++) begin
-      new_group_stream(32'h3, 24);
-      s1 = stream_symbol(1);
-      stop_at[n] = 4 * s1 + 1 + n % 3;
-      push_all();
-      wait_source_stopped(n, 20000);
-      repeat (40) @(posedge clk_core);
-      strike(1'b0, 4'b0001 << n, 1'b0, 1'b0);
-      stop_at[n] = NEVER;
-      drain(3000, 6);
-      ring_expect(n + 1, REG_STATUS, 'h3, 'h0, $sformatf("node %0d STATUS after its source resumed at beat %0d of a start-of-symbol RE",
-                                                          n, 1 + n % 3));
+    // Each front end reset alone while its source holds beat 1, 2 or 3 of a start-of-symbol RE,
+    // where the source resumes. The node takes the rest of that RE as a new one and drops it at its
+    // tlast. MISFRAME must stay clear, because a source may resume at any beat after a reset.
+    for (int beat = 1; beat < 4; beat++) begin
+      for (int n = 0; n < 4; n++) begin
+        new_group_stream(32'h3, 18);
+        s1 = stream_symbol(1);
+        stop_at[n] = 4 * s1 + beat;
+        push_all();
+        wait_source_stopped(n, 20000);
+        repeat (40) @(posedge clk_core);
+        strike(1'b0, 4'b0001 << n, 1'b0, 1'b0);
+        stop_at[n] = NEVER;
+        drain(3000, 6);
+        ring_expect(n + 1, REG_STATUS, 'h3, 'h0,
+                    $sformatf("node %0d STATUS after its source resumed at beat %0d of a start-of-symbol RE", n, beat));
+      end
     end
   endtask
 
@@ -1340,11 +1394,10 @@ module sic_top_tb;
       load_groups(groups, 1'b0);
       ready_percent = 100;
       drain(3000, 9);
-    end
 
-    // a cut RE that carried the start-of-symbol flag may set MISFRAME, so only LANE_LATE is judged
-    for (int n = 0; n < 4; n++)
-      ring_expect(n + 1, REG_STATUS, 'h1, 'h0, $sformatf("node %0d STATUS", n));
+      // the RE cut by the strike is the first after a flush, so MISFRAME stays clear
+      check_node_status(4'b0000);
+    end
   endtask
 
   // Ring registers, and configuration after a reset of either side
@@ -1692,7 +1745,7 @@ module sic_top_tb;
       "workload": run_workload();
       "stalls": run_strict("correlated", 0, 100, 1'b1);
       "gaps": run_strict("ordering", 30, 90, 1'b0);
-      "fullscale": run_strict("fullscale", 10, 80, 1'b0);
+      "fullscale": run_fullscale();
       "update": run_update();
       "cold_start": run_cold_start();
       "reset_alone": run_reset_alone();

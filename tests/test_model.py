@@ -244,6 +244,65 @@ def test_correlated_users_at_legal_signal_levels():
         assert wrong == 0
 
 
+# estimates far below full scale
+
+def float_sic(channel, samples, order):
+    """Decision codes of an unquantised SIC over the same order, from the matched filter and Gram matrix."""
+    z = channel.conj().T @ samples
+    gram = channel.conj().T @ channel
+    levels = {}
+    codes = {}
+    for rank, layer in enumerate(order):
+        value = z[layer] - sum(gram[layer, done] * levels[done] for done in order[:rank])
+        value /= np.real(gram[layer, layer])
+        codes[layer] = (int(nearest_code(value.real)), int(nearest_code(value.imag)))
+        levels[layer] = (2 * codes[layer][0] - 7) + 1j * (2 * codes[layer][1] - 7)
+    return codes
+
+
+def unrounded_terms(state, amplitude):
+    """Give every node the off-diagonal terms A x G / 4096 before rounding to the residual LSB."""
+    for index, node in enumerate(state.nodes):
+        matrix = model.gram(state.channel[model.NODE_ANTENNAS * index:model.NODE_ANTENNAS * (index + 1)])
+        node.term = lambda row, column, matrix=matrix: (matrix[row][column][0] * amplitude / 4096.0,
+                                                        matrix[row][column][1] * amplitude / 4096.0)
+
+
+def test_weak_estimates(monkeypatch):
+    case = gen_cases.build_weak()
+    amplitude = case.amplitude / 1024.0
+    rates = {}
+    for group, channel in case.updates:
+        state = model.GroupState(gen_cases.channel_pairs(channel), case.amplitude, case.noise)
+        exact = model.GroupState(gen_cases.channel_pairs(channel), case.amplitude, case.noise)
+        unrounded_terms(exact, case.amplitude)
+        res = [re for re in case.res if re["group"] == group]
+        assert all(re["clipped"] == 0 for re in res)
+        counts = np.zeros(3)
+        for re in res:
+            samples = gen_cases.split_nodes(re["samples"])
+            _, codes = model.detect(samples, state)
+            with monkeypatch.context() as patch:
+                slicer = model.slicer
+                patch.setattr(model, "slicer", lambda total, *rest: slicer(tuple(int(round(t)) for t in total), *rest))
+                _, exact_codes = model.detect(samples, exact)
+            reference = float_sic(amplitude * channel, re["samples"], state.order)
+            for layer in range(model.LAYERS):
+                sent = tuple(re["codes"][layer])
+                counts += [tuple(codes[layer]) == sent, tuple(exact_codes[layer]) == sent, reference[layer] == sent]
+        rates[group] = counts / (model.LAYERS * len(res))
+        peak = np.max(np.abs(np.concatenate([channel.real.ravel(), channel.imag.ravel()])))
+        print("\nweak group %d, estimates %.1f dB below full scale, smallest diagonal %d: correct %.4f, "
+              "with unrounded terms %.4f, float SIC %.4f"
+              % (group, 20 * np.log10(128 / peak), min(state.diagonals), *rates[group]))
+
+    # At 18 dB below full scale the design decides as a float SIC does. At 22 dB the terms'
+    # rounding to the residual LSB costs symbols that unrounded terms keep.
+    assert rates[6][0] >= 0.99 and rates[6][2] >= 0.99
+    assert rates[7][1] >= 0.99 and rates[7][2] >= 0.99
+    assert rates[7][0] < rates[7][1] - 0.02
+
+
 # SINR ordering
 
 def test_sinr_order_with_scaled_diagonals():
