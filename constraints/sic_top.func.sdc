@@ -18,11 +18,21 @@ set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # Scan clock
 # The node views time the nodes' scan pins against their clk_scan pins as well (arcs from the
-# shift-mode view). Clocking clk_scan here keeps those pins clocked, and the groups keep its
-# arcs apart from the functional clocks, because with scan_mode low no register runs on it.
+# shift-mode view), so clk_scan is clocked here too, which keeps those pins clocked. With
+# scan_mode low no register runs on clk_scan, so the paths between it and the functional clocks
+# (the lockup latches at the chain ends into the nodes' scan_in) are never captured.
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
-set_clock_groups -logically_exclusive -group [get_clocks clk_scan] \
-  -group [get_clocks {clk_core clk_ring clk_fe*}]
+set_clock_uncertainty -setup 60 [get_clocks clk_scan]
+set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+set functional_clocks [get_clocks {clk_core clk_ring clk_fe*}]
+# Bound the chain ends into the nodes' scan pins by one core period, as no edge of clk_scan captures them here
+set_max_delay -ignore_clock_latency 888.9 -from $functional_clocks -to [get_clocks clk_scan]
+# Bound the nodes' scan outputs into the top's chains by one core period for the same reason
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk_scan] -to $functional_clocks
+# Skip hold into clk_scan, whose edges never capture in this mode
+set_false_path -hold -from $functional_clocks -to [get_clocks clk_scan]
+# Skip hold out of clk_scan, whose edges never launch in this mode
+set_false_path -hold -from [get_clocks clk_scan] -to $functional_clocks
 
 # Test mode off
 # Holding scan_mode low selects the functional leg of every clock mux and lets the reset synchronisers act.

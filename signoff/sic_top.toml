@@ -24,6 +24,14 @@ sdc = ["constraints/sic_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/sic_top.shift.sdc"]
 
+# clk_scan is clocked in the functional mode too, only so that the nodes' scan pins, whose views
+# carry its arcs, stay clocked; it takes its shift-mode period and uncertainty
+[[timing.clock]]
+name = "clk_scan"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.060]
+
 # Port budgets beyond the specification's: scan ports in both modes, and every data port in
 # shift, where the tester holds the functional ports
 [[timing.port]]
