@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, in order. ``runs/signoff.csv`` is written by ``signoff run
---record`` (from ``make signoff``) and holds rel-7's figures. Slack is in ps at the slow corner (setup, SS,
+--record`` (from ``make signoff``) and holds rel-8's figures. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
 that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
@@ -423,6 +423,57 @@ are propagated, and routed runs use extracted parasitics.
      -
      - `bench_and_mutants.rst`_
 
+   * - s2
+     - sic_top
+     - clock tree on rel-7's placement with the new node views, twice (final tree script)
+     - +9.8
+     - 0.0
+     - +2.8
+     - n/a
+     - n/a
+     - n/a
+     - `clock_hierarchy.rst`_
+   * - s3
+     - sic_top
+     - rel-7's placement through the new tree, route, finish and the first top ECO
+     - +12.7
+     - 0.0
+     - -34.9 finish, +6.1 ECO
+     - 0
+     - 0 router violations
+     - n/a
+     - `clock_hierarchy.rst`_, `top_eco.rst`_
+   * - s4
+     - sic_node
+     - rel-7's 6_final through the refactored ECO (TT clock-pin slew 59.96 to 46.85 ps)
+     - +10.4
+     - 0.0
+     - +6.1
+     - n/a
+     - 0 router violations
+     - n/a
+     - `top_eco.rst`_
+   * - rel-8 node
+     - sic_node
+     - sign-off: SIGNOFF PASS, 27 passed
+     - +5.7
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 6,686.5
+     - `signoff_rel8.rst`_
+   * - rel-8 top
+     - sic_top
+     - sign-off: SIGNOFF OPEN, 27 passed, mutants open; flat shift hold -24.7 ps at FF
+     - +12.2
+     - 0.0
+     - +2.9 (shift)
+     - 0
+     - 0
+     - 4,991.4
+     - `signoff_rel8.rst`_
+
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst
@@ -431,3 +482,6 @@ are propagated, and routed runs use extracted parasitics.
 .. _signoff_rel5.rst: signoff_rel5.rst
 .. _signoff_rel6.rst: signoff_rel6.rst
 .. _signoff_rel7.rst: signoff_rel7.rst
+.. _signoff_rel8.rst: signoff_rel8.rst
+.. _clock_hierarchy.rst: clock_hierarchy.rst
+.. _top_eco.rst: top_eco.rst
