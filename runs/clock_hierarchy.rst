@@ -106,24 +106,35 @@ Figures
    * - Item
      - rel-7
      - s3, 6_final (before the drift offsets and the clock-gate leaves)
+     - rel-8, sign-off output
    * - clk_core skew, SS / FF
      - 198.0 / 149.1
      - 92.2 / 95.8 (pass)
+     - 83.7 / 74.5 (pass)
    * - clk_core insertion, SS
      - 492.1
      - 484.8
+     - 475.3
    * - top registers' mean from all, SS / FF
      - -108.0 / -73.4
      - -24.8 / -38.8
+     - +3.6 / -16.3
    * - flat func setup, SS
      - -112.6
      - -61.5 (SI crossings), then -10.2 with SI left out (soft_tready into the soft-bit buffer)
+     - +5.7 (inside the nodes)
    * - flat func hold, FF
      - -55.1
      - -36.7 (clk_ring into node0, before the ECO)
+     - +1.1
    * - flat shift hold, FF
      - -126.8
      - -27.0 (node1 input registers)
+     - -24.7 (node1 input registers), -23.9 (slicer)
+
+The shift misses that remain are capture paths that the flat check times with scan_en free.
+The top's shift repair and ECO list their misses with scan_en held at 1, and the node views
+time the nodes' data inputs against clk_core only, so the top's flow sees neither kind.
 
 Not run on s3: the sign-off command and the flat checks after its ECO. s3 read rel-7's node
 sign-off output for the node's netlist and parasitics, and its own ECO's SPEF for the top.
