@@ -132,9 +132,14 @@ Figures
      - -27.0 (node1 input registers)
      - -24.7 (node1 input registers), -23.9 (slicer)
 
-The shift misses that remain are capture paths that the flat check times with scan_en free.
-The top's shift repair and ECO list their misses with scan_en held at 1, and the node views
-time the nodes' data inputs against clk_core only, so the top's flow sees neither kind.
+The shift misses that remain are capture paths that the flat check times with scan_en free,
+in both directions: from the top into node1 (-24.7 ps), whose clk_scan tree runs about 35 ps
+after node2's and node3's, and from node3's chain output register into the slicer (-23.9 ps).
+No shift of the top's clk_scan closes both, so they need delay on the data. The node views time
+the nodes' data pins against clk_core only, so the top's shift repair and ECO see neither path.
+Scratch run s6 listed the top's shift misses with scan_en free (46 endpoints under 6 ps,
+worst +0.1 ps), and none of the two was among them, so it was stopped before its ECO ended.
+The next step is a view whose clk_scan arcs cover every node pin, which rebuilds the top.
 
 Not run on s3: the sign-off command and the flat checks after its ECO. s3 read rel-7's node
 sign-off output for the node's netlist and parasitics, and its own ECO's SPEF for the top.
