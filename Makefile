@@ -399,8 +399,9 @@ signoff-own-node: signoff-node-run
 signoff-own-top: signoff-top-run
 	$(call unless_failed,top,own checks are,NODE_OUT=$(SIGNOFF_OUT)/sic_node TOP_OUT=$(SIGNOFF_OUT)/sic_top bash scripts/own_checks.sh top)
 
-# The views, GDS, netlists, parasitics and constraints of both levels, from the sign-off runs
+# The views, GDS, netlists, parasitics, constraints and skew schedule of both levels, from the
+# sign-off runs, each level read back in plain OpenSTA. RUN names the run in the manifests.
 handoff:
 	$(MAKE) top-views NODE_VIEWS=$(ROUTED_VIEWS)
 	NODE_VIEWS=$(ROUTED_VIEWS) NODE_GDS=$(NODE_BUILD)/$(NODE_FINAL).gds NODE_OUT=$(SIGNOFF_OUT)/sic_node \
-	  TOP_OUT=$(SIGNOFF_OUT)/sic_top bash scripts/handoff.sh all
+	  TOP_BUILD=$(TOP_BUILD) TOP_OUT=$(SIGNOFF_OUT)/sic_top RUN="$(RUN)" bash scripts/handoff.sh all

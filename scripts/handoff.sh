@@ -13,25 +13,69 @@ NODE_OUT="${NODE_OUT:-build/signoff/sic_node}"
 TOP_OUT="${TOP_OUT:-build/signoff/sic_top}"
 NODE_BUILD="${NODE_BUILD:-build/sic_node}"
 TOP_BUILD="${TOP_BUILD:-build/sic_top}"
+NODE_VIEWS="${NODE_VIEWS:-$NODE_BUILD/views}"
 HANDOFF="${HANDOFF:-build/handoff}"
+CONSTRAINTS="${CONSTRAINTS:-constraints}"
+WORK="${WORK:-build/checks/handoff}"
+RUN="${RUN:-}"
 failed=0
 
-# Copy one level's views, or nothing if any is missing
+openroad_session=(openroad -no_init -no_splash -threads 4 -exit)
+sta_session=(sta -no_init -no_splash -threads 4 -exit)
+
+# Hold a level's sources to the sign-off run that read them
+# Prints the verdict, then the slack figures as "mode corner kind ps" for the read-back. The GDS
+# and both SDCs must be the files that the run read, by their checksums.
+signoff_facts() {
+  python3 - "$@" <<'EOF'
+import hashlib, json, sys
+report, gds, *sdcs = sys.argv[1:]
+try:
+    run = json.load(open(report))
+except (OSError, ValueError) as error:
+    sys.exit(f"cannot read {report}: {error}")
+def digest(path):
+    return hashlib.sha256(open(path, "rb").read()).hexdigest()
+inputs = run.get("inputs", {})
+if digest(gds) not in inputs.values():
+    sys.exit(f"{gds} is not the GDS that the sign-off run in {report} read")
+for sdc in sdcs:
+    name = "constraints/" + sdc.rsplit("/", 1)[-1]
+    if inputs.get(name) != digest(sdc):
+        sys.exit(f"{sdc} differs from the {name} that the sign-off run in {report} read")
+print(run.get("verdict", "unknown"))
+figures = run.get("figures", {})
+for mode in ("func", "shift"):
+    for corner in ("SS", "TT", "FF"):
+        for kind in ("setup", "hold"):
+            key = f"{kind}_slack_{mode}_{corner}_ns"
+            if key in figures:
+                print(f"{mode} {corner} {kind} {figures[key] * 1000:.3f}")
+EOF
+}
+
+# Drop a level's hand-off after a failure, with the reason
+give_up() {
+  rm -rf "$staging" "$target"
+  echo "handoff: FAIL $level, $1"
+  failed=1
+}
+
+# Hand off one level into a fresh folder, or nothing
 handoff() {
-  local level=$1 design=sic_$1 out build views gds
+  local level=$1 design=sic_$1 out views gds
   if [[ $level == node ]]; then
     out=$NODE_OUT
-    build=$NODE_BUILD
-    views=${NODE_VIEWS:-$NODE_BUILD/views}
+    views=$NODE_VIEWS
     gds=${NODE_GDS:-$NODE_BUILD/6_final.gds}
   else
     out=$TOP_OUT
-    build=$TOP_BUILD
     views=${TOP_VIEWS:-$TOP_BUILD/views}
-    gds=${TOP_GDS:-$TOP_BUILD/6_final.gds}
+    gds=${TOP_GDS:-$TOP_BUILD/6_eco.gds}
   fi
+  echo "handoff: $level from $out ($(date +%H:%M:%S))"
 
-  # List the sources and their names in the hand-off
+  # List the copied sources and their names in the hand-off
   local sources=("$gds" "$views/$design.lef")
   local names=("$design.gds" "$design.lef")
   local corner mode
@@ -41,52 +85,134 @@ handoff() {
   done
   sources+=("$out/layout/final.v")
   names+=("$design.v")
-  for mode in func shift; do
-    sources+=("constraints/$design.$mode.sdc")
-    names+=("$design.$mode.sdc")
-  done
 
   # Refuse a partial hand-off
+  local needed=("${sources[@]}" "$out/layout/final.odb" "$out/report.json" "$CONSTRAINTS/$design.func.sdc"
+    "$CONSTRAINTS/$design.shift.sdc")
+  [[ $level == top ]] && needed+=("$NODE_VIEWS/sic_node_SS.lib" "$NODE_VIEWS/sic_node_TT.lib" "$NODE_VIEWS/sic_node_FF.lib")
   local missing=0 source
-  for source in "${sources[@]}"; do
+  for source in "${needed[@]}"; do
     if [[ ! -s $source ]]; then
       echo "handoff: $level missing $source"
       missing=$((missing + 1))
     fi
   done
-  local target="$HANDOFF/$level" staging="$HANDOFF/.$level.$$"
+  local target="$HANDOFF/$level" staging="$HANDOFF/.$level.$$" logs="$WORK/$level"
   if (( missing )); then
-    rm -rf "$target"
-    echo "handoff: FAIL $level, $missing of ${#sources[@]} files missing, $target removed"
-    failed=1
+    give_up "$missing of ${#needed[@]} files missing, $target removed"
     return
   fi
 
-  # Copy into a fresh folder and write the manifest
-  rm -rf "$staging"
-  mkdir -p "$staging"
+  # Hold the GDS and the SDC to the sign-off run
+  local facts
+  if ! facts=$(signoff_facts "$out/report.json" "$gds" "$CONSTRAINTS/$design.func.sdc" "$CONSTRAINTS/$design.shift.sdc" 2>&1); then
+    give_up "$facts"
+    return
+  fi
+  local verdict expected
+  verdict=$(head -n 1 <<< "$facts")
+  expected=$(tail -n +2 <<< "$facts" | tr '\n' ' ')
+  echo "handoff: $level sign-off verdict $verdict in $out/report.json"
+
+  # Copy the views into a fresh folder
+  rm -rf "$staging" "$logs"
+  mkdir -p "$staging" "$logs"
   local index
   for index in "${!sources[@]}"; do
     cp "${sources[$index]}" "$staging/${names[$index]}"
   done
+
+  # Write both modes' SDC with the port references resolved
+  for mode in func shift; do
+    echo "handoff: $level $mode SDC from $CONSTRAINTS/$design.$mode.sdc"
+    if ! STEP=sdc LEVEL=$level MODE=$mode ODB="$out/layout/final.odb" PARASITICS="$out/parasitics" NODE_VIEWS="$NODE_VIEWS" \
+      CONSTRAINTS="$CONSTRAINTS" SIGNOFF_TIMING="$out/timing" OUTPUT="$staging/$design.$mode.sdc" WORK="$logs" \
+      "${openroad_session[@]}" scripts/handoff_check.tcl > "$logs/sdc_$mode.log" 2>&1; then
+      tail -n 5 "$logs/sdc_$mode.log"
+      give_up "the $mode SDC was not written (log $logs/sdc_$mode.log)"
+      return
+    fi
+    names+=("$design.$mode.sdc")
+    sources+=("$CONSTRAINTS/$design.$mode.sdc, resolved on $out/layout/final.odb")
+  done
+
+  # Allow the read-back as much as the SDC's reference registers stand apart from sign-off's, and 1 ps
+  local tolerance
+  tolerance=$(grep -hoE 'references up to [0-9.]+ ps' "$logs"/sdc_func.log "$logs"/sdc_shift.log \
+    | awk '{ if ($4 > most) most = $4 } END { printf "%.1f", most + 1.0 }')
+
+  # Write the level's skew schedule
+  echo "handoff: $level skew schedule"
+  if ! LEVEL=$level NODE_OUT="$NODE_OUT" TOP_OUT="$TOP_OUT" NODE_VIEWS="$NODE_VIEWS" CONSTRAINTS="$CONSTRAINTS" \
+    OUTPUT="$staging/${design}_skew_schedule.rst" WORK="$logs/skew_schedule" RUN="$RUN" \
+    "${sta_session[@]}" scripts/skew_schedule.tcl > "$logs/skew_schedule.log" 2>&1; then
+    tail -n 5 "$logs/skew_schedule.log"
+    give_up "no skew schedule (log $logs/skew_schedule.log)"
+    return
+  fi
+  names+=("${design}_skew_schedule.rst")
+  sources+=("scripts/skew_schedule.tcl on $out")
+
+  # Read the views back in plain OpenSTA, against sign-off's figures
+  echo "handoff: $level read back in plain OpenSTA"
+  echo "handoff: $level figures held to sign-off's within $tolerance ps"
+  STEP=check LEVEL=$level FOLDER="$staging" NODE_VIEWS="$NODE_VIEWS" EXPECTED="$expected" TOLERANCE="$tolerance" WORK="$logs" \
+    "${sta_session[@]}" scripts/handoff_check.tcl > "$logs/check.log" 2>&1
+  local check_status=$?
+  grep -E '^handoff_check: (worst|PASS|FAIL)' "$logs/check.log"
+  if (( check_status )) || ! grep -q "^handoff_check: PASS $design read back" "$logs/check.log"; then
+    give_up "the views do not read back (log $logs/check.log)"
+    return
+  fi
+
+  # Note what rests on the memories' typical-only Liberty
+  local reach memory_note
+  reach=$(grep -m 1 -oE 'memories: [0-9]+ instances, [0-9]+ ports reach them' "$logs/check.log")
+  if [[ $reach =~ ' 0 ports' ]]; then
+    memory_note="no port arc starts or ends at a memory"
+  else
+    memory_note="estimate, its arcs rest on the memories' typical-only Liberty ($reach)"
+  fi
+
+  # Write the manifest
+  local revision changes
+  revision=$(git rev-parse --short HEAD 2>/dev/null || echo "unknown")
+  changes=$(git status --porcelain --untracked-files=no 2>/dev/null | wc -l)
+  (( changes )) && revision="$revision with local changes ($changes files)"
   {
-    local revision
-    revision=$(git rev-parse --short HEAD 2>/dev/null || echo "an unknown revision")
-    echo "# $design hand-off, generated by scripts/handoff.sh from $revision"
+    echo "# $design hand-off, written by scripts/handoff.sh"
+    echo "# commit $revision, run ${RUN:-not named (set RUN)}"
+    echo "# sign-off verdict $verdict ($out/report.json)"
     echo "# check with: sha256sum -c MANIFEST.sha256"
-    for index in "${!sources[@]}"; do
-      echo "# ${names[$index]} from ${sources[$index]}"
+    echo "#"
+    for index in "${!names[@]}"; do
+      local note=""
+      case ${names[$index]} in
+        *.gds) note=", the memories are empty cells (the kit has no layout for them)" ;;
+        *.lib) note=", $memory_note" ;;
+        *.sdc)
+          mode=${names[$index]%.sdc}
+          mode=${mode##*.}
+          note=", port delays referred to one register at every corner ($(grep -hoE 'up to [0-9.]+ ps' "$logs/sdc_$mode.log")"
+          note+=" from sign-off's choice), with 10% derates on the memories' typical-only Liberty" ;;
+        *_skew_schedule.rst) note=", a slack marked estimate rests on the memories' typical-only Liberty" ;;
+      esac
+      echo "# ${names[$index]} from ${sources[$index]}$note"
     done
+    echo "#"
+    echo "# Read back in one plain OpenSTA session per mode (slack in ps, sign-off's figure beside it). As at"
+    echo "# sign-off, the kit's clock gates were read without the \"(ENA) + (!ENA * SE)\" condition on CLK to GCLK,"
+    echo "# which otherwise stops the clock at every gate in shift mode:"
+    grep -E '^handoff_check: worst ' "$logs/check.log" | sed 's/^handoff_check: worst /#   /'
     (cd "$staging" && sha256sum "${names[@]}")
   } > "$staging/MANIFEST.sha256"
   if ! (cd "$staging" && sha256sum --quiet -c MANIFEST.sha256); then
-    echo "handoff: FAIL $level, the copies do not match the manifest"
-    failed=1
+    give_up "the copies do not match the manifest"
     return
   fi
   rm -rf "$target"
   mv "$staging" "$target"
-  echo "handoff: PASS $level, ${#sources[@]} files in $target with MANIFEST.sha256"
+  echo "handoff: PASS $level, ${#names[@]} files in $target with MANIFEST.sha256"
 }
 
 for each in "${levels[@]}"; do

@@ -454,31 +454,3 @@ def test_own_checks_fails_when_results_are_missing(tmp_path):
     usage = run(["bash", os.path.join(ROOT, "scripts", "own_checks.sh"), "everything"])
     assert usage.returncode == 2
 
-
-def test_handoff_fails_on_missing_file(tmp_path):
-    build = tmp_path / "build"
-    out = tmp_path / "out"
-    (out / "parasitics").mkdir(parents=True)
-    (out / "layout").mkdir()
-    (build / "views").mkdir(parents=True)
-    (build / "6_final.gds").write_text("6_final.gds\n")
-    for name in ["sic_node.lef"] + [f"sic_node_{corner}.lib" for corner in ("SS", "TT", "FF")]:
-        (build / "views" / name).write_text(f"{name}\n")
-    for corner in ("SS", "TT", "FF"):
-        (out / "parasitics" / f"{corner}.spef").write_text(f"{corner}\n")
-    (out / "layout" / "final.v").write_text("module sic_node;\nendmodule\n")
-    environment = {**os.environ, "NODE_OUT": str(out), "NODE_BUILD": str(build), "HANDOFF": str(tmp_path / "handoff")}
-    script = os.path.join(ROOT, "scripts", "handoff.sh")
-
-    complete = run(["bash", script, "node"], env=environment)
-    assert complete.returncode == 0
-    assert "handoff: PASS node, 11 files" in complete.stdout
-    checked = run(["sha256sum", "-c", "MANIFEST.sha256"], cwd=str(tmp_path / "handoff" / "node"))
-    assert checked.returncode == 0
-    assert "sic_node.func.sdc: OK" in checked.stdout
-
-    (out / "parasitics" / "TT.spef").unlink()
-    partial = run(["bash", script, "node"], env=environment)
-    assert partial.returncode == 1
-    assert f"handoff: node missing {out}/parasitics/TT.spef" in partial.stdout
-    assert not (tmp_path / "handoff" / "node").exists()

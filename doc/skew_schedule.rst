@@ -1,0 +1,506 @@
+Sandhill-SIC skew schedule
+==========================
+
+The clk_core trees of the node and the top are balanced, except for a few memory clock pins
+that are hung early on purpose, so that a memory read gets more of the cycle. The plan's Skew
+schedule section names the groups that may be offset and their limits. The tables at the end
+give every group's offset as planned and as built, the paths that justify it and its arrival
+at SS and FF, measured on the routed databases.
+
+Offsets in the tree
+-------------------
+
+The flow takes every memory clock pin off its net before the tree is built, builds the tree
+for the registers alone, and then hangs each memory clock pin from a buffer of its own. That
+buffer is fed from the net a set number of levels above the register leaf nearest to the pin.
+One level puts the pin level with the registers, and each further level moves it about one
+buffer earlier.
+
+================================  =====  ============  ======================
+Memory clock pins                 Level  Levels above  Set in
+================================  =====  ============  ======================
+Residual read clocks (``rclk``)   node   3             ``flow/node/cts.tcl``
+Other node memory clocks          node   1             ``flow/node/cts.tcl``
+Order table and soft-bit buffer   top    2             ``flow/top/cts.tcl``
+================================  =====  ============  ======================
+
+So the tree offsets two groups: the node's residual read clocks, two buffer levels early,
+and the top's order-table and soft-bit-buffer clocks, one level early. The channel store, the
+Gram store and the write clocks of the residual macros stand level with the registers. No
+register is offset, since the flow has no step that delays a register's clock, so the lane
+loop and hop sum registers stay on the tree's leaves.
+
+Measuring the schedule
+----------------------
+
+``scripts/skew_schedule.tcl`` writes the tables. It reads each level's routed database as
+sign-off timed it (``layout/final.odb`` and ``parasitics/CORNER.spef`` in the level's sign-off
+folder), the top with the node's Liberty views, and the functional SDC with the clocks
+propagated. Every session holds one corner:
+
+* the node at SS and at FF, from its own clock pin,
+* the top at SS and at FF, with the nodes as their Liberty views,
+* the top flat at SS and at FF, with the node's netlist and SPEF read under each node
+  instance, as ``scripts/flat_timing.tcl`` reads them.
+
+The script finds each group's clock pins by query (the memory instances by name and clock
+pin, the registers by name). A memory group counts as offset when its pins' nets stand
+higher in the tree than the median depth of the nets that drive register clock pins. Arrivals
+are the latest arrivals with the SDC's derates, which is also how ``scripts/clock_tree.tcl``
+holds the offsets to the specification's limits. The mean that an offset is taken from
+leaves out only the groups that the tree offsets.
+
+For each clock pin of a group, the worst path that the pin launches (the read) and the worst
+path that it captures (the address and data inputs) are timed, setup at SS and hold at FF. A
+register group is timed as a whole, into its registers and out of them. For an offset group
+the same paths are timed again without the offset. The group's pins are first held at their
+own arrival by ``set_clock_latency``, then moved to the mean of the sinks that are not
+offset, and the change in slack is added to the slack as built. Taking the difference keeps
+the common-path credit, which an ideal latency on the pin would drop.
+
+At the top, the offset is given against two means. The flat mean of both levels is the one
+that the specification's 120 ps limit applies to. The mean of the top's own registers shows
+the offset itself, because the top's registers lie about 130 ps ahead of the nodes' in flat
+timing (the flat skew miss in the README's open items), and that gap would otherwise be read
+as part of the offset.
+
+To write the tables into this document after a build, run::
+
+    NODE_OUT=build/signoff/sic_node TOP_OUT=build/signoff/sic_top NODE_VIEWS=build/sic_node/views \
+      DOC=doc/skew_schedule.rst RUN=rel-7 sta -no_init -no_splash -exit scripts/skew_schedule.tcl
+
+Set ``RUN`` to the name of the run that built the databases. The six sessions take about 12
+minutes. ``make handoff`` runs the script for each level as well and puts its tables in that
+level's hand-off folder. Every slack of a path that starts or ends at a memory rests on the
+memories' typical-only Liberty and is an estimate.
+
+Results
+-------
+
+In run rel-7 the residual read clocks arrive about 30 ps before the node's mean at SS. Their
+read into the hop operand register keeps about 30 ps of setup slack without the offset, so
+after repair the read no longer depends on it. The offset now matters for hold instead: the
+read-address inputs that ``rclk`` captures would miss hold at FF by up to 10 ps without it,
+and the ECO's hold buffers were sized with the offset in place.
+
+The top's order-table read into the slicer has about 400 ps of setup slack, and the
+soft-bit buffer does not read into the slicer at all. Its pin hangs early only because the flow
+treats both top memories alike. The offset buys nothing on the reads, and as at the node it
+matters for hold instead: the order table's write data would miss hold at FF by about 9 ps
+without it. Against the top's own registers the order-table pin is early and the
+soft-bit-buffer pin is late, although both hang one level higher. Against the flat mean the
+group lies within the 120 ps limit by only a few ps at SS, and nearly all of that distance is
+the gap between the top's and the nodes' registers.
+
+The channel-store and Gram-store reads meet setup by a wide margin with their pins level
+with the registers. An early Gram-store clock would also shorten the address path that the
+Gram store captures, which is the node's worst setup path in run rel-7 (10.0 ps at SS).
+
+.. begin generated by scripts/skew_schedule.tcl
+
+.. Generated by scripts/skew_schedule.tcl (LEVEL=all, commit c1c2caf) from the routed databases
+.. of run rel-7. Edits are lost when it runs again.
+
+Arrivals are the latest clk_core arrivals in ps with the SDC's derates, counted from the
+block pin: the node's from its own pin, the top's flat across the hierarchy with every node's
+netlist and parasitics. An offset is taken from the mean of the sinks that are not offset at
+the same level. Slack is in ps, setup at SS and hold at FF. A figure marked estimate rests on
+a memory's typical-only Liberty.
+
+.. list-table:: Offset groups as built
+   :header-rows: 1
+   :widths: 14 18 8 10 14 9 9 9 9
+
+   * - Group
+     - Clock pins
+     - Planned
+     - Built
+     - Path that needs it (plan)
+     - Arrival, SS
+     - Offset, SS
+     - Arrival, FF
+     - Offset, FF
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rclk``, ``u_chain.u_cancel.u_residual_b.u_macro/rclk``
+     - early
+     - hung 2 levels above the register leaves
+     - residual read in the one-cycle hop loop
+     - 243.3 (243.0 to 243.6)
+     - -29.8 (mean 273.1)
+     - 147.7
+     - -21.7 (mean 169.4)
+   * - Order table and soft-bit buffer
+     - ``u_order/u_order_table.u_macro/clk``, ``u_softbuf/u_soft_buffer.u_macro/clk``
+     - early
+     - hung 1 level above the register leaves
+     - reciprocal read into the slicer
+     - 326.1 (305.0 to 347.3)
+     - -113.1 (mean 439.2), -4.7 against the top's own registers (330.8)
+     - 229.0 (211.4 to 246.6)
+     - -66.6 (mean 295.6), +7.1 against the top's own registers (221.9)
+
+.. list-table:: Groups of the plan that the tree does not offset
+   :header-rows: 1
+   :widths: 14 20 8 10 10 10 10 18
+
+   * - Group
+     - Clock pins
+     - Planned
+     - Arrival, SS
+     - Offset, SS
+     - Arrival, FF
+     - Offset, FF
+     - Reason
+   * - Channel store
+     - ``u_mf.u_channel_store.u_macro/clk``
+     - early, up to 120 ps
+     - 298.5
+     - +25.5 (mean 273.1)
+     - 183.5
+     - +14.1 (mean 169.4)
+     - The read meets setup with the pin level with the registers.
+   * - Gram store
+     - ``u_chain.u_cancel.u_gram_store.u_macro/clk``
+     - early
+     - 300.8
+     - +27.7 (mean 273.1)
+     - 185.2
+     - +15.8 (mean 169.4)
+     - The row read meets setup with the pin level with the registers.
+   * - Lane loop registers
+     - 80 registers (``*u_lane.loop_i*``, ``*u_lane.loop_q*``)
+     - late, at most 90 ps
+     - 278.4 (268.8 to 286.2)
+     - +5.4 (mean 273.1)
+     - 175.8 (167.7 to 181.1)
+     - +6.4 (mean 169.4)
+     - A register that feeds itself gains nothing from an offset.
+   * - Hop operand and sum registers
+     - 80 registers (``*hop_operand_*``, ``chain_out_sum_*``)
+     - late, at most 90 ps
+     - 283.5 (275.9 to 287.1)
+     - +10.4 (mean 273.1)
+     - 180.1 (172.8 to 183.9)
+     - +10.7 (mean 169.4)
+     - The early residual read clocks give the hop its margin, so its registers stay on the mean.
+
+.. list-table:: Worst paths of each group
+   :header-rows: 1
+   :widths: 14 16 10 10 30 8 12
+
+   * - Group
+     - Clock pins
+     - Paths
+     - Check
+     - Worst path
+     - Slack
+     - Without the offset
+   * - Channel store
+     - ``u_mf.u_channel_store.u_macro/clk``
+     - read into the matched filter
+     - setup, SS, estimate
+     - ``u_mf.u_channel_store.u_macro/rd_out[26]`` to ``u_mf.channel_q[26]_reg/D``
+     - 520.8
+     - not offset
+   * - Channel store
+     - ``u_mf.u_channel_store.u_macro/clk``
+     - read, any endpoint
+     - setup, SS, estimate
+     - ``u_mf.u_channel_store.u_macro/rd_out[23]`` to ``u_gram.column_entry_q[7]_reg/D``
+     - 447.6
+     - not offset
+   * - Channel store
+     - ``u_mf.u_channel_store.u_macro/clk``
+     - captured inputs
+     - setup, SS, estimate
+     - ``launch_valid_q_reg/QN`` to ``u_mf.u_channel_store.u_macro/addr_in[0]``
+     - 299.9
+     - not offset
+   * - Channel store
+     - ``u_mf.u_channel_store.u_macro/clk``
+     - read into the matched filter
+     - hold, FF, estimate
+     - ``u_mf.u_channel_store.u_macro/rd_out[72]`` to ``u_mf.channel_upper_q[8]_reg/D``
+     - 178.6
+     - not offset
+   * - Channel store
+     - ``u_mf.u_channel_store.u_macro/clk``
+     - read, any endpoint
+     - hold, FF, estimate
+     - ``u_mf.u_channel_store.u_macro/rd_out[72]`` to ``u_mf.channel_upper_q[8]_reg/D``
+     - 178.6
+     - not offset
+   * - Channel store
+     - ``u_mf.u_channel_store.u_macro/clk``
+     - captured inputs
+     - hold, FF, estimate
+     - ``u_mf.group_q[3]_reg/QN`` to ``u_mf.u_channel_store.u_macro/addr_in[6]``
+     - 6.2
+     - not offset
+   * - Gram store
+     - ``u_chain.u_cancel.u_gram_store.u_macro/clk``
+     - read into the lanes and the hop
+     - setup, SS, estimate
+     - ``u_chain.u_cancel.u_gram_store.u_macro/rd_out[61]`` to ``u_chain.hop_operand_i[7]_reg/D``
+     - 260.8
+     - not offset
+   * - Gram store
+     - ``u_chain.u_cancel.u_gram_store.u_macro/clk``
+     - read, any endpoint
+     - setup, SS, estimate
+     - ``u_chain.u_cancel.u_gram_store.u_macro/rd_out[61]`` to ``u_chain.hop_operand_i[7]_reg/D``
+     - 260.8
+     - not offset
+   * - Gram store
+     - ``u_chain.u_cancel.u_gram_store.u_macro/clk``
+     - captured inputs
+     - setup, SS, estimate
+     - ``u_chain.hop1_decided[1]_reg/QN`` to ``u_chain.u_cancel.u_gram_store.u_macro/addr_in[7]``
+     - 10.0
+     - not offset
+   * - Gram store
+     - ``u_chain.u_cancel.u_gram_store.u_macro/clk``
+     - read into the lanes and the hop
+     - hold, FF, estimate
+     - ``u_chain.u_cancel.u_gram_store.u_macro/rd_out[6]`` to ``u_chain.u_cancel.g_lane[0].u_lane.fetch_row[6]_reg/D``
+     - 185.9
+     - not offset
+   * - Gram store
+     - ``u_chain.u_cancel.u_gram_store.u_macro/clk``
+     - read, any endpoint
+     - hold, FF, estimate
+     - ``u_chain.u_cancel.u_gram_store.u_macro/rd_out[6]`` to ``u_chain.u_cancel.g_lane[0].u_lane.fetch_row[6]_reg/D``
+     - 185.9
+     - not offset
+   * - Gram store
+     - ``u_chain.u_cancel.u_gram_store.u_macro/clk``
+     - captured inputs
+     - hold, FF, estimate
+     - ``u_chain.u_cancel.g_lane[1].u_lane.fetch_group[1]_reg/QN`` to ``u_chain.u_cancel.u_gram_store.u_macro/addr_in[4]``
+     - 6.0
+     - not offset
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rclk``
+     - read into the hop operand
+     - setup, SS, estimate
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rdata_out[4]`` to ``u_chain.hop_operand_i[17]_reg/D``
+     - 60.6
+     - 31.2
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rclk``
+     - read, any endpoint
+     - setup, SS, estimate
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rdata_out[4]`` to ``u_chain.hop_operand_i[17]_reg/D``
+     - 60.6
+     - 31.2
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rclk``
+     - captured inputs
+     - setup, SS, estimate
+     - ``u_chain.hop1_slot[0]_reg/QN`` to ``u_chain.u_cancel.u_residual_a.u_macro/raddr_in[3]``
+     - 53.3
+     - 75.2
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_b.u_macro/rclk``
+     - read into the hop operand
+     - setup, SS, estimate
+     - ``u_chain.u_cancel.u_residual_b.u_macro/rdata_out[0]`` to ``u_chain.hop_operand_i[17]_reg/D``
+     - 73.9
+     - 43.8
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_b.u_macro/rclk``
+     - read, any endpoint
+     - setup, SS, estimate
+     - ``u_chain.u_cancel.u_residual_b.u_macro/rdata_out[0]`` to ``u_chain.hop_operand_i[17]_reg/D``
+     - 73.9
+     - 43.8
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_b.u_macro/rclk``
+     - captured inputs
+     - setup, SS, estimate
+     - ``u_chain.hop1_slot[0]_reg/QN`` to ``u_chain.u_cancel.u_residual_b.u_macro/raddr_in[1]``
+     - 91.7
+     - 114.2
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rclk``
+     - read into the hop operand
+     - hold, FF, estimate
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rdata_out[18]`` to ``u_chain.hop_operand_q[0]_reg/D``
+     - 229.2
+     - 246.6
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rclk``
+     - read, any endpoint
+     - hold, FF, estimate
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rdata_out[13]`` to ``u_chain.u_cancel.g_lane[1].u_lane.fetch_residual[13]_reg/D``
+     - 183.1
+     - 200.5
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_a.u_macro/rclk``
+     - captured inputs
+     - hold, FF, estimate
+     - ``u_chain.u_cancel.g_lane[0].u_lane.fetch_slot[1]_reg/QN`` to ``u_chain.u_cancel.u_residual_a.u_macro/raddr_in[3]``
+     - 11.3
+     - -10.4
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_b.u_macro/rclk``
+     - read into the hop operand
+     - hold, FF, estimate
+     - ``u_chain.u_cancel.u_residual_b.u_macro/rdata_out[35]`` to ``u_chain.hop_operand_q[18]_reg/D``
+     - 234.2
+     - 251.7
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_b.u_macro/rclk``
+     - read, any endpoint
+     - hold, FF, estimate
+     - ``u_chain.u_cancel.u_residual_b.u_macro/rdata_out[21]`` to ``u_chain.u_cancel.g_lane[1].u_lane.fetch_residual[21]_reg/D``
+     - 171.6
+     - 189.0
+   * - Residual read clocks
+     - ``u_chain.u_cancel.u_residual_b.u_macro/rclk``
+     - captured inputs
+     - hold, FF, estimate
+     - ``u_chain.u_cancel.g_lane[0].u_lane.fetch_slot[1]_reg/QN`` to ``u_chain.u_cancel.u_residual_b.u_macro/raddr_in[3]``
+     - 14.6
+     - -7.2
+   * - Lane loop registers
+     - 80 registers
+     - into the registers
+     - setup, SS
+     - ``u_chain.u_cancel.g_lane[1].u_lane.product_first_reg/QN`` to ``u_chain.u_cancel.g_lane[1].u_lane.loop_q[19]_reg/D``
+     - 105.9
+     - not offset
+   * - Lane loop registers
+     - 80 registers
+     - out of the registers
+     - setup, SS
+     - ``u_chain.u_cancel.g_lane[0].u_lane.loop_i[2]_reg/QN`` to ``u_chain.u_cancel.g_lane[0].u_lane.loop_i[18]_reg/D``
+     - 175.5
+     - not offset
+   * - Lane loop registers
+     - 80 registers
+     - into the registers
+     - hold, FF
+     - ``u_chain.u_cancel.g_lane[1].u_lane.product_i[0]_reg/QN`` to ``u_chain.u_cancel.g_lane[1].u_lane.loop_q[0]_reg/D``
+     - 36.8
+     - not offset
+   * - Lane loop registers
+     - 80 registers
+     - out of the registers
+     - hold, FF
+     - ``u_chain.u_cancel.g_lane[1].u_lane.loop_i[10]_reg/QN`` to ``u_chain.u_cancel.g_lane[1].u_lane.loop_i[11]_reg/SI``
+     - 14.9
+     - not offset
+   * - Hop operand and sum registers
+     - 80 registers
+     - into the registers
+     - setup, SS
+     - ``u_chain.hop2_symbol[5]_reg/QN`` to ``u_chain.hop_operand_q[18]_reg/D``
+     - 50.3
+     - not offset
+   * - Hop operand and sum registers
+     - 80 registers
+     - out of the registers
+     - setup, SS
+     - ``u_chain.hop_operand_q[0]_reg/QN`` to ``chain_out_sum_q[20]_reg/D``
+     - 149.2
+     - not offset
+   * - Hop operand and sum registers
+     - 80 registers
+     - into the registers
+     - hold, FF
+     - ``u_chain.hop_operand_i[0]_reg/QN`` to ``chain_out_sum_i[0]_reg/D``
+     - 30.0
+     - not offset
+   * - Hop operand and sum registers
+     - 80 registers
+     - out of the registers
+     - hold, FF
+     - ``u_chain.hop_operand_i[16]_reg/QN`` to ``u_chain.hop_operand_i[15]_reg/SI``
+     - 12.7
+     - not offset
+   * - Order table and soft-bit buffer
+     - ``u_order/u_order_table.u_macro/clk``
+     - read into the slicer
+     - setup, SS, estimate
+     - ``u_order/u_order_table.u_macro/rd_out[21]`` to ``u_slicer/s3_zero$_DFF_P_/D``
+     - 401.9
+     - 376.0
+   * - Order table and soft-bit buffer
+     - ``u_order/u_order_table.u_macro/clk``
+     - read, any endpoint
+     - setup, SS, estimate
+     - ``u_order/u_order_table.u_macro/rd_out[39]`` to ``u_launch/armed_order[7]$_DFFE_PP_/D``
+     - 376.8
+     - 350.9
+   * - Order table and soft-bit buffer
+     - ``u_order/u_order_table.u_macro/clk``
+     - captured inputs
+     - setup, SS, estimate
+     - ``u_slicer/s1_slot[0]$_DFF_P_/QN`` to ``u_order/u_order_table.u_macro/addr_in[2]``
+     - 13.1
+     - 31.8
+   * - Order table and soft-bit buffer
+     - ``u_softbuf/u_soft_buffer.u_macro/clk``
+     - read into the slicer
+     - setup, SS
+     - no path
+     - 
+     - 
+   * - Order table and soft-bit buffer
+     - ``u_softbuf/u_soft_buffer.u_macro/clk``
+     - read, any endpoint
+     - setup, SS, estimate
+     - ``u_softbuf/u_soft_buffer.u_macro/rd_out[54]`` to ``u_softbuf/g_buffer[0].g_word[2].bank[54]$_DFF_P_/D``
+     - 537.0
+     - 553.5
+   * - Order table and soft-bit buffer
+     - ``u_softbuf/u_soft_buffer.u_macro/clk``
+     - captured inputs
+     - setup, SS, estimate
+     - ``u_slicer/stage_valid[13]$_SDFF_PN0_/QN`` to ``u_softbuf/u_soft_buffer.u_macro/ce_in``
+     - 112.0
+     - 100.7
+   * - Order table and soft-bit buffer
+     - ``u_order/u_order_table.u_macro/clk``
+     - read into the slicer
+     - hold, FF, estimate
+     - ``u_order/u_order_table.u_macro/rd_out[2]`` to ``u_slicer/s3_token[5]$_DFF_P_/D``
+     - 188.0
+     - 194.4
+   * - Order table and soft-bit buffer
+     - ``u_order/u_order_table.u_macro/clk``
+     - read, any endpoint
+     - hold, FF, estimate
+     - ``u_order/u_order_table.u_macro/rd_out[2]`` to ``u_slicer/s3_token[5]$_DFF_P_/D``
+     - 188.0
+     - 194.4
+   * - Order table and soft-bit buffer
+     - ``u_order/u_order_table.u_macro/clk``
+     - captured inputs
+     - hold, FF, estimate
+     - ``u_order/order[13]$_SDFFE_PN0P_/QN`` to ``u_order/u_order_table.u_macro/wd_in[45]``
+     - 1.9
+     - -8.6
+   * - Order table and soft-bit buffer
+     - ``u_softbuf/u_soft_buffer.u_macro/clk``
+     - read into the slicer
+     - hold, FF
+     - no path
+     - 
+     - 
+   * - Order table and soft-bit buffer
+     - ``u_softbuf/u_soft_buffer.u_macro/clk``
+     - read, any endpoint
+     - hold, FF, estimate
+     - ``u_softbuf/u_soft_buffer.u_macro/rd_out[52]`` to ``u_softbuf/g_buffer[0].g_word[3].bank[52]$_DFF_P_/D``
+     - 164.1
+     - 146.5
+   * - Order table and soft-bit buffer
+     - ``u_softbuf/u_soft_buffer.u_macro/clk``
+     - captured inputs
+     - hold, FF, estimate
+     - ``u_slicer/g_even[4].bank[11]$_DFF_P_/QN`` to ``u_softbuf/u_soft_buffer.u_macro/wd_in[11]``
+     - 10.7
+     - 35.3
+.. end generated by scripts/skew_schedule.tcl
