@@ -123,3 +123,25 @@ FF: -24.7 ps at ``u_node1/gram_group_q[3]_reg/D`` and -23.9 ps at
 ``u_slicer/s1_sum_q[10]/D``, both capture paths that the flat check times with scan_en free.
 The top's shift repair and ECO hold scan_en at 1 and see the nodes' data inputs through views
 that carry clk_scan arcs on the scan pins only, so neither sees these paths.
+
+Hand-off
+--------
+
+The hand-off was written at 9b07d06 with the Makefile's ``handoff`` recipe run by hand (the
+top's three views by ``flow/top/abstract.tcl``, one corner per session, then
+``scripts/handoff.sh all`` with ``RUN=rel-8``), because ``make handoff`` would have rebuilt the
+top from its tree for the functional SDC that changed after its layout. Both levels passed,
+12 files each with a checksum manifest. Each level was read back in plain OpenSTA, one session
+per mode, and every worst path came within the allowance of sign-off's figure:
+
+.. code-block:: text
+
+   handoff_check: worst func  SS setup      5.7 ps  ... sign-off 5.7      (sic_node)
+   handoff_check: worst func  FF hold       7.0 ps  ... estimate (memory), sign-off 7.0
+   handoff_check: worst func  SS setup     12.2 ps  ... estimate (memory), sign-off 12.2   (sic_top)
+   handoff_check: worst shift FF hold       4.4 ps  ... sign-off 2.9
+   handoff: PASS node, 12 files in build/handoff/node with MANIFEST.sha256
+   handoff: PASS top, 12 files in build/handoff/top with MANIFEST.sha256
+
+``scripts/skew_schedule.tcl`` then wrote the tables of ``doc/skew_schedule.rst`` from the same
+databases.

@@ -6,101 +6,87 @@ their shares of the matched filter and the Gram matrix and cancel each decision 
 residuals. The shared top (`sic_top`) orders the layers of each subband group by post-filter
 SINR, slices 64-QAM decisions with soft bits and streams them to the decoder. The RTL, the
 reference model, the testbench, the constraints and the Yosys and OpenROAD flow are all in
-this repository. The RTL is frozen at commit f301df6.
+this repository. Release 1.0 is commit 0e40fdd (tag `v1.0`), built and signed off in run
+rel-8; it is **not signed off** at the top, for the two misses listed under Status.
 
-![Top of run rel-7 with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
+![Top of run rel-8 with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
 
-The routed top of run rel-7: the four nodes in a row along the north, the strip with the ring
+The routed top of run rel-8: the four nodes in a row along the north, the strip with the ring
 node, launch, estimation, order unit and slicer along the south, the order table and the
-soft-bit buffer at its south edge. The routed node alone (run rel-6, whose layout rel-7
-repeats up to its ECO) is in `runs/sic_node_route.png`.
+soft-bit buffer at its south edge. The routed node alone is in `runs/sic_node_route.png`
+(run rel-6).
 
 ## Targets and results
 
-The node is **signed off**; the top is **not**. Run rel-7 ran `make signoff` from a clean
-clone on a new machine (`runs/signoff_rel7.rst` gives each invocation and commit). The node
-was built from synthesis through its timing ECO to GDS and views, and its sign-off reads
-SIGNOFF PASS with 26 checks passed; all seven own checks on the node pass. The top was built
-by `make signoff` to GDS on the routed node's views (the GDS written again by `make top-gds`
-after a fix to the merge), its detailed routing converged to no markers, and its sign-off reads
-SIGNOFF OPEN with 25 checks passed (routing, drc, lvs, ir, crossings, clocks and levels among
-them); open are slack (hold -27.7 ps at FF on the ring node's outputs into node0, setup
--3.6 ps at SS on three endpoints, shift hold -3.0 ps on five), electrical (10 pins up to 328.9 ps of slew against 320 ps)
-and constrained (the functional SDC does not hold clk_scan, whose arcs the node views now
-carry). Every miss stands in `signoff/pending` with its figure and cause, and runs are
-recorded in `runs/runs.rst`. Slack is at SS for setup and FF for hold. Figures that rest on
-the memories' typical-only views are estimates.
+The node is **signed off**; the top is **not signed off**. Run rel-8 ran `make signoff` from
+a clean clone (`runs/signoff_rel8.rst` gives the commit of every step). The node reads SIGNOFF
+PASS with 27 checks passed, and all seven own checks on the node pass. The top reads SIGNOFF
+OPEN with 27 checks passed and one open: mutants, 25 of 30 caught against a bar of 26, since the
+MISFRAME fix made one mutant unobservable at any port. Of the top's own checks, flat shift hold
+at FF fails (-24.7 ps); every other passes, flat clock skew and flat functional timing among
+them. Each miss stands in `signoff/pending` with its figure and cause. Slack is at SS for setup
+and FF for hold. Figures that rest on the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-7 (bench) | 8f7867b |
-| Bench runs | all pass | 18 of 18 items at the node, 21 of 21 at the top | rel-7 | 8f7867b, 43616b4 |
-| CI from a clean clone | passes, about 20 minutes | passes in 19 min 45 s | ci-9 | b9cea14 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | node 93.3% / 75%; top 86.7% / 95% | rel-7 | 8f7867b, 43616b4 |
-| Coverage, lines and branches | 90% | node 99.8% / 99.7%; top 99.0% / 98.6% | rel-7 | 8f7867b, 43616b4 |
-| Node sign-off | SIGNOFF PASS | **PASS**, 26 passed | rel-7 node | 8f7867b (node inputs of 1f09626) |
-| Node setup / hold, func and shift (estimate) | 0 / 0 | +10.0 ps SS / +6.0 ps FF | rel-7 node | 1f09626 |
-| Node clock slew | 60 ps at TT | 59.96 ps on the worst of 7,807 pins (ECO's extraction) | rel-7 node | 1f09626 |
-| Node router markers, drc, lvs | 0, 0, pass | 0, 0, pass | rel-7 node | 1f09626 |
-| Node static IR drop | 1.0% | pass (0.76% in rel-6, same grid) | rel-7 node | 1f09626 |
-| Node power, workload (estimate) | | 44.6 mW | rel-7 node | 1f09626 |
-| Node cells, utilization | limit 72,000 placed cells | 46,416, 57.6% | rel-7 node | 1f09626 |
-| Node clk_core insertion, skew; clk_fe insertion | 590, 100, 350 ps | pass at SS and FF (own clock_tree) | rel-7 node | 1f09626 |
-| Node SLVT share, hold-buffer area | 32%, under 10% | 3.53%, 6.00% | rel-7 node, own checks | 1f09626 |
-| Node scan shift, four-state reset | pass | pass, all 8 chains | rel-7 node, own checks | 1f09626 |
-| Top sign-off | SIGNOFF PASS | OPEN: 25 passed, slack, electrical and constrained open | rel-7 top | 43616b4 |
-| Top setup / hold, func | 0 / 0 | -3.6 ps SS (3 endpoints) / -27.7 ps FF (10 endpoints) | rel-7 top | 6c6493c |
-| Top hold, shift | 0 | -3.0 ps FF (5 endpoints, scan paths in the slicer) | rel-7 top | 6c6493c |
-| Top detailed routing, router violations, drc | 0, 0, 0 | 0 markers after seven iterations; 0; 0 | rel-7 top | 6c6493c |
-| Top slew (electrical) | 320 ps at SS | 328.9 ps worst, 10 pins over | rel-7 top | 6c6493c |
-| Top static IR drop | 1.9% | pass | rel-7 top | 6c6493c |
-| Top clocks (port skew, clock slew at TT) | sign-off's | pass | rel-7 top | 6c6493c |
-| Top power, workload (estimate) | | 199.9 mW with the four nodes | rel-7 top | 6c6493c |
-| Top cells, utilization | | 33,415 cells (25,288 synthesised), 65% of the core | rel-7 top | 6c6493c |
-| Top after the tree, placement parasitics | 0 / 0 | setup +0.1 ps SS, hold -0.1 ps FF; clk_core spread 140.2 ps SS | rel-7 top | 6c6493c |
-| Top global route, after repair (estimate) | 0 overflow, near 0 | 0 overflow; setup -12.3 ps SS, hold +7.7 ps FF | rel-7 top | 6c6493c |
-| Flat timing across the hierarchy, func / shift | 0 / 0 | func setup -112.6 ps, hold -55.1 ps; shift hold -126.8 ps (fails) | rel-7, own flat_timing | 6c6493c |
-| Top clk_core insertion, skew (flat) | 590 ps, 100 ps | 492.1 ps; skew 198.0 ps SS, 149.1 ps FF (fails) | rel-7, own clock_tree | 6c6493c |
-| Top SLVT share, hold-buffer area | 32%, under 10% | 3.38% of 33,415 cells, 6.23% | rel-7, own checks | 6c6493c |
-| Top four-state reset, scan shift, placement, floorplan | pass | reset, scan shift (all 8 chains), floorplan pass; placement fails in func (33 items) | rel-7, own checks | 6c6493c |
+| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-8 (bench) | 0e40fdd |
+| Bench runs | all pass | 18 of 18 items at the node, 21 of 21 at the top | rel-8 | 0e40fdd |
+| Mutants caught, all modules / control | 85% / 70% | node 93.3% / 90%; top 83.3% (25 of 30) / 100%, **open** | rel-8 | 0e40fdd |
+| Coverage, lines and branches | 90% | node 100% / 100%; top 99.0% / 98.6% | rel-8 | 0e40fdd |
+| Node sign-off | SIGNOFF PASS | **PASS**, 27 passed | rel-8 node | 0e40fdd |
+| Node setup / hold, func and shift | 0 / 0 | +5.7 ps SS / +7.0 ps FF | rel-8 node | d7135e1 |
+| Node clock slew at TT | 60 ps | 48.8 ps | rel-8 node | d7135e1 |
+| Node outline | at most 18,000 um2 | 17,934.6 um2 (133.92 um square) | rel-8 node | d7135e1 |
+| Node cells, utilization | at most 72,000 logic cells | 46,757 placed (35,938 logic), 57.8% | rel-8 node | d7135e1 |
+| Node router violations, drc, lvs | 0, 0, pass | 0, 0, pass | rel-8 node | d7135e1 |
+| Node static IR drop | 1.0% | 0.755% | rel-8 node | d7135e1 |
+| Node power, workload (estimate) | | 44.6 mW | rel-8 node | d7135e1 |
+| Node clk_core insertion, skew; clk_fe insertion | 590, 100, 350 ps | pass at SS and FF (own clock_tree) | rel-8 node | d7135e1 |
+| Node SLVT share, hold-buffer area | 32%, under 10% | 3.17%, 6.28% | rel-8 node, own checks | d7135e1 |
+| Node scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-8 node, own checks | d7135e1 |
+| Top sign-off | SIGNOFF PASS | **OPEN**: 27 passed, mutants open | rel-8 top | 0e40fdd |
+| Top setup / hold, func | 0 / 0 | +12.2 ps SS / +6.2 ps FF | rel-8 top | 0e40fdd |
+| Top setup / hold, shift | 0 / 0 | +727.5 ps SS / +2.9 ps FF | rel-8 top | 0e40fdd |
+| Top slew (electrical), clock slew at TT | 320 ps at SS, 60 ps | pass, 59.3 ps | rel-8 top | 0e40fdd |
+| Top outline | at most 123,000 um2 | 122,614.7 um2 | rel-8 top | 0e40fdd |
+| Top router violations, drc, lvs | 0, 0, pass | 0, 0, pass | rel-8 top | 0e40fdd |
+| Top static IR drop; both levels together | 1.9%; 3% per rail | 1.17%; 1.93% | rel-8 | 0e40fdd |
+| Top power, workload (estimate) | | 200.5 mW with the four nodes | rel-8 top | 0e40fdd |
+| Top cells, utilization | | 33,353 placed (25,288 synthesised), 64.8% | rel-8 top | 0e40fdd |
+| Flat clk_core skew, not offset, SS / FF | 100 ps | 83.7 ps / 74.5 ps | rel-8, own clock_tree | 0e40fdd |
+| Flat clk_core insertion from the block pin | 590 ps | 475.3 ps SS, 336.3 ps FF | rel-8, own clock_tree | 0e40fdd |
+| Flat clk_fe insertion | 350 ps | 209.5 ps SS | rel-8, own clock_tree | 0e40fdd |
+| Flat timing, func setup / hold | 0 / 0 | +5.7 ps SS / +1.1 ps FF | rel-8, own flat_timing | 0e40fdd |
+| Flat timing, shift setup / hold | 0 / 0 | +490.7 ps SS / **-24.7 ps FF** | rel-8, own flat_timing | 0e40fdd |
+| Top SLVT share, hold-buffer area | 32%, under 10% | 5.11%, 5.73% | rel-8, own checks | 0e40fdd |
+| Top scan shift, four-state reset, placement, floorplan | pass | pass | rel-8, own checks | 0e40fdd |
+| CI from a clean clone | passes, about 20 minutes | passes in 20 min 15 s | ci-11 | 6112c57 |
 
 ## Status
 
-Closed: the specification, the reference model, the whole RTL at full size with MACS = 4
-(frozen at f301df6), the twelve-run testbench with coverage and mutants above their bars at
-both levels and in CI, both levels placed with scan chains and routed to GDS by `make
-signoff`, the node signed off (SIGNOFF PASS), and the own checks (scan shift, four-state reset,
-clock tree, flat timing, SLVT share, hold-buffer area, floorplan, placement), each seen to fail
-on a bad input. `make handoff` wrote the hand-off of both levels from rel-7 (GDS, LEF,
-Liberty and SPEF for three corners, netlist and both SDCs, with a checksum manifest).
+Closed: the specification, the reference model, the RTL at full size with MACS = 4, the
+testbench with coverage and mutants at the node, both levels built to GDS by `make signoff`,
+the node signed off, the flat clock tree across the hierarchy (skew and insertion at SS and
+FF), flat functional timing, and the top's slack, slew, constraints, routing, drc, lvs and IR
+drop in sign-off. `make handoff` wrote the hand-off of both levels from rel-8 (GDS, abstract LEF, Liberty and SPEF at
+SS, TT and FF, netlist, both SDCs resolved for plain OpenSTA, the skew schedule and a checksum
+manifest), and read each level back in plain OpenSTA within 1.5 ps of sign-off's worst paths
+(`runs/signoff_rel8.rst`, `doc/integration.rst`, `doc/skew_schedule.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Top slack: hold -27.7 ps at FF from `u_ring_node/data_out_q` into node0's `ring_in_data`
-  and nine more endpoints on the ring node's outputs into node0 (the ring node's clk_ring
-  registers are clocked about 150 ps before the nodes' clk_ring pins at FF); setup -3.6 ps at
-  SS from `soft_tready` into the soft-bit buffer's skid register; hold -3.0 ps at FF in shift
-  on five scan paths in the slicer. After detailed routing the
-  top can only swap threshold voltages; it has no ECO stage that adds delay cells on routed
-  wires, as the node has.
-- Top electrical: 10 pins over the 320 ps slew limit at SS (worst 328.9 ps), with no slew
-  repair on the routed wires.
-- Top constrained: in the functional mode clk_scan has no input delay and the nodes' clk_scan
-  pins no clock, since the node views now carry the scan pins' clk_scan arcs. Holding clk_scan
-  at 0 in the functional SDC cures it on rel-7's layout (`--only constrained`,
-  `runs/signoff_rel7.rst`); the layout was built before that change.
-- Own checks on the top: flat timing fails (func setup -112.6 ps at the soft-bit buffer's
-  skid register from `soft_tready`, func hold -55.1 ps and shift hold -126.8 ps at node1's
-  registers on the launch and Gram inputs from the top), and flat clk_core skew is 198.0 ps
-  against 100 ps: the nodes' registers arrive about 130 ps after the top's at SS in flat
-  timing, while the tree balanced the top against the node views' insertion to 12.9 ps. The
-  node's SS view gives clk_core a clock-tree path of 144.8 to 207.7 ps, where the node's own
-  clock_tree check measures 243.0 to 300.8 ps from the block pin: the view's path lies 30 to
-  55 ps under the timer's latency, the tree stage balances against the mean of its least and
-  greatest value, and the view assumes an ideal edge at the pin (`runs/signoff_rel7.rst`). The node views
-  carry clk_scan arcs on the scan pins only, so the nodes' data inputs are not timed in shift
-  at the top. `check_place` fails in func on the nodes' `scan_in` and `clk_scan` pins for the
-  same merged arcs.
+- Top mutants: 25 of 30 against 26. Survivor 1 (node2's front-end port reset synchroniser
+  stuck) was caught before the MISFRAME fix and is no longer observable at any port; survivors
+  6, 13, 14 and 30 are not reachable from the top's ports (`runs/bench_and_mutants.rst`).
+- Flat shift hold at FF: -24.7 ps into node1's launch and Gram input registers and -23.9 ps in
+  the slicer. Both are capture paths on clk_scan, which the flat check times with scan_en free.
+  The top's shift repair and ECO hold scan_en at 1, and the node views carry clk_scan arcs on
+  the scan pins only, so neither sees them (`runs/clock_hierarchy.rst`).
+
+Found and left as it is: with every estimate 22 dB below full scale, the model, and the RTL bit
+for bit, decide 14.6% of symbols wrongly, against 0.5% without rounding the cancellation terms to
+the residual's LSB; at 18 dB below none are lost (design review U3, case `weak`). The design is
+unchanged.
 
 `signoff` is the machine's sign-off command, and this project needs it: only its SIGNOFF
 PASS counts as signed off.
@@ -124,7 +110,7 @@ your own, kept out of git). A stage is rebuilt when the content of its inputs ch
 
     make node-gds node-views THREADS=4                          # node to GDS and routed views
     make node-eco THREADS=4                                     # hold and slew ECO on the routed node
-    make top-gds THREADS=4 NODE_VIEWS=build/sic_node/views      # top on the routed node's views
+    make top-gds THREADS=4 NODE_VIEWS=build/sic_node/views      # top to its ECO and GDS on the routed node's views
     make signoff                   # both levels from scratch, signoff and the own checks
     make handoff                   # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 
@@ -137,8 +123,10 @@ floorplan targets. The reference cases in `tests/cases/` are regenerated by
 
 ## RTL freeze
 
-The RTL of both levels is frozen at commit f301df6. A later RTL change needs a reason from a
-report, the design review or a failing test, named in its commit message.
+The RTL of both levels was frozen at commit f301df6. Since then it changed twice, each time
+for the reason named in the commit: 4c39568 (node_ingest.sv, a bench case from the interface
+specification failed: MISFRAME after a front-end reset) and b9fdb62 (top_launch.sv,
+slot-occupancy assertions outside synthesis for design review S2; the netlist is unchanged).
 
 ## Layout of the repository
 
@@ -152,5 +140,5 @@ report, the design review or a failing test, named in its commit message.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the layout pictures |
 | `scripts/` | own checks, CI and hand-off drivers |
 | `signoff/` | the sign-off configurations, the specification's limits and the pending list |
-| `doc/` | the plan, the interface specification and the design review |
+| `doc/` | the plan, the interface specification, the design review, the integration notes and the skew schedule |
 | `runs/` | the run table and a record of each run that decided something |
