@@ -474,6 +474,18 @@ are propagated, and routed runs use extracted parasitics.
      - 4,991.4
      - `signoff_rel8.rst`_
 
+   * - ci-11, ci-12
+     - both, CI
+     - clean clones of 6112c57 and 9b07d06 (the hand-off tests), empty HOME, 20 min 15 s and
+       20 min 20 s; every step passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_and_mutants.rst`_
+
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst

@@ -60,7 +60,7 @@ and FF for hold. Figures that rest on the memories' typical-only views are estim
 | Flat timing, shift setup / hold | 0 / 0 | +490.7 ps SS / **-24.7 ps FF** | rel-8, own flat_timing | 0e40fdd |
 | Top SLVT share, hold-buffer area | 32%, under 10% | 5.11%, 5.73% | rel-8, own checks | 0e40fdd |
 | Top scan shift, four-state reset, placement, floorplan | pass | pass | rel-8, own checks | 0e40fdd |
-| CI from a clean clone | passes, about 20 minutes | passes in 20 min 15 s | ci-11 | 6112c57 |
+| CI from a clean clone | passes, about 20 minutes | passes in 20 min 20 s | ci-12 | 9b07d06 |
 
 ## Status
 
