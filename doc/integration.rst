@@ -8,12 +8,13 @@ logic with its two memories in a strip along the south. The baseband chip carrie
 these blocks, one per carrier. The ports and protocols are specified in the Sandhill-SIC
 interface specification, and the behaviour behind them in the Sandhill-SIC plan.
 
-Every measured figure here comes from run rel-7, the third full sign-off pass. The node
-was built from commit 1f09626 and the top from commit 6c6493c. The top's second sign-off
-run and the hand-off were made at commit 43616b4. Each table names the run and the report
-that a figure comes from. The node is signed off. The top is not, and its open items are
-listed under Status of the top. Figures that rest on the memories' typical-only views are
-marked as estimates.
+Every measured figure here comes from run rel-8, the fourth full sign-off pass. The node
+was built at commit d7135e1 and signed off at commit e15bba9, both with the node's inputs
+as at 0e40fdd. The top's layout was built at commit e15bba9 (its clock tree stage as at
+0e40fdd) and signed off at commit 0e40fdd, and the hand-off was written at commit 9b07d06.
+Each table names the run and the report that a figure comes from. The node is signed off.
+The top is not, and its open item is given under Status of the top. Figures that rest on
+the memories' typical-only views are marked as estimates.
 
 Outline and pins
 ----------------
@@ -24,7 +25,7 @@ orientation N at y = 60.24 um and at x = 11.904, 157.776, 303.552 and 449.376 um
 nodes and a strip of 60.24 um along the south edge for the top's logic, the order table
 and the soft-bit buffer.
 
-.. list-table:: Pins of ``sic_top``, run rel-7 (6c6493c), from the top's LEF in the hand-off
+.. list-table:: Pins of ``sic_top``, run rel-8 (hand-off at 9b07d06), from the top's LEF in the hand-off
    :header-rows: 1
    :widths: 22 42 14 22
 
@@ -81,7 +82,7 @@ The west pins lie within 1.5 um of each other near the top of the strip, and the
 Metal layers and supply
 -----------------------
 
-The block routes its signals on M2 to M7. In rel-7 the top uses 166 um of M7 and the nodes
+The block routes its signals on M2 to M7. In rel-8 the top uses 222 um of M7 and the nodes
 stop at M6. Its own supply grid has M1 and M2 rails, an M5 and M6 mesh at
 5.4 um, M7 straps at 10.8 um in the strip and at 5.4 um over the nodes (where they join
 the nodes' M6 supply pins), an M8 mesh at 10.8 um and an M9 mesh at 21.6 um. The LEF
@@ -128,7 +129,7 @@ Each level passes its clock roots through its own test clock mux, which selects
 pin to the four node pins. The specification caps ``clk_core`` insertion at 590 ps from
 the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
 
-.. list-table:: Insertion from the block pin, run rel-7 (6c6493c), own clock_tree check on the flat block, latest arrival with the derates
+.. list-table:: Insertion from the block pin, run rel-8 (top 0e40fdd), own clock_tree check on the flat block, latest arrival with the derates
    :header-rows: 1
    :widths: 22 10 14 22 14 18
 
@@ -140,40 +141,41 @@ the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
      - Limit (ps)
    * - ``clk_core``
      - SS
-     - 282.8
-     - 439.2
-     - 492.1
+     - 385.6
+     - 434.0
+     - 475.3
      - 590
    * - ``clk_core``
      - FF
-     - 185.0
-     - 295.6
-     - 335.5
+     - 261.1
+     - 303.1
+     - 336.3
      - 590
    * - ``clk_fe0`` to ``clk_fe3``
      - SS
-     - 197.5
-     - 202.7 to 203.1
-     - 208.4
+     - 195.8
+     - 201.3 to 202.8
+     - 209.5
      - 350
    * - ``clk_fe0`` to ``clk_fe3``
      - FF
-     - 121.5
-     - 125.1 to 125.3
-     - 131.6
+     - 119.7
+     - 124.1 to 124.8
+     - 130.7
      - 350
 
-The latest ``clk_core`` sink is the Gram store's clock pin in ``u_node0``, which leaves
-97.9 ps of the cap at SS. The same check finds the ``clk_core`` skew among sinks that are
-not deliberately offset at 198.0 ps at SS and 149.1 ps at FF, against 100 ps. The top's
-own registers arrive at a mean of 330.8 ps at SS (221.9 ps at FF) and the nodes' at 457.4
-to 464.2 ps (300.9 to 319.6 ps at FF). This miss is open at the top.
+The latest ``clk_core`` sink is the channel store's clock pin in ``u_node0``, which leaves
+114.7 ps of the cap at SS. The same check finds the ``clk_core`` skew among sinks that are
+not deliberately offset at 83.7 ps at SS and 74.5 ps at FF, within the 100 ps limit. The
+top's own registers arrive at a mean of 437.6 ps at SS (286.7 ps at FF) and the nodes' at
+416.1 to 450.0 ps (290.7 to 321.7 ps at FF).
 
 The top's Liberty view does not give these figures. At SS it gives ``clk_core`` a
-clock-tree path of 144.1 to 153.7 ps as its minimum and 88.3 to 101.3 ps as its maximum,
-63.7 to 113.1 ps over both at TT and 49.3 to 93.2 ps at FF. The minimum lies above the
-maximum and both lie far below the measured insertion. Do not balance your tree against
-the view. Use the table above, or time the block from its netlist and SPEF.
+clock-tree path of 153.7 to 164.6 ps as its minimum and 189.9 to 206.4 ps as its maximum,
+and 130.9 to 292.3 ps over both at TT. At FF the minimum (237.3 to 244.0 ps) lies above
+the maximum (151.3 to 165.4 ps). All of them lie far below the measured insertion. Do not
+balance your tree against the view. Use the table above, or time the block from its
+netlist and SPEF.
 
 Port budgets
 ------------
@@ -184,7 +186,7 @@ from the edge at the clock pin. The SDC refers it to the register nearest the me
 arrival. On every budgeted port the minimum delay outside is 0, so an input may change
 at that edge but not before it, and an output holds its value until that edge.
 
-.. list-table:: Mean arrival at the top's registers, the reference of the budgets, run rel-7 top sign-off (43616b4 on 6c6493c), clocks check
+.. list-table:: Mean arrival at the top's registers, the reference of the budgets, run rel-8 top sign-off (0e40fdd), clocks check
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -195,21 +197,21 @@ at that edge but not before it, and an output holds its value until that edge.
      - FF (ps)
    * - ``clk_core``
      - func
-     - 306.7
-     - 240.3
-     - 206.1
+     - 407.6
+     - 315.7
+     - 267.7
    * - ``clk_ring``
      - func
-     - 128.9
-     - 99.4
-     - 84.2
+     - 126.8
+     - 97.5
+     - 82.3
    * - ``clk_scan``
      - shift
-     - 399.6
-     - 316.5
-     - 273.7
+     - 628.1
+     - 487.9
+     - 414.5
 
-.. list-table:: Port budgets in the top's constraints
+.. list-table:: Port budgets in the top's constraints as signed off in run rel-8 (0e40fdd)
    :header-rows: 1
    :widths: 16 40 10 12 22
 
@@ -279,11 +281,11 @@ one core period (888.9 ps), and no hold applies. ``scan_mode`` is static and mus
 in functional operation. ``scan_en`` must be low in functional operation and high in
 shift.
 
-In rel-7 one port path misses its budget: ``soft_tready`` into the soft-bit buffer's skid
-register fails setup by 3.6 ps at SS (three endpoints). A flat analysis of the whole block
-takes the mean over the nodes' registers as well, which moves the reference about 108 ps
-later at SS, and then reads -112.6 ps on the same path. Refer the budgets to the top's own
-registers, as the sign-off does.
+In rel-8 every port path meets its budget. The tightest is ``soft_tready`` into the
+soft-bit buffer's output register, with a setup slack of 12.9 ps at SS. A flat analysis of
+the whole block takes the mean over the nodes' registers as well, which lies 3.6 ps before
+the top's own mean at SS and 16.3 ps after it at FF, so it moves the reference by about that much.
+Refer the budgets to the top's own registers, as the sign-off does.
 
 Resets
 ------
@@ -363,7 +365,7 @@ wherever a chain passes from one clock tree to another and at the end of every s
 The scan flops have inverting outputs, so a chain with an odd number of flops returns the
 complement of what you shift in.
 
-.. list-table:: Chains, run rel-7 (6c6493c), own scan_shift check on the routed netlists
+.. list-table:: Chains, run rel-8 (top 0e40fdd), own scan_shift check on the routed netlists
    :header-rows: 1
    :widths: 14 24 26 36
 
@@ -376,15 +378,15 @@ complement of what you shift in.
      - 18
      - true
    * - 1
-     - 4,595
-     - 6
-     - inverted
-   * - 2
      - 4,599
      - 6
      - inverted
-   * - 3
+   * - 2
      - 4,595
+     - 6
+     - inverted
+   * - 3
+     - 4,599
      - 6
      - inverted
    * - 4
@@ -418,9 +420,10 @@ To shift:
 5. A bit appears on ``scan_out[j]`` after as many cycles as chain j has flops, so a full
    load takes 4,599 cycles (46 us at 100 MHz).
 
-The rel-7 shift simulation passed 4,663 cycles at 10 ns through all eight chains. The
+The rel-8 shift simulation passed 4,663 cycles at 10 ns through all eight chains. The
 top's constraints time shift only, with ``scan_en`` held high, so a capture cycle is not
-timed at the top. Shift hold is also open at the top (see Status of the top).
+timed at the top. Its shift hold passes there, but the flat check, which frees
+``scan_en``, finds capture paths on ``clk_scan`` that miss hold (see Status of the top).
 
 Static IR drop
 --------------
@@ -431,7 +434,7 @@ pins, so the two levels' drops add. The percentages are of the 0.7 V supply that
 analysis uses. They rest on the memories' power, which has typical-only views, and are
 estimates.
 
-.. list-table:: Static IR drop, run rel-7, sign-off ir check (node 1f09626, top 6c6493c)
+.. list-table:: Static IR drop, run rel-8, sign-off ir check (node d7135e1, top 0e40fdd)
    :header-rows: 1
    :widths: 16 22 22 16 12 12
 
@@ -449,7 +452,7 @@ estimates.
      - 3%
    * - ``VSS``
      - 0.70% (4.91 mV)
-     - 1.16% (8.09 mV)
+     - 1.16% (8.10 mV)
      - 1.86%
      - 2.9%
      - 3%
@@ -469,7 +472,7 @@ parasitics. It adds the specification's analysis figures for the memories (3.5 m
 activity comes from a run without cell delays, so glitch power is left out. All figures
 are estimates.
 
-.. list-table:: Workload power at TT, run rel-7, sign-off power check
+.. list-table:: Workload power at TT, run rel-8, sign-off power check (node d7135e1, top 0e40fdd)
    :header-rows: 1
    :widths: 22 14 44 20
 
@@ -480,15 +483,15 @@ are estimates.
    * - Each node
      - 44.6 mW
      - 34.6 mW from the Liberty models, 10.0 mW added for its four memories
-     - node, 1f09626
+     - node, d7135e1
    * - Top's own logic
-     - 21.7 mW
-     - 17.7 mW from the Liberty models, 4.0 mW added for its two memories
-     - top, 6c6493c
+     - 22.2 mW
+     - 18.2 mW from the Liberty models, 4.0 mW added for its two memories
+     - top, 0e40fdd
    * - Block
-     - 199.9 mW
+     - 200.5 mW
      - four nodes and the top's own logic
-     - top, 6c6493c
+     - top, 0e40fdd
 
 Two blocks on the chip draw about 400 mW at this workload.
 
@@ -503,25 +506,28 @@ reads at the top. It also covers the node's timing views, which are written from
 node's layout with these models. Memory power, the workload power and the IR drop are
 estimates for the same reason.
 
-At SS the node's Liberty view gives ``clk_core`` a clock-tree path 30 to 55 ps shorter
-than the latency that the timer measures in the node's own layout. The top's view has the fault
-described under Clocks. Both views assume an ideal edge at the clock pin.
+At SS the node's Liberty view gives ``clk_core`` a clock-tree path of 190.2 to 256.2 ps,
+which is the registers' arrival without derates. The node's own clock_tree check measures
+242.6 to 298.5 ps from the pin with the derates. The node's view drives its clock pins with
+the slew that the top's trunk delivers there, while the top's view assumes an ideal edge at
+its clock pins and has the faults described under Clocks.
 
 Hand-off views
 --------------
 
-``make handoff`` writes one folder per level. The rel-7 hand-off was made at commit
-43616b4, and each folder holds a ``MANIFEST.sha256`` that names the source of every file
-and that ``sha256sum -c`` checks.
+``make handoff`` writes one folder per level. The rel-8 hand-off was written at commit
+9b07d06, and each folder holds a ``MANIFEST.sha256`` whose header names the commit, the run
+and the level's sign-off verdict, then the source of every file, and that ``sha256sum -c``
+checks.
 
-.. list-table:: Contents of each level's hand-off folder
+.. list-table:: Contents of each level's hand-off folder, run rel-8 (9b07d06)
    :header-rows: 1
    :widths: 36 64
 
    * - File
      - Content
    * - ``sic_top.gds``, ``sic_node.gds``
-     - layout (the node's from its timing ECO)
+     - layout from the timing ECO, with the memories as empty cells
    * - ``sic_top.lef``, ``sic_node.lef``
      - abstract
    * - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
@@ -531,22 +537,27 @@ and that ``sha256sum -c`` checks.
    * - ``<level>.v``
      - routed netlist, with the nodes as ``sic_node`` instances at the top
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - the level's constraints for both modes, copied unchanged
+     - the level's constraints for both modes, resolved on the routed layout
+   * - ``<level>_skew_schedule.rst``
+     - the clock offset groups as built, with their arrivals and slack
 
 The three SPEF files of a level are the same extraction, because the kit has one set of
-RC rules. The SDC files are the repository's own constraints and have three
-requirements:
+RC rules. The SDC files are the repository's own constraints as OpenSTA's ``write_sdc``
+resolved them on the routed layout, so they need no other file. Times are in ps and
+capacitances in fF, as in the ASAP7 Liberty. They propagate every clock, carry the derates
+(5% on every path and 10% on the memories) and refer each port budget to the register
+nearest the mean arrival. One register serves every corner, up to 1.5 ps from the
+sign-off's choice at the top (2.1 ps in shift) and up to 0.6 ps at the node (1.1 ps in
+shift).
 
-* They ``source /opt/signoff/sdc.tcl``, which defines ``at_mean_arrival``. That file
-  comes with the sign-off installation and is not part of the hand-off, so you need it at
-  that path.
-* Set ``clock_tree_built`` to 1 before you read them. The constraints then propagate the
-  clocks and refer each port budget to the register nearest the mean arrival. Without it
-  the clocks stay ideal and the budgets count from the clock pin.
-* The rel-7 functional SDC of the top predates the line that holds ``clk_scan`` at 0
-  (commit 8aba58c). With it, ``check_setup`` reports ``clk_scan`` without an input delay
-  and the nodes' ``clk_scan`` pins without a clock. Add
-  ``set_case_analysis 0 [get_ports clk_scan]`` or take the current constraints.
+The top's functional SDC clocks ``clk_scan``, so the nodes' ``clk_scan`` pins are
+constrained in that mode as well. The paths between ``clk_scan`` and the functional clocks
+(the chain ends into the nodes' scan pins) are bounded by one core period, because no edge
+of ``clk_scan`` captures with ``scan_mode`` low.
+
+The sign-off and the read-back below both read the kit's clock gates without the
+``(ENA) + (!ENA * SE)`` condition on CLK to GCLK. With it, the timer stops the clock at every
+gate in shift mode.
 
 A plain OpenSTA session needs no LEF. For the top at SS:
 
@@ -565,31 +576,33 @@ A plain OpenSTA session needs no LEF. For the top at SS:
    read_verilog sic_top.v
    link_design sic_top
    read_spef sic_top_SS.spef
-   set clock_tree_built 1
    read_sdc sic_top.func.sdc
    report_checks
 
 For the node alone, read fakeram_256x128.lib and fakeregfile_64x64.lib instead of the
 top's memory and node views, then ``sic_node.v``, ``sic_node_SS.spef`` and
-``sic_node.func.sdc``. Such a session on the rel-7 hand-off gives the top a setup slack of
--2.3 ps at SS in func, where the sign-off reads -3.6 ps, and a hold slack of -27.7 ps at
-FF (TNS -72.2 ps), as the sign-off does. In shift it gives +1.1 ps of hold at FF, where
-the sign-off reads -3.0 ps. The node gives +6.0 ps of hold at FF, as its sign-off does.
+``sic_node.func.sdc``. Such a session on the rel-8 hand-off gives the top a setup slack of
++12.2 ps at SS in func (an estimate, because the path ends at the order table) and a hold
+slack of +6.2 ps at FF, as the sign-off does. In shift it gives +4.4 ps of hold at FF, where
+the sign-off reads +2.9 ps. The node gives +5.7 ps of setup at SS and +7.0 ps of hold at FF
+(an estimate), as its sign-off does.
 
 Status of the top
 -----------------
 
-The top's sign-off in rel-7 reads SIGNOFF OPEN, with 25 checks passed. Three checks are
-open, each with its figure in the project's pending list:
+The top's sign-off in rel-8 reads SIGNOFF OPEN, with 27 checks passed. The timing,
+electrical and constraint checks pass, with a setup slack of +12.2 ps at SS and a hold slack
+of +6.2 ps at FF in func, and a shift hold slack of +2.9 ps at FF. One check is open:
 
-* slack, with hold -27.7 ps at FF from the top's ring node into ``u_node0/ring_in_data``
-  (10 endpoints, the ring node's registers clocked about 150 ps before the nodes'
-  ``clk_ring`` pins), setup -3.6 ps at SS from ``soft_tready`` (see Port budgets) and
-  shift hold -3.0 ps at FF on five scan paths in the slicer
-* electrical, with 10 pins over the 320 ps slew limit at SS, worst 328.9 ps
-* constrained, because the functional constraints leave ``clk_scan`` unheld (see
-  Hand-off views)
+* mutants, with 25 of 30 caught (83.3%, at least 85% required, control 100%). The five
+  survivors lie in the nodes' logic as the top's bench drives it (``u_node2`` and
+  ``u_node3``).
 
-The project's own checks on the top also fail on flat timing across the levels (func
-setup -112.6 ps at SS, func hold -55.1 ps and shift hold -126.8 ps at FF, both at
-``u_node1``'s launch inputs) and on the ``clk_core`` skew given under Clocks.
+The project's own checks on the top pass, including the ``clk_core`` skew given under
+Clocks, except flat timing across the levels. Flat func setup (+5.7 ps at SS, inside the
+nodes) and hold (+1.1 ps at FF) pass. Flat shift hold fails at FF, with -24.7 ps at
+``u_node1/gram_group_q[3]_reg/D`` and -23.9 ps at ``u_slicer/s1_sum_q[10]/D`` (TNS
+-960.3 ps). Both are capture paths on ``clk_scan`` that the flat check times with
+``scan_en`` free. The top's shift repair and ECO hold ``scan_en`` high and see the nodes'
+data pins through views that carry ``clk_scan`` arcs on the scan pins only, so neither sees
+these paths.
