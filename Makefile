@@ -132,8 +132,9 @@ $(NODE_BUILD)/$(NODE_FINAL).gds: $(NODE_BUILD)/gds.hash
 
 # Hand-off views of the routed node, one corner per session, in a folder of their own
 # The top reads them with NODE_VIEWS=$(NODE_BUILD)/views; node-abstract keeps the placed views.
-# A second session per corner writes the shift-mode view, whose clk_scan arcs on the scan pins
-# join the functional view, so that the top times its chains through the nodes in shift.
+# A second session per corner writes the shift-mode view, whose clk_scan arcs on every port but
+# the clocks join the functional view, so that the top times its chains and capture paths
+# through the nodes in shift.
 NODE_FINAL_VIEWS := $(NODE_BUILD)/views
 $(NODE_FINAL_VIEWS)/sic_node_%.lib: $(NODE_BUILD)/views.hash
 	@mkdir -p $(NODE_BUILD)/logs $(NODE_FINAL_VIEWS)
@@ -142,7 +143,7 @@ $(NODE_FINAL_VIEWS)/sic_node_%.lib: $(NODE_BUILD)/views.hash
 	CORNER=$* VIEW_SOURCE=$(NODE_FINAL) VIEW_DIR=$(NODE_FINAL_VIEWS) openroad -no_init -exit $(NODE_FLOW)/abstract.tcl 2>&1 \
 	  | tee $(NODE_BUILD)/logs/7_views_$*.log | grep '^abstract:'
 	$(PYTHON_EXE) $(NODE_FLOW)/merge_views.py --func $@ --shift $(NODE_FINAL_VIEWS)/sic_node_$*_shift.lib \
-	  --pins 'scan_in[*]' 'scan_out[*]'
+	  --pins '*' --skip 'clk_*' scan_mode VDD VSS
 
 $(NODE_FINAL_VIEWS)/sic_node.lef: $(NODE_FINAL_VIEWS)/sic_node_SS.lib
 	@test -f $@
@@ -255,6 +256,7 @@ $(TOP_BUILD)/final.hash: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_F
 	$(stamp)
 
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/shift_hold.tcl flow/eco_procs.tcl \
+  $(TOP_FLOW)/flat_hold.tcl scripts/flat_timing.tcl $(NODE_BUILD)/$(NODE_FINAL).v $(NODE_BUILD)/$(NODE_FINAL).spef \
   $(TOP_BACKEND) constraints/sic_top.shift.sdc force
 	$(stamp)
 
@@ -287,16 +289,26 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.hash
 	  | tee $(TOP_BUILD)/logs/6_final.log | grep -E '^finish:'
 	@cat $(TOP_BUILD)/reports/final_timing.txt
 
-# Timing ECO on the routed wires: the shift-mode misses are listed first, since the ECO times
-# the functional mode, and listed again after it
+# Timing ECO on the routed wires: the shift-mode misses on the views and the hold misses of the
+# flat design (each node's netlist and parasitics under its instance) in both modes are listed
+# first, since the ECO times the functional mode on the views, and listed again after it
+FLAT_HOLD = MODE=$(2) LIST=$(TOP_BUILD)/reports/flat_hold_$(1)_$(2).txt \
+	  NODE_NETLIST=$(NODE_BUILD)/$(NODE_FINAL).v NODE_SPEF=$(NODE_BUILD)/$(NODE_FINAL).spef \
+	  TOP_NETLIST=$(TOP_BUILD)/$(1).v TOP_SPEF=$(TOP_BUILD)/$(1).spef \
+	  sta -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/flat_hold.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/$(1)_flat_hold_$(2).log | grep -E '^flat_hold: (func|shift|FAIL)'
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.hash
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) SOURCE=6_final openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/shift_hold.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_shift_hold.log | grep '^shift_hold:'
+	$(call FLAT_HOLD,6_final,func)
+	$(call FLAT_HOLD,6_final,shift)
 	$(TOP_ENV) ROUTE_THREADS=8 openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/eco.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_eco.log | grep -E '^eco:'
 	$(TOP_ENV) SOURCE=6_eco openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/shift_hold.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_eco_shift_hold.log | grep '^shift_hold:'
+	$(call FLAT_HOLD,6_eco,func)
+	$(call FLAT_HOLD,6_eco,shift)
 	@cat $(TOP_BUILD)/reports/eco_timing.txt
 
 $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.v: $(TOP_BUILD)/6_eco.odb

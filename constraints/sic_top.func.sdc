@@ -17,14 +17,36 @@ set_clock_uncertainty -setup 60 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # Scan clock
-# The node views time the nodes' scan pins against their clk_scan pins as well (arcs from the
-# shift-mode view), so clk_scan is clocked here too, which keeps those pins clocked. With
-# scan_mode low no register runs on clk_scan, so the paths between it and the functional clocks
-# (the lockup latches at the chain ends into the nodes' scan_in) are never captured.
+# The node views carry clk_scan arcs on every port (from the shift-mode view), so that the shift
+# mode times capture paths across the nodes, and clk_scan is clocked here too, which keeps the
+# nodes' scan pins clocked. With scan_mode low no register runs on clk_scan, so the paths between
+# it and the functional clocks (the lockup latches at the chain ends into the nodes' scan_in) are
+# never captured.
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_clock_uncertainty -setup 60 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 set functional_clocks [get_clocks {clk_core clk_ring clk_fe*}]
+
+# Split the nodes' ports into scan pins and the rest
+set node_inputs {}
+set node_outputs {}
+foreach pin [get_pins {u_node0/* u_node1/* u_node2/* u_node3/*}] {
+  set name [lindex [split [get_full_name $pin] /] end]
+  if {[string match scan_* $name] || [string match clk_* $name]} {
+    continue
+  }
+  if {[get_property $pin direction] eq "input"} {
+    lappend node_inputs $pin
+  } elseif {[get_property $pin direction] eq "output"} {
+    lappend node_outputs $pin
+  }
+}
+# Leave out the clk_scan arcs of the nodes' functional ports
+# No node register runs on clk_scan with scan_mode low, so a path between clk_scan and a
+# functional clock through one of these ports does not exist in this mode. The scan pins keep
+# the bounds below.
+set_false_path -from [get_clocks clk_scan] -through $node_outputs -to $functional_clocks
+set_false_path -from $functional_clocks -through $node_inputs -to [get_clocks clk_scan]
 # Bound the chain ends into the nodes' scan pins by one core period, as no edge of clk_scan captures them here
 set_max_delay -ignore_clock_latency 888.9 -from $functional_clocks -to [get_clocks clk_scan]
 # Bound the nodes' scan outputs into the top's chains by one core period for the same reason

@@ -9,8 +9,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 # Shift
 # Holding scan_mode high puts every flop of the top on clk_scan and holds the reset synchronisers released.
 set_case_analysis 1 [get_ports scan_mode]
-# Holding scan_en high selects the scan input of every scan flop.
-set_case_analysis 1 [get_ports scan_en]
 # The tester holds the functional clocks low in shift. The node views time their ports against
 # these clock pins, so holding them leaves the nodes' functional arcs out of this mode.
 set_case_analysis 0 [get_ports {clk_core clk_ring clk_fe0 clk_fe1 clk_fe2 clk_fe3}]
@@ -31,6 +29,12 @@ set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Scan chains
 set scan [at_mean_arrival clk_scan]
+# Time scan_en like the data instead of holding it, as the node's shift constraints do, so that
+# capture cycles (scan_en low, every flop on clk_scan) are timed across the nodes' ports as well
+# as shift. Held at 1, it also stopped OpenSTA's clock edge at every clock gate (SE is scan_en),
+# so the flow left the gated registers, u_est's among them, untimed in shift.
+set_input_delay {*}$scan -max 2000 [get_ports scan_en]
+set_input_delay {*}$scan -min 0 [get_ports scan_en]
 set_input_delay {*}$scan -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan -max 2000 [get_ports {scan_out[*]}]

@@ -56,24 +56,45 @@ proc endpoint_slack {target property} {
   return $slack
 }
 
-# Read a shift-mode hold list with the functional hold slack at each endpoint
-# The ECO session times the functional mode only, so shift_hold.tcl lists the shift misses
-# beforehand. What the functional hold repair adds at an endpoint counts for shift too.
+# Read a hold list with the functional hold slack at each endpoint
+# The ECO session times the functional mode on the views only, so shift_hold.tcl lists the shift
+# misses and the top's flat_hold.tcl the flat ones beforehand. What the functional hold repair
+# adds at an endpoint counts for them too. A pin that the database does not hold is reported
+# and left.
 proc read_shift_misses {path} {
   set misses {}
   if {![file exists $path]} {
-    error "eco: no shift hold list ($path)"
+    error "eco: no hold list ($path)"
   }
   set handle [open $path]
+  set unknown 0
   foreach line [split [read $handle] "\n"] {
     if {![string match "#*" $line] && [llength $line] == 3} {
       lassign $line name ss ff
-      dict set misses $name [list $ss $ff [endpoint_slack [lindex [endpoint $name] 0] slack_min]]
+      if {[catch {endpoint $name} found]} {
+        puts "eco: $name of [file tail $path] is not in the database, left"
+        incr unknown
+        continue
+      }
+      dict set misses $name [list $ss $ff [endpoint_slack [lindex $found 0] slack_min]]
     }
   }
   close $handle
-  puts "eco: [dict size $misses] endpoints under the hold margin in shift"
+  puts "eco: [dict size $misses] endpoints under the hold margin in [file tail $path], $unknown not found"
   return $misses
+}
+
+# Join two hold lists, keeping each pin's lower slack at each corner
+proc merge_misses {first second} {
+  dict for {name slacks} $second {
+    if {[dict exists $first $name]} {
+      lassign [dict get $first $name] ss ff func_before
+      lassign $slacks other_ss other_ff
+      set slacks [list [expr {min($ss, $other_ss)}] [expr {min($ff, $other_ff)}] $func_before]
+    }
+    dict set first $name $slacks
+  }
+  return $first
 }
 
 # ---------------------------------------------------------------- hold
@@ -155,6 +176,99 @@ proc shift_chains {misses prefix} {
     incr chains
   }
   puts "eco: $chains shift hold chains, $chain_buffers buffers, $short_chains cut short by setup"
+}
+
+# ---------------------------------------------------------------- clock-pin slew
+
+# Return the worst slew at a pin in ps at one corner, rising or falling
+proc tt_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scenes $corner -digits 2 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall]} {
+    error "eco: cannot read the slew of [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# Return the worst clock-pin slew at one corner and its pin
+proc worst_clock_pin_slew {corner} {
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+    set slew [tt_slew $pin $corner]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst_slew $worst_pin]
+}
+
+# Drive the clock pins whose TT slew is near sign-off's 60 ps limit harder
+# rel-6's node sign-off read 61.78 ps at TT on one register clock pin, which the flow, timing SS
+# and FF only, had not seen. Where the slow pins lie over 20 um from their driver the wire sets
+# the slew, so a BUFx8 goes halfway along it: rel-7 upsized the driver of the node's ring reset
+# synchroniser's first stage to the largest buffer and still read 59.96 ps there. A nearer clock
+# buffer or gate moves up one size, and any other driver (a clock mux) gets a BUFx8 in front of
+# the slow pins.
+# With registers_only, only register clock pins are taken, which is what sign-off's clock slew
+# check reads: the clock pins of hardened blocks stay on their trunks, whose slew the blocks'
+# views assume, and clock gates keep their place in the tree's balance.
+proc repair_clock_pin_slew {corner clock_slew_target {registers_only 0}} {
+  set upsize {
+    BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL
+    ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+    ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+  }
+  set slow_pins {}
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+    if {$registers_only && ([[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+                            || [string match ICG* [get_property [$pin instance] ref_name]])} {
+      continue
+    }
+    set slew [tt_slew $pin $corner]
+    if {$slew > $clock_slew_target} {
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      dict lappend slow_pins [get_full_name $driver] [list $pin $slew]
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {driver loads} $slow_pins {
+    set sta_inst [[get_pins $driver] instance]
+    set db_inst [sta::sta_to_db_inst $sta_inst]
+    set master [[$db_inst getMaster] getName]
+    set worst [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [[sta::sta_to_db_inst [[lindex $load 0] instance]] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$db_inst getLocation] driver_x driver_y
+    set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}]
+    puts [format "eco: %s (%s) drives %d clock pins over %.0f ps at TT, worst %.1f ps, %.0f um away" \
+      $driver $master [llength $loads] $clock_slew_target $worst $distance]
+    if {$distance <= 20.0 && [dict exists $upsize $master]} {
+      replace_cell $sta_inst [dict get $upsize $master]
+      incr resized
+      continue
+    }
+    if {$distance > 20.0} {
+      set load_x [expr {($load_x + $driver_x) / 2}]
+      set load_y [expr {($load_y + $driver_y) / 2}]
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins [lmap load $loads {lindex $load 0}] \
+      -location [list [expr {$load_x / 1000.0}] [expr {$load_y / 1000.0}]] -buffer_name clock_slew_$buffered \
+      -net_name clock_slew_${buffered}_net
+    incr buffered
+  }
+  puts "eco: clock-pin slew at TT, $resized drivers upsized, $buffered buffers inserted"
 }
 
 # ---------------------------------------------------------------- legalize

@@ -74,12 +74,23 @@ proc unannotated_drivers {} {
 
 # Read the node alone, or the top flat with its nodes
 proc read_levels {corner node_out top_out} {
-  set node_netlist $node_out/layout/final.v
-  set files [list $node_netlist]
-  set spefs [list $node_out/parasitics/$corner.spef]
+  set top_files {}
   if {$top_out ne ""} {
-    lappend files $top_out/layout/final.v
-    set spefs [list $top_out/parasitics/$corner.spef]
+    set top_files [list $top_out/layout/final.v $top_out/parasitics/$corner.spef]
+  }
+  return [read_flat $corner [list $node_out/layout/final.v $node_out/parasitics/$corner.spef] $top_files]
+}
+
+# Read one corner's libraries, the node's netlist and parasitics, and the top's with a node under
+# each of its sic_node instances; top is empty for the node alone
+proc read_flat {corner node top} {
+  lassign $node node_netlist node_spef
+  set files [list $node_netlist]
+  set spefs [list $node_spef]
+  if {[llength $top]} {
+    lassign $top top_netlist top_spef
+    lappend files $top_netlist
+    set spefs [list $top_spef]
   }
   foreach path [concat [corner_libraries $corner] $files $spefs] {
     if {![file isfile $path]} {
@@ -95,20 +106,20 @@ proc read_levels {corner node_out top_out} {
     say "reading $path"
     read_verilog $path
   }
-  set level [expr {$top_out eq "" ? "sic_node" : "sic_top"}]
+  set level [expr {[llength $top] ? "sic_top" : "sic_node"}]
   if {![link_design $level]} {
     error "$level does not link"
   }
 
   set parasitics [list [lindex $spefs 0] ""]
   set nodes {}
-  if {$top_out ne ""} {
+  if {[llength $top]} {
     set nodes [get_cells -quiet -filter "ref_name==sic_node" *]
     if {[llength $nodes] == 0} {
-      error "$top_out/layout/final.v holds no sic_node instance"
+      error "$top_netlist holds no sic_node instance"
     }
     foreach node $nodes {
-      lappend parasitics $node_out/parasitics/$corner.spef [get_full_name $node]
+      lappend parasitics $node_spef [get_full_name $node]
     }
   }
   say "reading the parasitics of $level[expr {[llength $nodes] ? " and its [llength $nodes] nodes" : ""}]"
@@ -138,6 +149,70 @@ proc run_sessions {script sessions} {
     }
   }
   return $failed
+}
+
+# Constrain the flat design as sign-off constrains the top, with the nodes' own bounds
+proc constrain_flat {mode sdc} {
+  set ::clock_tree_built 1
+  if {[catch {read_sdc $sdc} message]} {
+    error "$sdc: $message"
+  }
+  set_propagated_clock [all_clocks]
+
+  # Require scan_en free in shift
+  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so holding scan_en would
+  # leave every gated register untimed and no capture path timed.
+  if {$mode eq "shift" && [llength [get_ports -quiet scan_en]]} {
+    set enable [sta::get_port_pin_error port [get_ports scan_en]]
+    if {[sta::pin_sim_logic_value $enable] ne "X"} {
+      error "$sdc holds scan_en, so shift mode would leave capture paths and gated registers untimed"
+    }
+    say "scan_en is free in shift, so shift and capture paths are both timed"
+  }
+
+  # Leave the scan inputs out of the functional mode where scan_en is held low
+  # A scan flop whose SE the case analysis holds at 0 never captures SI, so its SI checks are no
+  # functional paths: the chain crossings between nodes (a lockup latch opening on the falling
+  # edge into the next node's first flop) read as half-cycle paths otherwise (scratch top s3:
+  # -61.5 ps at SS). Only flops whose SE is held at 0 here are taken out, each by name; shift
+  # mode times SI in full.
+  if {$mode eq "func"} {
+    sta::worst_slack_cmd max
+    set held 0
+    set free 0
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+      set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+      if {[sta::pin_sim_logic_value $enable] eq "0"} {
+        set_disable_timing -from CLK -to SI $cell
+        incr held
+      } else {
+        incr free
+      }
+    }
+    say "func: SI checks left out on $held scan flops whose SE is held at 0, kept on $free others"
+  }
+
+  # Derate the node memories as the node constraints do
+  # The top's SDC names only its own memory, and the nodes' SDC is not read here.
+  set node_memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+  set_timing_derate -early 0.90 -cell_delay $node_memories
+  set_timing_derate -late 1.10 -cell_delay $node_memories
+  set_timing_derate -early 1.10 -cell_check $node_memories
+  set_timing_derate -late 1.10 -cell_check $node_memories
+
+  # Bound the nodes' own crossings as the node constraints do
+  # Inside a node, clk_fe meets clk_core in the sample FIFO and clk_ring in the scan lockup latches.
+  # The top's SDC has no such paths of its own, so the node's bounds are restated between the top's clocks.
+  set core_period 888.9
+  foreach front_end [get_clocks -quiet clk_fe*] {
+    set front_end [get_name $front_end]
+    foreach {from to} [list $front_end clk_core clk_core $front_end clk_ring $front_end] {
+      if {[llength [get_clocks -quiet [list $from $to]]] == 2} {
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+      }
+    }
+  }
 }
 
 if {[info exists ::flat_timing_procs_only]} {
@@ -188,66 +263,8 @@ if {[catch {read_levels $corner $node_out $top_out} message]} {
 }
 
 # Read the constraints with the clocks propagated
-set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
-  finish FAIL "$sdc: $message"
-}
-set_propagated_clock [all_clocks]
-
-# Free scan_en in shift
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so the SDC's case analysis would
-# leave every gated register untimed. Free, it times shift and capture paths both, as the node's SDC
-# does, and it takes the functional inputs' 2000 ps against clk_scan.
-if {$mode eq "shift" && [llength [get_ports -quiet scan_en]] && [llength [get_clocks -quiet clk_scan]]} {
-  unset_case_analysis [get_ports scan_en]
-  set scan [at_mean_arrival clk_scan]
-  set_input_delay {*}$scan -max 2000 [get_ports scan_en]
-  set_input_delay {*}$scan -min 0 [get_ports scan_en]
-  say "scan_en freed from its case analysis, so registers behind clock gates are timed"
-}
-
-# Leave the scan inputs out of the functional mode where scan_en is held low
-# A scan flop whose SE the case analysis holds at 0 never captures SI, so its SI checks are no
-# functional paths: the chain crossings between nodes (a lockup latch opening on the falling
-# edge into the next node's first flop) read as half-cycle paths otherwise (scratch top s3:
-# -61.5 ps at SS). Only flops whose SE is held at 0 here are taken out, each by name; shift
-# mode times SI in full.
-if {$mode eq "func"} {
-  sta::worst_slack_cmd max
-  set held 0
-  set free 0
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
-    set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
-    if {[sta::pin_sim_logic_value $enable] eq "0"} {
-      set_disable_timing -from CLK -to SI $cell
-      incr held
-    } else {
-      incr free
-    }
-  }
-  say "func: SI checks left out on $held scan flops whose SE is held at 0, kept on $free others"
-}
-
-# Derate the node memories as the node constraints do
-# The top's SDC names only its own memory, and the nodes' SDC is not read here.
-set node_memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
-set_timing_derate -early 0.90 -cell_delay $node_memories
-set_timing_derate -late 1.10 -cell_delay $node_memories
-set_timing_derate -early 1.10 -cell_check $node_memories
-set_timing_derate -late 1.10 -cell_check $node_memories
-
-# Bound the nodes' own crossings as the node constraints do
-# Inside a node, clk_fe meets clk_core in the sample FIFO and clk_ring in the scan lockup latches.
-# The top's SDC has no such paths of its own, so the node's bounds are restated between the top's clocks.
-set core_period 888.9
-foreach front_end [get_clocks -quiet clk_fe*] {
-  set front_end [get_name $front_end]
-  foreach {from to} [list $front_end clk_core clk_core $front_end clk_ring $front_end] {
-    if {[llength [get_clocks -quiet [list $from $to]]] == 2} {
-      set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
-      set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-    }
-  }
+if {[catch {constrain_flat $mode $sdc} message]} {
+  finish FAIL $message
 }
 
 # Report slack, worst paths and unconstrained endpoints

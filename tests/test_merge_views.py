@@ -9,11 +9,11 @@ CASE = os.path.join(ROOT, "tests", "cases", "merge_views")
 SCRIPT = os.path.join(ROOT, "flow", "node", "merge_views.py")
 
 
-def merge(tmp_path, shift, pins=("scan_in[*]", "scan_out[*]")):
+def merge(tmp_path, shift, pins=("scan_in[*]", "scan_out[*]"), skip=()):
     func = tmp_path / "func.lib"
     shutil.copy(os.path.join(CASE, "func.lib"), func)
     result = subprocess.run([sys.executable, SCRIPT, "--func", str(func), "--shift", os.path.join(CASE, shift),
-                             "--pins", *pins], capture_output=True, text=True)
+                             "--pins", *pins, "--skip", *skip], capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result, func.read_text()
 
@@ -40,3 +40,16 @@ def test_missing_pin_fails(tmp_path):
     result, _ = merge(tmp_path, "shift.lib", pins=("scan_en",))
     assert result.returncode != 0
     assert "FAIL no pin" in result.stderr
+
+
+def test_every_port_but_the_skipped_ones(tmp_path):
+    result, text = merge(tmp_path, "shift.lib", pins=("*",), skip=("clk_*",))
+    assert result.returncode == 0
+    assert "added 2 clk_scan arcs on 2 pins" in result.stdout
+
+
+def test_port_without_scan_arc_fails(tmp_path):
+    result, text = merge(tmp_path, "shift_unclocked_pin.lib", pins=("*",), skip=("clk_*",))
+    assert result.returncode != 0
+    assert "FAIL no clk_scan arc on data_in" in result.stderr
+    assert 'related_pin : "clk_scan"' not in text

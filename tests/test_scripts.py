@@ -387,8 +387,11 @@ def test_clock_tree_fails_on_missing_and_unreadable_inputs(tmp_path):
     assert "clock_tree: FAIL unreadable SPEF" in unreadable.stdout
 
 
-def flat_levels(folder, hops):
-    """A top whose own flop reaches a node's flop through hops buffers, and a node flop back to the top."""
+def flat_levels(folder, hops, scan_enable=False):
+    """A top whose own flop reaches a node's flop through hops buffers, and a node flop back to the top.
+
+    With scan_enable, the top also has a scan_en port, which drives one buffer.
+    """
     node_cells = [("DFFHQNx1_ASAP7_75t_R", "u_capture", {"CLK": "clk_core", "D": "d_in", "QN": "n1"}),
                   ("DFFHQNx1_ASAP7_75t_R", "u_launch", {"CLK": "clk_core", "D": "n1", "QN": "d_out"})]
     node = cell_design("sic_node", [("input", "clk_core"), ("input", "d_in"), ("output", "d_out")], node_cells)
@@ -397,7 +400,11 @@ def flat_levels(folder, hops):
                   for index in range(hops)]
     top_cells += [("sic_node", "u_node0", {"clk_core": "clk_core", "d_in": f"a{hops}", "d_out": "b0"}),
                   ("DFFHQNx1_ASAP7_75t_R", "u_top_out", {"CLK": "clk_core", "D": "b0", "QN": "d_out"})]
-    top = cell_design("sic_top", [("input", "clk_core"), ("input", "d_in"), ("output", "d_out")], top_cells)
+    top_ports = [("input", "clk_core"), ("input", "d_in"), ("output", "d_out")]
+    if scan_enable:
+        top_ports.append(("input", "scan_en"))
+        top_cells.append(("BUFx2_ASAP7_75t_R", "u_scan_enable", {"A": "scan_en", "Y": "scan_enable_buffered"}))
+    top = cell_design("sic_top", top_ports, top_cells)
     return write_output(folder / "node", node), write_output(folder / "top", top)
 
 
@@ -422,6 +429,25 @@ def test_flat_timing_fails_on_setup_across_levels(tmp_path):
     assert bad.returncode == 1
     assert "worst u_node0/u_capture/D" in bad.stdout
     assert "flat_timing: FAIL func at SS: setup WNS -" in bad.stdout
+
+
+def test_flat_timing_fails_when_shift_holds_scan_en(tmp_path):
+    constraints = tmp_path / "constraints"
+    constraints.mkdir()
+    shift = FLAT_SDC + "set_output_delay 0 -clock clk_core [get_ports d_out]\n"
+    shift += "set_input_delay 0 -clock clk_core [get_ports scan_en]\n"
+    shift += "set_input_delay -min 40 -clock clk_core [get_ports d_in]\n"
+    settings = {"CONSTRAINTS": str(constraints), "MODE": "shift", "CORNER": "FF", "REPORTS": str(tmp_path / "reports")}
+    node, top = flat_levels(tmp_path, 2, scan_enable=True)
+    (constraints / "sic_top.shift.sdc").write_text(shift)
+    good = sta_script("flat_timing.tcl", {**settings, "NODE_OUT": str(node), "TOP_OUT": str(top)})
+    assert good.returncode == 0
+    assert "scan_en is free in shift" in good.stdout
+    assert "flat_timing: PASS shift at FF" in good.stdout
+    (constraints / "sic_top.shift.sdc").write_text(shift + "set_case_analysis 1 [get_ports scan_en]\n")
+    bad = sta_script("flat_timing.tcl", {**settings, "NODE_OUT": str(node), "TOP_OUT": str(top)})
+    assert bad.returncode == 1
+    assert "holds scan_en" in bad.stdout
 
 
 def test_flat_timing_fails_on_unconstrained_endpoint(tmp_path):

@@ -116,74 +116,7 @@ shift_chains $shift_misses hold_shift
 
 # ---------------------------------------------------------------- clock-pin slew
 
-# Return the worst TT slew at a pin in ps, rising or falling
-proc tt_slew {pin} {
-  sta::redirect_string_begin
-  report_slews -scenes tt -digits 2 $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall]} {
-    error "eco: cannot read the slew of [get_full_name $pin]: $text"
-  }
-  return [expr {max($rise, $fall)}]
-}
-
-# Drive the clock pins whose TT slew is near sign-off's 60 ps limit harder
-# rel-6's sign-off read 61.78 ps at TT on one register clock pin, which the flow, timing SS
-# and FF only, had not seen. Where the slow pins lie over 20 um from their driver the wire sets
-# the slew, so a BUFx8 goes halfway along it: rel-7 upsized the driver of the ring reset
-# synchroniser's first stage to the largest buffer and still read 59.96 ps there. A nearer clock
-# buffer or gate moves up one size, and any other driver (a clock mux) gets a BUFx8 in front of
-# the slow pins.
-set clock_slew_target 50.0
-set upsize {
-  BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL
-  ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
-  ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
-}
-set slow_pins {}
-foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
-  set slew [tt_slew $pin]
-  if {$slew > $clock_slew_target} {
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    dict lappend slow_pins [get_full_name $driver] [list $pin $slew]
-  }
-}
-set resized 0
-set buffered 0
-dict for {driver loads} $slow_pins {
-  set sta_inst [[get_pins $driver] instance]
-  set db_inst [sta::sta_to_db_inst $sta_inst]
-  set master [[$db_inst getMaster] getName]
-  set worst [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
-  set xs {}
-  set ys {}
-  foreach load $loads {
-    lassign [[sta::sta_to_db_inst [[lindex $load 0] instance]] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  lassign [$db_inst getLocation] driver_x driver_y
-  set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0}]
-  puts [format "eco: %s (%s) drives %d clock pins over %.0f ps at TT, worst %.1f ps, %.0f um away" \
-    $driver $master [llength $loads] $clock_slew_target $worst $distance]
-  if {$distance <= 20.0 && [dict exists $upsize $master]} {
-    replace_cell $sta_inst [dict get $upsize $master]
-    incr resized
-    continue
-  }
-  if {$distance > 20.0} {
-    set load_x [expr {($load_x + $driver_x) / 2}]
-    set load_y [expr {($load_y + $driver_y) / 2}]
-  }
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins [lmap load $loads {lindex $load 0}] \
-    -location [list [expr {$load_x / 1000.0}] [expr {$load_y / 1000.0}]] -buffer_name clock_slew_$buffered \
-    -net_name clock_slew_${buffered}_net
-  incr buffered
-}
-puts "eco: clock-pin slew at TT, $resized drivers upsized, $buffered buffers inserted"
+repair_clock_pin_slew tt 50.0
 
 # ---------------------------------------------------------------- legalize
 
@@ -243,15 +176,7 @@ report_to eco_paths.txt {
 }
 # The worst clock-pin slew at TT, read outside report_to, whose log redirect tt_slew's string
 # redirect cannot nest in (UTL-0102)
-set worst_clock_slew 0.0
-set worst_clock_pin ""
-foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
-  set slew [tt_slew $pin]
-  if {$slew > $worst_clock_slew} {
-    set worst_clock_slew $slew
-    set worst_clock_pin [get_full_name $pin]
-  }
-}
+lassign [worst_clock_pin_slew tt] worst_clock_slew worst_clock_pin
 puts [format "eco: worst clock-pin slew at TT %.2f ps at %s" $worst_clock_slew $worst_clock_pin]
 report_to eco_checks.txt {
   check_setup -verbose

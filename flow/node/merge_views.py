@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Add the scan arcs of the node's shift-mode timing view to its functional view.
 
-write_timing_model writes the arcs of one mode: the functional view times scan_in and scan_out
-against clk_core, which the top holds low in shift, so the top's shift mode saw its scan_out
-ports as unconstrained (run rel-6). This copies, for the named pins, every timing group whose
+write_timing_model writes the arcs of one mode: the functional view times every port against
+the functional clocks, which the top holds low in shift, so without these arcs the top's shift
+mode would see the scan ports as unconstrained (run rel-6) and time no capture path into or out
+of a node. This copies, for the named pins less the skipped ones, every timing group whose
 related pin is the shift clock from the shift view into the same pin of the functional view.
-It fails when a pin or group is missing, or when a table template that a group uses is not
-defined alike in both views.
+It fails when a named pin has no such group, when a pin is missing from the functional view, or
+when a table template that a group uses is not defined alike in both views.
 """
 import argparse
 import os
@@ -50,6 +51,7 @@ def main():
     parser.add_argument("--shift", required=True, help="shift-mode view")
     parser.add_argument("--clock", default="clk_scan", help="related pin of the groups to copy")
     parser.add_argument("--pins", nargs="+", required=True, help="pin name patterns")
+    parser.add_argument("--skip", nargs="*", default=[], help="pin name patterns left out")
     args = parser.parse_args()
 
     func = open(args.func).read()
@@ -61,6 +63,8 @@ def main():
     copied = {}
     for name, start, end in groups(shift, "pin"):
         if not any(matches(name, pattern) for pattern in args.pins):
+            continue
+        if any(matches(name, pattern) for pattern in args.skip):
             continue
         body = shift[start:end]
         kept = []

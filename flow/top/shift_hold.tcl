@@ -6,13 +6,15 @@ begin_top_stage flow/top/shift_hold.tcl
 set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "6_final"}]
 
 # Time the shift mode on the extracted wires
-# The ECO session repairs the functional mode, so the shift misses are listed beforehand.
+# The ECO session repairs the functional mode, so the shift misses are listed beforehand. The
+# parasitics come first, so that at_mean_arrival chooses the port budgets' reference register on
+# the extracted tree, as sign-off does.
 read_top_database $top_dir/$source.odb
-set ::clock_tree_built 1
-read_sdc constraints/sic_top.shift.sdc
 foreach corner $flow_corners {
   read_spef -corner $corner $top_dir/$source.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/sic_top.shift.sdc
 
 # List the endpoints under the margin
 set margin 6.0

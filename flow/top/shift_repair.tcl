@@ -13,16 +13,17 @@ begin_top_stage flow/top/shift_repair.tcl
 
 # ---------------------------------------------------------------- design and kit
 
+# Estimate the wires before reading the constraints, so that the port budgets' reference
+# registers are chosen on the tree with its wires
 read_top_database $top_dir/4_cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/sic_top.shift.sdc
-
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M4-$signal_layer_max
 set_dont_use $dont_use
-
 estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_sdc constraints/sic_top.shift.sdc
 report_to shift_repair_before.txt {
   puts "shift mode after the tree, placement parasitics, before repair"
   report_slack_table
