@@ -101,6 +101,10 @@ proc repeated_branch {name from to input segment} {
 # Neighbouring pins are paired at their midpoint on the trunk line, pairs are paired again,
 # and the last pair point is driven from a buffer at the given root position. The pins stand at
 # one pitch, so every branch of a level has the same length and the same number of repeaters.
+# Each branch starts at a head buffer of its own beside the pair point, so that every trunk net
+# has one load. A pair point that drove both its branches on one net had them routed on
+# different layers (rel-8: M4 west, M6 east), which put nodes 0 and 1 33 ps after nodes 2 and 3
+# on clk_core and 45 ps on clk_scan; short segments keep what a layer choice can cost small.
 proc build_trunk {name root_net root_xy sinks trunk_y segment} {
   set level {}
   foreach sink $sinks {
@@ -121,7 +125,10 @@ proc build_trunk {name root_net root_xy sinks trunk_y segment} {
       set branch 0
       foreach child $children {
         lassign $child child_x child_y input
-        lappend inputs [repeated_branch ${point}_branch$branch [list $x $trunk_y] [list $child_x $child_y] $input $segment]
+        set input [repeated_branch ${point}_branch$branch [list $x $trunk_y] [list $child_x $child_y] $input $segment]
+        set head [place_buffer ${point}_head$branch $::trunk_buffer $x $trunk_y]
+        clock_net ${point}_head${branch}_net [$head findITerm Y] [list $input]
+        lappend inputs [$head findITerm A]
         incr branch
       }
       clock_net ${point}_net [$buffer findITerm Y] $inputs
@@ -302,8 +309,7 @@ attach_memory_clocks $memory_clocks {clk 2} $clock_buffer
 # ---------------------------------------------------------------- trunks to the nodes
 
 # Build a balanced trunk from each clock port to the four node pins
-# The trunk line runs in the band under the nodes. The pair points drive the node pins
-# directly, and repeaters stand at most 150 um apart, which keeps clk_core within its 180 ps.
+# The trunk line runs in the band under the nodes, and repeaters stand at most 50 um apart.
 set node_bottom 1e9
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sic_node"} {
@@ -313,7 +319,7 @@ foreach inst [$block getInsts] {
 set trunk_y [expr {$node_bottom - 6.0}]
 foreach {port name} {clk_core trunk_core clk_ring trunk_ring clk_scan trunk_scan} {
   lassign [dict get $port_nets $port] net xy
-  build_trunk $name $net $xy [dict get $port_loads $port] $trunk_y 150.0
+  build_trunk $name $net $xy [dict get $port_loads $port] $trunk_y 50.0
 }
 
 # Give the core clock mux's scan leg its own repeated branch from the west pin
