@@ -361,8 +361,14 @@ Mutants
      - 28 of 30
      - 18 of 20; 15 of 20 by the top bench alone
      - 0, 2
+   * - sic_top
+     - mut15/mut1
+     - 26 of 30
+     - 20 of 20
+     - 1, 1
 
-The t3 runs have the bench as it now stands. The draws are those of the current RTL. The node's
+The t3 runs have the bench as it stood before the node3 cases below; run mut15/mut1 has it
+with them, on the same draw. The draws are those of the current RTL. The node's
 draw is the one recorded before the MISFRAME change. The top's numbers differ from the earlier
 record, whose draw was made on older RTL; survivors are matched to it by their description.
 
@@ -391,7 +397,7 @@ record, whose draw was made on older RTL; survivors are matched to it by their d
      - 13
      - node3's ``cfg_valid_q`` set in the first cycle after a core reset, without a copy
        (``ring_node``)
-     - survives (below)
+     - caught by the ring run in mut15/mut1 (core released inside a read of node 3, below)
    * - sic_top
      - 14 (all)
      - 14
@@ -462,16 +468,68 @@ A first token waits only for returning tokens, and each RE in flight returns one
 25-cycle ring turn, so with 15 REs in flight at least 10 cycles of each turn are free. Sixteen
 busy slots would need a wait of more than 16 cycles, which the injection rules do not allow.
 
-Mutant 13 lets node3 show ``est_ready`` before its configuration copy. The top offers an
-estimate beat only when its own copy and all four nodes' ``est_ready`` are valid, and every
-ring node answers the copy request within a few ring cycles of the others, since each sees the
-same frames one cycle after the last. Node3's first beat comes at least 120 core cycles after
-the first offer (beats 24 to 31, five cycles apart), and its Gram former starts after the last.
-Mutant 14 makes the top count node3's Gram rows as written when nodes 0 to 2 finish. The four
+Mutant 13 lets node3 show ``est_ready`` before its configuration copy. It was argued
+unreachable here because every ring node answers the copy request within a few ring cycles of
+the others, but a core released inside a ring frame opens exactly that window, and the ring
+run now catches it (next section). Mutant 14 makes the top count node3's Gram rows as written when nodes 0 to 2 finish. The four
 Gram formers start together and meet the same memory accesses, a few cycles apart, so node3
 finishes at most a few cycles after the others, while a Gram token takes at least 13 cycles
 from the top to node3. The node bench cannot
 help with these at the top, because the top's checks take only benches of ``sic_top``.
+
+Node 3 apart from the others
+----------------------------
+
+Three kinds of legal port traffic were added to pull node 3 away from nodes 0 to 2, each inside
+an existing run, since the sign-off takes twelve runs at most. Every case checks every RE
+against the model and the nodes' STATUS afterwards, and passes on the design (run mut15/bench1,
+21 of 21 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Traffic
+     - Mutant 13
+     - Mutant 14
+   * - fe3 alone
+     - ``busy``
+     - groups 2 and 3 reload while only ``fe3`` sends, then the other front ends catch up
+     - survives
+     - survives
+   * - node 3 reset during Gram forming
+     - ``reset_alone``
+     - node 3's front end reset alone 40 and 600 cycles after group 2 or 3 finished loading,
+       with groups 0 and 1 streaming, then the new group streamed
+     - survives
+     - survives
+   * - core release inside a read of node 3
+     - ``ring``
+     - the core released 0, 7 and 14 ring cycles after a 32-bit read of node 3's AMPLITUDE
+       reached node 3, with an estimate offered from the first cycle
+     - caught
+     - survives
+
+The third case checks a bound that the specification gives. A ring node answers a core's copy
+request in its first ring cycle with no frame (plan, Configuration after a reset), node 3 is the
+last ring node and sees a frame's last bit six ``clk_ring`` edges after ``ring_in`` (interface
+specification, Ring), and the top raises ``est_tready`` only when all four nodes show
+``est_ready``, which needs a valid copy (interface specification, Node estimate port). So
+``est_tready`` must stay low until that edge. With mutant 13 it rose on node 2's copy, before
+node 3 could have answered::
+
+    ERROR 33284.410 ns, core cycle 37440: est_tready high before node 3 saw the end of the frame in progress at the core release
+
+Mutant 14 survives all three. Probes outside the bench, on RTL with extra prints, showed node 3's
+Gram former finishing 0 to 2 cycles after the latest of the other three in every run that was
+tried, the fe3 and reset cases among them. The matched filter reads a node's channel store only
+on a launch, which reaches all four nodes together, and the first Gram token that reads node 3's
+store needs only row 0, which is written early. This is the third attempt at mutant 14 and it
+stands as unreachable from the ports by that argument, which is not a proof.
+
+The twelve runs took 13.75 s of Verilator time together in run mut15/bench1 (11.5 s before);
+``ring`` went from 1.60 to 2.69 s. The mutants check took 622 s in run mut15/mut1.
 
 Gate-level simulation
 ---------------------
@@ -502,8 +560,8 @@ script gives the net a ``_net`` suffix, and the rebuilt netlist reads.
 Not checked
 -----------
 
-* The top's mutants check fails by one mutant (25 of 30 over all modules), and none of its five
-  survivors can be reached from the ports (above).
+* The top's mutants check passes with 26 of 30 (run mut15/mut1); its four survivors (1, 6, 14
+  and 30) are argued unreachable from the ports above, not proved.
 * The node bench counts only for the node's coverage and mutants checks, not at a release.
 * The top bench never sets LANE_LATE, so at the top STATUS is checked only at 0.
 * Neither level's gatesim was run again for the changes in this record (the MISFRAME change to

@@ -353,6 +353,12 @@ module sic_top_tb;
       fail("est_tready or scan_out unknown");
   end
 
+  // watch est_tready until the last ring node can have answered a core's copy request
+  bit copy_window;
+  always @(posedge clk_core)
+    if (copy_window && est_tready)
+      fail("est_tready high before node 3 saw the end of the frame in progress at the core release");
+
   always @(posedge clk_ring) begin
     if (armed && !rst_ring_n && ring_out_frame)
       fail("ring_out_frame high at a clk_ring edge in ring reset");
@@ -1245,6 +1251,7 @@ module sic_top_tb;
     int s1;
     bit cut;
     bit aborted;
+    int gram_delays [2] = '{40, 600};
     load_case("correlated", 1'b0);
 
     // Estimates offered in the first cycle after the power-on reset, whose configuration was
@@ -1346,6 +1353,23 @@ module sic_top_tb;
         ring_expect(n + 1, REG_STATUS, 'h3, 'h0,
                     $sformatf("node %0d STATUS after its source resumed at beat %0d of a start-of-symbol RE", n, beat));
       end
+    end
+
+    // Reset node 3's front end alone, early and late, while the Gram rows of group 2 or 3 form under
+    // traffic of groups 0 and 1, then use the new group
+    foreach (gram_delays[i]) begin
+      new_group_stream(32'h3, 48);
+      repeat_stream(3);
+      push_all();
+      wait_position(2, 20000);
+      load_groups(32'h4 << (i % 2), 1'b0);
+      repeat (gram_delays[i]) @(posedge clk_core);
+      strike(1'b0, 4'b1000, 1'b0, 1'b0);
+      drain(3000, 6);
+      new_group_stream(32'h4 << (i % 2), 12);
+      push_all();
+      drain(3000, stream_length);
+      check_node_status(4'b0000);
     end
   endtask
 
@@ -1497,7 +1521,52 @@ module sic_top_tb;
     new_stream(0, case_res);
     push_all();
     drain(3000, case_res);
+
+    // Release the core inside a long read of node 3's AMPLITUDE, at several points after the frame has
+    // reached node 3, with an estimate offered from the first cycle
+    for (int offset = 0; offset < 15; offset += 7) begin
+      release_inside_frame(offset);
+      new_stream(0, case_res);
+      push_all();
+      drain(3000, case_res);
+    end
     check_node_status(4'b0000);
+  endtask
+
+  // Every ring node answers the copy request after a core reset in its first ring cycle with no frame.
+  // Node 3 is the last ring node and sees a frame's last bit six clk_ring edges after ring_in did, so
+  // est_tready must stay low until that edge, however soon the other copies arrive.
+  task automatic release_inside_frame(input int offset);
+    int value;
+    while (near_edge())
+      #0.005;
+    rst_core_n = 1'b0;
+    #(CORE_RESET_NS);
+    fork
+      begin
+        ring_transfer(4, 1'b0, REG_CONFIG, 'h0, 32, value);
+        if (value != case_amplitude)
+          fail($sformatf("node 3 AMPLITUDE read across the core release gave %04h, expected %04h", value,
+                         case_amplitude));
+      end
+      begin
+        @(posedge ring_in_frame);
+        repeat (6 + offset) @(posedge clk_ring);
+        #(RING_HALF_NS * 0.5);
+        while (near_edge())
+          #0.005;
+        rst_core_n = 1'b1;
+        est_offer_now = 1'b1;
+        copy_window = 1'b1;
+        $display("%0.3f ns: core released %0d clk_ring cycles after the frame reached node 3", $realtime, offset);
+        load_all();
+      end
+      begin
+        @(negedge ring_in_frame);
+        repeat (6) @(posedge clk_ring);
+        copy_window = 1'b0;
+      end
+    join
   endtask
 
   // Misframed and misaligned streams, a front-end reset in mid-symbol and the two-node symbol skew.
@@ -1616,6 +1685,16 @@ module sic_top_tb;
     join_none
     drain(3000, stream_length);
     pace_ns = 0.0;
+
+    // Reload groups 2 and 3 while only node 3's front end sends, so that its FIFO and head fill alone
+    // while the estimates load and the Gram rows form, then let the other front ends catch up
+    new_group_stream(32'hc, 24);
+    gap_percent = '{100, 100, 100, 0};
+    push_all();
+    load_groups(32'hc, 1'b0);
+    repeat (1500) @(posedge clk_core);
+    gap_percent = '{0, 0, 0, 0};
+    drain(3000, stream_length);
     check_node_status(4'b0000);
   endtask
 
@@ -1672,6 +1751,7 @@ module sic_top_tb;
       scan_in = 8'($urandom);
       #(SCAN_HALF_NS);
       scan_watch = 1'b0;
+      copy_window = 1'b0;
       clk_scan = 1'b1;
       #0.1;
       scan_expected = functional_outputs;
