@@ -595,9 +595,9 @@ proc node_latency {corner} {
 # Centre of the top's own clk_core register arrivals, between the 1st and 99th percentiles, in ps
 # The flat skew is the spread of the top's and the nodes' registers together, which is least
 # when the centres of the two spreads meet.
-proc top_register_centre {corner} {
+proc top_register_centre {corner {clock clk_core}} {
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
-  set times [lsort -real [lmap {pin corners} [dict get $all clk_core] {dict get $corners $corner}]]
+  set times [lsort -real [lmap {pin corners} [dict get $all $clock] {dict get $corners $corner}]]
   set count [llength $times]
   set low [lindex $times [expr {int(0.01 * $count)}]]
   set high [lindex $times [expr {int(0.99 * $count)}]]
@@ -691,6 +691,34 @@ for {set step 0} {$step < 32} {incr step} {
   estimate_parasitics -placement
 }
 puts "balance: $scan_buffers delay buffers ahead of the mux's scan leg"
+
+# Delay the ring clock mux's scan leg until the top's ring registers meet its core registers in shift
+# In shift both trees take clk_scan through their muxes' scan legs, and the ring tree is some
+# 350 ps shorter than the core tree with its delayed scan leg. The ring registers then clocked
+# that far ahead of the core registers, and the shift hold repair padded the ring-to-core
+# crossings (u_ring_node/rw_q into cfg_value_q) with chains of 25 buffers, which broke their
+# functional bound of one core period (scratch top s8: -24.4 ps at global route).
+proc ring_scan_gap {corner} {
+  sta::worst_slack_cmd max
+  set core [expr {[top_register_centre $corner] - [pin_arrival u_core_clock_mux/u_mux/A1 clk_core $corner]
+                  + [pin_arrival u_core_clock_mux/u_mux/B1 clk_scan $corner]}]
+  set ring [expr {[top_register_centre $corner clk_ring] - [pin_arrival u_ring_clock_mux/u_mux/A1 clk_ring $corner]
+                  + [pin_arrival u_ring_clock_mux/u_mux/B1 clk_scan $corner]}]
+  return [expr {$core - $ring}]
+}
+set ring_scan_input [[$block findInst u_ring_clock_mux/u_mux] findITerm B1]
+set ring_buffers 0
+for {set step 0} {$step < 40} {incr step} {
+  set gap [ring_scan_gap SS]
+  puts [format "balance: ring scan step %d, the core registers %.1f ps after the ring registers in shift at SS" $step $gap]
+  if {$gap < 7.0} {
+    break
+  }
+  delay_input $ring_scan_input trunk_ring_scan_delay$step -2.0 1.0
+  incr ring_buffers
+  estimate_parasitics -placement
+}
+puts "balance: $ring_buffers delay buffers ahead of the ring mux's scan leg"
 
 # Legalize the delay buffers and time the ports again
 join_region_groups
