@@ -75,3 +75,37 @@ every clock pin over 50 ps at TT, and where the slow pins lie over 20 um from th
 puts a BUFx8 halfway along the wire. On rel-7's node (scratch run s4) one driver qualified and
 the worst clock-pin slew at TT fell to 46.85 ps at ``u_ring_reset_sync.u_stage2/CLK``; setup
 +10.4 ps at SS and hold +6.1 ps at FF after the ECO.
+
+Flat hold list
+--------------
+
+The top's sign-off times the nodes through their views, and in the clean build of dc3106e it
+passed ``u_node3/chain_out_sum_i[16]`` into ``u_slicer/s1_sum_i[16]`` with room to spare while
+the flat check read -2.1 ps of functional hold there at FF. Rather than bend the views' data arcs
+towards the flat design, the ECO now lists the flat design's own misses before it repairs.
+``flow/top/flat_hold.tcl`` reads the top's netlist and SPEF with each node's netlist and SPEF
+under its instance, constrained as ``scripts/flat_timing.tcl`` constrains it (the same procedures),
+and writes every hold endpoint under 6 ps at FF in both modes with the pin on the top's side
+that can take delay: the endpoint itself in the top, or the node's input pin for an endpoint
+inside a node. A path that enters a node straight from another node, with no top cell on the
+net, is reported without a pin. The ECO merges these lists with the shift list, keeping each
+pin's lower slack, and chains delay buffers on them as far as functional setup allows. The
+lists are written again on ``6_eco``.
+
+On rel-8's routed top (scratch s7) the listing matched the own check: functional worst +1.1 ps
+at ``u_slicer/s1_sum_q[10]$_DFF_P_/D``, shift worst -24.7 ps at ``u_node1/gram_group[3]``, 100
+top-side pins in shift, none without one. The ECO on rel-8's ``6_final`` (scratch s9, stopped
+before routing) read 101 shift, 6 functional and 100 flat shift pins, 122 after merging, and
+chained 187 buffers on 111 of them with none cut short by setup.
+
+Top clock-pin margin
+--------------------
+
+rel-8's top read 59.3 ps of TT slew at ``ring_in_data_q$_DFF_P_/CLK``, 63 um from its driver
+``clkbuf_3_6_0_ring_clock``. The node's clock-pin procedure moved into ``flow/eco_procs.tcl``
+unchanged, and the top's ECO loads TT and runs it on register clock pins only, which is what
+sign-off's clock slew check reads, ahead of its timing repair. Clock gates and the nodes' clock
+pins are left alone: a gate's input slew (up to 112 ps at TT on the slicer's context gates) is
+not in sign-off's count, and a buffer there would move the gated branch, while the node pins'
+slew is what the node views assume. On rel-8's ``6_final`` (scratch s9) it put one BUFx8
+halfway along the ring buffer's wire.
