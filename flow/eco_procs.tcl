@@ -159,8 +159,9 @@ proc shift_chains {misses prefix} {
     if {$stages <= 0} {
       continue
     }
+    # An output port timed only for hold reads an unbounded setup slack
     set setup [endpoint_slack $target slack_max]
-    set allowed [expr {int(floor(($setup - 20.0) / 30.0))}]
+    set allowed [expr {$setup > 1e6 ? $stages : int(floor(($setup - 20.0) / 30.0))}]
     if {$allowed < $stages} {
       puts [format "eco: %s needs %d stages for shift hold, functional setup (%.1f ps) allows %d" \
         $name $stages $setup $allowed]
