@@ -550,10 +550,13 @@ nearest the mean arrival. One register serves every corner, up to 1.5 ps from th
 sign-off's choice at the top (2.1 ps in shift) and up to 0.6 ps at the node (1.1 ps in
 shift).
 
-The top's functional SDC clocks ``clk_scan``, so the nodes' ``clk_scan`` pins are
-constrained in that mode as well. The paths between ``clk_scan`` and the functional clocks
-(the chain ends into the nodes' scan pins) are bounded by one core period, because no edge
-of ``clk_scan`` captures with ``scan_mode`` low.
+The node's Liberty views carry ``clk_scan`` arcs on every port but the clocks, taken from a
+view written with the shift constraints, so that the top's shift mode times capture paths into
+and out of the nodes. The top's functional SDC clocks ``clk_scan`` too, so the nodes' scan pins
+stay constrained in that mode. Between ``clk_scan`` and the functional clocks, paths through
+the nodes' scan pins are bounded by one core period and paths through their functional ports
+are false, because no register runs on ``clk_scan`` with ``scan_mode`` low. Both levels' shift
+constraints leave ``scan_en`` free, so shift and capture cycles are both timed.
 
 The sign-off and the read-back below both read the kit's clock gates without the
 ``(ENA) + (!ENA * SE)`` condition on CLK to GCLK. With it, the timer stops the clock at every
