@@ -420,10 +420,9 @@ To shift:
 5. A bit appears on ``scan_out[j]`` after as many cycles as chain j has flops, so a full
    load takes 4,599 cycles (46 us at 100 MHz).
 
-The rel-8 shift simulation passed 4,663 cycles at 10 ns through all eight chains. The
-top's constraints time shift only, with ``scan_en`` held high, so a capture cycle is not
-timed at the top. Its shift hold passes there, but the flat check, which frees
-``scan_en``, finds capture paths on ``clk_scan`` that miss hold (see Status of the top).
+The rel-8 shift simulation passed 4,663 cycles at 10 ns through all eight chains. Both
+levels' shift constraints leave ``scan_en`` free, so capture cycles on ``clk_scan`` are timed
+as well as shift, across the node ports too (see Status of the top).
 
 Static IR drop
 --------------
@@ -593,19 +592,18 @@ the sign-off reads +2.9 ps. The node gives +5.7 ps of setup at SS and +7.0 ps of
 Status of the top
 -----------------
 
-The top's sign-off in rel-8 reads SIGNOFF OPEN, with 27 checks passed. The timing,
-electrical and constraint checks pass, with a setup slack of +12.2 ps at SS and a hold slack
-of +6.2 ps at FF in func, and a shift hold slack of +2.9 ps at FF. One check is open:
+The top's sign-off in rel-9 reads SIGNOFF FAIL, with 26 checks passed. Timing passes in both
+modes, with a setup slack of +10.3 ps at SS and a hold slack of +6.2 ps at FF in func and a
+shift hold slack of +4.7 ps at FF, and so do clocks, electrical, mutants (26 of 30), drc, lvs
+and IR drop. Two checks fail, both from the ``clk_scan`` arcs on every node port:
 
-* mutants, with 25 of 30 caught (83.3%, at least 85% required, control 100%). The five
-  survivors lie in the nodes' logic as the top's bench drives it (``u_node2`` and
-  ``u_node3``).
+* crossings, which read each node pin as clocked by its functional clock and ``clk_scan``
+  together. The configuration now lists these with their reason, and the check passes on
+  rel-9's layout with it (a run of that check alone).
+* constrained, which wants the functional-mode paths between ``clk_scan`` and the functional
+  clocks through the nodes' functional ports bounded, where the functional SDC declares them
+  false.
 
-The project's own checks on the top pass, including the ``clk_core`` skew given under
-Clocks, except flat timing across the levels. Flat func setup (+5.7 ps at SS, inside the
-nodes) and hold (+1.1 ps at FF) pass. Flat shift hold fails at FF, with -24.7 ps at
-``u_node1/gram_group_q[3]_reg/D`` and -23.9 ps at ``u_slicer/s1_sum_q[10]/D`` (TNS
--960.3 ps). Both are capture paths on ``clk_scan`` that the flat check times with
-``scan_en`` free. The top's shift repair and ECO hold ``scan_en`` high and see the nodes'
-data pins through views that carry ``clk_scan`` arcs on the scan pins only, so neither sees
-these paths.
+The project's own checks on the top pass, the flat ``clk_core`` skew among them (70.9 ps at SS),
+except flat shift hold, which fails at FF by -6.6 ps at the top's ring input register
+``ring_in_frame_q`` (flat functional setup +5.7 ps and hold +5.0 ps pass).

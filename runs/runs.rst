@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, in order. ``runs/signoff.csv`` is written by ``signoff run
---record`` (from ``make signoff``) and holds rel-8's figures. Slack is in ps at the slow corner (setup, SS,
+--record`` (from ``make signoff``) and holds rel-9's figures. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
 that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
@@ -486,6 +486,92 @@ are propagated, and routed runs use extracted parasitics.
      -
      - `bench_and_mutants.rst`_
 
+   * - s7
+     - sic_top
+     - rel-8's routed top timed by sta with node views merged on every port and scan_en free
+       in shift (func +12.2 / +6.2 unchanged; shift hold now -16.7 at the node1 inputs)
+     - +12.2
+     - 0.0
+     - -16.7 (shift)
+     - n/a
+     - n/a
+     - n/a
+     - `scan_capture.rst`_
+   * - s8
+     - sic_top
+     - rel-8's node, symmetric trunks and scan_en free; stopped at global route (-24.4 on
+       ring-to-core crossings padded by the shift hold repair); second run stopped in the tree
+       stage after the ring scan-leg loop (36 buffers)
+     - -24.4
+     - -130.8
+     - +3.9
+     - n/a
+     - n/a
+     - n/a
+     - `clock_trunks.rst`_
+   * - s9, s10
+     - sic_top
+     - the new ECO on rel-8's and rel-9's 6_final, stopped before routing (s10 checked bcf57aa)
+     - +11.0
+     - 0.0
+     - +6.2
+     - n/a
+     - n/a
+     - n/a
+     - `top_eco.rst`_, `signoff_rel9.rst`_
+   * - mut15
+     - sic_top
+     - bench with the node 3 cases (21 of 21) and mutants 26 of 30; gatesim on rel-8's netlists
+       passed 24 of 24 (gs15)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_and_mutants.rst`_
+   * - ci-13
+     - both, CI
+     - clean clone of f8564c0, empty HOME, 32 min on a loaded machine; every step passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel9.rst`_
+   * - rel-9 node
+     - sic_node
+     - sign-off: SIGNOFF PASS, 27 passed; all seven own checks pass
+     - +5.7
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 6,686.5
+     - `signoff_rel9.rst`_
+   * - rel-9 top
+     - sic_top
+     - sign-off: SIGNOFF FAIL, 26 passed; crossings and constrained fail
+     - +10.3
+     - 0.0
+     - +6.2, +4.7 (shift)
+     - 0
+     - 0
+     - 5,026.4
+     - `signoff_rel9.rst`_
+   * - x9, x9b, x9c
+     - sic_top
+     - ``--only`` runs on rel-9's layout: crossings pass with the new entries; a clk_scan-period
+       bound passes constrained and fails the sdc limit
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel9.rst`_
+
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst
@@ -497,3 +583,6 @@ are propagated, and routed runs use extracted parasitics.
 .. _signoff_rel8.rst: signoff_rel8.rst
 .. _clock_hierarchy.rst: clock_hierarchy.rst
 .. _top_eco.rst: top_eco.rst
+.. _signoff_rel9.rst: signoff_rel9.rst
+.. _scan_capture.rst: scan_capture.rst
+.. _clock_trunks.rst: clock_trunks.rst

@@ -93,6 +93,52 @@ Top
      - -17.9
      - shift list 14 endpoints, worst -7.0; flat lists: func 4 pins, worst -79.3 at
        ``ring_out_frame``, shift 25 pins, worst -7.0
+   * - ECO, extracted
+     - +10.8
+     - +6.2
+     - 2 BUFx8 on ring register clocks; 13 delay chains of 26 buffers from the shift and flat
+       lists; after it, shift list worst +5.2, flat lists func worst +5.0 and shift worst -6.6
+       (``ring_in_frame_q``, whose clock the slew repair had moved after the lists were made)
+   * - sign-off
+     - +10.3 (func SS)
+     - +6.2 (func FF), +4.7 (shift FF)
+     - SIGNOFF FAIL sic_top: 26 passed; failed: crossings, constrained
 
-The top's ECO, sign-off and own checks were still running when this part of the record was
-written.
+Sign-off figures: 33,630 placed cells (25,288 synthesised), 64.9% utilization, die
+122,614.7 um2, 200.8 mW workload power with the four nodes (estimate), static IR drop 1.17%,
+clock slew 33.7 ps at TT (rel-8: 59.3), clk_scan port skew 48.3 ps at SS (rel-8: 402.7),
+router violations 0, drc 0, lvs pass, mutants 86.7% (26 of 30, control 100%), coverage 99.0%
+lines and 98.6% branches.
+
+The two failures both come from the clk_scan arcs that the node views now carry on every port::
+
+    FAIL  crossings    9 of 11 items passed
+        fail unlisted/func: 859 crossings with no [[crossing]] entry: u_core_reset_sync.u_stage2 (clk_core) to u_node3.launch_valid (clk_core+clk_scan), ...
+        fail synchroniser/u_ring_node.toggle_q: u_ring_node.u_ring_reset_sync.u_stage2 reaches u_node0.ring_in_frame, which is no flip-flop
+    FAIL  constrained  18 of 19 items passed
+        fail crossings/func: clk_core to clk_scan: no bound on the paths to u_node0/chain_in_decided[0], u_node0/chain_in_decided[1] and 912 more; ...
+        note: bound a crossing with set_max_delay -ignore_clock_latency; false paths and clock groups without -allow_paths override it
+
+Every pair is a functional clock against the same clock plus clk_scan. Two crossing entries
+of scheme other, for func only and ahead of the ring node's synchroniser entry, were added to
+``signoff/sic_top.toml`` after the run; ``signoff run --only crossings`` on rel-9's layout then
+passed 13 of 13 items (runs x9 and x9b, which first had an entry that matched nothing, and x9c).
+For constrained, a functional SDC that bounds the node outputs' clk_scan paths by clk_scan's
+period instead of the false paths was tried on the same layout (run x9c, not committed):
+constrained then passed, but the sdc check failed (``limits/func: set_max_delay: 10 (at most
+0.8889)``), and a bound of one core period misses by 547 ps (``runs/scan_capture.rst``). The
+next attempt is a functional mode without clk_scan, held low, which rebuilds the top.
+
+The top's own checks: scan shift, four-state reset, SLVT share, hold buffers, placement,
+floorplan and the flat clock tree pass. Flat clk_core skew is 70.9 ps at SS and 57.7 ps at FF
+(rel-8: 83.7 and 74.5; the clean build of dc3106e: 97.8 and 68.3), insertion 538.0 ps at SS
+(rel-8: 475.3), the trunks and the balance having added about 60 ps. Flat functional setup is
++5.7 ps at SS, inside the nodes.
+Flat functional hold passes at +5.0 ps at FF (the clean build of dc3106e: -2.1 ps), and flat
+shift setup passes. Flat shift hold fails at FF with -6.6 ps at ``ring_in_frame_q$_SDFF_PN0_/D``
+and -5.4 ps at ``ring_in_data_q$_DFF_P_/D`` (TNS -11.9 ps); the node-boundary misses of rel-8
+(-24.7 ps) and of the clean build of dc3106e (-11.5 ps) are gone. Both are the top's ring input
+registers, whose clock the ECO's slew repair moved after the flat lists were made; sign-off on
+the views passes them, which points at the port budget's reference register (the flat check
+chooses it among the nodes' registers too). Hold buffers are 6.35% of the top's standard-cell
+area and SLVT 5.15% of its cells.

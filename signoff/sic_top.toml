@@ -88,6 +88,25 @@ model = [
   "rtl/sync_cell.sv",
 ]
 
+# Node ports in the functional mode
+# The node views carry clk_scan arcs on every port (from the shift-mode view), so each node pin
+# reads as clocked by its functional clock and clk_scan together. With scan_mode low no node
+# register runs on clk_scan, so these are paths within clk_core or clk_ring. Crossings inside a
+# node are the node's sign-off's to check. These entries come first, so that they take the node
+# pins ahead of the ring node's synchroniser entry below.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_node*"]
+reason = "node outputs read as clk_core+clk_scan or clk_ring+clk_scan only through the shift view's arcs; in func they launch on the functional clock alone"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core_reset_sync*", "u_est*", "u_launch*", "u_slicer*", "u_ring_node*"]
+to = ["u_node*"]
+reason = "node inputs read as clk_core+clk_scan or clk_ring+clk_scan only through the shift view's arcs; in func they capture on the functional clock alone"
+
 # Configuration ring and core
 [[crossing]]
 scheme = "synchroniser"

@@ -6,87 +6,117 @@ their shares of the matched filter and the Gram matrix and cancel each decision 
 residuals. The shared top (`sic_top`) orders the layers of each subband group by post-filter
 SINR, slices 64-QAM decisions with soft bits and streams them to the decoder. The RTL, the
 reference model, the testbench, the constraints and the Yosys and OpenROAD flow are all in
-this repository. Release 1.0 is commit 0e40fdd (tag `v1.0`), built and signed off in run
-rel-8; it is **not signed off** at the top, for the two misses listed under Status.
+this repository. Release 1.1 is commit bcf57aa (tag `v1.1`), built in run rel-9; it is
+**not signed off** at the top, for the items listed under Status.
 
-![Top of run rel-8 with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
+![Top of run rel-9 with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
 
-The routed top of run rel-8: the four nodes in a row along the north, the strip with the ring
+The routed top of run rel-9: the four nodes in a row along the north, the strip with the ring
 node, launch, estimation, order unit and slicer along the south, the order table and the
 soft-bit buffer at its south edge. The routed node alone is in `runs/sic_node_route.png`
-(run rel-6).
+(run rel-9).
 
 ## Targets and results
 
-The node is **signed off**; the top is **not signed off**. Run rel-8 ran `make signoff` from
-a clean clone (`runs/signoff_rel8.rst` gives the commit of every step). The node reads SIGNOFF
-PASS with 27 checks passed, and all seven own checks on the node pass. The top reads SIGNOFF
-OPEN with 27 checks passed and one open: mutants, 25 of 30 caught against a bar of 26, since the
-MISFRAME fix made one mutant unobservable at any port. Of the top's own checks, flat shift hold
-at FF fails (-24.7 ps); every other passes, flat clock skew and flat functional timing among
-them. Each miss stands in `signoff/pending` with its figure and cause. Slack is at SS for setup
-and FF for hold. Figures that rest on the memories' typical-only views are estimates.
+The node is **signed off**; the top is **not signed off**. Run rel-9 ran `make signoff` from a
+clean clone, but not in one piece: its top build was interrupted once by a stray kill and once
+by an ECO fault (bcf57aa), and it was started again in the same clone each time
+(`runs/signoff_rel9.rst` gives the commit of every step). The node reads SIGNOFF PASS with 27
+checks passed, and all seven own checks on the node pass. The top reads SIGNOFF FAIL with 26
+checks passed: timing, clocks, electrical, mutants (26 of 30), drc, lvs and IR pass, and
+crossings and constrained fail, both from the clk_scan arcs that the node views now carry on
+every port (Status). Slack is at SS for setup and FF for hold. Figures that rest on the
+memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-8 (bench) | 0e40fdd |
-| Bench runs | all pass | 18 of 18 items at the node, 21 of 21 at the top | rel-8 | 0e40fdd |
-| Mutants caught, all modules / control | 85% / 70% | node 93.3% / 90%; top 83.3% (25 of 30) / 100%, **open** | rel-8 | 0e40fdd |
-| Coverage, lines and branches | 90% | node 100% / 100%; top 99.0% / 98.6% | rel-8 | 0e40fdd |
-| Node sign-off | SIGNOFF PASS | **PASS**, 27 passed | rel-8 node | 0e40fdd |
-| Node setup / hold, func and shift | 0 / 0 | +5.7 ps SS / +7.0 ps FF | rel-8 node | d7135e1 |
-| Node clock slew at TT | 60 ps | 48.8 ps | rel-8 node | d7135e1 |
-| Node outline | at most 18,000 um2 | 17,934.6 um2 (133.92 um square) | rel-8 node | d7135e1 |
-| Node cells, utilization | at most 72,000 logic cells | 46,757 placed (35,938 logic), 57.8% | rel-8 node | d7135e1 |
-| Node router violations, drc, lvs | 0, 0, pass | 0, 0, pass | rel-8 node | d7135e1 |
-| Node static IR drop | 1.0% | 0.755% | rel-8 node | d7135e1 |
-| Node power, workload (estimate) | | 44.6 mW | rel-8 node | d7135e1 |
-| Node clk_core insertion, skew; clk_fe insertion | 590, 100, 350 ps | pass at SS and FF (own clock_tree) | rel-8 node | d7135e1 |
-| Node SLVT share, hold-buffer area | 32%, under 10% | 3.17%, 6.28% | rel-8 node, own checks | d7135e1 |
-| Node scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-8 node, own checks | d7135e1 |
-| Top sign-off | SIGNOFF PASS | **OPEN**: 27 passed, mutants open | rel-8 top | 0e40fdd |
-| Top setup / hold, func | 0 / 0 | +12.2 ps SS / +6.2 ps FF | rel-8 top | 0e40fdd |
-| Top setup / hold, shift | 0 / 0 | +727.5 ps SS / +2.9 ps FF | rel-8 top | 0e40fdd |
-| Top slew (electrical), clock slew at TT | 320 ps at SS, 60 ps | pass, 59.3 ps | rel-8 top | 0e40fdd |
-| Top outline | at most 123,000 um2 | 122,614.7 um2 | rel-8 top | 0e40fdd |
-| Top router violations, drc, lvs | 0, 0, pass | 0, 0, pass | rel-8 top | 0e40fdd |
-| Top static IR drop; both levels together | 1.9%; 3% per rail | 1.17%; 1.93% | rel-8 | 0e40fdd |
-| Top power, workload (estimate) | | 200.5 mW with the four nodes | rel-8 top | 0e40fdd |
-| Top cells, utilization | | 33,353 placed (25,288 synthesised), 64.8% | rel-8 top | 0e40fdd |
-| Flat clk_core skew, not offset, SS / FF | 100 ps | 83.7 ps / 74.5 ps | rel-8, own clock_tree | 0e40fdd |
-| Flat clk_core insertion from the block pin | 590 ps | 475.3 ps SS, 336.3 ps FF | rel-8, own clock_tree | 0e40fdd |
-| Flat clk_fe insertion | 350 ps | 209.5 ps SS | rel-8, own clock_tree | 0e40fdd |
-| Flat timing, func setup / hold | 0 / 0 | +5.7 ps SS / +1.1 ps FF | rel-8, own flat_timing | 0e40fdd |
-| Flat timing, shift setup / hold | 0 / 0 | +490.7 ps SS / **-24.7 ps FF** | rel-8, own flat_timing | 0e40fdd |
-| Top SLVT share, hold-buffer area | 32%, under 10% | 5.11%, 5.73% | rel-8, own checks | 0e40fdd |
-| Top scan shift, four-state reset, placement, floorplan | pass | pass | rel-8, own checks | 0e40fdd |
-| CI from a clean clone | passes, about 20 minutes | passes in 20 min 20 s | ci-12 | 9b07d06 |
+| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-9 (bench) | f8564c0 |
+| Bench runs | all pass | 18 of 18 items at the node, 21 of 21 at the top | rel-9 | f8564c0 |
+| Mutants caught, all modules / control | 85% / 70% | node 93.3% / 90%; top 86.7% (26 of 30) / 100% | rel-9 | f8564c0 |
+| Coverage, lines and branches | 90% | node 100% / 100%; top 99.0% / 98.6% | rel-9 | f8564c0 |
+| Node sign-off | SIGNOFF PASS | **PASS**, 27 passed | rel-9 node | bcf57aa |
+| Node setup / hold, func and shift | 0 / 0 | +5.7 ps SS / +7.0 ps FF | rel-9 node | bcf57aa |
+| Node clock slew at TT | 60 ps | 48.8 ps | rel-9 node | bcf57aa |
+| Node outline | at most 18,000 um2 | 17,934.6 um2 (133.92 um square) | rel-9 node | bcf57aa |
+| Node cells, utilization | at most 72,000 logic cells | 46,757 placed, 57.8% | rel-9 node | bcf57aa |
+| Node router violations, drc, lvs | 0, 0, pass | 0, 0, pass | rel-9 node | bcf57aa |
+| Node static IR drop | 1.0% | 0.755% | rel-9 node | bcf57aa |
+| Node power, workload (estimate) | | 44.6 mW | rel-9 node | bcf57aa |
+| Node clock tree, SLVT share, hold-buffer area | pass, 32%, under 10% | pass, 3.17%, 6.28% | rel-9 node, own checks | bcf57aa |
+| Node scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-9 node, own checks | bcf57aa |
+| Top sign-off | SIGNOFF PASS | **FAIL**: 26 passed; crossings and constrained fail | rel-9 top | bcf57aa |
+| Top setup / hold, func | 0 / 0 | +10.3 ps SS / +6.2 ps FF | rel-9 top | bcf57aa |
+| Top setup / hold, shift | 0 / 0 | +661.8 ps SS / +4.7 ps FF | rel-9 top | bcf57aa |
+| Top clock slew at TT; clk_scan port skew, SS | 60 ps; 500 ps | 33.7 ps; 48.3 ps | rel-9 top | bcf57aa |
+| Top outline | at most 123,000 um2 | 122,614.7 um2 | rel-9 top | bcf57aa |
+| Top router violations, drc, lvs | 0, 0, pass | 0, 0, pass | rel-9 top | bcf57aa |
+| Top static IR drop; both levels together | 1.9%; 3% per rail | 1.17%; 1.93% | rel-9 | bcf57aa |
+| Top power, workload (estimate) | | 200.8 mW with the four nodes | rel-9 top | bcf57aa |
+| Top cells, utilization | | 33,630 placed (25,288 synthesised), 64.9% | rel-9 top | bcf57aa |
+| Flat clk_core skew, not offset, SS / FF | 100 ps | 70.9 ps / 57.7 ps | rel-9, own clock_tree | bcf57aa |
+| Flat clk_core insertion from the block pin | 590 ps | 538.0 ps SS, 360.1 ps FF | rel-9, own clock_tree | bcf57aa |
+| Flat timing, func setup | 0 | +5.7 ps SS | rel-9, own flat_timing | bcf57aa |
+| Flat timing, func hold | 0 | +5.0 ps FF | rel-9, own flat_timing | bcf57aa |
+| Flat timing, shift setup / hold | 0 / 0 | +462.4 ps SS / **-6.6 ps FF** | rel-9, own flat_timing | bcf57aa |
+| Top SLVT share, hold-buffer area | 32%, under 10% | 5.15%, 6.35% | rel-9, own checks | bcf57aa |
+| Top four-state reset, placement, floorplan | pass | pass | rel-9, own checks | bcf57aa |
+| CI from a clean clone | passes, about 20 minutes | passes in 32 min on a loaded machine | ci-13 | f8564c0 |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at full size with MACS = 4, the
-testbench with coverage and mutants at the node, both levels built to GDS by `make signoff`,
-the node signed off, the flat clock tree across the hierarchy (skew and insertion at SS and
-FF), flat functional timing, and the top's slack, slew, constraints, routing, drc, lvs and IR
-drop in sign-off. `make handoff` wrote the hand-off of both levels from rel-8 (GDS, abstract LEF, Liberty and SPEF at
-SS, TT and FF, netlist, both SDCs resolved for plain OpenSTA, the skew schedule and a checksum
-manifest), and read each level back in plain OpenSTA within 1.5 ps of sign-off's worst paths
-(`runs/signoff_rel8.rst`, `doc/integration.rst`, `doc/skew_schedule.rst`).
+testbench with coverage and mutants at both levels, both levels built to GDS by `make signoff`,
+the node signed off, the flat clock tree across the hierarchy, and the top's slack in both
+modes, clocks, slew, routing, drc, lvs and IR drop in sign-off. Since release 1.0 the top's
+shift mode leaves scan_en free as the node's does, the node views carry clk_scan arcs on every
+port, so the top times scan capture into and out of the nodes, the top's ECO lists and mends the
+flat design's hold misses, the trunks to the node pins are symmetric by construction (the four
+clk_core pins within 2.8 ps, from 33 ps), the ring tree meets the core tree in shift, and the
+top's register clock pins have margin at TT (`runs/scan_capture.rst`, `runs/clock_trunks.rst`,
+`runs/top_eco.rst`, `runs/bench_and_mutants.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Top mutants: 25 of 30 against 26. Survivor 1 (node2's front-end port reset synchroniser
-  stuck) was caught before the MISFRAME fix and is no longer observable at any port; survivors
-  6, 13, 14 and 30 are not reachable from the top's ports (`runs/bench_and_mutants.rst`).
-- Flat shift hold at FF: -24.7 ps into node1's launch and Gram input registers and -23.9 ps in
-  the slicer. Both are capture paths on clk_scan, which the flat check times with scan_en free.
-  The top's shift repair and ECO hold scan_en at 1, and the node views carry clk_scan arcs on
-  the scan pins only, so neither sees them (`runs/clock_hierarchy.rst`).
+- Top crossings: with the clk_scan arcs on every node port, sign-off's crossing search reads
+  each node pin as clocked by its functional clock and clk_scan together and found 859 unlisted
+  crossings in rel-9. Two entries of scheme other in `signoff/sic_top.toml`, added after the
+  run, list them with their reason; on rel-9's layout `signoff run --only crossings` then passes
+  (13 of 13 items, run x9c), which is not a full sign-off run.
+- Top constrained: the functional SDC declares false paths between clk_scan and the functional
+  clocks through the nodes' functional ports, and sign-off wants every crossing bounded. A bound
+  of one core period misses by 547 ps (the arcs hold the node's whole clk_scan tree), and a
+  bound of clk_scan's period breaks the SDC limit of 0.8889 ns on set_max_delay (run x9c, on
+  rel-9's layout). The next attempt is to leave clk_scan out of the functional mode and hold it
+  low there, which rebuilds the top.
+- Flat shift hold at FF: -6.6 ps at `ring_in_frame_q` and -5.4 ps at `ring_in_data_q`, the
+  top's ring input registers, where rel-8 read -24.7 ps and the clean build of 1.0 -11.5 ps
+  at the node boundaries, which now pass. The ECO's slew repair moved these registers' clock
+  after the flat lists were made, and sign-off on the views passes them (shift hold +4.7 ps),
+  which points at the port budget's reference register, chosen among all flat registers in the
+  flat check; that reading was not checked further.
 
 Found and left as it is: with every estimate 22 dB below full scale, the model, and the RTL bit
 for bit, decide 14.6% of symbols wrongly, against 0.5% without rounding the cancellation terms to
 the residual's LSB; at 18 dB below none are lost (design review U3, case `weak`). The design is
 unchanged.
+
+### Release 1.0
+
+Release 1.0 (tag `v1.0`, 0e40fdd) came from run rel-8, whose steps ran at five commits
+(d7135e1 to 0e40fdd), and whose top was built through its ECO with the functional SDC of
+e15bba9 (clk_scan crossings as logically exclusive groups) and signed off with that of 0e40fdd.
+A clean build of dc3106e, `make signoff` from an empty build folder, did not give rel-8's
+figures:
+
+| Item | rel-8 | Clean build of dc3106e |
+|---|---|---|
+| `sic_node` sign-off | PASS, 27 passed | PASS |
+| `sic_top` sign-off | OPEN, 27 passed, mutants open | FAIL, 27 passed; failed: slack; open: mutants |
+| Top shift hold, FF | +2.9 ps | -8.6 ps at `u_est/node_est_data[34]` |
+| Top func setup SS / hold FF | +12.2 / +6.2 ps | +6.9 / +6.0 ps |
+| Flat func setup SS / hold FF | +5.7 / +1.1 ps | +5.7 / -2.1 ps |
+| Flat shift hold, FF | -24.7 ps | -11.5 ps |
+| Flat clk_core skew SS / FF | 83.7 / 74.5 ps | 97.8 / 68.3 ps |
 
 `signoff` is the machine's sign-off command, and this project needs it: only its SIGNOFF
 PASS counts as signed off.
