@@ -129,7 +129,7 @@ constrained then passed, but the sdc check failed (``limits/func: set_max_delay:
 0.8889)``), and a bound of one core period misses by 547 ps (``runs/scan_capture.rst``). The
 next attempt is a functional mode without clk_scan, held low, which rebuilds the top.
 
-The top's own checks: scan shift, four-state reset, SLVT share, hold buffers, placement,
+The top's own checks (7 of 8 pass): scan shift, four-state reset, SLVT share, hold buffers, placement,
 floorplan and the flat clock tree pass. Flat clk_core skew is 70.9 ps at SS and 57.7 ps at FF
 (rel-8: 83.7 and 74.5; the clean build of dc3106e: 97.8 and 68.3), insertion 538.0 ps at SS
 (rel-8: 475.3), the trunks and the balance having added about 60 ps. Flat functional setup is

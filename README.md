@@ -59,7 +59,7 @@ memories' typical-only views are estimates.
 | Flat timing, func hold | 0 | +5.0 ps FF | rel-9, own flat_timing | bcf57aa |
 | Flat timing, shift setup / hold | 0 / 0 | +462.4 ps SS / **-6.6 ps FF** | rel-9, own flat_timing | bcf57aa |
 | Top SLVT share, hold-buffer area | 32%, under 10% | 5.15%, 6.35% | rel-9, own checks | bcf57aa |
-| Top four-state reset, placement, floorplan | pass | pass | rel-9, own checks | bcf57aa |
+| Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-9, own checks | bcf57aa |
 | CI from a clean clone | passes, about 20 minutes | passes in 32 min on a loaded machine | ci-13 | f8564c0 |
 
 ## Status
