@@ -142,3 +142,11 @@ registers, whose clock the ECO's slew repair moved after the flat lists were mad
 the views passes them, which points at the port budget's reference register (the flat check
 chooses it among the nodes' registers too). Hold buffers are 6.35% of the top's standard-cell
 area and SLVT 5.15% of its cells.
+
+Hand-off
+--------
+
+``make handoff RUN=rel-9`` ran on rel-9's build at bcf57aa and wrote both levels (12 files each
+with a checksum manifest). Each level read back in plain OpenSTA in func and shift; the top's
+worst shift hold there is +5.2 ps (``ring_in_frame`` into ``ring_in_frame_q``) against
+sign-off's +4.7 ps. The hand-off carries the top's FAIL verdict.
