@@ -42,11 +42,20 @@ foreach pin [get_pins {u_node0/* u_node1/* u_node2/* u_node3/*}] {
   }
 }
 # Leave out the clk_scan arcs of the nodes' functional ports
-# No node register runs on clk_scan with scan_mode low, so a path between clk_scan and a
-# functional clock through one of these ports does not exist in this mode. The scan pins keep
-# the bounds below.
-set_false_path -from [get_clocks clk_scan] -through $node_outputs -to $functional_clocks
-set_false_path -from $functional_clocks -through $node_inputs -to [get_clocks clk_scan]
+# The node views merge the shift-mode view's clk_scan arcs into every port, for the shift mode's
+# capture paths. With scan_mode low every node register runs on its functional clock (the node's
+# clock muxes select the functional leg), so these arcs stand for no path in this mode. They are
+# disabled on the node instances, one port at a time; the scan pins keep their clk_scan arcs and
+# the bounds below. The flat netlist (scripts/flat_timing.tcl) has no such arcs, since the
+# nodes are hierarchical there, so nothing is disabled when no node view is loaded.
+if {[llength [get_lib_cells -quiet */sic_node]]} {
+  foreach pin [concat $node_inputs $node_outputs] {
+    set instance [get_cells -of_objects $pin]
+    set port [lindex [split [get_full_name $pin] /] end]
+    # No node register runs on clk_scan with scan_mode low: the shift view's arc is not a path here
+    set_disable_timing -from clk_scan -to $port $instance
+  }
+}
 # Bound the chain ends into the nodes' scan pins by one core period, as no edge of clk_scan captures them here
 set_max_delay -ignore_clock_latency 888.9 -from $functional_clocks -to [get_clocks clk_scan]
 # Bound the nodes' scan outputs into the top's chains by one core period for the same reason

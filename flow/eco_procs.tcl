@@ -97,6 +97,71 @@ proc merge_misses {first second} {
   return $first
 }
 
+# Return the late clock arrivals (ps) at SS and FF at the register of each listed endpoint pin
+# A hold check takes the capture clock's late arrival at its corner. Ports and pins of hardened
+# blocks, which have no single clock pin, are left out.
+proc listed_clock_arrivals {misses} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {name slacks} $misses {
+    set target [lindex [endpoint $name] 0]
+    if {[catch {get_cells -of_objects $target} inst] || ![llength $inst]} {
+      continue
+    }
+    set clock [get_pins -quiet -of_objects $inst -filter "is_clock == 1 && direction == input"]
+    if {[llength $clock] != 1} {
+      continue
+    }
+    set late {SS {} FF {}}
+    dict for {key time} [::clock_arrival::edges [lindex [$clock vertices] 0] rise max] {
+      set corner [lindex $key 1]
+      if {[dict exists $late $corner]} {
+        dict lappend late $corner $time
+      }
+    }
+    if {[llength [dict get $late SS]] && [llength [dict get $late FF]]} {
+      dict set arrivals $name [lmap corner {SS FF} {
+        expr {[tcl::mathfunc::max {*}[dict get $late $corner]] * 1e12}
+      }]
+    }
+  }
+  return $arrivals
+}
+
+# Move each listed pin's slacks by its register's clock move since the arrivals in before
+# The lists were timed on the database before the ECO. A capture clock that a clock buffer
+# moved later by d takes d off the pin's hold slack at that corner. Only later moves count:
+# the new clock nets have no parasitics in this session, and on rel-9's database the ring
+# input registers read 3.4 to 4.3 ps earlier at FF after their new buffer, where the routed
+# layout put them about 6 ps later (flat hold -0.5 to -6.6 ps). The functional slack that shift_chains counts the repairs' gain from is read again
+# here, so that the moved clock and the moved port references are not counted as a gain.
+# A launch register's move is not followed: a later launch only adds hold slack.
+proc follow_clock_moves {misses before} {
+  set after [listed_clock_arrivals $misses]
+  set moved 0
+  set followed {}
+  dict for {name slacks} $misses {
+    lassign $slacks ss ff
+    if {[dict exists $before $name] && [dict exists $after $name]} {
+      lassign [dict get $before $name] ss_before ff_before
+      lassign [dict get $after $name] ss_after ff_after
+      set ss_move [expr {$ss_after - $ss_before}]
+      set ff_move [expr {$ff_after - $ff_before}]
+      if {abs($ss_move) > 0.5 || abs($ff_move) > 0.5} {
+        set ss [expr {$ss - max($ss_move, 0.0)}]
+        set ff [expr {$ff - max($ff_move, 0.0)}]
+        puts [format "eco: %s clock moved %.1f ps at SS, %.1f ps at FF: hold slack now %.1f (SS) %.1f (FF)" \
+          $name $ss_move $ff_move $ss $ff]
+        incr moved
+      }
+    }
+    set target [lindex [endpoint $name] 0]
+    dict set followed $name [list $ss $ff [endpoint_slack $target slack_min]]
+  }
+  puts "eco: $moved listed pins' clocks moved by the clock-pin slew repair"
+  return $followed
+}
+
 # ---------------------------------------------------------------- hold
 
 proc hold_buffer_for {slack} {

@@ -571,6 +571,18 @@ are propagated, and routed runs use extracted parasitics.
      -
      -
      - `signoff_rel9.rst`_
+   * - x10
+     - sic_top
+     - ``--only constrained,slack,exceptions,sdc,crossings`` on rel-9's layout with the node
+       ports' clk_scan arcs disabled in func: constrained, exceptions, sdc and slack pass;
+       crossings fails without the two node-pin entries
+     - +10.3
+     - 0.0
+     - +4.7 (shift)
+     -
+     -
+     -
+     - `scan_capture.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst

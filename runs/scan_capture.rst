@@ -71,3 +71,32 @@ On rel-8's routed top (scratch s7, sta with the merged views, one corner a sessi
 The second row is the point: the top's own timing now sees the capture misses at the node
 boundaries that only the flat check saw before, so the shift repair and the ECO can mend them.
 The results on a layout built this way are in the record of the release run.
+
+The functional mode and the nodes' clk_scan arcs
+------------------------------------------------
+
+The merged node views carry ``clk_scan`` arcs on every port, and the functional SDC clocks
+``clk_scan`` so that the nodes' scan pins stay clocked. Sign-off of rel-9's top then failed
+``constrained`` (crossings/func): every path from ``clk_core``, ``clk_ring`` or ``clk_fe*``
+through a node's functional port to ``clk_scan``, and back, was a crossing without a bound,
+since the SDC had declared false paths for them. Two bounds were tried on rel-9's layout:
+
+* one core period (888.9 ps, ``-ignore_clock_latency``): the arcs hold the node's ``clk_scan``
+  tree, and the worst path missed by 547 ps;
+* ``clk_scan``'s period (10 ns): ``constrained`` passed, and ``sdc`` failed the limit of
+  0.8889 ns on the longest ``set_max_delay`` (run x9c).
+
+With ``scan_mode`` low every node register takes its functional clock through the node's clock
+muxes, so these arcs stand for no path in this mode. The functional SDC now disables them on
+the four node instances, port by port (``set_disable_timing -from clk_scan -to PORT``), with
+the reason beside the command; the scan pins keep their arcs and the one-period bounds, and
+the false paths through the functional ports are gone. The nodes' netlists in the flat check
+have no such arcs, so the SDC disables nothing when no node view is loaded.
+
+Run x10 (``--only constrained,slack,exceptions,sdc,crossings`` on rel-9's layout with this SDC):
+``constrained`` finds nothing unbounded (its only failure was the pending row, now removed),
+``exceptions`` and ``sdc`` pass, and func and shift slack pass as in rel-9 (+10.3 / +4.7 ps).
+``crossings`` reads the node pins from the views' arcs, not from the timer, so the two
+functional-mode ``[[crossing]]`` entries of scheme "other" for the node pins stay in
+``signoff/sic_top.toml``; without them x10 failed with the same 859 node-pin crossings as
+rel-9.

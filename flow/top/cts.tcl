@@ -157,6 +157,33 @@ proc delay_input {input name dx dy} {
   clock_net ${name}_net [$buffer findITerm Y] [list $input]
 }
 
+# Put delay buffers in front of a clock input until the gap that gap_command measures falls under stop
+# Each step puts in four fifths of the buffers that the gap still asks for, at least one, and
+# times again: the first step takes 15 ps a buffer at SS (a BUFx4f gives less), later ones the
+# delay that the last step's buffers gave. The loop then ends where one buffer a step ended, in
+# a few timings instead of one a buffer (rel-9's ring mux took 36 steps, about 35 minutes).
+proc delay_until {input prefix gap_command stop limit dx dy label} {
+  set inserted 0
+  set per_buffer 15.0
+  set gap [{*}$gap_command]
+  puts [format "balance: %s %.1f ps, no buffers" $label $gap]
+  while {$gap >= $stop && $inserted < $limit} {
+    set count [expr {min(max(1, int(0.8 * ($gap - $stop) / $per_buffer)), $limit - $inserted)}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_input $input $prefix$inserted $dx $dy
+      incr inserted
+    }
+    estimate_parasitics -placement
+    set before $gap
+    set gap [{*}$gap_command]
+    puts [format "balance: %s %.1f ps, %d buffers" $label $gap $inserted]
+    if {$before - $gap > 1.0} {
+      set per_buffer [expr {($before - $gap) / $count}]
+    }
+  }
+  return $inserted
+}
+
 # Put a small buffer beside a port, ahead of all its loads, and return its output net
 # The port's driver then sees one input, so the clock edge stays sharp.
 proc buffer_port {name} {
@@ -621,7 +648,7 @@ proc balance_gap {corner} {
 
 # Delay the top's own tree until its registers' centre meets the node registers' centre at SS
 # Buffers go on the functional leg of the core clock mux, so the trunk and clk_scan keep their
-# delay. Each step is one buffer (about 14 ps at SS); the loop stops within half a step.
+# delay. Each buffer gives about 14 ps at SS; the loop stops within half a buffer.
 # Routing lengthens the trunks to the node pins more than placement parasitics show: scratch top
 # s3, balanced here to 6 ps, read its registers' centre 18 ps (SS) and 35 ps (FF) ahead of the
 # nodes' flat after routing, and in shift 57 ps (SS) and 37 ps (FF) ahead, where this stage
@@ -630,17 +657,8 @@ proc balance_gap {corner} {
 set routed_drift_core 20.0
 set routed_drift_scan 50.0
 set mux_input [[$block findInst u_core_clock_mux/u_mux] findITerm A1]
-set delay_buffers 0
-for {set step 0} {$step < 24} {incr step} {
-  set gap [balance_gap SS]
-  puts [format "balance: step %d, node registers' centre %.1f ps after the top's own at SS" $step $gap]
-  if {$gap < 7.0 - $routed_drift_core} {
-    break
-  }
-  delay_input $mux_input trunk_core_delay$step -2.0 0.0
-  incr delay_buffers
-  estimate_parasitics -placement
-}
+set delay_buffers [delay_until $mux_input trunk_core_delay {balance_gap SS} [expr {7.0 - $routed_drift_core}] 24 -2.0 0.0 \
+  "node registers' centre after the top's own at SS"]
 puts "balance: $delay_buffers delay buffers ahead of the core clock mux"
 
 # Delay the scan leg of the core clock mux until the top's registers meet the nodes' in shift
@@ -679,17 +697,9 @@ proc scan_gap {corner} {
   return [expr {$node_shift - $node_functional - $legs}]
 }
 set scan_input [[$block findInst u_core_clock_mux/u_mux] findITerm B1]
-set scan_buffers 0
-for {set step 0} {$step < 32} {incr step} {
-  set gap [scan_gap SS]
-  puts [format "balance: scan step %d, the nodes' shift registers %.1f ps after the top's at SS" $step $gap]
-  if {$gap < 7.0 - ($routed_drift_scan - $routed_drift_core)} {
-    break
-  }
-  delay_input $scan_input trunk_scan_delay$step -2.0 1.0
-  incr scan_buffers
-  estimate_parasitics -placement
-}
+set scan_buffers [delay_until $scan_input trunk_scan_delay {scan_gap SS} \
+  [expr {7.0 - ($routed_drift_scan - $routed_drift_core)}] 32 -2.0 1.0 \
+  "the nodes' shift registers after the top's at SS"]
 puts "balance: $scan_buffers delay buffers ahead of the mux's scan leg"
 
 # Delay the ring clock mux's scan leg until the top's ring registers meet its core registers in shift
@@ -707,17 +717,8 @@ proc ring_scan_gap {corner} {
   return [expr {$core - $ring}]
 }
 set ring_scan_input [[$block findInst u_ring_clock_mux/u_mux] findITerm B1]
-set ring_buffers 0
-for {set step 0} {$step < 40} {incr step} {
-  set gap [ring_scan_gap SS]
-  puts [format "balance: ring scan step %d, the core registers %.1f ps after the ring registers in shift at SS" $step $gap]
-  if {$gap < 7.0} {
-    break
-  }
-  delay_input $ring_scan_input trunk_ring_scan_delay$step -2.0 1.0
-  incr ring_buffers
-  estimate_parasitics -placement
-}
+set ring_buffers [delay_until $ring_scan_input trunk_ring_scan_delay {ring_scan_gap SS} 7.0 40 -2.0 1.0 \
+  "the core registers after the ring registers in shift at SS"]
 puts "balance: $ring_buffers delay buffers ahead of the ring mux's scan leg"
 
 # Legalize the delay buffers and time the ports again

@@ -50,7 +50,15 @@ repair_design_with_test_ports -slew_margin 10 -max_utilization 80
 # Give the register clock pins margin under sign-off's 60 ps at TT, as the node's ECO does
 # rel-8's top read 59.3 ps at TT on ring_in_data_q's clock pin. This comes ahead of the timing
 # repair, which then sees the moved clock edges.
+# The lists were made before this moves any clock: each listed pin follows its register's
+# clock where it moves later, and the functional slack that counts later repairs as gain is
+# read after the move. rel-9's repair put a buffer ahead of the ring input registers, whose flat
+# shift hold fell from -0.5 to -6.6 ps with no chain: their functional hold slack had risen
+# between the list and the chains by more than the 6.5 ps that they lacked (cause not traced),
+# and counted as gain. On rel-9's database this ECO now puts a chain stage on each (probe e10).
+set clocks_before [listed_clock_arrivals $shift_misses]
 repair_clock_pin_slew TT 50.0 1
+set shift_misses [follow_clock_moves $shift_misses $clocks_before]
 if {[worst_slack max SS] < 0} {
   repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal -skip_gate_cloning
 }
