@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, in order. ``runs/signoff.csv`` is written by ``signoff run
---record`` (from ``make signoff``) and holds rel-9's figures. Slack is in ps at the slow corner (setup, SS,
+--record`` (from ``make signoff``) and holds rel-10's figures. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
 that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
@@ -583,6 +583,47 @@ are propagated, and routed runs use extracted parasitics.
      -
      -
      - `scan_capture.rst`_
+   * - e10
+     - sic_top
+     - the ECO up to its chains on rel-9's ``6_final`` with the clock moves followed: the ring
+       input registers' clocks 4.8 to 5.6 ps later at SS, one chain stage each
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_eco.rst`_
+   * - ci-14
+     - both, CI
+     - clean clone of ee98ce9, empty HOME, 23 min beside rel-10's node stages; every step passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel10.rst`_
+   * - rel-10 node
+     - sic_node
+     - sign-off: SIGNOFF PASS, 27 passed; all seven own checks pass
+     - +5.7
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 6,686.5
+     - `signoff_rel10.rst`_
+   * - rel-10 top
+     - sic_top
+     - sign-off: SIGNOFF PASS, 28 passed; all own checks pass
+     - +18.0
+     - 0.0
+     - +6.1, +6.1 (shift)
+     - 0
+     - 0
+     - 5,025.6
+     - `signoff_rel10.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
@@ -598,3 +639,4 @@ are propagated, and routed runs use extracted parasitics.
 .. _signoff_rel9.rst: signoff_rel9.rst
 .. _scan_capture.rst: scan_capture.rst
 .. _clock_trunks.rst: clock_trunks.rst
+.. _signoff_rel10.rst: signoff_rel10.rst

@@ -16,17 +16,17 @@ sic_node,timed_endpoints,47793
 sic_node,wire_length_um,264267
 sic_top,bench_macs,4
 sic_top,bench_re_cycles,16
-sic_top,cell_area_um2,5026.45
+sic_top,cell_area_um2,5025.61
 sic_top,core_area_um2,120889
 sic_top,die_area_um2,122615
-sic_top,excepted_endpoints,4326
-sic_top,exceptions,20
-sic_top,hold_slack_ns,0.004695
+sic_top,excepted_endpoints,290
+sic_top,exceptions,19
+sic_top,hold_slack_ns,0.006082
 sic_top,max_delays_ns,0.8889
 sic_top,period_ns,0.8889
-sic_top,power_mw,200.777
+sic_top,power_mw,200.847
 sic_top,re_cycles_times_macs,64
-sic_top,setup_slack_ns,0.01027
+sic_top,setup_slack_ns,0.018
 sic_top,synth_cells,25288
 sic_top,timed_endpoints,31336
-sic_top,wire_length_um,374176
+sic_top,wire_length_um,374000

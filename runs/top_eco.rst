@@ -109,3 +109,28 @@ pins are left alone: a gate's input slew (up to 112 ps at TT on the slicer's con
 not in sign-off's count, and a buffer there would move the gated branch, while the node pins'
 slew is what the node views assume. On rel-8's ``6_final`` (scratch s9) it put one BUFx8
 halfway along the ring buffer's wire.
+
+The lists against the ECO's own clock moves
+-------------------------------------------
+
+In rel-9 the clock-pin repair put a BUFx8 ahead of five ring registers, among them the ring
+input registers ``ring_in_frame_q`` and ``ring_in_data_q``. Their flat shift hold had been
+listed at -0.5 and +1.6 ps on ``6_final``; on ``6_eco`` it read -6.6 and -5.4 ps, and neither
+had a chain. ``shift_chains`` counts the rise of an endpoint's functional hold slack over the
+ECO as delay that the repairs added, and the functional slack at these pins, read when the
+lists were loaded, had risen by more than the 6.5 ps that they lacked. What raised it was not
+traced.
+
+The ECO now reads, for each listed pin with a single register clock pin, the latest arrival of
+that clock at SS and FF before and after the clock-pin repair (``listed_clock_arrivals`` and
+``follow_clock_moves`` in ``flow/eco_procs.tcl``), takes a later arrival off the pin's listed
+slack, and reads the functional slack that the gain is counted from after the repair. Earlier
+arrivals are not credited: the new clock nets have no parasitics in the ECO's session, and on
+rel-9's database the ring input registers read 3.4 to 4.3 ps earlier at FF there, where routing
+put them about 6 ps later. Probe e10 (the ECO up to its chains on rel-9's ``6_final``) then
+gave each ring input register one chain stage.
+
+In rel-10 the two ring input registers were not on the flat list (6 ps or more on
+``6_final``), the repair again put a BUFx8 ahead of them, and they ended at +3.3 and +3.8 ps of
+flat shift hold, passing the own check but under the flow's 6 ps margin. A pin just above the
+margin whose clock the repair moves is not followed; listing a wider window would cover it.

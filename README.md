@@ -6,99 +6,99 @@ their shares of the matched filter and the Gram matrix and cancel each decision 
 residuals. The shared top (`sic_top`) orders the layers of each subband group by post-filter
 SINR, slices 64-QAM decisions with soft bits and streams them to the decoder. The RTL, the
 reference model, the testbench, the constraints and the Yosys and OpenROAD flow are all in
-this repository. Release 1.1 is commit bcf57aa (tag `v1.1`), built in run rel-9; it is
-**not signed off** at the top, for the items listed under Status.
+this repository. Release 1.1 (tag `v1.1`) was built and signed off in run rel-10, one
+`make signoff` from a clean clone of ee98ce9; both levels are **signed off**.
 
-![Top of run rel-9 with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
+![Top of run rel-10 with the four node partitions, M4 blue, M5 red, M6 green](runs/sic_top_route.png)
 
-The routed top of run rel-9: the four nodes in a row along the north, the strip with the ring
+The routed top of run rel-10: the four nodes in a row along the north, the strip with the ring
 node, launch, estimation, order unit and slicer along the south, the order table and the
 soft-bit buffer at its south edge. The routed node alone is in `runs/sic_node_route.png`
-(run rel-9).
+(run rel-10).
 
 ## Targets and results
 
-The node is **signed off**; the top is **not signed off**. Run rel-9 ran `make signoff` from a
-clean clone, but not in one piece: its top build was interrupted once by a stray kill and once
-by an ECO fault (bcf57aa), and it was started again in the same clone each time
-(`runs/signoff_rel9.rst` gives the commit of every step). The node reads SIGNOFF PASS with 27
-checks passed, and all seven own checks on the node pass. The top reads SIGNOFF FAIL with 26
-checks passed: timing, clocks, electrical, mutants (26 of 30), drc, lvs and IR pass, and
-crossings and constrained fail, both from the clk_scan arcs that the node views now carry on
-every port (Status). Slack is at SS for setup and FF for hold. Figures that rest on the
-memories' typical-only views are estimates.
+Both levels are **signed off**. Run rel-10 ran `make signoff` in a clean clone of ee98ce9 with
+an empty build folder, in one piece and with no commit pulled in, and `make handoff RUN=rel-10`
+on the same build (`runs/signoff_rel10.rst`). The node reads SIGNOFF PASS with 27 checks passed
+and the top SIGNOFF PASS with 28, and `scripts/own_checks.sh all` passes at both levels. The
+commits after ee98ce9 change only records, documents and the pending list. Slack is at SS for
+setup and FF for hold. Figures that rest on the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-9 (bench) | f8564c0 |
-| Bench runs | all pass | 18 of 18 items at the node, 21 of 21 at the top | rel-9 | f8564c0 |
-| Mutants caught, all modules / control | 85% / 70% | node 93.3% / 90%; top 86.7% (26 of 30) / 100% | rel-9 | f8564c0 |
-| Coverage, lines and branches | 90% | node 100% / 100%; top 99.0% / 98.6% | rel-9 | f8564c0 |
-| Node sign-off | SIGNOFF PASS | **PASS**, 27 passed | rel-9 node | bcf57aa |
-| Node setup / hold, func and shift | 0 / 0 | +5.7 ps SS / +7.0 ps FF | rel-9 node | bcf57aa |
-| Node clock slew at TT | 60 ps | 48.8 ps | rel-9 node | bcf57aa |
-| Node outline | at most 18,000 um2 | 17,934.6 um2 (133.92 um square) | rel-9 node | bcf57aa |
-| Node cells, utilization | at most 72,000 logic cells | 46,757 placed, 57.8% | rel-9 node | bcf57aa |
-| Node router violations, drc, lvs | 0, 0, pass | 0, 0, pass | rel-9 node | bcf57aa |
-| Node static IR drop | 1.0% | 0.755% | rel-9 node | bcf57aa |
-| Node power, workload (estimate) | | 44.6 mW | rel-9 node | bcf57aa |
-| Node clock tree, SLVT share, hold-buffer area | pass, 32%, under 10% | pass, 3.17%, 6.28% | rel-9 node, own checks | bcf57aa |
-| Node scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-9 node, own checks | bcf57aa |
-| Top sign-off | SIGNOFF PASS | **FAIL**: 26 passed; crossings and constrained fail | rel-9 top | bcf57aa |
-| Top setup / hold, func | 0 / 0 | +10.3 ps SS / +6.2 ps FF | rel-9 top | bcf57aa |
-| Top setup / hold, shift | 0 / 0 | +661.8 ps SS / +4.7 ps FF | rel-9 top | bcf57aa |
-| Top clock slew at TT; clk_scan port skew, SS | 60 ps; 500 ps | 33.7 ps; 48.3 ps | rel-9 top | bcf57aa |
-| Top outline | at most 123,000 um2 | 122,614.7 um2 | rel-9 top | bcf57aa |
-| Top router violations, drc, lvs | 0, 0, pass | 0, 0, pass | rel-9 top | bcf57aa |
-| Top static IR drop; both levels together | 1.9%; 3% per rail | 1.17%; 1.93% | rel-9 | bcf57aa |
-| Top power, workload (estimate) | | 200.8 mW with the four nodes | rel-9 top | bcf57aa |
-| Top cells, utilization | | 33,630 placed (25,288 synthesised), 64.9% | rel-9 top | bcf57aa |
-| Flat clk_core skew, not offset, SS / FF | 100 ps | 70.9 ps / 57.7 ps | rel-9, own clock_tree | bcf57aa |
-| Flat clk_core insertion from the block pin | 590 ps | 538.0 ps SS, 360.1 ps FF | rel-9, own clock_tree | bcf57aa |
-| Flat timing, func setup | 0 | +5.7 ps SS | rel-9, own flat_timing | bcf57aa |
-| Flat timing, func hold | 0 | +5.0 ps FF | rel-9, own flat_timing | bcf57aa |
-| Flat timing, shift setup / hold | 0 / 0 | +462.4 ps SS / **-6.6 ps FF** | rel-9, own flat_timing | bcf57aa |
-| Top SLVT share, hold-buffer area | 32%, under 10% | 5.15%, 6.35% | rel-9, own checks | bcf57aa |
-| Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-9, own checks | bcf57aa |
-| CI from a clean clone | passes, about 20 minutes | passes in 32 min on a loaded machine | ci-13 | f8564c0 |
+| Throughput, re_cycles x macs | at most 64 | 16 x 4 = 64 | rel-10 (bench) | ee98ce9 |
+| Bench runs | all pass | 18 of 18 items at the node, 21 of 21 at the top | rel-10 | ee98ce9 |
+| Mutants caught, all modules / control | 85% / 70% | node 93.3% / 90%; top 86.7% (26 of 30) / 100% | rel-10 | ee98ce9 |
+| Coverage, lines and branches | 90% | node 100% / 100%; top 99.0% / 98.6% | rel-10 | ee98ce9 |
+| Node sign-off | SIGNOFF PASS | **PASS**, 27 passed | rel-10 node | ee98ce9 |
+| Node setup / hold, func and shift | 0 / 0 | +5.7 ps SS / +7.0 ps FF | rel-10 node | ee98ce9 |
+| Node clock slew at TT | 60 ps | 48.8 ps | rel-10 node | ee98ce9 |
+| Node outline | at most 18,000 um2 | 17,934.6 um2 (133.92 um square) | rel-10 node | ee98ce9 |
+| Node cells, utilization | at most 72,000 logic cells | 46,757 placed, 57.8% | rel-10 node | ee98ce9 |
+| Node router violations, drc, lvs | 0, 0, pass | 0, 0, pass | rel-10 node | ee98ce9 |
+| Node static IR drop | 1.0% | 0.755% | rel-10 node | ee98ce9 |
+| Node power, workload (estimate) | | 44.6 mW | rel-10 node | ee98ce9 |
+| Node clock tree, SLVT share, hold-buffer area | pass, 32%, under 10% | pass, 3.17%, 6.28% | rel-10 node, own checks | ee98ce9 |
+| Node scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-10 node, own checks | ee98ce9 |
+| Top sign-off | SIGNOFF PASS | **PASS**, 28 passed | rel-10 top | ee98ce9 |
+| Top setup / hold, func | 0 / 0 | +18.0 ps SS / +6.1 ps FF | rel-10 top | ee98ce9 |
+| Top setup / hold, shift | 0 / 0 | +668.2 ps SS / +6.1 ps FF | rel-10 top | ee98ce9 |
+| Top clock slew at TT; clk_scan port skew, SS | 60 ps; 500 ps | 31.9 ps; 56.7 ps | rel-10 top | ee98ce9 |
+| Top outline | at most 123,000 um2 | 122,614.7 um2 | rel-10 top | ee98ce9 |
+| Top router violations, drc, lvs | 0, 0, pass | 0, 0, pass | rel-10 top | ee98ce9 |
+| Top static IR drop; both levels together | 1.9%; 3% per rail | 1.17%; 1.93% | rel-10 | ee98ce9 |
+| Top power, workload (estimate) | | 200.8 mW with the four nodes | rel-10 top | ee98ce9 |
+| Top cells, utilization | | 33,610 placed (25,288 synthesised), 64.9% | rel-10 top | ee98ce9 |
+| Flat clk_core skew, not offset, SS / FF | 100 ps | 72.3 ps / 61.7 ps | rel-10, own clock_tree | ee98ce9 |
+| Flat clk_core insertion from the block pin | 590 ps | 534.0 ps SS, 360.9 ps FF | rel-10, own clock_tree | ee98ce9 |
+| Flat timing, func setup | 0 | +5.7 ps SS | rel-10, own flat_timing | ee98ce9 |
+| Flat timing, func hold | 0 | +6.3 ps FF | rel-10, own flat_timing | ee98ce9 |
+| Flat timing, shift setup / hold | 0 / 0 | +474.1 ps SS / +3.3 ps FF | rel-10, own flat_timing | ee98ce9 |
+| Top SLVT share, hold-buffer area | 32%, under 10% | 4.69%, 6.21% | rel-10, own checks | ee98ce9 |
+| Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-10, own checks | ee98ce9 |
+| CI from a clean clone | passes, about 20 minutes | passes in 23 min beside rel-10's node stages | ci-14 | ee98ce9 |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at full size with MACS = 4, the
-testbench with coverage and mutants at both levels, both levels built to GDS by `make signoff`,
-the node signed off, the flat clock tree across the hierarchy, and the top's slack in both
-modes, clocks, slew, routing, drc, lvs and IR drop in sign-off. Since release 1.0 the top's
-shift mode leaves scan_en free as the node's does, the node views carry clk_scan arcs on every
-port, so the top times scan capture into and out of the nodes, the top's ECO lists and mends the
-flat design's hold misses, the trunks to the node pins are symmetric by construction (the four
-clk_core pins within 2.8 ps, from 33 ps), the ring tree meets the core tree in shift, and the
-top's register clock pins have margin at TT (`runs/scan_capture.rst`, `runs/clock_trunks.rst`,
-`runs/top_eco.rst`, `runs/bench_and_mutants.rst`).
+testbench with coverage and mutants at both levels, both levels built to GDS and signed off by
+one `make signoff`, the flat clock tree and flat timing across the hierarchy in both modes, and
+the hand-off of both levels. Since release 1.0 the top's shift mode leaves scan_en free as the
+node's does, the node views carry clk_scan arcs on every port, so the top times scan capture
+into and out of the nodes, and the functional mode disables those arcs on the nodes'
+functional ports, where no node register runs on clk_scan. The top's ECO lists and mends the
+flat design's hold misses and follows its own clock moves, the trunks to the node pins are
+symmetric by construction (the four clk_core pins within 2.8 ps, from 33 ps), the ring tree
+meets the core tree in shift, and the top's register clock pins have margin at TT
+(`runs/scan_capture.rst`, `runs/clock_trunks.rst`, `runs/top_eco.rst`,
+`runs/bench_and_mutants.rst`).
 
-Open, each with its figure in `signoff/pending`:
+Open: `signoff/pending` keeps one row, for the early run of CI on the synthesised top, where 5
+of the functional SDC's 19 exceptions match no path, since the clk_scan arcs they concern
+exist only in the routed node's merged views and the scan_out false path only once the chains
+are stitched (run ci-14). It does not apply to a run on the layout.
 
-- Top crossings: with the clk_scan arcs on every node port, sign-off's crossing search reads
-  each node pin as clocked by its functional clock and clk_scan together and found 859 unlisted
-  crossings in rel-9. Two entries of scheme other in `signoff/sic_top.toml`, added after the
-  run, list them with their reason; on rel-9's layout `signoff run --only crossings` then passes
-  (13 of 13 items, run x9c), which is not a full sign-off run.
-- Top constrained: the functional SDC declares false paths between clk_scan and the functional
-  clocks through the nodes' functional ports, and sign-off wants every crossing bounded. A bound
-  of one core period misses by 547 ps (the arcs hold the node's whole clk_scan tree), and a
-  bound of clk_scan's period breaks the SDC limit of 0.8889 ns on set_max_delay (run x9c, on
-  rel-9's layout). The next attempt is to leave clk_scan out of the functional mode and hold it
-  low there, which rebuilds the top.
-- Flat shift hold at FF: -6.6 ps at `ring_in_frame_q` and -5.4 ps at `ring_in_data_q`, the
-  top's ring input registers, where rel-8 read -24.7 ps and the clean build of 1.0 -11.5 ps
-  at the node boundaries, which now pass. The ECO's slew repair moved these registers' clock
-  after the flat lists were made, and sign-off on the views passes them (shift hold +4.7 ps),
-  which points at the port budget's reference register, chosen among all flat registers in the
-  flat check; that reading was not checked further.
+Left as it is:
 
-Found and left as it is: with every estimate 22 dB below full scale, the model, and the RTL bit
-for bit, decide 14.6% of symbols wrongly, against 0.5% without rounding the cancellation terms to
-the residual's LSB; at 18 dB below none are lost (design review U3, case `weak`). The design is
-unchanged.
+- The ring input registers end at +3.3 and +3.8 ps of flat shift hold at FF, under the flow's
+  6 ps margin. They were just above it before the ECO, whose clock-pin repair then moved their
+  clock, and the ECO follows clock moves only on the pins that it lists.
+- The top trunk puts clk_core about 244 ps after the block pin at the node pins at SS, over the
+  plan's 180 ps trunk budget; the flat insertion stays within its limit.
+- Top mutant 14 (node 3's `gram_done` stuck at 1) survives a third attempt at traffic that pulls
+  node 3 apart from the others (`runs/bench_and_mutants.rst`).
+- With every estimate 22 dB below full scale, the model, and the RTL bit for bit, decide 14.6%
+  of symbols wrongly, against 0.5% without rounding the cancellation terms to the residual's
+  LSB; at 18 dB below none are lost (design review U3, case `weak`). The design is unchanged.
+
+### Release 1.1 before rel-10
+
+Run rel-9 (bcf57aa) ran `make signoff` from a clean clone but was restarted twice in the same
+clone, after a stray kill of the top's make and after an ECO fault. Its node signed off; its top
+read SIGNOFF FAIL on crossings and constrained, both from the clk_scan arcs of the node views,
+and its flat shift hold missed by 6.6 ps at the ring input registers (`runs/signoff_rel9.rst`).
+ee98ce9 mends both, and rel-10 is the release run.
 
 ### Release 1.0
 
