@@ -8,13 +8,11 @@ logic with its two memories in a strip along the south. The baseband chip carrie
 these blocks, one per carrier. The ports and protocols are specified in the Sandhill-SIC
 interface specification, and the behaviour behind them in the Sandhill-SIC plan.
 
-Every measured figure here comes from run rel-8, the fourth full sign-off pass. The node
-was built at commit d7135e1 and signed off at commit e15bba9, both with the node's inputs
-as at 0e40fdd. The top's layout was built at commit e15bba9 (its clock tree stage as at
-0e40fdd) and signed off at commit 0e40fdd, and the hand-off was written at commit 9b07d06.
-Each table names the run and the report that a figure comes from. The node is signed off.
-The top is not, and its open item is given under Status of the top. Figures that rest on
-the memories' typical-only views are marked as estimates.
+Every measured figure here comes from run rel-10, the sixth full sign-off pass. In that run
+the node and the top were both built and signed off at commit ee98ce9 in one pass from a
+clean clone, and the hand-off was written from the same build. Each table names the run and
+the report that a figure comes from. Both levels are signed off. Figures that rest on the
+memories' typical-only views are marked as estimates.
 
 Outline and pins
 ----------------
@@ -25,7 +23,7 @@ orientation N at y = 60.24 um and at x = 11.904, 157.776, 303.552 and 449.376 um
 nodes and a strip of 60.24 um along the south edge for the top's logic, the order table
 and the soft-bit buffer.
 
-.. list-table:: Pins of ``sic_top``, run rel-8 (hand-off at 9b07d06), from the top's LEF in the hand-off
+.. list-table:: Pins of ``sic_top``, run rel-10 (ee98ce9), from the top's LEF in the hand-off
    :header-rows: 1
    :widths: 22 42 14 22
 
@@ -82,7 +80,7 @@ The west pins lie within 1.5 um of each other near the top of the strip, and the
 Metal layers and supply
 -----------------------
 
-The block routes its signals on M2 to M7. In rel-8 the top uses 222 um of M7 and the nodes
+The block routes its signals on M2 to M7. In rel-10 the top uses 268 um of M7 and the nodes
 stop at M6. Its own supply grid has M1 and M2 rails, an M5 and M6 mesh at
 5.4 um, M7 straps at 10.8 um in the strip and at 5.4 um over the nodes (where they join
 the nodes' M6 supply pins), an M8 mesh at 10.8 um and an M9 mesh at 21.6 um. The LEF
@@ -129,7 +127,7 @@ Each level passes its clock roots through its own test clock mux, which selects
 pin to the four node pins. The specification caps ``clk_core`` insertion at 590 ps from
 the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
 
-.. list-table:: Insertion from the block pin, run rel-8 (top 0e40fdd), own clock_tree check on the flat block, latest arrival with the derates
+.. list-table:: Insertion from the block pin, run rel-10 (ee98ce9), own clock_tree check on the flat block, latest arrival with the derates
    :header-rows: 1
    :widths: 22 10 14 22 14 18
 
@@ -141,41 +139,42 @@ the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
      - Limit (ps)
    * - ``clk_core``
      - SS
-     - 385.6
-     - 434.0
-     - 475.3
+     - 458.4
+     - 499.7
+     - 534.0
      - 590
    * - ``clk_core``
      - FF
-     - 261.1
-     - 303.1
-     - 336.3
+     - 298.6
+     - 340.4
+     - 360.9
      - 590
    * - ``clk_fe0`` to ``clk_fe3``
      - SS
      - 195.8
-     - 201.3 to 202.8
-     - 209.5
+     - 201.3 to 201.7
+     - 208.4
      - 350
    * - ``clk_fe0`` to ``clk_fe3``
      - FF
      - 119.7
-     - 124.1 to 124.8
-     - 130.7
+     - 124.1 to 124.3
+     - 130.2
      - 350
 
-The latest ``clk_core`` sink is the channel store's clock pin in ``u_node0``, which leaves
-114.7 ps of the cap at SS. The same check finds the ``clk_core`` skew among sinks that are
-not deliberately offset at 83.7 ps at SS and 74.5 ps at FF, within the 100 ps limit. The
-top's own registers arrive at a mean of 437.6 ps at SS (286.7 ps at FF) and the nodes' at
-416.1 to 450.0 ps (290.7 to 321.7 ps at FF).
+The latest ``clk_core`` sink at SS is a register of the top's slicer (``u_slicer``), which
+leaves 56.0 ps of the cap. At FF the latest is the Gram store's clock pin in ``u_node1``. The
+same check finds the ``clk_core`` skew among sinks that are not deliberately offset at
+72.3 ps at SS and 61.7 ps at FF, within the 100 ps limit. The top's own registers arrive at a
+mean of 492.5 ps at SS (320.9 ps at FF) and the nodes' at 499.5 to 503.1 ps (342.7 to
+346.3 ps at FF).
 
 The top's Liberty view does not give these figures. At SS it gives ``clk_core`` a
-clock-tree path of 153.7 to 164.6 ps as its minimum and 189.9 to 206.4 ps as its maximum,
-and 130.9 to 292.3 ps over both at TT. At FF the minimum (237.3 to 244.0 ps) lies above
-the maximum (151.3 to 165.4 ps). All of them lie far below the measured insertion. Do not
-balance your tree against the view. Use the table above, or time the block from its
-netlist and SPEF.
+clock-tree path of 413.9 to 440.0 ps as its minimum, and as its maximum 501.2 ps for a
+rising edge but 263.6 ps for a falling one. At TT and FF the minimum (323.8 to 339.5 ps and
+272.9 to 279.9 ps) lies above the maximum (198.7 to 210.7 ps and 176.1 to 183.6 ps). At SS
+and FF every one of them lies below the latest arrival in the table above. Do not balance
+your tree against the view. Use the table above, or time the block from its netlist and SPEF.
 
 Port budgets
 ------------
@@ -186,7 +185,7 @@ from the edge at the clock pin. The SDC refers it to the register nearest the me
 arrival. On every budgeted port the minimum delay outside is 0, so an input may change
 at that edge but not before it, and an output holds its value until that edge.
 
-.. list-table:: Mean arrival at the top's registers, the reference of the budgets, run rel-8 top sign-off (0e40fdd), clocks check
+.. list-table:: Mean arrival at the top's registers, the reference of the budgets, run rel-10 top sign-off (ee98ce9), clocks check
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -197,21 +196,21 @@ at that edge but not before it, and an output holds its value until that edge.
      - FF (ps)
    * - ``clk_core``
      - func
-     - 407.6
-     - 315.7
-     - 267.7
+     - 459.5
+     - 354.5
+     - 300.1
    * - ``clk_ring``
      - func
-     - 126.8
-     - 97.5
-     - 82.3
+     - 132.5
+     - 101.5
+     - 85.5
    * - ``clk_scan``
      - shift
-     - 628.1
-     - 487.9
-     - 414.5
+     - 714.8
+     - 552.7
+     - 468.1
 
-.. list-table:: Port budgets in the top's constraints as signed off in run rel-8 (0e40fdd)
+.. list-table:: Port budgets in the top's constraints as signed off in run rel-10 (ee98ce9)
    :header-rows: 1
    :widths: 16 40 10 12 22
 
@@ -281,11 +280,13 @@ one core period (888.9 ps), and no hold applies. ``scan_mode`` is static and mus
 in functional operation. ``scan_en`` must be low in functional operation and high in
 shift.
 
-In rel-8 every port path meets its budget. The tightest is ``soft_tready`` into the
-soft-bit buffer's output register, with a setup slack of 12.9 ps at SS. A flat analysis of
-the whole block takes the mean over the nodes' registers as well, which lies 3.6 ps before
-the top's own mean at SS and 16.3 ps after it at FF, so it moves the reference by about that much.
-Refer the budgets to the top's own registers, as the sign-off does.
+In rel-10 every port path meets its budget. The tightest in setup is ``soft_tready`` into
+the soft-bit buffer's skid register, with a slack of 18.3 ps at SS. The tightest in hold are
+``fe2_tdata[1]`` into ``u_node2`` in func (+12.5 ps at FF) and ``ring_in_data`` into the
+top's ring input register in shift (+9.9 ps at FF). A flat analysis of the whole block takes
+the mean over the nodes' registers as well, which lies 7.1 ps after the top's own mean at SS
+and 19.3 ps after it at FF, so it moves the reference by about that much. Refer the budgets
+to the top's own registers, as the sign-off does.
 
 Resets
 ------
@@ -365,7 +366,7 @@ wherever a chain passes from one clock tree to another and at the end of every s
 The scan flops have inverting outputs, so a chain with an odd number of flops returns the
 complement of what you shift in.
 
-.. list-table:: Chains, run rel-8 (top 0e40fdd), own scan_shift check on the routed netlists
+.. list-table:: Chains, run rel-10 (ee98ce9), own scan_shift check on the routed netlists
    :header-rows: 1
    :widths: 14 24 26 36
 
@@ -420,9 +421,9 @@ To shift:
 5. A bit appears on ``scan_out[j]`` after as many cycles as chain j has flops, so a full
    load takes 4,599 cycles (46 us at 100 MHz).
 
-The rel-8 shift simulation passed 4,663 cycles at 10 ns through all eight chains. Both
+The rel-10 shift simulation passed 4,663 cycles at 10 ns through all eight chains. Both
 levels' shift constraints leave ``scan_en`` free, so capture cycles on ``clk_scan`` are timed
-as well as shift, across the node ports too (see Status of the top).
+as well as shift, across the node ports too (see Hand-off views).
 
 Static IR drop
 --------------
@@ -433,7 +434,7 @@ pins, so the two levels' drops add. The percentages are of the 0.7 V supply that
 analysis uses. They rest on the memories' power, which has typical-only views, and are
 estimates.
 
-.. list-table:: Static IR drop, run rel-8, sign-off ir check (node d7135e1, top 0e40fdd)
+.. list-table:: Static IR drop, run rel-10 (ee98ce9), sign-off ir check of each level
    :header-rows: 1
    :widths: 16 22 22 16 12 12
 
@@ -471,26 +472,26 @@ parasitics. It adds the specification's analysis figures for the memories (3.5 m
 activity comes from a run without cell delays, so glitch power is left out. All figures
 are estimates.
 
-.. list-table:: Workload power at TT, run rel-8, sign-off power check (node d7135e1, top 0e40fdd)
+.. list-table:: Workload power at TT, run rel-10 (ee98ce9), sign-off power check of each level
    :header-rows: 1
    :widths: 22 14 44 20
 
    * - Part
      - Power
      - Made up of
-     - Run
+     - Report
    * - Each node
      - 44.6 mW
      - 34.6 mW from the Liberty models, 10.0 mW added for its four memories
-     - node, d7135e1
+     - node sign-off
    * - Top's own logic
-     - 22.2 mW
-     - 18.2 mW from the Liberty models, 4.0 mW added for its two memories
-     - top, 0e40fdd
+     - 22.6 mW
+     - 18.6 mW from the Liberty models, 4.0 mW added for its two memories
+     - top sign-off
    * - Block
-     - 200.5 mW
+     - 200.8 mW
      - four nodes and the top's own logic
-     - top, 0e40fdd
+     - top sign-off
 
 Two blocks on the chip draw about 400 mW at this workload.
 
@@ -514,12 +515,13 @@ its clock pins and has the faults described under Clocks.
 Hand-off views
 --------------
 
-``make handoff`` writes one folder per level. The rel-8 hand-off was written at commit
-9b07d06, and each folder holds a ``MANIFEST.sha256`` whose header names the commit, the run
-and the level's sign-off verdict, then the source of every file, and that ``sha256sum -c``
-checks.
+``make handoff`` writes one folder per level. The rel-10 hand-off was written from the
+signed-off build at commit ee98ce9, and each folder holds a ``MANIFEST.sha256`` whose header
+names the commit, the run and the level's sign-off verdict, then the source of every file,
+and that ``sha256sum -c`` checks. In rel-10 the header gives the commit as ee98ce9 with one
+local change, which is the table of figures that the sign-off run itself records.
 
-.. list-table:: Contents of each level's hand-off folder, run rel-8 (9b07d06)
+.. list-table:: Contents of each level's hand-off folder, run rel-10 (ee98ce9)
    :header-rows: 1
    :widths: 36 64
 
@@ -545,17 +547,18 @@ RC rules. The SDC files are the repository's own constraints as OpenSTA's ``writ
 resolved them on the routed layout, so they need no other file. Times are in ps and
 capacitances in fF, as in the ASAP7 Liberty. They propagate every clock, carry the derates
 (5% on every path and 10% on the memories) and refer each port budget to the register
-nearest the mean arrival. One register serves every corner, up to 1.5 ps from the
+nearest the mean arrival. One register serves every corner, up to 1.4 ps from the
 sign-off's choice at the top (2.1 ps in shift) and up to 0.6 ps at the node (1.1 ps in
 shift).
 
 The node's Liberty views carry ``clk_scan`` arcs on every port but the clocks, taken from a
 view written with the shift constraints, so that the top's shift mode times capture paths into
 and out of the nodes. The top's functional SDC clocks ``clk_scan`` too, so the nodes' scan pins
-stay constrained in that mode. Between ``clk_scan`` and the functional clocks, paths through
-the nodes' scan pins are bounded by one core period and paths through their functional ports
-are false, because no register runs on ``clk_scan`` with ``scan_mode`` low. Both levels' shift
-constraints leave ``scan_en`` free, so shift and capture cycles are both timed.
+stay constrained in that mode. There, paths between ``clk_scan`` and the functional clocks
+through the nodes' scan pins are bounded by one core period, and the ``clk_scan`` arcs of the
+nodes' functional ports are disabled on the node instances, because no register runs on
+``clk_scan`` with ``scan_mode`` low. Both levels' shift constraints leave ``scan_en`` free,
+so shift and capture cycles are both timed.
 
 The sign-off and the read-back below both read the kit's clock gates without the
 ``(ENA) + (!ENA * SE)`` condition on CLK to GCLK. With it, the timer stops the clock at every
@@ -583,27 +586,22 @@ A plain OpenSTA session needs no LEF. For the top at SS:
 
 For the node alone, read fakeram_256x128.lib and fakeregfile_64x64.lib instead of the
 top's memory and node views, then ``sic_node.v``, ``sic_node_SS.spef`` and
-``sic_node.func.sdc``. Such a session on the rel-8 hand-off gives the top a setup slack of
-+12.2 ps at SS in func (an estimate, because the path ends at the order table) and a hold
-slack of +6.2 ps at FF, as the sign-off does. In shift it gives +4.4 ps of hold at FF, where
-the sign-off reads +2.9 ps. The node gives +5.7 ps of setup at SS and +7.0 ps of hold at FF
-(an estimate), as its sign-off does.
+``sic_node.func.sdc``. Such a session on the rel-10 hand-off gives the top a setup slack of
++18.0 ps at SS and a hold slack of +6.1 ps at FF in func, and +6.1 ps of hold at FF in shift,
+as the sign-off does. The node gives +5.7 ps of setup at SS and +7.0 ps of hold at FF (an
+estimate), as its sign-off does.
 
 Status of the top
 -----------------
 
-The top's sign-off in rel-9 reads SIGNOFF FAIL, with 26 checks passed. Timing passes in both
-modes, with a setup slack of +10.3 ps at SS and a hold slack of +6.2 ps at FF in func and a
-shift hold slack of +4.7 ps at FF, and so do clocks, electrical, mutants (26 of 30), drc, lvs
-and IR drop. Two checks fail, both from the ``clk_scan`` arcs on every node port:
+The top is signed off. Its sign-off in rel-10 reads SIGNOFF PASS, with 28 checks passed.
+Timing passes in both modes, with a setup slack of +18.0 ps at SS and a hold slack of +6.1 ps
+at FF in func and the same hold slack in shift, and so do clocks, electrical, mutants (26 of
+30), drc, lvs and IR drop. Crossings and constrained pass with the ``clk_scan`` arcs of the
+node views in place. The sign-off configuration lists the node pins' crossings in func with
+their reason, and the functional constraints disable those arcs on the nodes' functional
+ports (see Hand-off views).
 
-* crossings, which read each node pin as clocked by its functional clock and ``clk_scan``
-  together. The configuration now lists these with their reason, and the check passes on
-  rel-9's layout with it (a run of that check alone).
-* constrained, which wants the functional-mode paths between ``clk_scan`` and the functional
-  clocks through the nodes' functional ports bounded, where the functional SDC declares them
-  false.
-
-The project's own checks on the top pass, the flat ``clk_core`` skew among them (70.9 ps at SS),
-except flat shift hold, which fails at FF by -6.6 ps at the top's ring input register
-``ring_in_frame_q`` (flat functional setup +5.7 ps and hold +5.0 ps pass).
+The project's own checks on the top all pass. The flat ``clk_core`` skew is 72.3 ps at SS,
+flat functional setup +5.7 ps at SS and flat functional hold +6.3 ps at FF. Flat shift hold
+is +3.3 ps at FF, at the top's ring input register ``ring_in_data_q``.
