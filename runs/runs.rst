@@ -624,6 +624,16 @@ are propagated, and routed runs use extracted parasitics.
      - 0
      - 5,025.6
      - `signoff_rel10.rst`_
+   * - ci-15
+     - both, CI
+     - clean clone of 2608d3b (rel-10's records), empty HOME, 24 min; every step passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel10.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst

@@ -57,7 +57,7 @@ setup and FF for hold. Figures that rest on the memories' typical-only views are
 | Flat timing, shift setup / hold | 0 / 0 | +474.1 ps SS / +3.3 ps FF | rel-10, own flat_timing | ee98ce9 |
 | Top SLVT share, hold-buffer area | 32%, under 10% | 4.69%, 6.21% | rel-10, own checks | ee98ce9 |
 | Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-10, own checks | ee98ce9 |
-| CI from a clean clone | passes, about 20 minutes | passes in 23 min beside rel-10's node stages | ci-14 | ee98ce9 |
+| CI from a clean clone | passes, about 20 minutes | passes in 24 min | ci-15 | 2608d3b |
 
 ## Status
 
