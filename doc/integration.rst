@@ -14,6 +14,23 @@ clean clone, and the hand-off was written from the same build. Each table names 
 the report that a figure comes from. Both levels are signed off. Figures that rest on the
 memories' typical-only views are marked as estimates.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 changes two things that you can see at the ports. Every LLR of ``soft_tdata``
+saturates symmetrically, so LLR0 of I and Q lies in -31 to 31 and LLR1 and LLR2 in -15 to 15
+(release 1.1: -32 to 31 and -16 to 15). A value that would read -32 or -16 is given as -31 or
+-15, so a decoder that codes LLRs as sign and magnitude takes every word as it comes. The
+top's ID register (hop 0, address 0) reads 0x5C11, so software on the ring can tell the two
+releases apart. The nodes are unchanged and still read 0x5C02.
+
+Hard decisions, the output order, port timing, the pins, the outline, the clock tree, the
+scan chains and every other register are the same as in release 1.1. The change was made as
+an ECO on the routed release 1.1 top: 18 gates in front of seven registers, placed in free
+sites without moving any existing cell, and their nets routed again. The 1.1 layout has no
+spare cells, so the new gates are in the base layers and the change is not metal-only. A
+mask set for release 1.1 therefore needs new base-layer masks for release 1.2.
+
 Outline and pins
 ----------------
 
@@ -344,7 +361,8 @@ To bring the block up:
    ``scan_mode``, ``scan_en`` and ``clk_scan`` low.
 2. Assert all resets together for at least 40 ns and release them.
 3. Wait at least 4 ring cycles. As a first frame, a read of the top's ID (hop 0, read,
-   address 0) returns 0x5C01 with hop address 3 and shows that the ring is connected.
+   address 0) returns 0x5C11 (0x5C01 from a release 1.1 block) with hop address 3 and shows
+   that the ring is connected.
 4. Write NOISE (hop 0, address 1) and each node's AMPLITUDE (hops 1 to 4, address 1) if
    their reset values (0x0010 and 0x0100) do not suit you.
 5. Load every group's estimates. ``est_tready`` rises once the core holds a valid copy

@@ -130,18 +130,21 @@ Each RE is output as eight beats in launch order. Beat l carries the soft word o
 and ``soft_tlast`` is high on beat 7. ``soft_tuser`` is the RE's group and sos flag, the
 same on all eight beats.
 
-=======  =========  ========================
-Bits     LLR        Bit of the 64-QAM symbol
-=======  =========  ========================
-[5:0]    LLR0 of I  b0
-[11:6]   LLR0 of Q  b1
-[16:12]  LLR1 of I  b2
-[21:17]  LLR1 of Q  b3
-[26:22]  LLR2 of I  b4
-[31:27]  LLR2 of Q  b5
-=======  =========  ========================
+=======  =========  ========================  =========
+Bits     LLR        Bit of the 64-QAM symbol  Range
+=======  =========  ========================  =========
+[5:0]    LLR0 of I  b0                        -31 to 31
+[11:6]   LLR0 of Q  b1                        -31 to 31
+[16:12]  LLR1 of I  b2                        -15 to 15
+[21:17]  LLR1 of Q  b3                        -15 to 15
+[26:22]  LLR2 of I  b4                        -15 to 15
+[31:27]  LLR2 of Q  b5                        -15 to 15
+=======  =========  ========================  =========
 
-A positive LLR means bit 0. When ``soft_tready`` stays low, REs collect in the soft-bit
+A positive LLR means bit 0. Each LLR is two's complement and saturates symmetrically, so a
+field never reads -32 (LLR0) or -16 (LLR1, LLR2): a value that would, saturated or not, is
+given as -31 or -15. The symmetric ranges start at release 1.2. Release 1.1 gives -32 to 31
+and -16 to 15, and is otherwise the same at every port. When ``soft_tready`` stays low, REs collect in the soft-bit
 buffer. With 64 REs waiting for output, launches stop, the heads and FIFOs fill and
 ``fe<n>_tready`` falls. No RE is lost to back-pressure.
 
@@ -189,8 +192,8 @@ Registers
      - 0
      - ID
      - RO
-     - 0x5C01
-     -
+     - 0x5C11
+     - 0x5C01 in release 1.1
    * - 0 (top)
      - 1
      - NOISE

@@ -223,7 +223,8 @@ Arithmetic
 
 Every step is bit-exact. The reference model ``model/sic_model.py`` computes exactly these
 steps, and the RTL must agree with it on every bit. In the formulas, ``>>>`` is an
-arithmetic right shift (floor), and sat_w(x) clamps x to [-2^(w-1), 2^(w-1) - 1].
+arithmetic right shift (floor), and sat_w(x) clamps x to [-2^(w-1), 2^(w-1) - 1]. The
+symmetric ssat_w(x) clamps x to [-(2^(w-1) - 1), 2^(w-1) - 1], so it never gives -2^(w-1).
 
 Matched filter
 ~~~~~~~~~~~~~~
@@ -305,8 +306,11 @@ For the sum s of layer order[i], per component:
   noise-free sum s = D x, xf is 16 x.
 * The decision code is clamp((xf + 128) >>> 5, 0, 7).
 * L0 = xf, L1 = 64 - abs(xf) and L2 = 32 - abs(abs(xf) - 64).
-* LLR0 = sat_6((L0 c_k) >>> 6), LLR1 = sat_5((L1 c_k) >>> 6) and
-  LLR2 = sat_5((L2 c_k) >>> 6).
+* LLR0 = ssat_6((L0 c_k) >>> 6), LLR1 = ssat_5((L1 c_k) >>> 6) and
+  LLR2 = ssat_5((L2 c_k) >>> 6), so LLR0 lies in [-31, 31] and LLR1 and LLR2 in [-15, 15].
+  The decoder codes each LLR as sign and magnitude and has no code for -32 or -16. Release
+  1.1 used sat_6 and sat_5 here and could give -32 and -16; the symmetric form starts at
+  release 1.2.
 
 Note these two cases:
 
