@@ -242,7 +242,10 @@ TOP_BACKEND := flow/backend.tcl $(TOP_SETTINGS) constraints/sic_top.func.sdc $(N
 
 .PHONY: top-cts top-shift top-route top-final top-eco top-gds
 
-$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACKEND) force
+# The tree balances against the node's register arrivals, which only the routed node's views carry
+NODE_ARRIVALS = $(wildcard $(NODE_VIEWS)/sic_node_SS.arrivals $(NODE_VIEWS)/sic_node_SS_shift.arrivals \
+  $(NODE_VIEWS)/sic_node_FF.arrivals $(NODE_VIEWS)/sic_node_FF_shift.arrivals)
+$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACKEND) $(NODE_ARRIVALS) force
 	$(stamp)
 
 $(TOP_BUILD)/shift.hash: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/shift_repair.tcl $(TOP_BACKEND) \
