@@ -634,6 +634,53 @@ are propagated, and routed runs use extracted parasitics.
      -
      -
      - `signoff_rel10.rst`_
+   * - t_place1, t_place4, t_cts_p4, t_shift_p4
+     - sic_top
+     - placement, tree and shift repair rerun from rel-10's saved inputs: at 8 threads rel-10's
+       placement byte for byte (12,254 cells mirrored), at 4 threads rel-9's (12,253), whose tree
+       and shift repair then rebuild rel-9's databases byte for byte (734 shift cells)
+     - -32.8 (placement)
+     - -96.2
+     -
+     -
+     -
+     -
+     - `top_repeat.rst`_
+   * - t_dm4a, t_dm4b, t_dm8, t_dmcts, t_dmshift
+     - sic_top
+     - the proposed fixed-order mirroring in a scratch copy of flow/: placement byte-identical at
+       4 and 8 threads and with another heap layout; tree +7.1 ps setup, +7.2 ps hold; 701 shift
+       cells
+     - -32.75 (placement)
+     - -96.1
+     -
+     -
+     -
+     -
+     - `top_repeat.rst`_
+   * - e11
+     - sic_top, ECO
+     - the release 1.2 ECO on rel-10's routed top, 4 threads: 18 gates, 60 nets routed, 0 router
+       violations; ``signoff/sic_top_eco.toml`` 30 passed, record failed (no row yet);
+       cells_added 18, nets_rerouted 61; own checks on it
+     - +18.0
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 5,027.9
+     - `eco_llr.rst`_
+   * - ci-16
+     - both, CI
+     - clean clone of 42b8029, empty HOME, 21 min beside rel-11's node stages; every step passed,
+       the ECO's patched copy with lock, design and bench among them
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_llr.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
@@ -650,3 +697,5 @@ are propagated, and routed runs use extracted parasitics.
 .. _scan_capture.rst: scan_capture.rst
 .. _clock_trunks.rst: clock_trunks.rst
 .. _signoff_rel10.rst: signoff_rel10.rst
+.. _top_repeat.rst: top_repeat.rst
+.. _eco_llr.rst: eco_llr.rst
