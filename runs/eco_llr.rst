@@ -34,33 +34,33 @@ stops if any path through them fails or any of their pins has a slew or load vio
 The release 1.1 layout has no spare cells, so the new gates are in the base layers and the
 change is not metal-only.
 
-Run e11: the ECO on rel-10's layout
------------------------------------
+Run rel-11: the release
+-----------------------
 
-Run e11 applied the ECO to rel-10's routed top (``6_eco.odb`` of commit ee98ce9) at 4 threads
-and signed it off with ``signoff/sic_top_eco.toml`` against the patched design and its
-synthesis by the released script. The tool's lines::
+Run rel-11 is ``make signoff THREADS=8 SIGNOFF_CORES=8`` in a clean clone of 7a18c34. Its
+released top drew the 12,253-cell outcome of the placement's mirroring step (the run record
+"Repeatability of the top layout"), so it is rel-9's placement and not rel-10's, and the ECO
+ran on that top at 8 threads. The tool's lines (``build/eco/sic_top/logs/7_llr_eco.log``)::
 
    eco: 7 registers change their next state: u_slicer/s13_word[0]$_SDFF_PP1_, ...
    eco: 18 gates added
    eco: 60 nets to route, 42 wires stripped
    eco: every new gate meets timing on the global route
-   [INFO DRT-0199]   Number of violations = 48.     (iteration 0, then 1, 1, 0)
-   eco: detailed route done at 748 s
-   eco: 968 s
+   [INFO DRT-0199]   Number of violations = 40.     (iteration 0, then 10, 5, 0)
+   eco: detailed route done at 557 s
+   eco: 778 s
 
-The sign-off reads SIGNOFF FAIL with 30 checks passed and one failed: record, because
-``runs/signoff.csv`` had no row for ``sic_top-eco`` yet (a run with ``--record`` writes it).
-frozen passes with 0 changes to ports, pins, pin order, outline, clock tree and placement, and
-the goals read cells_added 18 (at most 40) and nets_rerouted 61 (at most 300). equiv, rtl,
-gatesim, coverage and mutants pass on the patched design.
+``signoff run signoff/sic_top_eco.toml`` reads SIGNOFF PASS sic_top-eco with 29 checks
+passed (lock, antenna, rebuilt, faults and record not applicable; the lock is compared in the
+checkout, where it passes). frozen passes with no change to ports, pins, pin order, outline,
+clock tree or placement, and the goals read cells_added 18 (at most 40) and nets_rerouted 67
+(at most 300). equiv proves the layout against the patched RTL's synthesis by the released
+script, rtl against the patched RTL, and the patched bench, gatesim, coverage (98.98% lines,
+98.60% branches) and mutants (26 of 30, 20 of 20 in control) pass. The design's worst slack is
++10.3 ps setup at SS and +6.2 ps hold at FF, as on the released top before the ECO, on paths
+that do not pass through the change.
 
-An earlier attempt extracted the routed change in the session before writing the database,
-which dropped the router's patches and re-encoded every net's wires: sign-off then counted
-23,866 nets rerouted. The script now writes the layout before it extracts, as the flow's
-other stages do.
-
-The gates and where they stand (run e11, ``build/eco/sic_top/reports/llr_eco_cells.txt``):
+The gates and where they stand (run rel-11, ``llr_eco_cells.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The gates and where they stand (run e11, ``build/eco/sic_top/reports/llr_eco_cel
      - ``u_slicer/s13_word[0]``
    * - LLR0 of Q
      - NOR2x1, NOR2x1, AO31x2
-     - (563.4 to 563.5, 40.2 to 40.8)
+     - (563.6 to 564.0, 40.5 to 40.8)
      - ``u_slicer/s13_word[6]``
    * - LLR1 of I
      - NOR3x1, AO21x1
@@ -97,6 +97,91 @@ The gates and where they stand (run e11, ``build/eco/sic_top/reports/llr_eco_cel
      - AND4x1, AND4x1, INVx1, AO31x2
      - (118.5 to 118.7, 38.3 to 38.9)
      - ``u_ring_node/shift_q[3]``
+
+Worst paths into the seven registers in ps, extracted parasitics, propagated clocks (run
+rel-11, ``llr_eco_paths_before.txt`` on the released top and ``llr_eco_paths.txt`` after the
+ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Setup SS before
+     - Setup SS after
+     - Hold FF before
+     - Hold FF after
+   * - ``s13_word[0]``
+     - 546.9
+     - 486.4
+     - 38.0
+     - 47.6
+   * - ``s13_word[6]``
+     - 549.5
+     - 495.2
+     - 32.9
+     - 41.2
+   * - ``s13_word[12]``
+     - 563.5
+     - 487.4
+     - 30.6
+     - 42.3
+   * - ``s13_word[17]``
+     - 575.0
+     - 501.9
+     - 31.4
+     - 43.0
+   * - ``s13_word[22]``
+     - 396.5
+     - 323.5
+     - 39.2
+     - 45.3
+   * - ``s13_word[27]``
+     - 403.4
+     - 327.7
+     - 49.1
+     - 61.1
+   * - ``shift_q[3]`` (clk_ring)
+     - 9,502.2
+     - 9,446.9
+     - 44.4
+     - 51.1
+
+The gates add 50 to 80 ps to paths with about 400 ps of setup slack or more, and hold slack
+rises by 6 to 12 ps. The own checks and the hand-off of rel-11 are in the run record of
+rel-11.
+
+Run e11: the ECO on rel-10's layout
+-----------------------------------
+
+Run e11 applied the ECO to rel-10's routed top (``6_eco.odb`` of commit ee98ce9) at 4 threads
+and signed it off with ``signoff/sic_top_eco.toml`` against the patched design and its
+synthesis by the released script. The tool's lines::
+
+   eco: 7 registers change their next state: u_slicer/s13_word[0]$_SDFF_PP1_, ...
+   eco: 18 gates added
+   eco: 60 nets to route, 42 wires stripped
+   eco: every new gate meets timing on the global route
+   [INFO DRT-0199]   Number of violations = 48.     (iteration 0, then 1, 1, 0)
+   eco: detailed route done at 748 s
+   eco: 968 s
+
+The sign-off reads SIGNOFF FAIL with 30 checks passed and one failed: record, because
+``runs/signoff.csv`` had no row for ``sic_top-eco`` yet (a run with ``--record`` writes it).
+frozen passes with 0 changes to ports, pins, pin order, outline, clock tree and placement, and
+the goals read cells_added 18 (at most 40) and nets_rerouted 61 (at most 300). equiv, rtl,
+gatesim, coverage and mutants pass on the patched design. ``scripts/own_checks.sh top`` on the
+sign-off's output passes all 8 checks: every chain shifts, the four-state reset, flat timing in
+both modes (worst flat shift hold +3.3 ps at ``ring_in_data_q``, as in rel-10), the clock tree
+(clk_core skew 61.7 ps at FF, insertion 360.9 ps at FF, unchanged), SLVT share 4.68% and
+hold-buffer area 6.21%. ``scripts/handoff.sh top`` wrote and read back the ECO'd top's views
+(12 files, read back in both modes).
+
+An earlier attempt extracted the routed change in the session before writing the database,
+which dropped the router's patches and re-encoded every net's wires: sign-off then counted
+23,866 nets rerouted. The script now writes the layout before it extracts, as the flow's
+other stages do.
+
+The gates stood where rel-11 put them, but for LLR0 of Q (563.4 to 563.5, 40.2 to 40.8 um).
 
 Worst paths into the seven registers, extracted parasitics, propagated clocks (run e11,
 ``llr_eco_paths_before.txt`` and ``llr_eco_paths.txt``):
@@ -145,9 +230,8 @@ Worst paths into the seven registers, extracted parasitics, propagated clocks (r
      - 45.0
      - 51.2
 
-The gates add 60 to 80 ps to paths with about 400 ps of setup slack or more, and hold slack
-rises. The design's worst slack is unchanged at +18.0 ps setup (SS) and +6.1 ps hold (FF), on
-paths that do not pass through the change.
+The design's worst slack is unchanged at +18.0 ps setup (SS) and +6.1 ps hold (FF), on paths
+that do not pass through the change.
 
 Not checked
 -----------
@@ -157,4 +241,4 @@ Not checked
   eco: u_ring_node/shift_q[3]$* matches 0 cells, not one register``. A pattern that matches
   two cells was not tried.
 * The sizing loop (a new gate sized up when a path through it fails on the global route) did
-  not fire in run e11, as no gate failed, so it has not been exercised.
+  not fire in e11 or rel-11, as no gate failed, so it has not been exercised.

@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run that decided something, in order. ``runs/signoff.csv`` is written by ``signoff run
---record`` (from ``make signoff``) and holds rel-10's figures. Slack is in ps at the slow corner (setup, SS,
+--record`` (from ``make signoff``) and holds rel-11's figures for the node and the ECO'd top and
+rel-10's for the released top. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
 that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
@@ -681,6 +682,39 @@ are propagated, and routed runs use extracted parasitics.
      -
      -
      - `eco_llr.rst`_
+   * - rel-11 node
+     - sic_node
+     - sign-off: SIGNOFF PASS, 27 passed; all seven own checks pass; every file rel-10's
+     - +5.7
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 6,686.5
+     - `signoff_rel11.rst`_
+   * - rel-11 top
+     - sic_top
+     - released top built through its hold and slew ECO, not signed off: placement drew the
+       12,253-cell mirroring (rel-9's placement), 734 shift cells
+     - +10.8
+     - 0.0
+     - +6.2
+     - 0
+     - 0
+     -
+     - `signoff_rel11.rst`_
+   * - rel-11 ECO
+     - sic_top, ECO
+     - release 1.2 ECO on rel-11's top at 8 threads: 18 gates, 60 nets routed; sign-off:
+       SIGNOFF PASS, 29 passed, frozen 6 of 6, cells_added 18, nets_rerouted 67; all eight own
+       checks pass
+     - +10.3
+     - 0.0
+     - +6.2, +6.2 (shift)
+     - 0
+     - 0
+     - 5,028.9
+     - `signoff_rel11.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
@@ -699,3 +733,4 @@ are propagated, and routed runs use extracted parasitics.
 .. _signoff_rel10.rst: signoff_rel10.rst
 .. _top_repeat.rst: top_repeat.rst
 .. _eco_llr.rst: eco_llr.rst
+.. _signoff_rel11.rst: signoff_rel11.rst
