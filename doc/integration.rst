@@ -8,10 +8,12 @@ logic with its two memories in a strip along the south. The baseband chip carrie
 these blocks, one per carrier. The ports and protocols are specified in the Sandhill-SIC
 interface specification, and the behaviour behind them in the Sandhill-SIC plan.
 
-Every measured figure here comes from run rel-10, the sixth full sign-off pass. In that run
-the node and the top were both built and signed off at commit ee98ce9 in one pass from a
-clean clone, and the hand-off was written from the same build. Each table names the run and
-the report that a figure comes from. Both levels are signed off. Figures that rest on the
+Every measured figure here comes from run rel-11, the sign-off of release 1.2. In that run
+the node, the release 1.1 top and the release 1.2 ECO on that top were built in one pass from
+a clean clone at commit 7a18c34, the node and the ECO'd top were signed off, and the hand-off
+was written from the same build. The top you receive is the ECO'd release 1.1 layout (see
+Changes from release 1.1), and the node is the same as in rel-10. Each table names the run
+and the report that a figure comes from. Both levels are signed off. Figures that rest on the
 memories' typical-only views are marked as estimates.
 
 Changes from release 1.1
@@ -24,23 +26,30 @@ saturates symmetrically, so LLR0 of I and Q lies in -31 to 31 and LLR1 and LLR2 
 top's ID register (hop 0, address 0) reads 0x5C11, so software on the ring can tell the two
 releases apart. The nodes are unchanged and still read 0x5C02.
 
-Hard decisions, the output order, port timing, the pins, the outline, the clock tree, the
-scan chains and every other register are the same as in release 1.1. The change was made as
-an ECO on the routed release 1.1 top: 18 gates in front of seven registers, placed in free
-sites without moving any existing cell, and their nets routed again. The 1.1 layout has no
-spare cells, so the new gates are in the base layers and the change is not metal-only. A
-mask set for release 1.1 therefore needs new base-layer masks for release 1.2.
+Hard decisions, the output order, the port budgets, the pins, the outline, the clock tree,
+the scan chains and every other register are the same as in release 1.1. The change was made
+as an ECO on the routed release 1.1 top that ``make`` builds from the release 1.1 sources: 18
+gates in front of seven registers, placed in free sites without moving any existing cell, and
+67 nets routed again. In rel-11 the sign-off compares the ECO'd top with that start and finds
+the ports, pins, pin order, outline, clock tree and placement unchanged. The 1.1 layout has no
+spare cells, so the new gates are in the base layers and the change is not metal-only.
+
+Note that the release 1.1 top of rel-11 is not rel-10's layout. Built again from the same
+sources, the placer's mirroring step took the other of its two outcomes (the one rel-9 had),
+so placement and routing differ throughout, while the pins, the outline and the node
+placement are the same. A mask set made from rel-10's layout therefore needs new masks well
+beyond the 18 gates.
 
 Outline and pins
 ----------------
 
-The block is 595.188 x 206.01 um. The four nodes are 133.92 um square, placed in
-orientation N at y = 60.24 um and at x = 11.904, 157.776, 303.552 and 449.376 um
-(``u_node0`` to ``u_node3``). This leaves channels of about 12 um between and around the
-nodes and a strip of 60.24 um along the south edge for the top's logic, the order table
-and the soft-bit buffer.
+The block is 595.188 x 206.01 um, as rel-11's LEF and DEF give it. The four nodes are
+133.92 um square, placed in orientation N at y = 60.24 um and at x = 11.904, 157.776,
+303.552 and 449.376 um (``u_node0`` to ``u_node3``). This leaves channels of about 12 um
+between and around the nodes and a strip of 60.24 um along the south edge for the top's
+logic, the order table and the soft-bit buffer.
 
-.. list-table:: Pins of ``sic_top``, run rel-10 (ee98ce9), from the top's LEF in the hand-off
+.. list-table:: Pins of ``sic_top``, run rel-11 (7a18c34), from the top's LEF in the hand-off
    :header-rows: 1
    :widths: 22 42 14 22
 
@@ -97,7 +106,7 @@ The west pins lie within 1.5 um of each other near the top of the strip, and the
 Metal layers and supply
 -----------------------
 
-The block routes its signals on M2 to M7. In rel-10 the top uses 268 um of M7 and the nodes
+The block routes its signals on M2 to M7. In rel-11 the top uses 226 um of M7 and the nodes
 stop at M6. Its own supply grid has M1 and M2 rails, an M5 and M6 mesh at
 5.4 um, M7 straps at 10.8 um in the strip and at 5.4 um over the nodes (where they join
 the nodes' M6 supply pins), an M8 mesh at 10.8 um and an M9 mesh at 21.6 um. The LEF
@@ -144,7 +153,7 @@ Each level passes its clock roots through its own test clock mux, which selects
 pin to the four node pins. The specification caps ``clk_core`` insertion at 590 ps from
 the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
 
-.. list-table:: Insertion from the block pin, run rel-10 (ee98ce9), own clock_tree check on the flat block, latest arrival with the derates
+.. list-table:: Insertion from the block pin, run rel-11 (7a18c34), own clock_tree check on the flat block, latest arrival with the derates
    :header-rows: 1
    :widths: 22 10 14 22 14 18
 
@@ -156,21 +165,21 @@ the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
      - Limit (ps)
    * - ``clk_core``
      - SS
-     - 458.4
-     - 499.7
-     - 534.0
+     - 467.1
+     - 501.4
+     - 538.0
      - 590
    * - ``clk_core``
      - FF
-     - 298.6
-     - 340.4
-     - 360.9
+     - 301.8
+     - 341.1
+     - 360.1
      - 590
    * - ``clk_fe0`` to ``clk_fe3``
      - SS
      - 195.8
-     - 201.3 to 201.7
-     - 208.4
+     - 201.3 to 201.9
+     - 208.6
      - 350
    * - ``clk_fe0`` to ``clk_fe3``
      - FF
@@ -179,19 +188,20 @@ the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
      - 130.2
      - 350
 
-The latest ``clk_core`` sink at SS is a register of the top's slicer (``u_slicer``), which
-leaves 56.0 ps of the cap. At FF the latest is the Gram store's clock pin in ``u_node1``. The
-same check finds the ``clk_core`` skew among sinks that are not deliberately offset at
-72.3 ps at SS and 61.7 ps at FF, within the 100 ps limit. The top's own registers arrive at a
-mean of 492.5 ps at SS (320.9 ps at FF) and the nodes' at 499.5 to 503.1 ps (342.7 to
-346.3 ps at FF).
+The latest ``clk_core`` sink at SS is one of the top's scan lockup latches
+(``scan_lockup_7_0``), which leaves 52.0 ps of the cap. At FF the latest is the Gram store's
+clock pin in ``u_node3``. The same check finds the ``clk_core`` skew among sinks that are not
+deliberately offset at 70.9 ps at SS and 57.7 ps at FF, within the 100 ps limit. The top's own
+registers arrive at a mean of 502.9 ps at SS (327.4 ps at FF) and the nodes' at 499.2 to
+502.8 ps (341.9 to 345.5 ps at FF).
 
-The top's Liberty view does not give these figures. At SS it gives ``clk_core`` a
-clock-tree path of 413.9 to 440.0 ps as its minimum, and as its maximum 501.2 ps for a
-rising edge but 263.6 ps for a falling one. At TT and FF the minimum (323.8 to 339.5 ps and
-272.9 to 279.9 ps) lies above the maximum (198.7 to 210.7 ps and 176.1 to 183.6 ps). At SS
-and FF every one of them lies below the latest arrival in the table above. Do not balance
-your tree against the view. Use the table above, or time the block from its netlist and SPEF.
+The top's Liberty view in the rel-11 hand-off does not give these figures. At SS it gives
+``clk_core`` a clock-tree path of 420.7 to 447.9 ps as its minimum, and as its maximum
+505.0 ps for a rising edge and 542.2 ps for a falling one. At TT and FF the minimum (324.9 to
+340.5 ps and 275.1 to 282.7 ps) lies above the maximum (198.3 to 210.2 ps and 175.4 to
+182.8 ps). At FF every one of them lies below the latest arrival in the table above, and at SS
+every one but the falling maximum, which lies 4.2 ps above it. Do not balance your tree
+against the view. Use the table above, or time the block from its netlist and SPEF.
 
 Port budgets
 ------------
@@ -202,7 +212,7 @@ from the edge at the clock pin. The SDC refers it to the register nearest the me
 arrival. On every budgeted port the minimum delay outside is 0, so an input may change
 at that edge but not before it, and an output holds its value until that edge.
 
-.. list-table:: Mean arrival at the top's registers, the reference of the budgets, run rel-10 top sign-off (ee98ce9), clocks check
+.. list-table:: Mean arrival at the top's registers, the reference of the budgets, run rel-11 top sign-off (7a18c34), clocks check
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -213,21 +223,21 @@ at that edge but not before it, and an output holds its value until that edge.
      - FF (ps)
    * - ``clk_core``
      - func
-     - 459.5
-     - 354.5
-     - 300.1
+     - 469.0
+     - 361.8
+     - 306.1
    * - ``clk_ring``
      - func
-     - 132.5
-     - 101.5
-     - 85.5
+     - 133.0
+     - 101.9
+     - 85.8
    * - ``clk_scan``
      - shift
-     - 714.8
-     - 552.7
-     - 468.1
+     - 725.4
+     - 560.8
+     - 474.8
 
-.. list-table:: Port budgets in the top's constraints as signed off in run rel-10 (ee98ce9)
+.. list-table:: Port budgets in the top's constraints as signed off in run rel-11 (7a18c34)
    :header-rows: 1
    :widths: 16 40 10 12 22
 
@@ -297,13 +307,14 @@ one core period (888.9 ps), and no hold applies. ``scan_mode`` is static and mus
 in functional operation. ``scan_en`` must be low in functional operation and high in
 shift.
 
-In rel-10 every port path meets its budget. The tightest in setup is ``soft_tready`` into
-the soft-bit buffer's skid register, with a slack of 18.3 ps at SS. The tightest in hold are
-``fe2_tdata[1]`` into ``u_node2`` in func (+12.5 ps at FF) and ``ring_in_data`` into the
-top's ring input register in shift (+9.9 ps at FF). A flat analysis of the whole block takes
-the mean over the nodes' registers as well, which lies 7.1 ps after the top's own mean at SS
-and 19.3 ps after it at FF, so it moves the reference by about that much. Refer the budgets
-to the top's own registers, as the sign-off does.
+In rel-11 every port path meets its budget. The tightest in setup is ``soft_tready`` into
+the soft-bit buffer's output register (``u_softbuf/out_payload[12]``), with a slack of
+10.3 ps at SS, which is also the block's worst setup path. The tightest in hold are
+``fe2_tdata[1]`` into ``u_node2`` in func (+12.5 ps at FF) and ``soft_tready`` into the
+soft-bit buffer's skid register in shift (+15.4 ps at FF). A flat analysis of the whole block
+takes the mean over the nodes' registers as well, which lies 1.6 ps before the top's own mean
+at SS and 13.5 ps after it at FF, so it moves the reference by about that much. Refer the
+budgets to the top's own registers, as the sign-off does.
 
 Resets
 ------
@@ -384,7 +395,7 @@ wherever a chain passes from one clock tree to another and at the end of every s
 The scan flops have inverting outputs, so a chain with an odd number of flops returns the
 complement of what you shift in.
 
-.. list-table:: Chains, run rel-10 (ee98ce9), own scan_shift check on the routed netlists
+.. list-table:: Chains, run rel-11 (7a18c34), own scan_shift check on the routed netlists
    :header-rows: 1
    :widths: 14 24 26 36
 
@@ -439,7 +450,7 @@ To shift:
 5. A bit appears on ``scan_out[j]`` after as many cycles as chain j has flops, so a full
    load takes 4,599 cycles (46 us at 100 MHz).
 
-The rel-10 shift simulation passed 4,663 cycles at 10 ns through all eight chains. Both
+The rel-11 shift simulation passed 4,663 cycles at 10 ns through all eight chains. Both
 levels' shift constraints leave ``scan_en`` free, so capture cycles on ``clk_scan`` are timed
 as well as shift, across the node ports too (see Hand-off views).
 
@@ -452,7 +463,7 @@ pins, so the two levels' drops add. The percentages are of the 0.7 V supply that
 analysis uses. They rest on the memories' power, which has typical-only views, and are
 estimates.
 
-.. list-table:: Static IR drop, run rel-10 (ee98ce9), sign-off ir check of each level
+.. list-table:: Static IR drop, run rel-11 (7a18c34), sign-off ir check of each level
    :header-rows: 1
    :widths: 16 22 22 16 12 12
 
@@ -490,7 +501,7 @@ parasitics. It adds the specification's analysis figures for the memories (3.5 m
 activity comes from a run without cell delays, so glitch power is left out. All figures
 are estimates.
 
-.. list-table:: Workload power at TT, run rel-10 (ee98ce9), sign-off power check of each level
+.. list-table:: Workload power at TT, run rel-11 (7a18c34), sign-off power check of each level
    :header-rows: 1
    :widths: 22 14 44 20
 
@@ -503,8 +514,8 @@ are estimates.
      - 34.6 mW from the Liberty models, 10.0 mW added for its four memories
      - node sign-off
    * - Top's own logic
-     - 22.6 mW
-     - 18.6 mW from the Liberty models, 4.0 mW added for its two memories
+     - 22.5 mW
+     - 18.5 mW from the Liberty models, 4.0 mW added for its two memories
      - top sign-off
    * - Block
      - 200.8 mW
@@ -524,29 +535,31 @@ reads at the top. It also covers the node's timing views, which are written from
 node's layout with these models. Memory power, the workload power and the IR drop are
 estimates for the same reason.
 
-At SS the node's Liberty view gives ``clk_core`` a clock-tree path of 190.2 to 256.2 ps,
-which is the registers' arrival without derates. The node's own clock_tree check measures
-242.6 to 298.5 ps from the pin with the derates. The node's view drives its clock pins with
-the slew that the top's trunk delivers there, while the top's view assumes an ideal edge at
-its clock pins and has the faults described under Clocks.
+At SS the node's Liberty view in the rel-11 hand-off gives ``clk_core`` a clock-tree path of
+190.2 to 256.2 ps, which is the registers' arrival without derates. The node's own clock_tree
+check in rel-11 measures 242.6 to 298.5 ps from the pin with the derates. The node's view
+drives its clock pins with the slew that the top's trunk delivers there, while the top's view
+assumes an ideal edge at its clock pins and has the faults described under Clocks.
 
 Hand-off views
 --------------
 
-``make handoff`` writes one folder per level. The rel-10 hand-off was written from the
-signed-off build at commit ee98ce9, and each folder holds a ``MANIFEST.sha256`` whose header
-names the commit, the run and the level's sign-off verdict, then the source of every file,
-and that ``sha256sum -c`` checks. In rel-10 the header gives the commit as ee98ce9 with one
-local change, which is the table of figures that the sign-off run itself records.
+``make handoff`` writes one folder per level. The rel-11 hand-off was written from the
+signed-off build at commit 7a18c34, the top's folder from the ECO'd layout and from views
+written on it. Each folder holds a ``MANIFEST.sha256`` whose header names the commit, the run
+and the level's sign-off verdict, then the source of every file, and that ``sha256sum -c``
+checks. In rel-11 the header gives the commit as 7a18c34 with one local change, which is the
+table of figures that the sign-off run itself records.
 
-.. list-table:: Contents of each level's hand-off folder, run rel-10 (ee98ce9)
+.. list-table:: Contents of each level's hand-off folder, run rel-11 (7a18c34)
    :header-rows: 1
    :widths: 36 64
 
    * - File
      - Content
    * - ``sic_top.gds``, ``sic_node.gds``
-     - layout from the timing ECO, with the memories as empty cells
+     - layout after the last ECO (the node's timing ECO, the top's release 1.2 ECO), with the
+       memories as empty cells
    * - ``sic_top.lef``, ``sic_node.lef``
      - abstract
    * - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
@@ -565,8 +578,8 @@ RC rules. The SDC files are the repository's own constraints as OpenSTA's ``writ
 resolved them on the routed layout, so they need no other file. Times are in ps and
 capacitances in fF, as in the ASAP7 Liberty. They propagate every clock, carry the derates
 (5% on every path and 10% on the memories) and refer each port budget to the register
-nearest the mean arrival. One register serves every corner, up to 1.4 ps from the
-sign-off's choice at the top (2.1 ps in shift) and up to 0.6 ps at the node (1.1 ps in
+nearest the mean arrival. One register serves every corner, up to 0.6 ps from the
+sign-off's choice at the top (1.4 ps in shift) and up to 0.6 ps at the node (1.1 ps in
 shift).
 
 The node's Liberty views carry ``clk_scan`` arcs on every port but the clocks, taken from a
@@ -604,22 +617,26 @@ A plain OpenSTA session needs no LEF. For the top at SS:
 
 For the node alone, read fakeram_256x128.lib and fakeregfile_64x64.lib instead of the
 top's memory and node views, then ``sic_node.v``, ``sic_node_SS.spef`` and
-``sic_node.func.sdc``. Such a session on the rel-10 hand-off gives the top a setup slack of
-+18.0 ps at SS and a hold slack of +6.1 ps at FF in func, and +6.1 ps of hold at FF in shift,
-as the sign-off does. The node gives +5.7 ps of setup at SS and +7.0 ps of hold at FF (an
-estimate), as its sign-off does.
+``sic_node.func.sdc``. Such a session on the rel-11 hand-off gives the top a setup slack of
++10.8 ps at SS, where the sign-off gives +10.3 ps. The path starts at ``soft_tready``, and the
+register that the written SDC refers its budget to lies 0.5 ps from the sign-off's choice at
+SS. The hold slack is +6.2 ps at FF in func and in shift, as the sign-off gives it. The node
+gives +5.7 ps of setup at SS and +7.0 ps of hold at FF (an estimate), as its sign-off does.
 
 Status of the top
 -----------------
 
-The top is signed off. Its sign-off in rel-10 reads SIGNOFF PASS, with 28 checks passed.
-Timing passes in both modes, with a setup slack of +18.0 ps at SS and a hold slack of +6.1 ps
-at FF in func and the same hold slack in shift, and so do clocks, electrical, mutants (26 of
-30), drc, lvs and IR drop. Crossings and constrained pass with the ``clk_scan`` arcs of the
-node views in place. The sign-off configuration lists the node pins' crossings in func with
-their reason, and the functional constraints disable those arcs on the nodes' functional
-ports (see Hand-off views).
+The top is signed off. Its sign-off in rel-11, with the configuration of the release 1.2
+ECO, reads SIGNOFF PASS, with 29 checks passed. Timing passes in both modes, with a setup
+slack of +10.3 ps at SS and a hold slack of +6.2 ps at FF in func and the same hold slack in
+shift, and so do clocks, electrical, mutants (26 of 30), drc, lvs and IR drop. equiv and rtl
+prove the routed netlist equal to the release 1.2 design, and the frozen check and the ECO's
+size goals pass (see Changes from release 1.1). Crossings and constrained pass with the
+``clk_scan`` arcs of the node views in place. The sign-off configuration lists the node pins'
+crossings in func with their reason, and the functional constraints disable those arcs on the
+nodes' functional ports (see Hand-off views).
 
-The project's own checks on the top all pass. The flat ``clk_core`` skew is 72.3 ps at SS,
-flat functional setup +5.7 ps at SS and flat functional hold +6.3 ps at FF. Flat shift hold
-is +3.3 ps at FF, at the top's ring input register ``ring_in_data_q``.
+The project's own checks on the top all pass in rel-11. The flat ``clk_core`` skew is
+70.9 ps at SS, flat functional setup +5.7 ps at SS and flat functional hold +4.9 ps at FF, at
+the output ``ring_out_data``. Flat shift hold is +3.8 ps at FF, at the soft-bit buffer's skid
+register ``u_softbuf/skid_payload[32]``.
