@@ -694,14 +694,15 @@ are propagated, and routed runs use extracted parasitics.
      - `signoff_rel11.rst`_
    * - rel-11 top
      - sic_top
-     - released top built through its hold and slew ECO, not signed off: placement drew the
-       12,253-cell mirroring (rel-9's placement), 734 shift cells
-     - +10.8
+     - released top built through its hold and slew ECO: placement drew the 12,253-cell
+       mirroring (rel-9's placement), 734 shift cells; sign-off run by hand on the build
+       afterwards: SIGNOFF PASS, 29 passed
+     - +10.3
      - 0.0
      - +6.2
      - 0
      - 0
-     -
+     - 5,026.6
      - `signoff_rel11.rst`_
    * - rel-11 ECO
      - sic_top, ECO
@@ -714,6 +715,17 @@ are propagated, and routed runs use extracted parasitics.
      - 0
      - 0
      - 5,028.9
+     - `signoff_rel11.rst`_
+   * - ci-17
+     - both, CI
+     - clean clone of 182048a (rel-11's records), empty HOME, 25 min beside the released top's
+       sign-off on 6 cores; every step passed
+     -
+     -
+     -
+     -
+     -
+     -
      - `signoff_rel11.rst`_
 
 .. _node_placement.rst: node_placement.rst

@@ -37,7 +37,8 @@ drc 0, mutants 93.3% (control 90%), coverage 100%. All seven own checks pass.
 Released top
 ------------
 
-Synthesis, floorplan and power grid give rel-10's files to the bit. Placement mirrored 12,253
+The released top is built but not signed off by ``make signoff``; its sign-off, run after it,
+is under Left as it is. Synthesis, floorplan and power grid give rel-10's files to the bit. Placement mirrored 12,253
 cells (rel-10: 12,254), and its DEF equals rel-9's, as do the tree and shift-repair databases
 (checksums). The run record "Repeatability of the top layout" gives the cause.
 
@@ -102,8 +103,11 @@ Flat hold ends positive but under the flow's 6 ps margin at a few pins, as the l
 gives. ``u_softbuf/skid_payload[32]`` needed one chain stage for shift hold, which its 42.4 ps
 of functional setup did not allow, so the top's hold ECO left it at +3.8 ps.
 
-The released top of rel-11 was not signed off in this run. Its figures before the ECO match a
-clean build of 11083f4, whose top read SIGNOFF PASS with 29 checks passed in its own report.
+After ``make signoff`` had ended, ``signoff run signoff/sic_top.toml -j 6`` on the same build
+signed off the released top as well (47 min): SIGNOFF PASS sic_top with 29 checks passed
+(lock, frozen, antenna, rebuilt and faults not applicable), func setup +10.3 ps at SS, hold
++6.2 ps at FF, TT clock slew 33.7 ps, 33,632 placed cells, 5,026.6 um2 of cells. Its record
+check compares with rel-10's row in ``runs/signoff.csv`` and passes within 2%.
 
 Hand-off
 --------

@@ -26,7 +26,7 @@ node. The routed node alone is in `runs/sic_node_route.png` (run rel-11).
 
 | Release | Commit | What it is | Run |
 |---|---|---|---|
-| 1.2 | 7a18c34 | symmetric LLRs and ID 0x5C11, an ECO on the 1.1 top; node and ECO'd top signed off | rel-11 |
+| 1.2 | 7a18c34 | symmetric LLRs and ID 0x5C11, an ECO on the 1.1 top; node, 1.1 top and ECO'd top signed off | rel-11 |
 | 1.1 | 11083f4 (build inputs of ee98ce9) | both levels signed off | rel-10 |
 | 1.0 | 0e40fdd | node signed off, top open on mutants | rel-8 |
 
@@ -47,7 +47,8 @@ on the same build (`runs/signoff_rel11.rst`). The node reads SIGNOFF PASS with 2
 passed and the ECO'd top (`signoff/sic_top_eco.toml`) SIGNOFF PASS with 29, and
 `scripts/own_checks.sh` passes on the node and on the ECO'd top. In the clone the lock check
 has nothing to compare with and reads not applicable; in the checkout it passes for both
-configurations. The released top was built in rel-11 but not signed off there (see below).
+configurations. After `make signoff`, `signoff run signoff/sic_top.toml` on the same build
+signed off rel-11's released top as well (SIGNOFF PASS, 29 passed, 47 min on 6 cores).
 Slack is at SS for setup and FF for hold. Figures that rest on the memories' typical-only
 views are estimates.
 
@@ -88,7 +89,7 @@ views are estimates.
 | Top SLVT share, hold-buffer area | 32%, under 10% | 5.14%, 6.35% | rel-11 ECO, own checks | 7a18c34 |
 | Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-11 ECO, own checks | 7a18c34 |
 | Hand-off of the node and the ECO'd top, read back | written and read back | node and ECO'd top, 12 files each, read back within 0.5 ps | rel-11 | 7a18c34 |
-| CI from a clean clone | passes, about 20 minutes | passes in 21 min | ci-16 | 42b8029 |
+| CI from a clean clone | passes, about 20 minutes | passes in 21 min; 25 min beside a sign-off run | ci-16; ci-17 | 42b8029; 182048a |
 
 ## Two builds, two tops
 
@@ -99,9 +100,10 @@ to the bit. rel-11 repeated that build's top, since its released top has the sam
 |---|---|---|---|
 | Cells mirrored at placement | 12,254 | not recorded | 12,253 |
 | Shift repair cells | 628 | 734 | 734 |
-| Placed cells, cell area | 33,610, 5,025.6 um2 | 33,632, 5,026.6 um2 | 33,632 before the ECO's 18 |
-| Func setup SS / hold FF | +18.0 / +6.1 ps | +10.3 / +6.2 ps | +10.3 / +6.2 ps after the ECO |
-| TT clock-pin slew | 31.9 ps | 33.7 ps | 33.7 ps after the ECO |
+| Top sign-off | PASS, 28 passed | PASS, 29 passed | PASS, 29 passed |
+| Placed cells, cell area | 33,610, 5,025.6 um2 | 33,632, 5,026.6 um2 | 33,632, 5,026.6 um2 |
+| Func setup SS / hold FF | +18.0 / +6.1 ps | +10.3 / +6.2 ps | +10.3 / +6.2 ps |
+| TT clock-pin slew | 31.9 ps | 33.7 ps | 33.7 ps |
 | SLVT share, hold-buffer area | 4.69%, 6.21% | 5.15%, 6.35% | 5.14%, 6.35% after the ECO |
 | Flat clk_core skew SS / FF, insertion SS | 72.3 / 61.7, 534.0 ps | 70.9 / 57.7, 538.0 ps | 70.9 / 57.7, 538.0 ps after the ECO |
 | Flat func hold FF, flat shift hold FF | +6.3, +3.3 ps | +4.9, +3.8 ps | +4.9, +3.8 ps after the ECO |
@@ -133,10 +135,9 @@ Open: `signoff/pending` keeps two rows. One is the top's repeatability above. Th
 the early run of CI on the synthesised top, where 5 of the functional SDC's 19 exceptions match
 no path, since the clk_scan arcs they concern exist only in the routed node's merged views and
 the scan_out false path only once the chains are stitched (run ci-14); it does not apply to a
-run on the layout. The released top of rel-11 was not signed off in rel-11 (`make signoff`
-signs off the ECO'd top; `make signoff-released-top` would add about an hour and a half). A
-clean build of 11083f4, whose top has the figures of rel-11's released top in the table above,
-read SIGNOFF PASS with 29 checks passed in its own report; that build is not kept.
+run on the layout. `make signoff` signs off the node and the ECO'd top; the released top's own
+sign-off is `make signoff-released-top`, which rel-11 ran by hand on its build afterwards
+(SIGNOFF PASS, 29 passed, func setup +10.3 ps, hold +6.2 ps).
 
 Left as it is:
 
