@@ -3,7 +3,8 @@ Seventh full sign-off pass (rel-11), release 1.2
 
 Run rel-11 is ``make signoff THREADS=8 SIGNOFF_CORES=8`` in a clean clone of 7a18c34 (an
 empty build folder, 8 threads for the flow stages, 8 cores for each ``signoff run``), started
-at 08:36 and run through in one piece with no commit pulled in. It built the node, the
+at 08:36 and run through in one piece with no commit pulled in; it ended at 11:53 (3 h 17 min)
+and exited 0. It built the node, the
 released top, the release 1.2 ECO on that top, and signed off the node and the ECO'd top.
 ``make handoff RUN=rel-11`` then ran on the same build. Slack is in ps, setup at SS and hold at
 FF unless stated. Paths that touch the memories rest on their typical-only views and are
