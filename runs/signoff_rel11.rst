@@ -108,7 +108,9 @@ After ``make signoff`` had ended, ``signoff run signoff/sic_top.toml -j 6`` on t
 signed off the released top as well (47 min): SIGNOFF PASS sic_top with 29 checks passed
 (lock, frozen, antenna, rebuilt and faults not applicable), func setup +10.3 ps at SS, hold
 +6.2 ps at FF, TT clock slew 33.7 ps, 33,632 placed cells, 5,026.6 um2 of cells. Its record
-check compares with rel-10's row in ``runs/signoff.csv`` and passes within 2%.
+check compares with rel-10's row in ``runs/signoff.csv`` and passes within 2%. ``scripts/own_checks.sh top`` on that sign-off's output then passed all 8 checks (12:24 to
+13:07), with the flat figures of the ECO'd top: func setup +5.7 ps, func hold +4.9 ps, shift
+hold +3.8 ps.
 
 Hand-off
 --------

@@ -48,7 +48,8 @@ passed and the ECO'd top (`signoff/sic_top_eco.toml`) SIGNOFF PASS with 29, and
 `scripts/own_checks.sh` passes on the node and on the ECO'd top. In the clone the lock check
 has nothing to compare with and reads not applicable; in the checkout it passes for both
 configurations. After `make signoff`, `signoff run signoff/sic_top.toml` on the same build
-signed off rel-11's released top as well (SIGNOFF PASS, 29 passed, 47 min on 6 cores).
+signed off rel-11's released top as well (SIGNOFF PASS, 29 passed, 47 min on 6 cores), and
+its own checks pass too (8 of 8).
 Slack is at SS for setup and FF for hold. Figures that rest on the memories' typical-only
 views are estimates.
 
