@@ -348,93 +348,6 @@ top-final: $(TOP_BUILD)/6_final.odb
 top-eco: $(TOP_BUILD)/6_eco.odb
 top-gds: $(TOP_BUILD)/6_eco.gds
 
-# ================================================================ release 1.2 ECO
-# Release 1.2 is a functional ECO on the release 1.1 top. The patch in eco/ is applied to a
-# copy of the locked sources under build/eco/src, and the patched bench, cases and synthesis
-# come from that copy. scripts/eco_design.py writes the patched top's design.json, which names
-# a file in the copy where the patch changed or added it and in the checkout otherwise.
-
-ECO_DIR ?= build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/soft_saturation.patch
-ECO_SOURCES := rtl tb tests model designs constraints flow
-ECO_SOURCE_FILES := $(shell find $(ECO_SOURCES) -type f | LC_ALL=C sort)
-
-.PHONY: eco-source eco-synth
-
-$(ECO_DIR)/source.hash: $(ECO_PATCH) scripts/eco_design.py $(ECO_SOURCE_FILES) force
-	$(stamp)
-
-$(ECO_DIR)/sic_top.json: $(ECO_DIR)/source.hash
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r $(ECO_SOURCES) $(ECO_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
-
-# The released synthesis script on the patched RTL, run inside the copy
-$(ECO_DIR)/synth.hash: $(ECO_DIR)/sic_top.json $(NODE_VIEWS)/sic_node_SS.lib force
-	$(stamp)
-
-$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.hash
-	@mkdir -p $(ECO_DIR)/synth/logs
-	cd $(ECO_SRC) && NODE_DIR=$(abspath $(NODE_VIEWS)) TOP_DIR=$(abspath $(ECO_DIR)/synth) yosys -c flow/top/synth.tcl 2>&1 \
-	  | tee $(abspath $(ECO_DIR)/synth/logs/1_synth.log) > /dev/null
-	@grep -A2 'Chip area for top module' $(ECO_DIR)/synth/reports/synth_stat.txt
-
-# The change on the released top's routed database: gates beside their registers in free
-# sites, their nets routed, and a layout of its own under $(ECO_DIR)/sic_top
-ECO_TOP := $(ECO_DIR)/sic_top
-ECO_STAGE := 7_llr_eco
-ECO_TOP_ENV := NODE_DIR=$(NODE_VIEWS) TOP_DIR=$(ECO_TOP) START_DIR=$(TOP_BUILD)
-
-$(ECO_DIR)/layout.hash: $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef eco/llr_eco.tcl flow/eco_procs.tcl $(TOP_BACKEND) force
-	$(stamp)
-
-$(ECO_TOP)/$(ECO_STAGE).odb: $(ECO_DIR)/layout.hash
-	@mkdir -p $(ECO_TOP)/logs
-	$(ECO_TOP_ENV) ROUTE_THREADS=8 openroad -no_init -threads $(THREADS) -exit eco/llr_eco.tcl 2>&1 \
-	  | tee $(ECO_TOP)/logs/$(ECO_STAGE).log | grep -E '^eco:'
-	@cat $(ECO_TOP)/reports/llr_eco_timing.txt
-
-$(ECO_TOP)/$(ECO_STAGE).def $(ECO_TOP)/$(ECO_STAGE).v $(ECO_TOP)/$(ECO_STAGE).spef: $(ECO_TOP)/$(ECO_STAGE).odb
-	@test -f $@
-
-$(ECO_DIR)/gds.hash: $(ECO_TOP)/$(ECO_STAGE).def flow/gds_merge.py $(NODE_VIEWS)/sic_node.lef $(NODE_GDS) force
-	$(stamp)
-
-$(ECO_TOP)/$(ECO_STAGE).gds: $(ECO_DIR)/gds.hash
-	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_TOP)/$(ECO_STAGE).def --top sic_top --out $@ \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(NODE_VIEWS)/sic_node.lef \
-	  --block sic_node=$(NODE_GDS) 2>&1 | tee $(ECO_TOP)/logs/$(ECO_STAGE)_gds.log | grep '^gds:'
-
-# Hand-off views of the ECO'd top, one corner per session. The released abstract script reads
-# its database and parasitics as 6_eco in TOP_DIR, so a folder of its own links those names to
-# the ECO's files and takes the views.
-ECO_ABSTRACT := $(ECO_DIR)/abstract
-ECO_VIEWS := $(ECO_ABSTRACT)/views
-$(ECO_DIR)/views.hash: $(ECO_TOP)/$(ECO_STAGE).odb $(ECO_TOP)/$(ECO_STAGE).spef $(TOP_FLOW)/abstract.tcl \
-  constraints/sic_top.func.sdc $(NODE_VIEWS)/sic_node_TT.lib $(NODE_VIEW_FILES) force
-	$(stamp)
-
-$(ECO_VIEWS)/sic_top_%.lib: $(ECO_DIR)/views.hash
-	@mkdir -p $(ECO_TOP)/logs $(ECO_VIEWS)
-	ln -sfn $(abspath $(ECO_TOP)/$(ECO_STAGE).odb) $(ECO_ABSTRACT)/6_eco.odb
-	ln -sfn $(abspath $(ECO_TOP)/$(ECO_STAGE).spef) $(ECO_ABSTRACT)/6_eco.spef
-	NODE_DIR=$(NODE_VIEWS) TOP_DIR=$(ECO_ABSTRACT) CORNER=$* openroad -no_init -threads $(THREADS) -exit \
-	  $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(ECO_TOP)/logs/7_views_$*.log | grep '^abstract:'
-
-$(ECO_VIEWS)/sic_top.lef: $(ECO_VIEWS)/sic_top_SS.lib
-	@test -f $@
-
-.PHONY: eco-layout eco-gds eco eco-views
-eco-views: $(ECO_VIEWS)/sic_top.lef $(ECO_VIEWS)/sic_top_SS.lib $(ECO_VIEWS)/sic_top_TT.lib $(ECO_VIEWS)/sic_top_FF.lib
-eco-source: $(ECO_DIR)/sic_top.json
-eco-synth: $(ECO_DIR)/synth/synth.v
-eco-layout: $(ECO_TOP)/$(ECO_STAGE).odb
-eco-gds: $(ECO_TOP)/$(ECO_STAGE).gds
-eco: eco-source eco-synth eco-gds
-
 # ---------------------------------------------------------------- checks
 
 # The checks of every landing: model and script tests, sign-off of the sources and the
@@ -445,24 +358,22 @@ ci:
 
 # ---------------------------------------------------------------- sign-off and hand-off
 
-# Both levels from their sources to GDS, the release 1.2 ECO on the released top, the sign-off
-# command on the node and on the ECO'd top, then the own checks on both. The top is built on the
-# routed node's views while the node's sign-off runs; the ECO's sign-off follows the node's,
-# whose result it reads. Every step runs even when an earlier one fails, and the target fails if
-# any did. Each run writes its figures to runs/signoff.csv. The released top's own sign-off is
-# left to signoff-released-top, which takes another hour and a half of 8 cores.
+# Both levels from their sources to GDS, the sign-off command on each, then the own checks on
+# both. The top is built on the routed node's views while the node's sign-off runs; the top's
+# sign-off follows the node's, whose result it reads. Every step runs even when an earlier one
+# fails, and the target fails if any did. Each run writes its figures to runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT ?= build/signoff
 ROUTED_VIEWS := $(NODE_BUILD)/views
 FAILED := build/signoff.failed
 
-.PHONY: signoff handoff signoff-node-build signoff-top-build signoff-eco-build signoff-node-run signoff-eco-run \
-  signoff-own-node signoff-own-eco signoff-released-top
+.PHONY: signoff handoff signoff-node-build signoff-top-build signoff-node-run signoff-top-run \
+  signoff-own-node signoff-own-top
 # A level whose build failed is not signed off or checked; the target then fails.
 BUILD_FAILED = build/$(1)_build.failed
 signoff:
-	@mkdir -p build && rm -f $(FAILED) $(call BUILD_FAILED,node) $(call BUILD_FAILED,top) $(call BUILD_FAILED,eco)
-	$(MAKE) -j 3 signoff-own-node signoff-own-eco
+	@mkdir -p build && rm -f $(FAILED) $(call BUILD_FAILED,node) $(call BUILD_FAILED,top)
+	$(MAKE) -j 3 signoff-own-node signoff-own-top
 	@test ! -f $(FAILED)
 
 # The node's timing ECO mends the slew and hold misses on its routed wires. Should the ECO
@@ -478,10 +389,6 @@ signoff-node-build:
 
 signoff-top-build: signoff-node-build
 	$(MAKE) top-gds THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED) $(call BUILD_FAILED,top)
-
-signoff-eco-build: signoff-top-build
-	@if [ -f $(call BUILD_FAILED,top) ]; then touch $(call BUILD_FAILED,eco); else \
-	  $(MAKE) eco THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED) $(call BUILD_FAILED,eco); fi
 
 # Run a level's step unless its build (or the node's) failed
 define unless_failed
@@ -499,23 +406,18 @@ NODE_SIGNOFF_VARS := -D node_views=$(ROUTED_VIEWS) -D node_gds=$(NODE_BUILD)/$(N
 signoff-node-run: signoff-node-build
 	$(call unless_failed,node,sign-off is,signoff run signoff/sic_node.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_node -D node_final=$(NODE_FINAL_NOW))
 
-signoff-eco-run: signoff-eco-build signoff-node-run
-	$(call unless_failed,eco,sign-off is,signoff run signoff/sic_top_eco.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_top-eco $(NODE_SIGNOFF_VARS))
-
-signoff-released-top: signoff-top-build signoff-node-run
+signoff-top-run: signoff-top-build signoff-node-run
 	$(call unless_failed,top,sign-off is,signoff run signoff/sic_top.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_top $(NODE_SIGNOFF_VARS))
 
 signoff-own-node: signoff-node-run
 	$(call unless_failed,node,own checks are,NODE_OUT=$(SIGNOFF_OUT)/sic_node bash scripts/own_checks.sh node)
 
-signoff-own-eco: signoff-eco-run
-	$(call unless_failed,eco,own checks are,NODE_OUT=$(SIGNOFF_OUT)/sic_node TOP_OUT=$(SIGNOFF_OUT)/sic_top-eco LOGS=build/checks/own_eco bash scripts/own_checks.sh top)
+signoff-own-top: signoff-top-run
+	$(call unless_failed,top,own checks are,NODE_OUT=$(SIGNOFF_OUT)/sic_node TOP_OUT=$(SIGNOFF_OUT)/sic_top bash scripts/own_checks.sh top)
 
-# The views, GDS, netlists, parasitics, constraints and skew schedule of the node and of the
-# ECO'd top, from the sign-off runs, each level read back in plain OpenSTA. RUN names the run in
-# the manifests.
+# The views, GDS, netlists, parasitics, constraints and skew schedule of both levels, from the
+# sign-off runs, each level read back in plain OpenSTA. RUN names the run in the manifests.
 handoff:
-	$(MAKE) eco-views NODE_VIEWS=$(ROUTED_VIEWS)
+	$(MAKE) top-views NODE_VIEWS=$(ROUTED_VIEWS)
 	NODE_VIEWS=$(ROUTED_VIEWS) NODE_GDS=$(NODE_BUILD)/$(NODE_FINAL).gds NODE_OUT=$(SIGNOFF_OUT)/sic_node \
-	  TOP_OUT=$(SIGNOFF_OUT)/sic_top-eco TOP_VIEWS=$(ECO_VIEWS) TOP_GDS=$(ECO_TOP)/$(ECO_STAGE).gds \
-	  RUN="$(RUN)" bash scripts/handoff.sh all
+	  TOP_OUT=$(SIGNOFF_OUT)/sic_top RUN="$(RUN)" bash scripts/handoff.sh all

@@ -310,6 +310,98 @@ def build_weak():
     return case
 
 
+# soft-field targets on the raw (unsaturated) LLRs, each a test on (LLR0, LLR1, LLR2)
+FLOOR_TARGETS = {
+    "llr0_end": lambda raw: raw[0] == -32,
+    "llr1_end": lambda raw: raw[1] == -16,
+    "llr2_end": lambda raw: raw[2] == -16,
+    "llr0_beyond": lambda raw: raw[0] <= -64,
+    "llr1_beyond": lambda raw: raw[1] <= -32,
+    "llr2_beyond": lambda raw: raw[2] <= -32,
+    "inside": lambda raw: raw[0] == -31 or raw[1] == -15 or raw[2] == -15,
+    "any": lambda raw: True,
+}
+
+
+def build_soft_floor():
+    """Every LLR field of I and Q at its negative end, exactly and far beyond, on disjoint users."""
+    rng = np.random.default_rng(1008)
+
+    # User u alone on antenna u of every node, so its chain sum is its own samples' sum. The
+    # levels give soft scales 64, 144, 255 and 32 at A = 64 and N = 1.
+    levels = [16, 24, 32, 12, 16, 24, 32, 12]
+    channel = np.zeros((ANTENNAS, LAYERS), dtype=complex)
+    for node in range(model.NODES):
+        for user in range(LAYERS):
+            channel[model.NODE_ANTENNAS * node + user, user] = levels[user]
+    amplitude = 64
+    case = Case("soft_floor", amplitude, 1)
+    case.add_update(0, channel)
+    state = model.GroupState(channel_pairs(channel), amplitude, 1)
+    assert all(term == (0, 0) for term in state.off.values())
+
+    # raw LLRs of each user for every sum of its four samples
+    def raw_llrs(user, total):
+        samples = [total // 4 + (1 if index < total % 4 else 0) for index in range(4)]
+        chain_sum = sum(model.round_shift(levels[user] * sample, 2) for sample in samples)
+        multiplier, length = state.reciprocals[user]
+        xf = model.equalise(chain_sum, multiplier, length)
+        return tuple((value * state.scales[user]) >> 6 for value in model.soft_values(xf))
+
+    sums = range(-512, 509)
+    table = [{total: raw_llrs(user, total) for total in sums} for user in range(LAYERS)]
+
+    # pick each user's I and Q sums by a rotating target, with a random pick among the sums that meet it
+    names = list(FLOOR_TARGETS)
+    reached = Counter()
+    for index in range(24):
+        totals = np.zeros((LAYERS, 2), dtype=int)
+        for user in range(LAYERS):
+            for part in range(2):
+                name = names[(index + user + 3 * part) % len(names)]
+                choices = [total for total in sums if FLOOR_TARGETS[name](table[user][total])]
+                if not choices:
+                    choices = list(sums)
+                totals[user, part] = choices[rng.integers(len(choices))]
+                raw = table[user][totals[user, part]]
+                for field in range(3):
+                    end = -32 if field == 0 else -16
+                    if raw[field] == end:
+                        reached["%s llr%d end" % ("IQ"[part], field)] += 1
+                    elif raw[field] < end:
+                        reached["%s llr%d beyond" % ("IQ"[part], field)] += 1
+
+        # split each sum over the four nodes, unevenly
+        samples = np.zeros(ANTENNAS, dtype=complex)
+        for user in range(LAYERS):
+            parts = []
+            for part in range(2):
+                total = totals[user, part]
+                split = [total // 4 + (1 if node < total % 4 else 0) for node in range(model.NODES)]
+                shift = int(rng.integers(-24, 25))
+                if -128 <= split[0] + shift <= 127 and -128 <= split[1] - shift <= 127:
+                    split[0] += shift
+                    split[1] -= shift
+                parts.append(split)
+            for node in range(model.NODES):
+                samples[model.NODE_ANTENNAS * node + user] = parts[0][node] + 1j * parts[1][node]
+        case.add_re(0, samples)
+
+        # the model's words must be the symmetric saturation of the planned raw values
+        words, _ = model.detect(split_nodes(samples), state)
+        for user in range(LAYERS):
+            llr_i = [model.sat_symmetric(value, width) for value, width in zip(table[user][totals[user, 0]], (6, 5, 5))]
+            llr_q = [model.sat_symmetric(value, width) for value, width in zip(table[user][totals[user, 1]], (6, 5, 5))]
+            assert words[user] == model.soft_word(llr_i, llr_q), "RE %d user %d" % (index, user)
+
+    for part in "IQ":
+        for field in range(3):
+            for kind in ("end", "beyond"):
+                assert reached["%s llr%d %s" % (part, field, kind)] >= 4, "%s llr%d %s" % (part, field, kind)
+    case.notes["reached"] = reached
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "fullscale": build_fullscale,
@@ -318,6 +410,7 @@ BUILDERS = {
     "update": build_update,
     "small": build_small,
     "weak": build_weak,
+    "soft_floor": build_soft_floor,
 }
 
 

@@ -20,6 +20,11 @@ def sat(value, width):
     return max(low, min(high, value))
 
 
+def sat_symmetric(value, width):
+    high = (1 << (width - 1)) - 1
+    return max(-high, min(high, value))
+
+
 def fits(value, width):
     return -(1 << (width - 1)) <= value < (1 << (width - 1))
 
@@ -318,7 +323,7 @@ def soft_values(xf):
 def llrs(xf, scale, events=None):
     value0, value1, value2 = soft_values(xf)
     raw = ((value0 * scale) >> 6, (value1 * scale) >> 6, (value2 * scale) >> 6)
-    result = (sat(raw[0], 6), sat(raw[1], 5), sat(raw[2], 5))
+    result = (sat_symmetric(raw[0], 6), sat_symmetric(raw[1], 5), sat_symmetric(raw[2], 5))
     note_event(events, "llr_saturated", sum(1 for a, b in zip(raw, result) if a != b))
     return result
 

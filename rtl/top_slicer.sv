@@ -583,14 +583,15 @@ module top_slicer
     s12_outer_q <= s11_outer_q;
   end
 
-  // Saturate scaled soft values to six and five bits
+  // Saturate scaled soft values to six and five bits, symmetrically. A value that would read
+  // -32 (-16), in range or beyond it, is given as -31 (-15).
   function automatic logic [5:0] saturate_sign(input logic [19:0] scaled);
     logic [13:0] shifted;
     shifted = 14'($signed(scaled) >>> 6);
     if (!shifted[13] && shifted[12:5] != 8'd0) begin
       saturate_sign = 6'sd31;
-    end else if (shifted[13] && shifted[12:5] != 8'hFF) begin
-      saturate_sign = -6'sd32;
+    end else if (shifted[13] && (shifted[12:5] != 8'hFF || shifted[4:0] == 5'd0)) begin
+      saturate_sign = -6'sd31;
     end else begin
       saturate_sign = shifted[5:0];
     end
@@ -601,8 +602,8 @@ module top_slicer
     shifted = 14'($signed(scaled) >>> 6);
     if (!shifted[13] && shifted[12:4] != 9'd0) begin
       saturate_level = 5'sd15;
-    end else if (shifted[13] && shifted[12:4] != 9'h1FF) begin
-      saturate_level = -5'sd16;
+    end else if (shifted[13] && (shifted[12:4] != 9'h1FF || shifted[3:0] == 4'd0)) begin
+      saturate_level = -5'sd15;
     end else begin
       saturate_level = shifted[4:0];
     end

@@ -20,7 +20,7 @@ module sic_top_tb;
   localparam real RING_HALF_NS = 5.0;
 
   // register map
-  localparam int TOP_ID = 'h5C01;
+  localparam int TOP_ID = 'h5C11;
   localparam int NODE_ID = 'h5C02;
   localparam int NOISE_RESET = 'h0010;
   localparam int AMPLITUDE_RESET = 'h100;
@@ -339,6 +339,34 @@ module sic_top_tb;
       fail("soft-bit stream protocol");
     if (re_valid)
       check_output(re_data);
+  end
+
+  // Every LLR saturates symmetrically, so no field may read -32 (LLR0) or -16 (LLR1, LLR2).
+  // Fields at -31 (-15) are counted for the runs that aim at the negative ends.
+  localparam int FIELD_LOW [6] = '{0, 6, 12, 17, 22, 27};
+  localparam string FIELD_NAME [6] = '{"LLR0 of I", "LLR0 of Q", "LLR1 of I", "LLR1 of Q", "LLR2 of I", "LLR2 of Q"};
+  int floor_fields [6];
+
+  function automatic int field_width(input int f);
+    return f < 2 ? 6 : 5;
+  endfunction
+
+  function automatic int soft_field(input logic [31:0] word, input int f);
+    int value;
+    value = int'((word >> FIELD_LOW[f]) & ((32'd1 << field_width(f)) - 32'd1));
+    return value >= (1 << (field_width(f) - 1)) ? value - (1 << field_width(f)) : value;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (armed && rst_core_n && soft_tvalid && !$isunknown(soft_tdata)) begin
+      for (int f = 0; f < 6; f++) begin
+        if (soft_field(soft_tdata, f) == -(1 << (field_width(f) - 1)))
+          fail($sformatf("soft word %08h: %s reads %0d, outside the symmetric range", soft_tdata, FIELD_NAME[f],
+                         soft_field(soft_tdata, f)));
+        if (soft_tready && soft_field(soft_tdata, f) == 1 - (1 << (field_width(f) - 1)))
+          floor_fields[f] <= floor_fields[f] + 1;
+      end
+    end
   end
 
   // drive the decoder's ready
@@ -1132,7 +1160,8 @@ module sic_top_tb;
     end
   endtask
 
-  // Extreme samples and channels, then channel estimates far below full scale on the same power-on
+  // Extreme samples and channels, then channel estimates far below full scale and the soft fields'
+  // negative ends, on the same power-on
   task automatic run_fullscale();
     run_strict("fullscale", 10, 80, 1'b0);
     load_case("weak", 1'b0);
@@ -1143,6 +1172,28 @@ module sic_top_tb;
     push_all();
     ready_percent = 80;
     drain(3000, case_res);
+    check_node_status(4'b0000);
+    run_soft_floor();
+  endtask
+
+  // Every LLR field of I and Q at its negative end, exactly and far beyond, then the top's ID
+  task automatic run_soft_floor();
+    load_case("soft_floor", 1'b0);
+    configure();
+    load_all();
+    $display("%0.1f ns: soft_floor estimates loaded, streaming %0d REs", $realtime, case_res);
+    foreach (floor_fields[f])
+      floor_fields[f] = 0;
+    new_stream(0, case_res);
+    push_all();
+    ready_percent = 100;
+    drain(3000, case_res);
+    for (int f = 0; f < 6; f++) begin
+      $display("soft_floor: %s read %0d in %0d words", FIELD_NAME[f], 1 - (1 << (field_width(f) - 1)), floor_fields[f]);
+      if (floor_fields[f] == 0)
+        fail($sformatf("case soft_floor never brought %s to its negative end", FIELD_NAME[f]));
+    end
+    ring_expect(0, REG_ID, 'hffff, TOP_ID, "top ID");
     check_node_status(4'b0000);
   endtask
 
@@ -1826,6 +1877,10 @@ module sic_top_tb;
       "stalls": run_strict("correlated", 0, 100, 1'b1);
       "gaps": run_strict("ordering", 30, 90, 1'b0);
       "fullscale": run_fullscale();
+      "soft_floor": begin
+        power_on();
+        run_soft_floor();
+      end
       "update": run_update();
       "cold_start": run_cold_start();
       "reset_alone": run_reset_alone();

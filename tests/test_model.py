@@ -190,26 +190,38 @@ def test_slicer_thresholds():
 
 
 def test_llr_saturation_at_boundaries():
-    # LLR0 with c = 255: 8 * 255 / 64 = 31.9 floors to 31, 9 saturates
+    # LLR0 with c = 255: 8 * 255 / 64 = 31.9 floors to 31, 9 saturates. The range is symmetric,
+    # so -8 (floor -32) and the saturated -9 both read -31.
     assert model.llrs(8, 255)[0] == 31
     assert model.llrs(9, 255)[0] == 31
     assert model.llrs(7, 255)[0] == 27
-    assert model.llrs(-8, 255)[0] == -32
-    assert model.llrs(-9, 255)[0] == -32
+    assert model.llrs(-7, 255)[0] == -28
+    assert model.llrs(-8, 255)[0] == -31
+    assert model.llrs(-9, 255)[0] == -31
 
-    # LLR1 = 64 - |xf|: 4 gives 15, 5 saturates, -4 gives -16 (floor), -5 saturates
+    # LLR1 = 64 - |xf|: 4 gives 15, 5 saturates, -4 gives -16 (floor) and reads -15, -5 saturates
     assert model.llrs(60, 255)[1] == 15
     assert model.llrs(59, 255)[1] == 15
-    assert model.llrs(-68, 255)[1] == -16
-    assert model.llrs(69, 255)[1] == -16
+    assert model.llrs(-67, 255)[1] == -12
+    assert model.llrs(-68, 255)[1] == -15
+    assert model.llrs(69, 255)[1] == -15
 
     # LLR2 = 32 - ||xf| - 64|
     assert model.llrs(64, 4)[2] == 2
     assert model.llrs(36, 255)[2] == 15
     assert model.llrs(37, 255)[2] == 15
-    assert model.llrs(-100, 255)[2] == -16
-    assert model.llrs(-101, 255)[2] == -16
+    assert model.llrs(-100, 255)[2] == -15
+    assert model.llrs(-101, 255)[2] == -15
     assert model.llrs(37, 64)[2] == 5
+
+
+def test_llr_never_reads_the_most_negative_code():
+    for scale in (1, 63, 64, 65, 255):
+        for xf in range(-2047, 2048):
+            llr0, llr1, llr2 = model.llrs(xf, scale)
+            assert -31 <= llr0 <= 31
+            assert -15 <= llr1 <= 15
+            assert -15 <= llr2 <= 15
 
 
 def test_soft_word_packing():
