@@ -12,17 +12,24 @@ NODE_RTL := rtl/sic_pkg.sv $(filter-out rtl/sic_pkg.sv,$(sort $(wildcard rtl/*.s
 export THREADS FLOW_HOME
 export BUILD_DIR := $(NODE_BUILD)
 
-.PHONY: node-synth node-floorplan node-pdn node-place node-cts node-shift node-route node-final node-eco node-gds node-views force
+.PHONY: node-synth node-floorplan node-pdn node-place node-cts node-shift node-route node-final node-eco node-gds node-views \
+  node-spares force
+
+# Largest distance from a register to the nearest spare of each kind, in um
+SPARE_DISTANCE := 25
 
 # The node's final database: the ECO's once that stage has run or is asked for, else the finish stage's
 NODE_FINAL := $(if $(or $(filter node-eco,$(MAKECMDGOALS)),$(wildcard $(NODE_BUILD)/6_eco.odb)),6_eco,6_final)
 
 # Stage stamps
-# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
-# so a stage reruns when its inputs' content changes and not when only their dates do.
+# A stamp holds the hash of a stage's inputs and thread counts and is rewritten only when that
+# hash changes, so a stage reruns when its inputs' content changes and not when only their dates
+# do. The constraints source the sign-off command's port budget procedures, which count too.
+ROUTE_THREADS := 8
+SDC_PROCS := $(wildcard /opt/signoff/sdc.tcl)
 define stamp
 	@mkdir -p $(dir $@)
-	@hash=$$(cat $(filter-out force,$^) | sha256sum | cut -d' ' -f1); \
+	@hash=$$({ cat $(filter-out force,$^); echo "threads $(THREADS) $(ROUTE_THREADS)"; } | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo $$hash > $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
@@ -36,30 +43,30 @@ $(NODE_BUILD)/pdn.hash: $(NODE_BUILD)/2_floorplan.odb $(NODE_FLOW)/pdn.tcl force
 	$(stamp)
 
 $(NODE_BUILD)/place.hash: $(NODE_BUILD)/2_pdn.odb $(NODE_FLOW)/place.tcl $(NODE_FLOW)/scan.tcl \
-  constraints/sic_node.func.sdc force
+  flow/spares.tcl flow/spare_mix.tsv constraints/sic_node.func.sdc $(SDC_PROCS) force
 	$(stamp)
 
-$(NODE_BUILD)/cts.hash: $(NODE_BUILD)/3_place.odb $(NODE_FLOW)/cts.tcl constraints/sic_node.func.sdc force
+$(NODE_BUILD)/cts.hash: $(NODE_BUILD)/3_place.odb $(NODE_FLOW)/cts.tcl constraints/sic_node.func.sdc $(SDC_PROCS) force
 	$(stamp)
 
-$(NODE_BUILD)/shift.hash: $(NODE_BUILD)/4_cts.odb $(NODE_FLOW)/shift_repair.tcl constraints/sic_node.shift.sdc force
+$(NODE_BUILD)/shift.hash: $(NODE_BUILD)/4_cts.odb $(NODE_FLOW)/shift_repair.tcl constraints/sic_node.shift.sdc $(SDC_PROCS) force
 	$(stamp)
 
-$(NODE_BUILD)/route.hash: $(NODE_BUILD)/4_shift.odb $(NODE_FLOW)/route.tcl constraints/sic_node.func.sdc force
+$(NODE_BUILD)/route.hash: $(NODE_BUILD)/4_shift.odb $(NODE_FLOW)/route.tcl constraints/sic_node.func.sdc $(SDC_PROCS) force
 	$(stamp)
 
 $(NODE_BUILD)/final.hash: $(NODE_BUILD)/5_route.odb $(NODE_FLOW)/finish.tcl force
 	$(stamp)
 
 $(NODE_BUILD)/eco.hash: $(NODE_BUILD)/6_final.odb $(NODE_FLOW)/eco.tcl flow/eco_procs.tcl $(NODE_FLOW)/shift_hold.tcl \
-  constraints/sic_node.func.sdc constraints/sic_node.shift.sdc force
+  constraints/sic_node.func.sdc constraints/sic_node.shift.sdc $(SDC_PROCS) force
 	$(stamp)
 
 $(NODE_BUILD)/gds.hash: $(NODE_BUILD)/$(NODE_FINAL).def flow/gds_merge.py force
 	$(stamp)
 
-$(NODE_BUILD)/views.hash: $(NODE_BUILD)/$(NODE_FINAL).odb $(NODE_FLOW)/abstract.tcl $(NODE_FLOW)/merge_views.py \
-  constraints/sic_node.func.sdc constraints/sic_node.shift.sdc force
+$(NODE_BUILD)/views.hash: $(NODE_BUILD)/$(NODE_FINAL).odb $(NODE_BUILD)/$(NODE_FINAL).spef $(NODE_FLOW)/abstract.tcl \
+  $(NODE_FLOW)/merge_views.py constraints/sic_node.func.sdc constraints/sic_node.shift.sdc $(SDC_PROCS) force
 	$(stamp)
 
 force: ;
@@ -98,7 +105,7 @@ $(NODE_BUILD)/4_shift.odb: $(NODE_BUILD)/shift.hash
 # Detailed routing runs on 8 threads, the rest of the stage on THREADS
 $(NODE_BUILD)/5_route.odb: $(NODE_BUILD)/route.hash
 	@mkdir -p $(NODE_BUILD)/logs
-	ROUTE_THREADS=8 openroad -no_init -exit $(NODE_FLOW)/route.tcl 2>&1 | tee $(NODE_BUILD)/logs/5_route.log > /dev/null
+	ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -exit $(NODE_FLOW)/route.tcl 2>&1 | tee $(NODE_BUILD)/logs/5_route.log > /dev/null
 	@cat $(NODE_BUILD)/reports/grt_timing.txt
 
 $(NODE_BUILD)/6_final.odb: $(NODE_BUILD)/final.hash
@@ -106,7 +113,7 @@ $(NODE_BUILD)/6_final.odb: $(NODE_BUILD)/final.hash
 	openroad -no_init -exit $(NODE_FLOW)/finish.tcl 2>&1 | tee $(NODE_BUILD)/logs/6_final.log > /dev/null
 	@cat $(NODE_BUILD)/reports/final_timing.txt
 
-$(NODE_BUILD)/6_final.def $(NODE_BUILD)/6_final.v: $(NODE_BUILD)/6_final.odb
+$(NODE_BUILD)/6_final.def $(NODE_BUILD)/6_final.v $(NODE_BUILD)/6_final.spef: $(NODE_BUILD)/6_final.odb
 	@test -f $@
 
 # Timing ECO on the filled database, detailed route on 8 threads
@@ -115,12 +122,12 @@ $(NODE_BUILD)/6_eco.odb: $(NODE_BUILD)/eco.hash
 	@mkdir -p $(NODE_BUILD)/logs
 	SOURCE=6_final openroad -no_init -exit $(NODE_FLOW)/shift_hold.tcl 2>&1 | tee $(NODE_BUILD)/logs/6_shift_hold.log \
 	  | grep '^shift_hold:'
-	ROUTE_THREADS=8 openroad -no_init -exit $(NODE_FLOW)/eco.tcl 2>&1 | tee $(NODE_BUILD)/logs/6_eco.log | grep '^eco:'
+	ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -exit $(NODE_FLOW)/eco.tcl 2>&1 | tee $(NODE_BUILD)/logs/6_eco.log | grep '^eco:'
 	SOURCE=6_eco openroad -no_init -exit $(NODE_FLOW)/shift_hold.tcl 2>&1 | tee $(NODE_BUILD)/logs/6_eco_shift_hold.log \
 	  | grep '^shift_hold:'
 	@cat $(NODE_BUILD)/reports/eco_timing_before.txt $(NODE_BUILD)/reports/eco_timing.txt
 
-$(NODE_BUILD)/6_eco.def $(NODE_BUILD)/6_eco.v: $(NODE_BUILD)/6_eco.odb
+$(NODE_BUILD)/6_eco.def $(NODE_BUILD)/6_eco.v $(NODE_BUILD)/6_eco.spef: $(NODE_BUILD)/6_eco.odb
 	@test -f $@
 
 # The fake memories have no layout in the kit and stay empty cells in the GDS
@@ -148,6 +155,11 @@ $(NODE_FINAL_VIEWS)/sic_node_%.lib: $(NODE_BUILD)/views.hash
 $(NODE_FINAL_VIEWS)/sic_node.lef: $(NODE_FINAL_VIEWS)/sic_node_SS.lib
 	@test -f $@
 
+# Table of the spare cells in the node's final layout, for later metal-only changes
+$(NODE_BUILD)/spares.csv: $(NODE_BUILD)/gds.hash scripts/spare_check.py flow/spare_mix.tsv
+	python3 scripts/spare_check.py --def $(NODE_BUILD)/$(NODE_FINAL).def --level node --mix flow/spare_mix.tsv \
+	  --max-distance $(SPARE_DISTANCE) --table $@ 2>&1 | tee $(NODE_BUILD)/logs/spares.log | grep 'spare_check: \(PASS\|FAIL\)'
+
 node-synth: $(NODE_BUILD)/synth.v
 node-floorplan: $(NODE_BUILD)/2_floorplan.odb
 node-pdn: $(NODE_BUILD)/2_pdn.odb
@@ -158,6 +170,7 @@ node-route: $(NODE_BUILD)/5_route.odb
 node-final: $(NODE_BUILD)/6_final.odb
 node-eco: $(NODE_BUILD)/6_eco.odb
 node-gds: $(NODE_BUILD)/$(NODE_FINAL).gds
+node-spares: $(NODE_BUILD)/spares.csv
 node-views: $(NODE_FINAL_VIEWS)/sic_node.lef $(NODE_FINAL_VIEWS)/sic_node_SS.lib $(NODE_FINAL_VIEWS)/sic_node_TT.lib \
   $(NODE_FINAL_VIEWS)/sic_node_FF.lib
 
@@ -196,7 +209,7 @@ $(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_SE
 	$(stamp)
 
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/fanout.tcl $(TOP_SETTINGS) \
-  flow/backend.tcl \
+  flow/backend.tcl flow/spares.tcl flow/spare_mix.tsv $(SDC_PROCS) \
   constraints/sic_top.func.sdc $(NODE_VIEW_FILES) force
 	$(stamp)
 
@@ -238,7 +251,7 @@ top-picture: $(TOP_BUILD)/reports/place.png
 # one when that exists.
 
 NODE_GDS ?= $(firstword $(wildcard $(NODE_BUILD)/6_eco.gds) $(NODE_BUILD)/6_final.gds)
-TOP_BACKEND := flow/backend.tcl $(TOP_SETTINGS) constraints/sic_top.func.sdc $(NODE_VIEW_FILES)
+TOP_BACKEND := flow/backend.tcl $(TOP_SETTINGS) constraints/sic_top.func.sdc $(SDC_PROCS) $(NODE_VIEW_FILES)
 
 .PHONY: top-cts top-shift top-route top-final top-eco top-gds
 
@@ -282,7 +295,7 @@ $(TOP_BUILD)/4_shift.odb: $(TOP_BUILD)/shift.hash
 # Detailed routing runs on 8 threads, the rest of the stage on THREADS
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.hash
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) ROUTE_THREADS=8 openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/route.tcl 2>&1 \
+	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/route.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/5_route.log | grep -E '^route:'
 	@cat $(TOP_BUILD)/reports/grt_timing.txt $(TOP_BUILD)/reports/route_timing.txt
 
@@ -306,7 +319,7 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.hash
 	  | tee $(TOP_BUILD)/logs/6_shift_hold.log | grep '^shift_hold:'
 	$(call FLAT_HOLD,6_final,func)
 	$(call FLAT_HOLD,6_final,shift)
-	$(TOP_ENV) ROUTE_THREADS=8 openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/eco.tcl 2>&1 \
+	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/eco.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_eco.log | grep -E '^eco:'
 	$(TOP_ENV) SOURCE=6_eco openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/shift_hold.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_eco_shift_hold.log | grep '^shift_hold:'
@@ -314,7 +327,7 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.hash
 	$(call FLAT_HOLD,6_eco,shift)
 	@cat $(TOP_BUILD)/reports/eco_timing.txt
 
-$(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.v: $(TOP_BUILD)/6_eco.odb
+$(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.v $(TOP_BUILD)/6_eco.spef: $(TOP_BUILD)/6_eco.odb
 	@test -f $@
 
 # The four node copies take the node's layout; the fake memories stay empty cells
@@ -326,8 +339,8 @@ $(TOP_BUILD)/6_eco.gds: $(TOP_BUILD)/gds.hash
 
 # Hand-off views of the routed top, one corner per session
 TOP_VIEWS := $(TOP_BUILD)/views
-$(TOP_BUILD)/views.hash: $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/abstract.tcl constraints/sic_top.func.sdc \
-  $(NODE_VIEWS)/sic_node_TT.lib $(NODE_VIEW_FILES) force
+$(TOP_BUILD)/views.hash: $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef $(TOP_FLOW)/abstract.tcl $(TOP_BACKEND) \
+  $(NODE_VIEWS)/sic_node_TT.lib force
 	$(stamp)
 
 $(TOP_VIEWS)/sic_top_%.lib: $(TOP_BUILD)/views.hash
@@ -338,7 +351,12 @@ $(TOP_VIEWS)/sic_top_%.lib: $(TOP_BUILD)/views.hash
 $(TOP_VIEWS)/sic_top.lef: $(TOP_VIEWS)/sic_top_SS.lib
 	@test -f $@
 
-.PHONY: top-views
+$(TOP_BUILD)/spares.csv: $(TOP_BUILD)/gds.hash scripts/spare_check.py flow/spare_mix.tsv
+	python3 scripts/spare_check.py --def $(TOP_BUILD)/6_eco.def --level top --mix flow/spare_mix.tsv \
+	  --max-distance $(SPARE_DISTANCE) --table $@ 2>&1 | tee $(TOP_BUILD)/logs/spares.log | grep 'spare_check: \(PASS\|FAIL\)'
+
+.PHONY: top-views top-spares
+top-spares: $(TOP_BUILD)/spares.csv
 top-views: $(TOP_VIEWS)/sic_top.lef $(TOP_VIEWS)/sic_top_SS.lib $(TOP_VIEWS)/sic_top_TT.lib $(TOP_VIEWS)/sic_top_FF.lib
 
 top-cts: $(TOP_BUILD)/4_cts.odb
@@ -386,9 +404,11 @@ signoff-node-build:
 	  $(MAKE) node-eco THREADS=$(THREADS) || { echo "signoff: the node's ECO failed, the node goes on from 6_final"; \
 	    rm -f $(NODE_BUILD)/6_eco.odb; touch $(FAILED) $(NODE_ECO_FAILED); }; fi
 	$(MAKE) node-gds node-views THREADS=$(THREADS) || touch $(FAILED) $(call BUILD_FAILED,node)
+	$(MAKE) node-spares || touch $(FAILED)
 
 signoff-top-build: signoff-node-build
-	$(MAKE) top-gds THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED) $(call BUILD_FAILED,top)
+	$(MAKE) top-gds top-views THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED) $(call BUILD_FAILED,top)
+	$(MAKE) top-spares NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED)
 
 # Run a level's step unless its build (or the node's) failed
 define unless_failed
@@ -418,6 +438,6 @@ signoff-own-top: signoff-top-run
 # The views, GDS, netlists, parasitics, constraints and skew schedule of both levels, from the
 # sign-off runs, each level read back in plain OpenSTA. RUN names the run in the manifests.
 handoff:
-	$(MAKE) top-views NODE_VIEWS=$(ROUTED_VIEWS)
+	$(MAKE) top-views THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS)
 	NODE_VIEWS=$(ROUTED_VIEWS) NODE_GDS=$(NODE_BUILD)/$(NODE_FINAL).gds NODE_OUT=$(SIGNOFF_OUT)/sic_node \
 	  TOP_OUT=$(SIGNOFF_OUT)/sic_top RUN="$(RUN)" bash scripts/handoff.sh all

@@ -238,6 +238,7 @@ proc rename_instance_nets {} {
 proc read_extracted {spef} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
+  exec sed -i {1,5s/^\*DATE ".*"$/*DATE ""/} $spef
   foreach corner $::flow_corners {
     read_spef -corner $corner $spef
   }
@@ -328,6 +329,86 @@ proc join_region_groups {} {
   return $joined
 }
 
+# ---------------------------------------------------------------- mirroring
+
+proc mirror_net_hpwl {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc mirror_inst_hpwl {nets} {
+  set total 0
+  foreach net $nets {
+    incr total [mirror_net_hpwl $net]
+  }
+  return $total
+}
+
+# Flip each placed cell about its vertical axis where that shortens its nets
+# The flip keeps the cell's lower-left corner, since setOrient alone swings it about its origin.
+# Cells go widest nets first, ties by instance name, so that the order never rests on where the
+# tool keeps its objects in memory. Nets over max_pins pins are left out, which skips the clock
+# and scan-enable nets that the tree and buffering rebuild.
+proc mirror_cells {max_pins} {
+  set flipped {R0 MY MY R0 MX R180 R180 MX}
+  set entries {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"
+        || ![dict exists $flipped [$inst getOrient]]} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > $max_pins} {
+        continue
+      }
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+    if {[llength $nets]} {
+      lappend entries [list [$inst getName] [mirror_inst_hpwl $nets] $inst $nets]
+    }
+  }
+  set entries [lsort -integer -decreasing -index 1 [lsort -index 0 $entries]]
+  set count 0
+  foreach entry $entries {
+    lassign $entry name before inst nets
+    set before [mirror_inst_hpwl $nets]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
+    $inst setOrient [dict get $flipped $orient]
+    $inst setLocation $x $y
+    if {[mirror_inst_hpwl $nets] < $before} {
+      incr count
+    } else {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+  }
+  return $count
+}
+
 # Read a top database with both corners' views
 # SLVT serves the clock trees, as in the node, and repair may take it too. The placed database
 # carries only the flavours of synthesis, so its LEF is added when missing.
@@ -390,6 +471,7 @@ proc write_routed_layout {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $top_dir/$name.spef
+  exec sed -i {1,5s/^\*DATE ".*"$/*DATE ""/} $top_dir/$name.spef
   foreach corner $::flow_corners {
     read_spef -corner $corner $top_dir/$name.spef
   }

@@ -123,6 +123,11 @@ for cell in result.each_cell():
         print(f"gds: error: orphan cell {cell.name}")
         errors += 1
 
-result.write(args.out)
+# Write without time stamps
+# KLayout otherwise stamps the library and every cell with the time of writing, so two builds
+# of the same DEF would give different files.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(args.out, save_options)
 print(f"gds: wrote {args.out}, {result.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)

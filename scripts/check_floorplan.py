@@ -215,7 +215,7 @@ def check_chains(report, design, path, chains, tail=()):
 
 
 def check_node(report, design, root):
-    sizes = lef_sizes(glob.glob(f"{KIT_LEF}/asap7sc7p5t_28_*_1x_220121a.lef") +
+    sizes = lef_sizes(sorted(glob.glob(f"{KIT_LEF}/asap7sc7p5t_28_*_1x_220121a.lef")) +
                       [f"{KIT_LEF}/fakeram_256x128.lef", f"{KIT_LEF}/fakeregfile_64x64.lef"])
     limits = tomllib.load(open(f"{root}/signoff/sic_node.limits.toml", "rb"))
     floorplan = f"{root}/flow/node/floorplan.tcl"
@@ -265,7 +265,7 @@ def check_node(report, design, root):
 
 def check_top(report, design, root):
     node_lef = os.environ.get("NODE_DIR", "build/sic_node") + "/sic_node.lef"
-    sizes = lef_sizes(glob.glob(f"{KIT_LEF}/asap7sc7p5t_28_*_1x_220121a.lef") + [f"{KIT_LEF}/fakeram_256x64.lef", node_lef])
+    sizes = lef_sizes(sorted(glob.glob(f"{KIT_LEF}/asap7sc7p5t_28_*_1x_220121a.lef")) + [f"{KIT_LEF}/fakeram_256x64.lef", node_lef])
     limits = tomllib.load(open(f"{root}/signoff/sic_top.limits.toml", "rb"))
     settings = f"{root}/flow/top/settings.tcl"
     channel = float(setting(settings, "channel_um"))

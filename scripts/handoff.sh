@@ -87,8 +87,8 @@ handoff() {
   names+=("$design.v")
 
   # Refuse a partial hand-off
-  local needed=("${sources[@]}" "$out/layout/final.odb" "$out/report.json" "$CONSTRAINTS/$design.func.sdc"
-    "$CONSTRAINTS/$design.shift.sdc")
+  local needed=("${sources[@]}" "$out/layout/final.odb" "$out/layout/final.def" "$out/report.json"
+    "$CONSTRAINTS/$design.func.sdc" "$CONSTRAINTS/$design.shift.sdc")
   [[ $level == top ]] && needed+=("$NODE_VIEWS/sic_node_SS.lib" "$NODE_VIEWS/sic_node_TT.lib" "$NODE_VIEWS/sic_node_FF.lib")
   local missing=0 source
   for source in "${needed[@]}"; do
@@ -121,6 +121,17 @@ handoff() {
   for index in "${!sources[@]}"; do
     cp "${sources[$index]}" "$staging/${names[$index]}"
   done
+
+  # Write the table of the spare cells, which must pass their check
+  echo "handoff: $level spare cells"
+  if ! python3 scripts/spare_check.py --def "$out/layout/final.def" --level "$level" --mix flow/spare_mix.tsv \
+    --max-distance 25 --table "$staging/spares.csv" > "$logs/spares.log" 2>&1; then
+    grep -E '^(spare_check: )?FAIL' "$logs/spares.log" || tail -n 5 "$logs/spares.log"
+    give_up "the spare cells fail their check (log $logs/spares.log)"
+    return
+  fi
+  names+=("spares.csv")
+  sources+=("scripts/spare_check.py on $out/layout/final.def")
 
   # Write both modes' SDC with the port references resolved
   for mode in func shift; do

@@ -94,6 +94,10 @@ run_level() {
   ln -s "$(realpath -m "${chains[1]}")" "$list"
   check "$level" check_floorplan python3 scripts/check_floorplan.py --level "$level" --def "$staged/final.def"
 
+  # Spare-cell islands of the final layout
+  check "$level" spares python3 scripts/spare_check.py --def "$out/layout/final.def" --level "$level" \
+    --mix flow/spare_mix.tsv --max-distance 25 --table "$LOGS/spares_$level.csv"
+
   # Clock tree and flat timing across the levels
   if [[ $level == node ]]; then
     check "$level" clock_tree env NODE_OUT="$NODE_OUT" TOP_OUT= CORNER= \

@@ -11,6 +11,31 @@ synth = "build/sic_node/synth.v"
 odb = "build/sic_node/$node_final.odb"
 gds = "build/sic_node/$node_final.gds"
 
+# Hand-off views committed from a clean build, which every later build must give again
+[[rebuilt]]
+committed = "views/sic_node/sic_node.v"
+built = "build/sic_node/$node_final.v"
+
+[[rebuilt]]
+committed = "views/sic_node/sic_node.lef"
+built = "build/sic_node/views/sic_node.lef"
+
+[[rebuilt]]
+committed = "views/sic_node/sic_node_SS.lib"
+built = "build/sic_node/views/sic_node_SS.lib"
+
+[[rebuilt]]
+committed = "views/sic_node/sic_node_TT.lib"
+built = "build/sic_node/views/sic_node_TT.lib"
+
+[[rebuilt]]
+committed = "views/sic_node/sic_node_FF.lib"
+built = "build/sic_node/views/sic_node_FF.lib"
+
+[[rebuilt]]
+committed = "views/sic_node/spares.csv"
+built = "build/sic_node/spares.csv"
+
 # A bench at the node's own ports, for what the top never drives: every slot with overlapping
 # REs and noise on the idle chain, a data token ahead of its lane job (LANE_LATE), and est_ready
 # after a core reset during a ring write

@@ -15,6 +15,31 @@ synth = "$top_build/synth.v"
 odb = "$top_build/6_eco.odb"
 gds = "$top_build/6_eco.gds"
 
+# Hand-off views committed from a clean build, which every later build must give again
+[[rebuilt]]
+committed = "views/sic_top/sic_top.v"
+built = "$top_build/6_eco.v"
+
+[[rebuilt]]
+committed = "views/sic_top/sic_top.lef"
+built = "$top_build/views/sic_top.lef"
+
+[[rebuilt]]
+committed = "views/sic_top/sic_top_SS.lib"
+built = "$top_build/views/sic_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/sic_top/sic_top_TT.lib"
+built = "$top_build/views/sic_top_TT.lib"
+
+[[rebuilt]]
+committed = "views/sic_top/sic_top_FF.lib"
+built = "$top_build/views/sic_top_FF.lib"
+
+[[rebuilt]]
+committed = "views/sic_top/spares.csv"
+built = "$top_build/spares.csv"
+
 # Modes
 [[mode]]
 name = "func"

@@ -474,9 +474,9 @@ def test_own_checks_fails_when_results_are_missing(tmp_path):
     assert result.returncode == 1
     rows = [line for line in result.stdout.splitlines()
             if re.match(r"own_checks: node\s+\w+\s+(PASS|FAIL|ERROR)\s+\d+\s", line)]
-    assert len(rows) == 7
+    assert len(rows) == 8
     assert not [row for row in rows if " PASS " in row]
-    assert "own_checks: FAIL 7 of 7 checks failed or could not run" in result.stdout
+    assert "own_checks: FAIL 8 of 8 checks failed or could not run" in result.stdout
     usage = run(["bash", os.path.join(ROOT, "scripts", "own_checks.sh"), "everything"])
     assert usage.returncode == 2
 

@@ -69,6 +69,8 @@ write_verilog -remove_cells $physical $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+# Blank the extraction date, so that two builds of one layout give the same file
+exec sed -i {1,5s/^\*DATE ".*"$/*DATE ""/} $build_dir/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }

@@ -71,7 +71,7 @@ def main():
         for _, t_start, t_end in groups(body, "timing"):
             group = body[t_start:t_end]
             if re.search(r'related_pin\s*:\s*"%s"\s*;' % re.escape(args.clock), group):
-                for template in set(re.findall(r"\((template_\w+)\)", group)):
+                for template in sorted(set(re.findall(r"\((template_\w+)\)", group))):
                     if template not in func_templates or func_templates[template] != shift_templates.get(template):
                         sys.exit(f"merge_views: FAIL template {template} of {name} differs between the views")
                 kept.append(group)

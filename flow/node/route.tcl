@@ -170,6 +170,8 @@ write_db $build_dir/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
+# Blank the extraction date, so that two builds of one layout give the same file
+exec sed -i {1,5s/^\*DATE ".*"$/*DATE ""/} $build_dir/5_route.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/5_route.spef
 }
