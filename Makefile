@@ -308,7 +308,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.hash
 # Timing ECO on the routed wires: the shift-mode misses on the views and the hold misses of the
 # flat design (each node's netlist and parasitics under its instance) in both modes are listed
 # first, since the ECO times the functional mode on the views, and listed again after it
-FLAT_HOLD = MODE=$(2) LIST=$(TOP_BUILD)/reports/flat_hold_$(1)_$(2).txt \
+FLAT_HOLD = MODE=$(2) MARGIN=$(3) LIST=$(TOP_BUILD)/reports/flat_hold_$(1)_$(2).txt \
 	  NODE_NETLIST=$(NODE_BUILD)/$(NODE_FINAL).v NODE_SPEF=$(NODE_BUILD)/$(NODE_FINAL).spef \
 	  TOP_NETLIST=$(TOP_BUILD)/$(1).v TOP_SPEF=$(TOP_BUILD)/$(1).spef \
 	  sta -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/flat_hold.tcl 2>&1 \
@@ -317,14 +317,14 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.hash
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) SOURCE=6_final openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/shift_hold.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_shift_hold.log | grep '^shift_hold:'
-	$(call FLAT_HOLD,6_final,func)
-	$(call FLAT_HOLD,6_final,shift)
+	$(call FLAT_HOLD,6_final,func,8.0)
+	$(call FLAT_HOLD,6_final,shift,8.0)
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/eco.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_eco.log | grep -E '^eco:'
 	$(TOP_ENV) SOURCE=6_eco openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/shift_hold.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/6_eco_shift_hold.log | grep '^shift_hold:'
-	$(call FLAT_HOLD,6_eco,func)
-	$(call FLAT_HOLD,6_eco,shift)
+	$(call FLAT_HOLD,6_eco,func,6.0)
+	$(call FLAT_HOLD,6_eco,shift,6.0)
 	@cat $(TOP_BUILD)/reports/eco_timing.txt
 
 $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.v $(TOP_BUILD)/6_eco.spef: $(TOP_BUILD)/6_eco.odb

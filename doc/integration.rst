@@ -16,8 +16,33 @@ Changes from release 1.1), and the node is the same as in rel-10. Each table nam
 and the report that a figure comes from. Both levels are signed off. Figures that rest on the
 memories' typical-only views are marked as estimates.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
+
+Release 1.3 is a new base-layer revision of the block with release 1.2's function. Every
+port, pin name, port budget, throughput figure and register is as in release 1.2, and the
+IDs still read 0x5C11 at the top and 0x5C02 at the nodes. The chip's own revision register,
+outside this block, tells the two silicon revisions apart.
+
+Both levels were built again from their sources, which now carry release 1.2's change
+themselves, so every layer of the block is new. No mask of release 1.1 or 1.2 carries over,
+and the block's GDS, netlists, parasitics and timing views all replace the earlier ones.
+
+Each level now carries spare-cell islands for later metal-only changes: 35 in each node and
+33 in the top's strip, each with a tie-low and a tie-high cell, INV, BUF, NAND2, NOR2, NOR3,
+AO21, AO31, AND4, XOR2, XNOR2 and a scan flip-flop, with every input tied to the island's own
+tie-low cell and every output open. Every standard-cell register lies within 25 um of a spare
+of each kind. The hand-off gives each level's ``spares.csv`` with the name, cell, island,
+location and tie net of every spare, and the Sandhill-SIC plan (Spare cells) gives their
+design. The spare flip-flops are on no scan chain and no clock tree, so the chains, their
+lengths and the test procedure are unchanged.
+
+Two clean builds of the same sources now give the same databases at every stage, and the
+netlists, LEFs, Liberty views and spare tables that the repository holds under ``views/``
+are checked against every new build by the sign-off (``rebuilt``).
+
+Changes in release 1.2
+----------------------
 
 Release 1.2 changes two things that you can see at the ports. Every LLR of ``soft_tdata``
 saturates symmetrically, so LLR0 of I and Q lies in -31 to 31 and LLR1 and LLR2 in -15 to 15

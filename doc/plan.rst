@@ -702,6 +702,65 @@ synchronised toggle changes. The copies stay consistent across a reset of either
 A new AMPLITUDE or NOISE value affects only the Gram rows and order tables formed after it
 is copied. To run on new values, write them first and then load every group's estimates.
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a fix after tape-out can be made in the
+metal layers alone. An island is one row of 13 cells, 6.43 um long (1.735 um2), placed after
+global placement and held FIRM, so that the clock tree, the repairs and the router treat its
+cells as ordinary ones and no later legalisation moves them.
+
+=======  ======================  ==========  ====================================================
+Kind     Cell                    Width (um)  Fix it serves
+=======  ======================  ==========  ====================================================
+tielo    TIELOx1_ASAP7_75t_R     0.162       ties every input of the island, a constant 0
+tiehi    TIEHIx1_ASAP7_75t_R     0.162       a constant 1
+inv      INVx2_ASAP7_75t_R       0.216       inversion, polarity of an enable or a flag
+buf      BUFx4f_ASAP7_75t_R      0.432       a long ECO wire, or a hold delay
+nand2    NAND2x1_ASAP7_75t_R     0.324       gating and decode
+nor2     NOR2x1_ASAP7_75t_R      0.324       gating and decode, as in the release 1.2 ECO
+nor3     NOR3x1_ASAP7_75t_R      0.594       three-input decode, as in the release 1.2 ECO
+ao21     AO21x1_ASAP7_75t_R      0.324       a forced value on a data bit, as in the release 1.2 ECO
+ao31     AO31x2_ASAP7_75t_R      0.864       a decoded force, as in the release 1.2 ECO
+and4     AND4x1_ASAP7_75t_R      0.378       a four-bit match, as in the release 1.2 ECO
+xor2     XOR2x1_ASAP7_75t_R      0.648       parity, compare and arithmetic fixes
+xnor2    XNOR2x1_ASAP7_75t_R     0.648       equality compare
+sdff     SDFHx1_ASAP7_75t_R      1.350       a missing pipeline stage or state bit
+=======  ======================  ==========  ====================================================
+
+Each cell is the whole-drive RVT cell that the flow's repairs use, except AO31x2, which the
+release 1.2 ECO took. Every input, the flip-flop's clock, data, scan input and scan enable
+included, is tied to the island's own tie-low cell, so that a metal change lifts a pin by
+moving one connection. Every output is left open. The gates and tie cells are dont_touch.
+The flip-flop is left free, because a dont_touch flip-flop stops the clock tree builder. With
+its clock tied low it is no sink of any tree, and it is inserted after the scan chains are
+stitched, so no chain passes through it.
+
+Every standard-cell register must lie within 25 um of a spare of each kind, so that an ECO
+net from a register to its spare stays on the lower metals and costs a few ps. The islands are
+laid out as follows:
+
+* Node: a 7 by 7 grid over the 133.9 um core, at a pitch of 19.1 um, so that no point is
+  more than 19.1 / sqrt(2) = 13.5 um from a grid point. The 14 grid points on a memory or its
+  2 um halo get no island, and the other 35 go to the free row span nearest each point where
+  the placed cells leave the most room. This gives 35 x 1.735 = 60.7 um2, 0.9% of the node's
+  6,687 um2 of standard cells.
+* Top: the top's registers spread over the 595 by 59 um strip under the nodes and into the
+  channels between them. A 15 by 2 grid (39.7 by 29.5 um) is 24.8 um from its farthest
+  points and needed 11 more islands to hold every register within 22 um, 40 in all. The top
+  instead covers its registers directly. While a register lies more than 22 um from every
+  island, an island goes to the free span nearest the register that lies farthest out. On the
+  release 1.1 placement this took 33 islands, 57.3 um2, 1.1% of the top's 5,027 um2.
+
+The 3 um between the 22 um of the insertion and the 25 um of the check is left for the moves
+of legalisation and repair after the islands are placed. The node also fills any gap over
+22 um in the same way after its grid.
+
+The own check ``scripts/spare_check.py`` reads each level's final DEF, counts the spares by
+kind, checks their masters and their tie nets, and fails on a missing kind or on a register
+more than 25 um from the nearest spare of any kind. It writes the table of every spare (name,
+kind, cell, island, location, orientation, tie net) that goes with the hand-off.
+
 Choice of MACS
 --------------
 

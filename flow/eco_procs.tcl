@@ -208,7 +208,10 @@ proc hold_rounds {floor corners} {
 # Delay the endpoints that still miss hold in scan shift
 # Each endpoint gets a chain of buffers sized to its remaining miss at both corners, at about
 # 12 ps a BUFx2 at FF and 25 ps at SS, as far as the functional setup slack at the pin allows.
-proc shift_chains {misses prefix} {
+proc shift_chains {misses prefix {margin 0}} {
+  if {$margin > 0} {
+    return [measured_chains $misses $prefix $margin]
+  }
   set chains 0
   set chain_buffers 0
   set short_chains 0
@@ -242,6 +245,75 @@ proc shift_chains {misses prefix} {
     incr chains
   }
   puts "eco: $chains shift hold chains, $chain_buffers buffers, $short_chains cut short by setup"
+}
+
+# Chain buffers ahead of each listed pin one at a time until its hold slack clears the margin
+# Each stage's gain is read from the functional hold slack at the pin after it goes in, since a
+# BUFx2 stage gave 3.8 to 11 ps at FF in rel-11's top against the 12 ps that shift_chains counts
+# (ring_in_data_q's one stage left it at +5.4 ps flat). Where the functional timing does not see
+# the pin's path (a synchroniser's first stage, a scan input) a stage counts 12 ps at FF and
+# 25 ps at SS, as in shift_chains. A stage goes in only while the pin's functional setup slack
+# keeps 10 ps over the stage's 25 ps at SS. Clock pins are never delayed.
+proc measured_chains {misses prefix margin} {
+  set chains 0
+  set chain_buffers 0
+  set short_chains 0
+  dict for {name slacks} $misses {
+    lassign $slacks ss ff func_before
+    lassign [endpoint $name] target x y
+    # A node's merged view marks clk_scan as no clock, so the node's clock ports go by name
+    if {(![catch {get_property $target is_clock} clock] && $clock) || [string match clk_* [lindex [split $name /] end]]} {
+      puts "eco: $name is a clock pin, left"
+      continue
+    }
+    set measured [expr {abs($func_before) < 1e6}]
+    set gained [expr {$measured ? [endpoint_slack $target slack_min] - $func_before : 0.0}]
+    set stages 0
+    while {1} {
+      if {$measured} {
+        set ff_now [expr {$ff + $gained}]
+        set ss_now [expr {$ss + $gained}]
+      } else {
+        set ff_now [expr {$ff + 12.0 * $stages}]
+        set ss_now [expr {$ss + 25.0 * $stages}]
+      }
+      if {$ff_now >= $margin && $ss_now >= $margin} {
+        break
+      }
+      set setup [endpoint_slack $target slack_max]
+      if {$setup < 1e6 && $setup < 35.0} {
+        puts [format "eco: %s chain stops at %d stages, %.1f ps short of the %.1f ps margin, functional setup %.1f ps" \
+          $name $stages [expr {$margin - min($ff_now, $ss_now)}] $margin $setup]
+        incr short_chains
+        break
+      }
+      if {$stages == 24} {
+        puts "eco: $name chain stops at 24 stages"
+        incr short_chains
+        break
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $target \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name ${prefix}_${chains}_$stages -net_name ${prefix}_${chains}_${stages}_net
+      incr stages
+      incr chain_buffers
+      if {$measured} {
+        set last $gained
+        set gained [expr {[endpoint_slack $target slack_min] - $func_before}]
+        if {$gained - $last < 1.0} {
+          puts [format "eco: %s stage %d gained %.1f ps in functional timing, counted at 12 ps from here" \
+            $name $stages [expr {$gained - $last}]]
+          set measured 0
+        }
+      }
+    }
+    if {$stages} {
+      puts [format "eco: %s %d stages, hold now %.1f ps at FF, %s" $name $stages $ff_now \
+        [expr {$measured ? "measured" : "counted"}]]
+      incr chains
+    }
+  }
+  puts "eco: $chains hold chains to $margin ps, $chain_buffers buffers, $short_chains cut short"
 }
 
 # ---------------------------------------------------------------- clock-pin slew

@@ -33,13 +33,14 @@ foreach corner {ss ff tt} {
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 }
 
-set ::clock_tree_built 1
-read_sdc constraints/sic_node.func.sdc
-
 # Time the routed wires from their extraction
+# The parasitics come before the constraints, so that the port budgets' reference registers are
+# chosen on the extracted clock tree, as in sign-off.
 foreach corner {ss ff tt} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/sic_node.func.sdc
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -112,7 +113,9 @@ hold_rounds 3.0 {ss ff}
 repair_timing -hold -hold_margin 6 -max_utilization 80
 hold_rounds 0.0 {ss ff}
 
-shift_chains $shift_misses hold_shift
+# Chain the listed pins to 8 ps, 2 ps over the flow's margin, for the change from these
+# estimated wires to the routed ones
+shift_chains $shift_misses hold_shift 8.0
 
 # ---------------------------------------------------------------- clock-pin slew
 

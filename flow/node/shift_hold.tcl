@@ -34,11 +34,14 @@ foreach corner {ss ff} {
 # Time the shift mode on the extracted wires
 # The flow repairs hold in the functional mode only. In shift every register runs on clk_scan,
 # so paths between the core, front-end and ring trees gain a hold check that func never has.
-set ::clock_tree_built 1
-read_sdc constraints/sic_node.shift.sdc
+# The parasitics come before the constraints, as in sign-off, which picks the port budgets'
+# reference registers on the extracted tree: read the other way round, the node of run b13
+# listed no miss at ring_out_frame, which sign-off read at -0.1 ps.
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/$source.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/sic_node.shift.sdc
 
 # ---------------------------------------------------------------- misses
 

@@ -65,7 +65,9 @@ if {[worst_slack max SS] < 0} {
 hold_rounds 3.0 {SS FF}
 repair_timing -hold -hold_margin 6 -max_utilization 80
 hold_rounds 0.0 {SS FF}
-shift_chains $shift_misses hold_shift
+# Chain the listed pins to 8 ps, 2 ps over the flow's margin, for the change from these
+# estimated wires to the routed ones
+shift_chains $shift_misses hold_shift 8.0
 
 # ---------------------------------------------------------------- legalize and reroute
 
