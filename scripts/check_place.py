@@ -28,6 +28,7 @@ LEVELS = {
 # A constraint whose object list matched nothing
 NO_MATCH = re.compile(r"\[WARNING STA-\d+\] (.* not found\.|no valid objects specified for .*)")
 UNCLOCKED = re.compile(r"Warning: There (is|are) (\d+) unclocked register/latch pins?")
+SPARE_CLOCK = re.compile(r"spare_i\d+_sdff/CLK")
 
 SESSION = r"""
 suppress_message STA 1212
@@ -139,12 +140,22 @@ def run_session(level, database, sdc, libraries_list):
 
 def judge(output, returncode, endpoints=True):
     failures = []
-    for line in output.splitlines():
+    lines = output.splitlines()
+    for index, line in enumerate(lines):
         if NO_MATCH.search(line):
             failures.append(f"constraint matches nothing: {line.strip()}")
         found = UNCLOCKED.search(line)
         if endpoints and found and int(found.group(2)) > 0:
-            failures.append(line.strip())
+            # A spare flip-flop's clock is tied low on purpose: only the others count
+            count = int(found.group(2))
+            pins = [entry.strip() for entry in lines[index + 1:index + 1 + count]]
+            if len(pins) != count or not all(re.fullmatch(r"\S+/\w+", pin) for pin in pins):
+                failures.append(f"{line.strip()} (cannot read the list of pins)")
+            else:
+                others = [pin for pin in pins if not SPARE_CLOCK.fullmatch(pin)]
+                if others:
+                    failures.append(f"{len(others)} unclocked register/latch pins besides the spare flip-flops, "
+                                    f"first {others[0]}")
         if line.startswith("check_place: FAIL unconstrained endpoint") and not endpoints:
             continue
         if line.startswith("check_place: FAIL"):
