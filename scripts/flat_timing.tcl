@@ -65,11 +65,15 @@ proc read_parasitics {files} {
   }
 }
 
+# Count the drivers without parasitics, leaving out the spare cells' open outputs, which have
+# no net (2,100 of them at both levels together)
 proc unannotated_drivers {} {
-  if {![regexp {Found (\d+) unannotated drivers} [captured report_parasitic_annotation] -> count]} {
+  set report [captured {report_parasitic_annotation -report_unannotated}]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
     error "report_parasitic_annotation gave no count"
   }
-  return $count
+  set spares [regexp -all -line {^\s*(\S+/)?spare_i\d+_\w+/\w+\s*$} $report]
+  return [expr {$count - $spares}]
 }
 
 # Read the node alone, or the top flat with its nodes

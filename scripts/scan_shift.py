@@ -178,9 +178,14 @@ def run(args):
         say(f"node chains {node_chains}")
         node_lengths = chain_lengths(read_chains(node_chains), instances(module_text(netlists, "sic_node")), None)
     lengths = chain_lengths(chains, masters, node_lengths)
-    scan_flops = sum(1 for master in masters.values() if master.startswith("SDFH"))
+    # Spare flip-flops stay off the chains by design, with every input tied low
+    spare = re.compile(r"spare_i\d+_sdff")
+    spares = sum(1 for name, master in masters.items() if master.startswith("SDFH") and spare.fullmatch(name))
+    scan_flops = sum(1 for master in masters.values() if master.startswith("SDFH")) - spares
     listed = sum(1 for elements in chains.values() for name, root in elements if masters[name].startswith("SDFH"))
-    say(f"{scan_flops} scan flops in the netlist, {listed} in the chain list")
+    say(f"{scan_flops} scan flops in the netlist besides {spares} spare flip-flops, {listed} in the chain list")
+    if any(spare.fullmatch(name) for elements in chains.values() for name, root in elements):
+        raise CheckError("a spare flip-flop is on a chain")
     if scan_flops != listed:
         raise CheckError(f"{scan_flops - listed} scan flops of the netlist are in no chain")
 

@@ -142,6 +142,17 @@ write_verilog {stitched}
     assert len(re.findall(r"^scan_shift: ok   chain", bad.stdout, re.M)) == 7
     assert "scan_shift: FAIL scan_demo, 1 chains broken" in bad.stdout
 
+    # a spare flip-flop on a chain
+    first = [line.split()[2] for line in chains.read_text().splitlines() if line.startswith("0 ")][0]
+    spare_netlist = tmp_path / "spare.v"
+    spare_netlist.write_text(text.replace(first + " ", "spare_i00_sdff "))
+    spare_chains = tmp_path / "spare_chains.txt"
+    spare_chains.write_text(chains.read_text().replace(f" {first} ", " spare_i00_sdff ").replace(f" {first}\n", " spare_i00_sdff\n"))
+    spare = run([sys.executable, script, "--top", "scan_demo", "--chains", str(spare_chains),
+                 "--netlist", str(spare_netlist), "--work", str(tmp_path / "spare")])
+    assert spare.returncode == 1
+    assert "a spare flip-flop is on a chain" in spare.stdout
+
 
 def test_vt_share_fails_on_slvt_heavy_block(tmp_path):
     script = os.path.join(ROOT, "scripts", "vt_share.tcl")
