@@ -12,7 +12,7 @@ tables byte for byte, the Liberty figures within 1% or 0.5 ps.
 | `sic_node/sic_node.lef` | `flow/node/abstract.tcl` | `build/sic_node/views/sic_node.lef` |
 | `sic_node/sic_node_{SS,TT,FF}.lib` | `flow/node/abstract.tcl`, `flow/node/merge_views.py` | `build/sic_node/views/` |
 | `sic_node/spares.csv` | `scripts/spare_check.py` | `build/sic_node/spares.csv` |
-| `sic_top/sic_top.v` | `flow/top/eco.tcl` (write_verilog) | `build/sic_top/6_eco.v` |
+| `sic_top/sic_top.v` | `flow/top/eco.tcl` (write_routed_layout in `flow/backend.tcl`) | `build/sic_top/6_eco.v` |
 | `sic_top/sic_top.lef` | `flow/top/abstract.tcl` | `build/sic_top/views/sic_top.lef` |
 | `sic_top/sic_top_{SS,TT,FF}.lib` | `flow/top/abstract.tcl` | `build/sic_top/views/` |
 | `sic_top/spares.csv` | `scripts/spare_check.py` | `build/sic_top/spares.csv` |
