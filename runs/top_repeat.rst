@@ -38,13 +38,13 @@ The node flow does not use ``optimize_mirroring``, which is why both builds gave
 Fix
 ---
 
-The fix needs a change to two locked files. In ``flow/top/place.tcl``, ``optimize_mirroring``
+Release 1.3 applies this fix (commit c284d0e), and run b13's and rel-12's placements are
+compared in the run record "Repeatable builds". As first proposed, the fix needed a change to
+two files that were then locked. In ``flow/top/place.tcl``, ``optimize_mirroring``
 is replaced by ``mirror_cells 50``, a procedure in ``flow/backend.tcl``. It flips a cell about
 its vertical axis when that shortens its nets, taking the cells by their nets' length and then
 by instance name, and it leaves out nets of more than 50 pins (the clock and scan-enable nets).
-The patch is ``runs/top_repeat_fix.patch``. It is not applied, because ``flow/`` is locked at
-release 1.1 so that ``make`` keeps building the 1.1 databases, and ``signoff/pending`` lists
-the item.
+The patch was kept as ``runs/top_repeat_fix.patch`` until release 1.3 applied it.
 
 Simply deleting ``optimize_mirroring`` also makes placement repeat, but the tree stage then
 failed to legalize (``[ERROR DPL-0017] cannot place instance

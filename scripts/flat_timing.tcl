@@ -66,13 +66,13 @@ proc read_parasitics {files} {
 }
 
 # Count the drivers without parasitics, leaving out the spare cells' open outputs, which have
-# no net (2,100 of them at both levels together)
+# no net (2,100 of them at both levels together), whatever the SPEF's path divider
 proc unannotated_drivers {} {
   set report [captured {report_parasitic_annotation -report_unannotated}]
   if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
     error "report_parasitic_annotation gave no count"
   }
-  set spares [regexp -all -line {^\s*(\S+/)?spare_i\d+_\w+/\w+\s*$} $report]
+  set spares [regexp -all -line {^\s*(\S+[/.|:])?spare_i\d+_[a-z0-9]+[/.|:][A-Z0-9]+\s*$} $report]
   return [expr {$count - $spares}]
 }
 
