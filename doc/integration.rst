@@ -8,13 +8,14 @@ logic with its two memories in a strip along the south. The baseband chip carrie
 these blocks, one per carrier. The ports and protocols are specified in the Sandhill-SIC
 interface specification, and the behaviour behind them in the Sandhill-SIC plan.
 
-Every measured figure here comes from run rel-11, the sign-off of release 1.2. In that run
-the node, the release 1.1 top and the release 1.2 ECO on that top were built in one pass from
-a clean clone at commit 7a18c34, the node and the ECO'd top were signed off, and the hand-off
-was written from the same build. The top you receive is the ECO'd release 1.1 layout (see
-Changes from release 1.1), and the node is the same as in rel-10. Each table names the run
-and the report that a figure comes from. Both levels are signed off. Figures that rest on the
-memories' typical-only views are marked as estimates.
+Every measured figure here comes from run b13, a clean build of the release 1.3 commit
+19d4f0f, which went through sign-off at both levels. Each level passes every check but one,
+and both verdicts read SIGNOFF FAIL, because the node's rebuilt check had no committed views
+to compare with yet (see Status of the top). The release run rel-12 builds the same commit and
+is expected to give the same files. Its record is in the repository's ``runs`` folder. Run
+b13 wrote no hand-off, so the figures under Hand-off views still come from rel-11's hand-off
+of release 1.2. Each table names the run and the report that a figure comes from. Figures that
+rest on the memories' typical-only views are marked as estimates.
 
 Changes from release 1.2
 ------------------------
@@ -29,8 +30,9 @@ themselves, so every layer of the block is new. No mask of release 1.1 or 1.2 ca
 and the block's GDS, netlists, parasitics and timing views all replace the earlier ones.
 
 Each level now carries spare-cell islands for later metal-only changes: 35 in each node and
-33 in the top's strip, each with a tie-low and a tie-high cell, INV, BUF, NAND2, NOR2, NOR3,
-AO21, AO31, AND4, XOR2, XNOR2 and a scan flip-flop, with every input tied to the island's own
+35 in the top, all in the top's strip but one in the channel between ``u_node0`` and
+``u_node1``. Each island has a tie-low and a tie-high cell, INV, BUF, NAND2, NOR2, NOR3, AO21,
+AO31, AND4, XOR2, XNOR2 and a scan flip-flop, with every input tied to the island's own
 tie-low cell and every output open. Every standard-cell register lies within 25 um of a spare
 of each kind. The hand-off gives each level's ``spares.csv`` with the name, cell, island,
 location and tie net of every spare, and the Sandhill-SIC plan (Spare cells) gives their
@@ -68,13 +70,13 @@ beyond the 18 gates.
 Outline and pins
 ----------------
 
-The block is 595.188 x 206.01 um, as rel-11's LEF and DEF give it. The four nodes are
+The block is 595.188 x 206.01 um, as b13's LEF and DEF give it. The four nodes are
 133.92 um square, placed in orientation N at y = 60.24 um and at x = 11.904, 157.776,
 303.552 and 449.376 um (``u_node0`` to ``u_node3``). This leaves channels of about 12 um
 between and around the nodes and a strip of 60.24 um along the south edge for the top's
 logic, the order table and the soft-bit buffer.
 
-.. list-table:: Pins of ``sic_top``, run rel-11 (7a18c34), from the top's LEF in the hand-off
+.. list-table:: Pins of ``sic_top``, run b13 (19d4f0f), from the top's LEF
    :header-rows: 1
    :widths: 22 42 14 22
 
@@ -131,7 +133,7 @@ The west pins lie within 1.5 um of each other near the top of the strip, and the
 Metal layers and supply
 -----------------------
 
-The block routes its signals on M2 to M7. In rel-11 the top uses 226 um of M7 and the nodes
+The block routes its signals on M2 to M7. In b13 the top uses 157 um of M7 and the nodes
 stop at M6. Its own supply grid has M1 and M2 rails, an M5 and M6 mesh at
 5.4 um, M7 straps at 10.8 um in the strip and at 5.4 um over the nodes (where they join
 the nodes' M6 supply pins), an M8 mesh at 10.8 um and an M9 mesh at 21.6 um. The LEF
@@ -178,7 +180,7 @@ Each level passes its clock roots through its own test clock mux, which selects
 pin to the four node pins. The specification caps ``clk_core`` insertion at 590 ps from
 the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
 
-.. list-table:: Insertion from the block pin, run rel-11 (7a18c34), own clock_tree check on the flat block, latest arrival with the derates
+.. list-table:: Insertion from the block pin, run b13 (19d4f0f), own clock_tree check on the flat block, latest arrival with the derates
    :header-rows: 1
    :widths: 22 10 14 22 14 18
 
@@ -190,43 +192,43 @@ the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
      - Limit (ps)
    * - ``clk_core``
      - SS
-     - 467.1
-     - 501.4
-     - 538.0
+     - 457.9
+     - 504.1
+     - 539.8
      - 590
    * - ``clk_core``
      - FF
-     - 301.8
-     - 341.1
-     - 360.1
+     - 301.1
+     - 343.9
+     - 371.5
      - 590
    * - ``clk_fe0`` to ``clk_fe3``
      - SS
-     - 195.8
-     - 201.3 to 201.9
-     - 208.6
+     - 194.8
+     - 200.7 to 201.8
+     - 206.6
      - 350
    * - ``clk_fe0`` to ``clk_fe3``
      - FF
-     - 119.7
-     - 124.1 to 124.3
-     - 130.2
+     - 119.3
+     - 123.9 to 124.3
+     - 130.1
      - 350
 
-The latest ``clk_core`` sink at SS is one of the top's scan lockup latches
-(``scan_lockup_7_0``), which leaves 52.0 ps of the cap. At FF the latest is the Gram store's
-clock pin in ``u_node3``. The same check finds the ``clk_core`` skew among sinks that are not
-deliberately offset at 70.9 ps at SS and 57.7 ps at FF, within the 100 ps limit. The top's own
-registers arrive at a mean of 502.9 ps at SS (327.4 ps at FF) and the nodes' at 499.2 to
-502.8 ps (341.9 to 345.5 ps at FF).
+The latest ``clk_core`` sink at SS is the channel store's clock pin in ``u_node1``, which
+leaves 50.2 ps of the cap. At FF the latest is a register in ``u_node1``
+(``u_chain.hop2_sum_i[5]_reg``). The same check finds the ``clk_core`` skew among sinks that
+are not deliberately offset at 63.6 ps at SS and 67.3 ps at FF, within the 100 ps limit. The
+top's own registers arrive at a mean of 496.8 ps at SS (322.2 ps at FF) and the nodes' at 496.8
+to 514.2 ps (340.3 to 356.1 ps at FF).
 
-The top's Liberty view in the rel-11 hand-off does not give these figures. At SS it gives
-``clk_core`` a clock-tree path of 420.7 to 447.9 ps as its minimum, and as its maximum
-505.0 ps for a rising edge and 542.2 ps for a falling one. At TT and FF the minimum (324.9 to
-340.5 ps and 275.1 to 282.7 ps) lies above the maximum (198.3 to 210.2 ps and 175.4 to
-182.8 ps). At FF every one of them lies below the latest arrival in the table above, and at SS
-every one but the falling maximum, which lies 4.2 ps above it. Do not balance your tree
-against the view. Use the table above, or time the block from its netlist and SPEF.
+The top's Liberty view from run b13 (19d4f0f) does not give these figures. At SS it gives
+``clk_core`` a clock-tree path of 413.3 to 439.7 ps as its minimum, and as its maximum
+252.3 ps for a rising edge and 273.6 ps for a falling one. At every corner the minimum lies
+above the maximum, and at TT and FF the minimum is 322.1 to 338.4 ps and 274.7 to 284.5 ps,
+the maximum 207.3 to 220.1 ps and 184.2 to 192.8 ps. At SS and FF every one of them lies below
+the latest arrival in the table above. Do not balance your tree against the view. Use the
+table above, or time the block from its netlist and SPEF.
 
 Port budgets
 ------------
@@ -237,7 +239,7 @@ from the edge at the clock pin. The SDC refers it to the register nearest the me
 arrival. On every budgeted port the minimum delay outside is 0, so an input may change
 at that edge but not before it, and an output holds its value until that edge.
 
-.. list-table:: Mean arrival at the top's registers, the reference of the budgets, run rel-11 top sign-off (7a18c34), clocks check
+.. list-table:: Mean arrival at the top's registers, the reference of the budgets, run b13 top sign-off (19d4f0f), clocks check
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -248,21 +250,21 @@ at that edge but not before it, and an output holds its value until that edge.
      - FF (ps)
    * - ``clk_core``
      - func
-     - 469.0
-     - 361.8
-     - 306.1
+     - 463.5
+     - 357.2
+     - 301.6
    * - ``clk_ring``
      - func
-     - 133.0
-     - 101.9
-     - 85.8
+     - 133.6
+     - 102.6
+     - 86.7
    * - ``clk_scan``
      - shift
-     - 725.4
-     - 560.8
-     - 474.8
+     - 726.9
+     - 562.5
+     - 476.2
 
-.. list-table:: Port budgets in the top's constraints as signed off in run rel-11 (7a18c34)
+.. list-table:: Port budgets in the top's constraints as signed off in run b13 (19d4f0f)
    :header-rows: 1
    :widths: 16 40 10 12 22
 
@@ -332,14 +334,16 @@ one core period (888.9 ps), and no hold applies. ``scan_mode`` is static and mus
 in functional operation. ``scan_en`` must be low in functional operation and high in
 shift.
 
-In rel-11 every port path meets its budget. The tightest in setup is ``soft_tready`` into
-the soft-bit buffer's output register (``u_softbuf/out_payload[12]``), with a slack of
-10.3 ps at SS, which is also the block's worst setup path. The tightest in hold are
-``fe2_tdata[1]`` into ``u_node2`` in func (+12.5 ps at FF) and ``soft_tready`` into the
-soft-bit buffer's skid register in shift (+15.4 ps at FF). A flat analysis of the whole block
-takes the mean over the nodes' registers as well, which lies 1.6 ps before the top's own mean
-at SS and 13.5 ps after it at FF, so it moves the reference by about that much. Refer the
-budgets to the top's own registers, as the sign-off does.
+In b13's sign-off every port path meets its budget. The tightest in setup is ``soft_tready``
+into the soft-bit buffer's output register (``u_softbuf/out_payload[32]``), with a slack of
+9.3 ps at SS. The block's worst setup path is not a port path but the one from
+``u_ring_node/toggle_seen_q`` into the lockup latch ``scan_lockup_5_0``, which borrows 29.4 ps
+of the latch's open phase and so reads a slack of 0 ps at SS. The tightest in hold are
+``soft_tready`` into the soft-bit buffer's output register (``u_softbuf/out_payload[0]``) in
+shift (+12.4 ps at FF) and ``fe2_tdata[1]`` into ``u_node2`` in func (+12.8 ps at FF). A flat
+analysis of the whole block takes the mean over the nodes' registers as well, which lies
+7.2 ps after the top's own mean at SS and 21.5 ps after it at FF, so it moves the reference by
+about that much. Refer the budgets to the top's own registers, as the sign-off does.
 
 Resets
 ------
@@ -420,7 +424,7 @@ wherever a chain passes from one clock tree to another and at the end of every s
 The scan flops have inverting outputs, so a chain with an odd number of flops returns the
 complement of what you shift in.
 
-.. list-table:: Chains, run rel-11 (7a18c34), own scan_shift check on the routed netlists
+.. list-table:: Chains, run b13 (19d4f0f), own scan_shift check on the routed netlists
    :header-rows: 1
    :widths: 14 24 26 36
 
@@ -475,7 +479,7 @@ To shift:
 5. A bit appears on ``scan_out[j]`` after as many cycles as chain j has flops, so a full
    load takes 4,599 cycles (46 us at 100 MHz).
 
-The rel-11 shift simulation passed 4,663 cycles at 10 ns through all eight chains. Both
+The b13 shift simulation passed 4,663 cycles at 10 ns through all eight chains. Both
 levels' shift constraints leave ``scan_en`` free, so capture cycles on ``clk_scan`` are timed
 as well as shift, across the node ports too (see Hand-off views).
 
@@ -488,7 +492,7 @@ pins, so the two levels' drops add. The percentages are of the 0.7 V supply that
 analysis uses. They rest on the memories' power, which has typical-only views, and are
 estimates.
 
-.. list-table:: Static IR drop, run rel-11 (7a18c34), sign-off ir check of each level
+.. list-table:: Static IR drop, run b13 (19d4f0f), sign-off ir check of each level
    :header-rows: 1
    :widths: 16 22 22 16 12 12
 
@@ -526,7 +530,7 @@ parasitics. It adds the specification's analysis figures for the memories (3.5 m
 activity comes from a run without cell delays, so glitch power is left out. All figures
 are estimates.
 
-.. list-table:: Workload power at TT, run rel-11 (7a18c34), sign-off power check of each level
+.. list-table:: Workload power at TT, run b13 (19d4f0f), sign-off power check of each level
    :header-rows: 1
    :widths: 22 14 44 20
 
@@ -560,9 +564,9 @@ reads at the top. It also covers the node's timing views, which are written from
 node's layout with these models. Memory power, the workload power and the IR drop are
 estimates for the same reason.
 
-At SS the node's Liberty view in the rel-11 hand-off gives ``clk_core`` a clock-tree path of
-190.2 to 256.2 ps, which is the registers' arrival without derates. The node's own clock_tree
-check in rel-11 measures 242.6 to 298.5 ps from the pin with the derates. The node's view
+At SS the node's Liberty view from run b13 (19d4f0f) gives ``clk_core`` a clock-tree path of
+191.4 to 257.5 ps, which is the registers' arrival without derates. The node's own clock_tree
+check in b13 measures 245.9 to 301.3 ps from the pin with the derates. The node's view
 drives its clock pins with the slew that the top's trunk delivers there, while the top's view
 assumes an ideal edge at its clock pins and has the faults described under Clocks.
 
@@ -603,9 +607,9 @@ RC rules. The SDC files are the repository's own constraints as OpenSTA's ``writ
 resolved them on the routed layout, so they need no other file. Times are in ps and
 capacitances in fF, as in the ASAP7 Liberty. They propagate every clock, carry the derates
 (5% on every path and 10% on the memories) and refer each port budget to the register
-nearest the mean arrival. One register serves every corner, up to 0.6 ps from the
-sign-off's choice at the top (1.4 ps in shift) and up to 0.6 ps at the node (1.1 ps in
-shift).
+nearest the mean arrival. In rel-11's hand-off one register serves every corner, up to
+0.6 ps from the sign-off's choice at the top (1.4 ps in shift) and up to 0.6 ps at the node
+(1.1 ps in shift).
 
 The node's Liberty views carry ``clk_scan`` arcs on every port but the clocks, taken from a
 view written with the shift constraints, so that the top's shift mode times capture paths into
@@ -643,25 +647,38 @@ A plain OpenSTA session needs no LEF. For the top at SS:
 For the node alone, read fakeram_256x128.lib and fakeregfile_64x64.lib instead of the
 top's memory and node views, then ``sic_node.v``, ``sic_node_SS.spef`` and
 ``sic_node.func.sdc``. Such a session on the rel-11 hand-off gives the top a setup slack of
-+10.8 ps at SS, where the sign-off gives +10.3 ps. The path starts at ``soft_tready``, and the
-register that the written SDC refers its budget to lies 0.5 ps from the sign-off's choice at
-SS. The hold slack is +6.2 ps at FF in func and in shift, as the sign-off gives it. The node
-gives +5.7 ps of setup at SS and +7.0 ps of hold at FF (an estimate), as its sign-off does.
++10.8 ps at SS, where rel-11's sign-off gives +10.3 ps. The path starts at ``soft_tready``, and
+the register that the written SDC refers its budget to lies 0.5 ps from the sign-off's choice
+at SS. The hold slack is +6.2 ps at FF in func and in shift, as rel-11's sign-off gives it. The
+node gives +5.7 ps of setup at SS and +7.0 ps of hold at FF (an estimate), as its rel-11
+sign-off does.
 
 Status of the top
 -----------------
 
-The top is signed off. Its sign-off in rel-11, with the configuration of the release 1.2
-ECO, reads SIGNOFF PASS, with 29 checks passed. Timing passes in both modes, with a setup
-slack of +10.3 ps at SS and a hold slack of +6.2 ps at FF in func and the same hold slack in
-shift, and so do clocks, electrical, mutants (26 of 30), drc, lvs and IR drop. equiv and rtl
-prove the routed netlist equal to the release 1.2 design, and the frozen check and the ECO's
-size goals pass (see Changes from release 1.1). Crossings and constrained pass with the
-``clk_scan`` arcs of the node views in place. The sign-off configuration lists the node pins'
-crossings in func with their reason, and the functional constraints disable those arcs on the
-nodes' functional ports (see Hand-off views).
+The top's sign-off in b13 reads SIGNOFF FAIL, with 28 checks passed and one failed. The
+failed check is levels, which needs every lower level's own sign-off to pass. The node's
+sign-off in b13 reads SIGNOFF FAIL with 27 checks passed, and its one failed check is rebuilt.
+That check stopped with an error, because the clone that the node was signed off in did not
+yet hold the committed node views that it compares with, and those views were copied from b13
+afterwards. The sources, constraints and build files that each sign-off lists as its inputs
+are the same files as at commit 19d4f0f.
 
-The project's own checks on the top all pass in rel-11. The flat ``clk_core`` skew is
-70.9 ps at SS, flat functional setup +5.7 ps at SS and flat functional hold +4.9 ps at FF, at
-the output ``ring_out_data``. Flat shift hold is +3.8 ps at FF, at the soft-bit buffer's skid
-register ``u_softbuf/skid_payload[32]``.
+Timing passes in both modes, with a setup slack of 0 ps at SS (the lockup latch
+``scan_lockup_5_0``, see Port budgets) and a hold slack of +7.5 ps at FF in func and the same
+hold slack in shift, and so do clocks, electrical, mutants (26 of 30), drc, lvs and IR drop.
+equiv and rtl prove the routed netlist equal to the release 1.3 design, rebuilt finds the top's
+netlist, LEF, Liberty views and spare table equal to those under ``views/``, and the goals on
+throughput and die area pass. The configuration freezes nothing, so the frozen check does not
+apply. Crossings and constrained pass with the ``clk_scan`` arcs of the node views in place.
+The sign-off configuration lists the node pins' crossings in func with their reason, and the
+functional constraints disable those arcs on the nodes' functional ports (see Hand-off views).
+
+Of the project's nine own checks on the top, eight pass in b13 and flat timing fails. It
+fails in shift, where the hold slack at FF from ``soft_tready`` into the soft-bit buffer's
+output register ``u_softbuf/out_payload[0]`` is -3.3 ps. It is the only endpoint below zero,
+and the next, ``u_softbuf/out_payload[1]``, has +1.4 ps. The sign-off gives the same path
++12.4 ps (see Port budgets). The flat ``clk_core`` skew is 63.6 ps at SS. Flat functional
+setup is 0 ps at SS, at the lockup latch ``scan_lockup_5_0``, followed by +1.5 ps at
+``u_softbuf/out_payload[32]``. Flat functional hold is +5.2 ps at FF, at the write data of the
+channel store in each node, an estimate.

@@ -728,6 +728,54 @@ are propagated, and routed runs use extracted parasitics.
      -
      - `signoff_rel11.rst`_
 
+   * - e12
+     - sic_top
+     - the top's ECO with hold chains measured stage by stage to 8 ps, on rel-11's routed
+       release 1.1 top and node views at 4 threads; flat hold after it: func none under 6 ps,
+       shift no top-side pin under 6 ps
+     - +11.0
+     - 0.0
+     - +8.0
+     - 0
+     -
+     -
+     - `flat_hold.rst`_
+   * - ci-18
+     - both, CI
+     - clean clone of 2df9ff7, empty HOME, 24 min beside b13; failed: the placement check read
+       the 35 spare flip-flops of the placed node as unclocked registers (fixed in fd843d0)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel12.rst`_
+   * - b13 node
+     - sic_node
+     - clean clone of c284d0e to the finish stage, then brought to 2df9ff7 before the node's
+       ECO (build inputs of 19d4f0f); sign-off: 27 passed, rebuilt failed (no committed views
+       yet); all eight own checks pass; views committed in 19d4f0f
+     - +13.4
+     - 0.0
+     - +2.7
+     - 0
+     - 0
+     - 6,744.5
+     - `signoff_rel12.rst`_
+   * - b13 top
+     - sic_top
+     - the top from 15fdd54's ECO stage on (build inputs of 19d4f0f); 35 spare islands, 10,898
+       cells mirrored; sign-off: 28 passed, levels failed (the node's report read FAIL); own
+       checks 8 of 9, flat shift hold -3.3 ps at ``u_softbuf/out_payload[0]``
+     - 0.0 (latch), +10.3 (flop)
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 5,066.1
+     - `signoff_rel12.rst`_
+
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst
@@ -746,3 +794,5 @@ are propagated, and routed runs use extracted parasitics.
 .. _top_repeat.rst: top_repeat.rst
 .. _eco_llr.rst: eco_llr.rst
 .. _signoff_rel11.rst: signoff_rel11.rst
+.. _flat_hold.rst: flat_hold.rst
+.. _signoff_rel12.rst: signoff_rel12.rst
