@@ -100,4 +100,7 @@ Figures worse than release 1.2
 Run rel-12
 ----------
 
-@REL12@
+rel-12 is ``make signoff THREADS=8 SIGNOFF_CORES=8`` in a clean clone of 19d4f0f with an empty
+build folder, started at 16:36 and run in one piece with no commit pulled in. Its node reads
+SIGNOFF PASS with 28 checks passed, ``rebuilt`` among them, so the node's netlist, LEF, Liberty
+views and spare table equal b13's. The rest of the run is recorded below as it ends.
