@@ -129,9 +129,10 @@ Left as it is:
 - The top's TT clock-pin slew is 45.3 ps at `ring_return_data` in the channel between node0
   and node1 (release 1.2: 33.7 ps), and the clk_scan port skew 70.5 ps (48.2 ps); both are
   within their limits.
-- The stage stamps count `THREADS`, whose default in the Makefile is 4, so a make call without
-  `THREADS=8` rebuilds every stage it reaches at 4 threads (it rebuilt b13's node synthesis,
-  floorplan and grid once, with the same files). Release runs pass `THREADS=8`.
+- The stage stamps count `THREADS`, so a make call at another count rebuilds every stage it
+  reaches (a call at the old default of 4 rewrote b13's node synthesis, floorplan and grid once,
+  with the same files). The Makefile's default is now 8, the count of every release run; at
+  19d4f0f it is still 4, so pass `THREADS=8` there.
 - The top trunk puts clk_core about 244 ps after the block pin at the node pins at SS (rel-11),
   over the plan's 180 ps trunk budget; the flat insertion stays within its limit.
 - Top mutant 14 (node 3's `gram_done` stuck at 1) and three node survivors stand
@@ -160,9 +161,10 @@ targets), and `signoff run --early` on the placed node and the synthesised top.
 
 The flow runs stage by stage, each saving a database under `build/` (a link to a folder of
 your own, kept out of git). A stage is rebuilt when the content of its inputs or the thread
-counts change. Give every make call the same `THREADS`: the stamps count it, so a call at
-another count rebuilds every stage it reaches, and only builds at the same counts give the same
-files (8 in every release run).
+counts change. Keep `THREADS` at its default of 8, the count of every release run (pass it at
+19d4f0f, whose default is 4): the stamps
+count it, so a call at another count rebuilds every stage it reaches, and only builds at the
+same counts give the same files.
 
     make node-gds node-views node-spares THREADS=8                          # node to GDS, routed views, spare table
     make top-gds top-views top-spares THREADS=8 NODE_VIEWS=build/sic_node/views   # top on the routed node's views
