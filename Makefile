@@ -340,13 +340,14 @@ $(TOP_BUILD)/6_eco.gds: $(TOP_BUILD)/gds.hash
 # Hand-off views of the routed top, one corner per session
 TOP_VIEWS := $(TOP_BUILD)/views
 $(TOP_BUILD)/views.hash: $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef $(TOP_FLOW)/abstract.tcl $(TOP_BACKEND) \
-  $(NODE_VIEWS)/sic_node_TT.lib force
+  flow/sort_liberty.py $(NODE_VIEWS)/sic_node_TT.lib force
 	$(stamp)
 
 $(TOP_VIEWS)/sic_top_%.lib: $(TOP_BUILD)/views.hash
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_VIEWS)
 	$(TOP_ENV) CORNER=$* openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW)/abstract.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/7_views_$*.log | grep '^abstract:'
+	python3 flow/sort_liberty.py $@
 
 $(TOP_VIEWS)/sic_top.lef: $(TOP_VIEWS)/sic_top_SS.lib
 	@test -f $@

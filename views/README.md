@@ -5,6 +5,9 @@ sources, and they were copied here from run b13, a clean build of the release 1.
 (see `runs/build_repeat.rst`). Each level's sign-off configuration names them under
 `[[rebuilt]]`, so every later build must give them again: the netlists, LEFs and spare
 tables byte for byte, the Liberty figures within 1% or 0.5 ps.
+The top's Liberty views are b13's with their timing groups sorted by `flow/sort_liberty.py`,
+which the flow now runs after write_timing_model, since rel-12 wrote the same groups of
+`rst_core_n` in another order.
 
 | File | Generator | Build file |
 |---|---|---|
@@ -14,7 +17,7 @@ tables byte for byte, the Liberty figures within 1% or 0.5 ps.
 | `sic_node/spares.csv` | `scripts/spare_check.py` | `build/sic_node/spares.csv` |
 | `sic_top/sic_top.v` | `flow/top/eco.tcl` (write_routed_layout in `flow/backend.tcl`) | `build/sic_top/6_eco.v` |
 | `sic_top/sic_top.lef` | `flow/top/abstract.tcl` | `build/sic_top/views/sic_top.lef` |
-| `sic_top/sic_top_{SS,TT,FF}.lib` | `flow/top/abstract.tcl` | `build/sic_top/views/` |
+| `sic_top/sic_top_{SS,TT,FF}.lib` | `flow/top/abstract.tcl`, `flow/sort_liberty.py` | `build/sic_top/views/` |
 | `sic_top/spares.csv` | `scripts/spare_check.py` | `build/sic_top/spares.csv` |
 
 The spare tables list every spare cell of the level's final layout (name, kind, cell, island,
