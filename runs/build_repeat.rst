@@ -37,3 +37,34 @@ Checksums
 ``scripts/stage_checksums.py`` lists the SHA-256 of every stage's files at both levels and
 compares two builds. The lists of both runs are ``runs/checksums_b13.txt`` and
 ``runs/checksums_rel12.txt``.
+
+b13 against rel-12
+------------------
+
+rel-12, a clean clone of 19d4f0f, against b13 (``stage_checksums.py --against``): 49 of 54
+files are identical, every database of both levels among them from synthesis to the final
+layout, the GDS, the netlists, the SPEF, the node's views and both spare tables.
+
+==========================  =====================================================================
+Files that differ            Cause
+==========================  =====================================================================
+``5_1_grt.odb``, both        The global-route database holds the same cells, places, nets and
+levels                       guides: its DEF and its guide file, written from each build, are
+                             byte-identical. The difference lies in data that neither writes,
+                             most likely the router's pin access points, which it computes on
+                             several threads. Detailed routing starts from the same session and
+                             gives identical databases. Not traced further.
+Top Liberty views, SS, TT,   ``write_timing_model`` wrote the recovery and removal groups of
+FF                           ``rst_core_n`` against ``clk_core`` and ``clk_fe0`` to ``clk_fe3``
+                             in another order, with the same values. The sign-off's ``rebuilt``
+                             check compares the groups in order and failed on the top in rel-12.
+                             The flow now sorts every pin's timing groups
+                             (``flow/sort_liberty.py``, commit 1a8edfa), and the committed top
+                             views are b13's sorted; both builds' views, sorted, are
+                             byte-identical.
+==========================  =====================================================================
+
+The node's views pass through ``flow/node/merge_views.py`` and came out identical; the sort is
+not applied to them, because the top's stages read them and a new order would rebuild the top.
+A release run at 1a8edfa or later has not been made, so the top's ``rebuilt`` check has not yet
+passed in a clean ``make signoff``.
