@@ -83,9 +83,9 @@ views are estimates.
 | Flat timing, shift setup / hold | 0 / 0 | +476.6 ps SS / **-3.3 ps FF**, at `u_softbuf/out_payload[0]` from `soft_tready` | b13, own flat_timing | 19d4f0f |
 | Top SLVT share, hold-buffer area | 32%, under 10% | 4.85%, 6.06% | b13, own checks | 19d4f0f |
 | Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | b13, own checks | 19d4f0f |
-| Two clean builds agree | every stage's files identical | node identical at every stage through its views and spare table; top identical through shift repair, later stages running | b13, rel-12 | 19d4f0f |
+| Two clean builds agree | every stage's files identical | 49 of 54 stage files identical, every database among them; the global-route databases (same DEF and guides) and the top's Liberty views (same groups, another order, sorted since 1a8edfa) differ | b13, rel-12 | 19d4f0f |
 | Hand-off of both levels, read back | written and read back | to run on rel-12's build | rel-12 | 19d4f0f |
-| CI from a clean clone | passes, about 20 minutes | ci-18 failed on the spare flip-flops in the placement check (fixed); ci-19 to run | ci-18 | 2df9ff7 |
+| CI from a clean clone | passes, about 20 minutes | passes in 22 min beside rel-12's top sign-off; ci-18 failed on the spare flip-flops in the placement check, fixed in fd843d0 | ci-19; ci-18 | 80bcbde; 2df9ff7 |
 
 
 ## Status
@@ -117,7 +117,12 @@ Open:
   functional SDC's 19 exceptions match no path, since the clk_scan arcs they concern exist
   only in the routed node's merged views and the scan_out false path only once the chains are
   stitched (run ci-14); it does not apply to a run on the layout.
-- `signoff/pending` keeps top_placement_repeat until a clean build at the release commit passes `rebuilt` at the top.
+- The top's `rebuilt` check failed in rel-12: `write_timing_model` wrote the recovery and
+  removal groups of `rst_core_n` against its five clocks in another order than in b13, with
+  the same values. The flow sorts every pin's timing groups since 1a8edfa, and the committed
+  top views are b13's sorted, but no clean `make signoff` at that commit has run yet, so
+  `signoff/pending` keeps top_placement_repeat with this cause. Placement and every database
+  of both levels repeat (`runs/build_repeat.rst`).
 
 Left as it is:
 
