@@ -89,3 +89,16 @@ In e12 the nodes' ``clk_scan`` pins still took their stage, since the name rule 
 and one endpoint inside ``u_node2`` (``u_chain.hop1_sum_q[19]_reg/D``, reached from
 ``u_node1`` with no top cell between) read +5.1 ps in shift. Such a path has no pin on the top
 where a stage could go. The release run's figures are in the run record of the release.
+
+Open at release 1.3
+-------------------
+
+On b13's top (and rel-12's, which is the same) the flat shift hold at FF is -3.3 ps at
+``u_softbuf/out_payload[0]`` and +1.4 to +2.5 ps at ``out_payload[1]`` to ``[3]``, all from
+the input ``soft_tready``. The ECO put no stage on them, because their functional setup slack
+(26.5, 16.7, 27.0 and 34.7 ps) is under the 35 ps that a stage needs. Probe p13 tried a rule
+that puts a stage in and takes it out again when the functional setup then reads under 10 ps,
+on b13's routed top. It stopped: ``remove_buffers`` did not find the stage by the name given to
+``insert_buffer`` (``hold_shift_90_0``), and the incremental global route then failed
+(GRT-0703). A fix needs setup room on the ``soft_tready`` paths first, or a stage whose place
+and delay are chosen before it goes in.

@@ -101,6 +101,39 @@ Run rel-12
 ----------
 
 rel-12 is ``make signoff THREADS=8 SIGNOFF_CORES=8`` in a clean clone of 19d4f0f with an empty
-build folder, started at 16:36 and run in one piece with no commit pulled in. Its node reads
-SIGNOFF PASS with 28 checks passed, ``rebuilt`` among them, so the node's netlist, LEF, Liberty
-views and spare table equal b13's. The rest of the run is recorded below as it ends.
+build folder, started at 16:36 and run in one piece with no commit pulled in. The node was
+built by 17:20 and the top by 18:09; the top's sign-off ended at about 18:48.
+
+.. list-table:: rel-12
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup
+     - Hold
+     - Own checks
+   * - node
+     - SIGNOFF PASS, 28 passed, ``rebuilt`` among them
+     - +13.4
+     - +2.7
+     - 8 of 8 pass
+   * - top
+     - SIGNOFF FAIL, 28 passed; ``rebuilt`` failed on the three Liberty views
+     - 0.0 (latch borrowing), +10.3 to a flip-flop
+     - +7.5
+     - still running when this was written
+
+Every sign-off figure of both levels equals b13's, as the builds are the same: the node's
+and the top's databases, GDS, netlists and SPEF are byte-identical to b13's, and so are the
+node's views and both spare tables (run record "Repeatable builds"). The top's ``rebuilt``
+check passed on its netlist, LEF and spare table and failed on its Liberty views:
+
+.. code-block:: text
+
+   fail views/sic_top/sic_top_SS.lib: 12 entries differ from build/sic_top/views/sic_top_SS.lib:
+     sic_top/rst_core_n/timing/related_pin (clk_core against clk_fe1),
+     sic_top/rst_core_n/timing/rise_constraint/values (-106.18246 against 67.43829), ...
+
+The groups are the same in both files, sorted line by line, in another order. The flow now
+sorts every pin's timing groups of the top's views (``flow/sort_liberty.py``, 1a8edfa) and
+the committed views are b13's sorted.
