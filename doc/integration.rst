@@ -9,13 +9,14 @@ these blocks, one per carrier. The ports and protocols are specified in the Sand
 interface specification, and the behaviour behind them in the Sandhill-SIC plan.
 
 Every measured figure here comes from run b13, a clean build of the release 1.3 commit
-19d4f0f, which went through sign-off at both levels. Each level passes every check but one,
-and both verdicts read SIGNOFF FAIL, because the node's rebuilt check had no committed views
-to compare with yet (see Status of the top). The release run rel-12 builds the same commit and
-is expected to give the same files. Its record is in the repository's ``runs`` folder. Run
-b13 wrote no hand-off, so the figures under Hand-off views still come from rel-11's hand-off
-of release 1.2. Each table names the run and the report that a figure comes from. Figures that
-rest on the memories' typical-only views are marked as estimates.
+19d4f0f. The release run rel-12, a clean ``make signoff`` of the same commit, gave the same
+databases, GDS, netlists and parasitics, and the same sign-off figures. In rel-12 the node is
+signed off (SIGNOFF PASS). The top passes every check of its sign-off but ``rebuilt``, which
+failed because its Liberty views gave the same timing groups in another order than the
+committed ones; the flow now sorts them (see Status of the top). Run b13 wrote no hand-off, so
+the figures under Hand-off views still come from rel-11's hand-off of release 1.2 unless rel-12's
+are given. Each table names the run and the report that a figure comes from. Figures that rest
+on the memories' typical-only views are marked as estimates.
 
 Changes from release 1.2
 ------------------------

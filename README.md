@@ -27,7 +27,7 @@ is in `runs/sic_node_route.png`.
 
 | Release | Commit | What it is | Run |
 |---|---|---|---|
-| 1.3 | 19d4f0f | new base layers with release 1.2's function, spare-cell islands at both levels, repeatable build | b13 |
+| 1.3 | 19d4f0f | new base layers with release 1.2's function, spare-cell islands at both levels; node signed off, top open on `rebuilt` (Liberty group order) and flat shift hold | rel-12 (views from b13) |
 | 1.2 | 7a18c34 | symmetric LLRs and ID 0x5C11, an ECO on the 1.1 top; node, 1.1 top and ECO'd top signed off | rel-11 |
 | 1.1 | 11083f4 (build inputs of ee98ce9) | both levels signed off | rel-10 |
 | 1.0 | 0e40fdd | node signed off, top open on mutants | rel-8 |
@@ -46,7 +46,7 @@ Run b13 built both levels from a clean clone and gave the files under `views/`; 
 inputs are those of 19d4f0f (see `runs/signoff_rel12.rst` for how it reached them). The
 release run rel-12 is `make signoff THREADS=8 SIGNOFF_CORES=8` in a clean clone of 19d4f0f
 with an empty build folder, in one piece and with no commit pulled in, and `make handoff` on
-the same build. In rel-12 the node reads SIGNOFF PASS with 28 checks passed, `rebuilt` among them; the top's build and sign-off were still running when this was written.
+the same build. In rel-12 the node reads SIGNOFF PASS with 28 checks passed, `rebuilt` among them, and its own checks pass 8 of 8. The top reads SIGNOFF FAIL with 28 checks passed: `rebuilt` failed on its three Liberty views, whose timing groups came out in another order than b13's with the same values. Every sign-off figure of rel-12 equals b13's (`runs/signoff_rel12.rst`).
 Slack is at SS for setup and FF for hold. Figures that rest on the memories' typical-only
 views are estimates.
 
@@ -67,7 +67,7 @@ views are estimates.
 | Node spare cells (own target) | about 1% of the cell area, every register within 25 um of each kind | 35 islands, 60.7 um2 (0.90%), worst 18.6 um | b13, own spares | 19d4f0f |
 | Node clock tree, SLVT share, hold-buffer area | pass, 32%, under 10% | pass, 3.15%, 6.20% | b13, own checks | 19d4f0f |
 | Node scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | b13, own checks | 19d4f0f |
-| Top sign-off | SIGNOFF PASS | 28 passed, `levels` failed on b13's node report; rel-12 running | b13 | 19d4f0f |
+| Top sign-off | SIGNOFF PASS | **FAIL**, 28 passed; `rebuilt` failed on the Liberty views' group order (sorted since 1a8edfa) | rel-12 top | 19d4f0f |
 | Top setup / hold, func | 0 / 0 | 0.0 ps SS (a lockup latch that borrows; +10.3 ps to a flip-flop) / +7.5 ps FF | b13 | 19d4f0f |
 | Top setup / hold, shift | 0 / 0 | +675.2 ps SS / +7.5 ps FF | b13 | 19d4f0f |
 | Top clock slew at TT; clk_scan port skew, SS | 60 ps; 500 ps | 45.3 ps; 70.5 ps | b13 | 19d4f0f |
@@ -93,7 +93,7 @@ views are estimates.
 Closed: the specification, the reference model, the RTL at full size with MACS = 4 and release
 1.2's function, the testbench with coverage and mutants at both levels, both levels built to
 GDS with their spare-cell islands by one `make signoff`, the node signed off with its views
-held to the committed ones (`rebuilt`), the top's sign-off (28 checks pass in b13; rel-12 running), the flat clock tree
+held to the committed ones (`rebuilt`), every check of the top's sign-off but `rebuilt`, the flat clock tree
 across the hierarchy, scan shift through every chain and the four-state reset at both levels,
 and the spare-cell check with its table in the hand-off. The top's placement now repeats:
 `optimize_mirroring` is replaced by a procedure that takes the cells in a fixed order, and the
