@@ -2,8 +2,7 @@ Runs
 ====
 
 Every run that decided something, in order. ``runs/signoff.csv`` is written by ``signoff run
---record`` (from ``make signoff``) and holds rel-11's figures for the node and the ECO'd top and
-rel-10's for the released top. Slack is in ps at the slow corner (setup, SS,
+--record`` (from ``make signoff``) and holds rel-12's figures for both levels. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
 that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
@@ -775,6 +774,52 @@ are propagated, and routed runs use extracted parasitics.
      - 0
      - 5,066.1
      - `signoff_rel12.rst`_
+
+   * - ci-19
+     - both, CI
+     - clean clone of 80bcbde, empty HOME, 22 min beside rel-12's top sign-off; every step
+       passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel12.rst`_
+   * - rel-12 node
+     - sic_node
+     - release run, clean clone of 19d4f0f at 8 threads: SIGNOFF PASS, 28 passed with
+       ``rebuilt``; own checks 8 of 8; every file b13's but the global-route database
+     - +13.4
+     - 0.0
+     - +2.7
+     - 0
+     - 0
+     - 6,744.5
+     - `signoff_rel12.rst`_
+   * - rel-12 top
+     - sic_top
+     - same run: SIGNOFF FAIL, 28 passed, ``rebuilt`` failed on the Liberty views' group
+       order; every database, the GDS, netlist and SPEF b13's
+     - 0.0 (latch), +10.3 (flop)
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 5,066.1
+     - `signoff_rel12.rst`_
+   * - p13
+     - sic_top
+     - the top's ECO with a stage taken out again when it leaves functional setup under 10 ps,
+       on b13's routed top: stopped, remove_buffers did not find the stage by its name and
+       the incremental global route failed (GRT-0703)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `flat_hold.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
