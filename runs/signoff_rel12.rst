@@ -102,7 +102,9 @@ Run rel-12
 
 rel-12 is ``make signoff THREADS=8 SIGNOFF_CORES=8`` in a clean clone of 19d4f0f with an empty
 build folder, started at 16:36 and run in one piece with no commit pulled in. The node was
-built by 17:20 and the top by 18:09; the top's sign-off ended at about 18:48.
+built by 17:20 and the top by 18:09; the top's sign-off ended at about 18:48 and the own
+checks at 19:12 (2 h 36 min in all). ``make signoff`` exited non-zero, since the top's sign-off
+and its flat timing check failed.
 
 .. list-table:: rel-12
    :header-rows: 1
@@ -121,7 +123,7 @@ built by 17:20 and the top by 18:09; the top's sign-off ended at about 18:48.
      - SIGNOFF FAIL, 28 passed; ``rebuilt`` failed on the three Liberty views
      - 0.0 (latch borrowing), +10.3 to a flip-flop
      - +7.5
-     - still running when this was written
+     - 8 of 9 pass; flat timing fails in shift at FF, -3.3 ps, as in b13
 
 Every sign-off figure of both levels equals b13's, as the builds are the same: the node's
 and the top's databases, GDS, netlists and SPEF are byte-identical to b13's, and so are the
@@ -137,3 +139,20 @@ check passed on its netlist, LEF and spare table and failed on its Liberty views
 The groups are the same in both files, sorted line by line, in another order. The flow now
 sorts every pin's timing groups of the top's views (``flow/sort_liberty.py``, 1a8edfa) and
 the committed views are b13's sorted.
+
+After the run, the top's three Liberty views in rel-12's build were sorted with
+``flow/sort_liberty.py`` and came out byte-identical to the committed views. ``signoff run
+signoff/sic_top.toml --only rebuilt`` on that build then passed, 6 of 6. This shows the fix on
+rel-12's files; it is no clean ``make signoff``, which a later release run must give.
+
+Hand-off
+~~~~~~~~
+
+The hand-off was written from rel-12's build after the run by ``scripts/handoff.sh all``
+(the recipe of ``make handoff`` without its make call, which would have redone the top's ECO
+for the changed flat timing script), with the top's views sorted as above and
+``scripts/flat_timing.tcl`` of 35b073f, whose count of unannotated drivers reads the
+sign-off's SPEF with its ``|`` divider. The node's hand-off passed: 13 files, read back in plain
+OpenSTA in func and shift within 2.3 ps of sign-off's figures. The top's was still running when
+this was written.
+

@@ -82,9 +82,9 @@ views are estimates.
 | Flat timing, func setup / hold | 0 / 0 | 0.0 ps SS (the borrowing latch) / +5.2 ps FF | b13, own flat_timing | 19d4f0f |
 | Flat timing, shift setup / hold | 0 / 0 | +476.6 ps SS / **-3.3 ps FF**, at `u_softbuf/out_payload[0]` from `soft_tready` | b13, own flat_timing | 19d4f0f |
 | Top SLVT share, hold-buffer area | 32%, under 10% | 4.85%, 6.06% | b13, own checks | 19d4f0f |
-| Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | b13, own checks | 19d4f0f |
+| Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains (8 of 9 own checks pass, flat timing fails) | b13 and rel-12, own checks | 19d4f0f |
 | Two clean builds agree | every stage's files identical | 49 of 54 stage files identical, every database among them; the global-route databases (same DEF and guides) and the top's Liberty views (same groups, another order, sorted since 1a8edfa) differ | b13, rel-12 | 19d4f0f |
-| Hand-off of both levels, read back | written and read back | to run on rel-12's build | rel-12 | 19d4f0f |
+| Hand-off of both levels, read back | written and read back | node: 13 files (with `spares.csv`), read back within 2.3 ps; top: running when this was written | rel-12, after the run | 19d4f0f |
 | CI from a clean clone | passes, about 20 minutes | passes in 22 min beside rel-12's top sign-off; ci-18 failed on the spare flip-flops in the placement check, fixed in fd843d0 | ci-19; ci-18 | 80bcbde; 2df9ff7 |
 
 
