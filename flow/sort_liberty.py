@@ -8,22 +8,12 @@ groups against clk_core and clk_fe0 to clk_fe3 in different orders (runs b13 and
 the same values. The groups are sorted by related pin, timing type and text, so that the file
 repeats. A file with no pin group, or unbalanced braces, fails.
 """
+import os
 import re
 import sys
 
-
-def block_end(text, start):
-    depth = 0
-    index = text.index("{", start)
-    while index < len(text):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return index + 1
-        index += 1
-    raise ValueError("unbalanced braces")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "node"))
+from merge_views import block_end  # noqa: E402
 
 
 def sort_key(group):

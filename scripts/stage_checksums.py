@@ -6,33 +6,25 @@ import os
 import sys
 
 # Every stage's files at both levels, in flow order
+ROUTED = [
+    ("synth", ["synth.v"]),
+    ("floorplan", ["2_floorplan.odb"]),
+    ("pdn", ["2_pdn.odb"]),
+    ("place", ["3_place.odb", "3_place.def"]),
+    ("tree", ["4_1_tree.odb", "4_cts.odb"]),
+    ("shift", ["4_shift.odb"]),
+    ("route", ["5_1_grt.odb", "5_2_droute.odb", "5_route.odb", "5_route.spef"]),
+    ("finish", ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"]),
+    ("eco", ["6_eco.odb", "6_eco.def", "6_eco.v", "6_eco.spef"]),
+    ("gds", ["6_eco.gds"]),
+]
 STAGES = {
-    "sic_node": [
-        ("synth", ["synth.v"]),
-        ("floorplan", ["2_floorplan.odb"]),
-        ("pdn", ["2_pdn.odb"]),
-        ("place", ["3_place.odb", "3_place.def"]),
-        ("tree", ["4_1_tree.odb", "4_cts.odb"]),
-        ("shift", ["4_shift.odb"]),
-        ("route", ["5_1_grt.odb", "5_2_droute.odb", "5_route.odb", "5_route.spef"]),
-        ("finish", ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"]),
-        ("eco", ["6_eco.odb", "6_eco.def", "6_eco.v", "6_eco.spef"]),
-        ("gds", ["6_eco.gds"]),
+    "sic_node": ROUTED + [
         ("views", ["views/sic_node.lef", "views/sic_node_SS.lib", "views/sic_node_TT.lib",
                    "views/sic_node_FF.lib", "views/sic_node_SS.arrivals", "views/sic_node_FF.arrivals"]),
         ("spares", ["spares.csv"]),
     ],
-    "sic_top": [
-        ("synth", ["synth.v"]),
-        ("floorplan", ["2_floorplan.odb"]),
-        ("pdn", ["2_pdn.odb"]),
-        ("place", ["3_place.odb", "3_place.def"]),
-        ("tree", ["4_1_tree.odb", "4_cts.odb"]),
-        ("shift", ["4_shift.odb"]),
-        ("route", ["5_1_grt.odb", "5_2_droute.odb", "5_route.odb", "5_route.spef"]),
-        ("finish", ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"]),
-        ("eco", ["6_eco.odb", "6_eco.def", "6_eco.v", "6_eco.spef"]),
-        ("gds", ["6_eco.gds"]),
+    "sic_top": ROUTED + [
         ("views", ["views/sic_top.lef", "views/sic_top_SS.lib", "views/sic_top_TT.lib", "views/sic_top_FF.lib"]),
         ("spares", ["spares.csv"]),
     ],
