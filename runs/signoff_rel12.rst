@@ -153,6 +153,8 @@ The hand-off was written from rel-12's build after the run by ``scripts/handoff.
 for the changed flat timing script), with the top's views sorted as above and
 ``scripts/flat_timing.tcl`` of 35b073f, whose count of unannotated drivers reads the
 sign-off's SPEF with its ``|`` divider. The node's hand-off passed: 13 files, read back in plain
-OpenSTA in func and shift within 2.3 ps of sign-off's figures. The top's was still running when
-this was written.
+OpenSTA in func and shift within 2.3 ps of sign-off's figures. The top's passed too: 13 files,
+read back within 2.0 ps of sign-off's figures, its manifest naming 19d4f0f with the two local
+changes (``runs/signoff.csv`` from the run's record, and the flat timing script) and the top's
+sign-off verdict FAIL.
 

@@ -46,7 +46,7 @@ Run b13 built both levels from a clean clone and gave the files under `views/`; 
 inputs are those of 19d4f0f (see `runs/signoff_rel12.rst` for how it reached them). The
 release run rel-12 is `make signoff THREADS=8 SIGNOFF_CORES=8` in a clean clone of 19d4f0f
 with an empty build folder, in one piece and with no commit pulled in, and `make handoff` on
-the same build. In rel-12 the node reads SIGNOFF PASS with 28 checks passed, `rebuilt` among them, and its own checks pass 8 of 8. The top reads SIGNOFF FAIL with 28 checks passed: `rebuilt` failed on its three Liberty views, whose timing groups came out in another order than b13's with the same values. Every sign-off figure of rel-12 equals b13's (`runs/signoff_rel12.rst`).
+the same build (`scripts/handoff.sh all` after the run, with the top's views sorted). In rel-12 the node reads SIGNOFF PASS with 28 checks passed, `rebuilt` among them, and its own checks pass 8 of 8. The top reads SIGNOFF FAIL with 28 checks passed: `rebuilt` failed on its three Liberty views, whose timing groups came out in another order than b13's with the same values. Every sign-off figure of rel-12 equals b13's (`runs/signoff_rel12.rst`).
 Slack is at SS for setup and FF for hold. Figures that rest on the memories' typical-only
 views are estimates.
 
@@ -84,7 +84,7 @@ views are estimates.
 | Top SLVT share, hold-buffer area | 32%, under 10% | 4.85%, 6.06% | b13, own checks | 19d4f0f |
 | Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains (8 of 9 own checks pass, flat timing fails) | b13 and rel-12, own checks | 19d4f0f |
 | Two clean builds agree | every stage's files identical | 49 of 54 stage files identical, every database among them; the global-route databases (same DEF and guides) and the top's Liberty views (same groups, another order, sorted since 1a8edfa) differ | b13, rel-12 | 19d4f0f |
-| Hand-off of both levels, read back | written and read back | node: 13 files (with `spares.csv`), read back within 2.3 ps; top: running when this was written | rel-12, after the run | 19d4f0f |
+| Hand-off of both levels, read back | written and read back | 13 files each (with `spares.csv`), read back within 2.3 ps (node) and 2.0 ps (top) of sign-off's figures | rel-12, after the run | 19d4f0f |
 | CI from a clean clone | passes, about 20 minutes | passes in 22 min beside rel-12's top sign-off; ci-18 failed on the spare flip-flops in the placement check, fixed in fd843d0 | ci-19; ci-18 | 80bcbde; 2df9ff7 |
 
 
