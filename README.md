@@ -45,8 +45,12 @@ sign-off configuration are gone from this commit on.
 Run b13 built both levels from a clean clone and gave the files under `views/`; its build
 inputs are those of 19d4f0f (see `runs/signoff_rel12.rst` for how it reached them). The
 release run rel-12 is `make signoff THREADS=8 SIGNOFF_CORES=8` in a clean clone of 19d4f0f
-with an empty build folder, in one piece and with no commit pulled in, and `make handoff` on
-the same build (`scripts/handoff.sh all` after the run, with the top's views sorted). In rel-12 the node reads SIGNOFF PASS with 28 checks passed, `rebuilt` among them, and its own checks pass 8 of 8. The top reads SIGNOFF FAIL with 28 checks passed: `rebuilt` failed on its three Liberty views, whose timing groups came out in another order than b13's with the same values. Every sign-off figure of rel-12 equals b13's (`runs/signoff_rel12.rst`).
+with an empty build folder, in one piece and with no commit pulled in. After it, the hand-off
+was written from the same build by `scripts/handoff.sh all`, with the top's views sorted.
+In rel-12 the node reads SIGNOFF PASS with 28 checks passed, `rebuilt` among them, and its
+own checks pass 8 of 8. The top reads SIGNOFF FAIL with 28 checks passed: `rebuilt` failed
+on its three Liberty views, whose timing groups came out in another order than b13's with
+the same values. Every sign-off figure of rel-12 equals b13's (`runs/signoff_rel12.rst`).
 Slack is at SS for setup and FF for hold. Figures that rest on the memories' typical-only
 views are estimates.
 
