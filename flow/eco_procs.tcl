@@ -247,6 +247,29 @@ proc shift_chains {misses prefix {margin 0}} {
   puts "eco: $chains shift hold chains, $chain_buffers buffers, $short_chains cut short by setup"
 }
 
+# Return the input pin nearest the endpoint on its functional hold path, the endpoint itself
+# left out, whose setup slack at SS is at least floor ps, with its location in dbu and that
+# slack; empty where there is none. A delay at that pin reaches only the paths through it.
+proc side_pin {target floor} {
+  set ends [find_timing_paths -path_delay min -to $target -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  foreach pin [lrange [lreverse [[lindex $ends 0] path] pins]] 1 end] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"
+        || (![catch {get_property $pin is_clock} clock] && $clock)} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup >= $floor} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+      return [list $pin $x $y $setup]
+    }
+  }
+  return {}
+}
+
 # Chain buffers ahead of each listed pin one at a time until its hold slack clears the margin
 # Each stage's gain is read from the functional hold slack at the pin after it goes in, since a
 # BUFx2 stage gave 3.8 to 11 ps at FF in rel-11's top against the 12 ps that shift_chains counts
@@ -254,6 +277,12 @@ proc shift_chains {misses prefix {margin 0}} {
 # the pin's path (a synchroniser's first stage, a scan input) a stage counts 12 ps at FF and
 # 25 ps at SS, as in shift_chains. A stage goes in only while the pin's functional setup slack
 # keeps 10 ps over the stage's 25 ps at SS. Clock pins are never delayed.
+# Where the pin itself lacks that setup slack, the chain goes ahead of an input pin further back
+# on the pin's functional hold path (side_pin), through which the setup slack is 35 ps or more,
+# so that only the short paths through that pin are delayed. On b13's top the flat shift hold
+# at u_softbuf/out_payload[0] read -3.3 ps from soft_tready, whose path enters the register's
+# AO21 at A2 with 114 ps of setup slack at SS, while the register's setup path (26.0 ps) comes
+# from u_softbuf/beat[1] through the AO21's other input (probe p14).
 proc measured_chains {misses prefix margin} {
   set chains 0
   set chain_buffers 0
@@ -269,6 +298,9 @@ proc measured_chains {misses prefix margin} {
     set measured [expr {abs($func_before) < 1e6}]
     set gained [expr {$measured ? [endpoint_slack $target slack_min] - $func_before : 0.0}]
     set stages 0
+    set stage_pin $target
+    set stage_x $x
+    set stage_y $y
     while {1} {
       if {$measured} {
         set ff_now [expr {$ff + $gained}]
@@ -280,7 +312,15 @@ proc measured_chains {misses prefix margin} {
       if {$ff_now >= $margin && $ss_now >= $margin} {
         break
       }
-      set setup [endpoint_slack $target slack_max]
+      set setup [endpoint_slack $stage_pin slack_max]
+      if {$setup < 1e6 && $setup < 35.0 && $stage_pin eq $target} {
+        set side [side_pin $target 35.0]
+        if {[llength $side]} {
+          lassign $side stage_pin stage_x stage_y setup
+          puts [format "eco: %s functional setup %.1f ps, chain goes ahead of %s (setup through it %.1f ps)" \
+            $name [endpoint_slack $target slack_max] [get_full_name $stage_pin] $setup]
+        }
+      }
       if {$setup < 1e6 && $setup < 35.0} {
         puts [format "eco: %s chain stops at %d stages, %.1f ps short of the %.1f ps margin, functional setup %.1f ps" \
           $name $stages [expr {$margin - min($ff_now, $ss_now)}] $margin $setup]
@@ -292,8 +332,8 @@ proc measured_chains {misses prefix margin} {
         incr short_chains
         break
       }
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $target \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $stage_pin \
+        -location [list [expr {$stage_x / 1000.0}] [expr {$stage_y / 1000.0}]] \
         -buffer_name ${prefix}_${chains}_$stages -net_name ${prefix}_${chains}_${stages}_net
       incr stages
       incr chain_buffers
