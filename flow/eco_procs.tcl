@@ -255,7 +255,12 @@ proc side_pin {target floor} {
   if {![llength $ends]} {
     return {}
   }
-  foreach pin [lrange [lreverse [[lindex $ends 0] path] pins]] 1 end] {
+  # The path's pins come from the endpoint back; the order is checked, not assumed
+  set pins [[[lindex $ends 0] path] pins]
+  if {[get_full_name [lindex $pins 0]] ne [get_full_name $target]} {
+    set pins [lreverse $pins]
+  }
+  foreach pin [lrange $pins 1 end] {
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"
         || (![catch {get_property $pin is_clock} clock] && $clock)} {
       continue
