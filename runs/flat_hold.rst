@@ -90,15 +90,48 @@ and one endpoint inside ``u_node2`` (``u_chain.hop1_sum_q[19]_reg/D``, reached f
 ``u_node1`` with no top cell between) read +5.1 ps in shift. Such a path has no pin on the top
 where a stage could go. The release run's figures are in the run record of the release.
 
-Open at release 1.3
--------------------
+soft_tready into the soft-bit buffer
+------------------------------------
 
-On b13's top (and rel-12's, which is the same) the flat shift hold at FF is -3.3 ps at
+On b13's top (and rel-12's, which is the same) the flat shift hold at FF was -3.3 ps at
 ``u_softbuf/out_payload[0]`` and +1.4 to +2.5 ps at ``out_payload[1]`` to ``[3]``, all from
 the input ``soft_tready``. The ECO put no stage on them, because their functional setup slack
 (26.5, 16.7, 27.0 and 34.7 ps) is under the 35 ps that a stage needs. Probe p13 tried a rule
 that puts a stage in and takes it out again when the functional setup then reads under 10 ps,
 on b13's routed top. It stopped: ``remove_buffers`` did not find the stage by the name given to
 ``insert_buffer`` (``hold_shift_90_0``), and the incremental global route then failed
-(GRT-0703). A fix needs setup room on the ``soft_tready`` paths first, or a stage whose place
-and delay are chosen before it goes in.
+(GRT-0703).
+
+Cause. Probe p14 read b13's routed top (``6_eco.odb`` with its parasitics and the node views)
+in the functional mode. The setup path of each of these registers does not come from
+``soft_tready``: it starts at ``u_softbuf/beat[1]`` and reaches the register's AO21 through
+its B input (26.0 ps at SS for ``out_payload[0]``). The short path from ``soft_tready`` runs
+through a NOR2 and a BUFx3 that drives the A2 input of ten such AO21s, and the setup slack
+through that A2 pin is 107 to 114 ps. A stage at the register's D pin costs both paths; a stage
+at the A2 pin delays only the short one.
+
+Fix. ``measured_chains`` now asks ``side_pin`` for the input pin nearest the endpoint on its
+functional hold path through which the setup slack at SS is at least 35 ps, when the endpoint's
+own setup slack is under that, and chains ahead of that pin, one stage at a time with the gain
+read at the endpoint as before. The first version walked the path in the wrong order and took
+the BUFx3's input (39.1 ps of setup through it), which feeds every out_payload register; one
+stage there left 8.5 ps of setup. The timer gives the path's pins from the endpoint back, and
+the procedure now checks that order before it walks (71fbad9).
+
+Probe p14 ran the top's ECO with the fix on b13's ``6_final.odb`` and lists, with b13's node,
+on six threads, and the flow's flat hold lists after it (``flow/top/flat_hold.tcl``, FF, 6 ps):
+
+==========================================  =====================  =====================
+Figure                                      b13                    p14
+==========================================  =====================  =====================
+Chains, buffers, chains cut short by setup  168, 281, 4            172, 286, 0
+``out_payload[0]`` to ``[3]`` stages        none                   2, 1, 1, 1 (at A2)
+Flat shift hold, worst top-side pin         -3.3 ps (out_payload)  +2.7 ps (``clk_scan``)
+Flat func hold, worst top-side pin          +5.2 ps (``clk_core``) +5.2 ps (``clk_core``)
+Setup, SS (views, after the ECO)            0.0 ps (latch)         0.0 ps (latch)
+Hold, FF (views, after the ECO)             +7.5 ps                +7.5 ps
+==========================================  =====================  =====================
+
+The pins left under 6 ps are the four nodes' clock pins, which the ECO never delays; the flat
+check's pass line is 0 ps. The node's ECO cut no chain short in b13, so the new branch does
+not act there. The release run's figures are in its run record.

@@ -820,6 +820,18 @@ are propagated, and routed runs use extracted parasitics.
      -
      -
      - `flat_hold.rst`_
+   * - p14
+     - sic_top
+     - the top's ECO with hold chains moved ahead of a side pin where the endpoint lacks setup,
+       on b13's routed top, six threads: flat shift hold from -3.3 to +2.7 ps (node clock
+       pins), the four out_payload registers chained at their AO21's A2 input
+     - 0.0 (latch)
+     - 0.0
+     - +7.5
+     - 0
+     -
+     -
+     - `flat_hold.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
