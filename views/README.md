@@ -1,13 +1,14 @@
 # Committed hand-off views
 
 These files are generated. `make signoff` writes them into `build/` from the committed
-sources, and they were copied here from run b13, a clean build of the release 1.3 sources
-(see `runs/build_repeat.rst`). Each level's sign-off configuration names them under
-`[[rebuilt]]`, so every later build must give them again: the netlists, LEFs and spare
-tables byte for byte, the Liberty figures within 1% or 0.5 ps.
-The top's Liberty views are b13's with their timing groups sorted by `flow/sort_liberty.py`,
-which the flow now runs after write_timing_model, since rel-12 wrote the same groups of
-`rst_core_n` in another order.
+sources. The top's netlist and Liberty views were copied here from run b14, a clean build of
+the release 1.3 sources (see `runs/build_repeat.rst`); the node's files and the top's LEF and
+spare table came from run b13 and were rebuilt byte for byte in b14. Each level's sign-off
+configuration names them under `[[rebuilt]]`, so every later build must give them again: the
+netlists, LEFs and spare tables byte for byte, the Liberty figures within 1% or 0.5 ps.
+The top's Liberty views have their timing groups sorted by `flow/sort_liberty.py`, which the
+flow runs after write_timing_model, since write_timing_model can give the same groups in
+another order from one build to the next.
 
 | File | Generator | Build file |
 |---|---|---|
