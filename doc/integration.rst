@@ -8,15 +8,19 @@ logic with its two memories in a strip along the south. The baseband chip carrie
 these blocks, one per carrier. The ports and protocols are specified in the Sandhill-SIC
 interface specification, and the behaviour behind them in the Sandhill-SIC plan.
 
-Every measured figure here comes from run b13, a clean build of the release 1.3 commit
-19d4f0f. The release run rel-12, a clean ``make signoff`` of the same commit, gave the same
-databases, GDS, netlists and parasitics, and the same sign-off figures. In rel-12 the node is
-signed off (SIGNOFF PASS). The top passes every check of its sign-off but ``rebuilt``, which
-failed because its Liberty views gave the same timing groups in another order than the
-committed ones; the flow now sorts them (see Status of the top). Run b13 wrote no hand-off, so
-the figures under Hand-off views still come from rel-11's hand-off of release 1.2 unless rel-12's
-are given. Each table names the run and the report that a figure comes from. Figures that rest
-on the memories' typical-only views are marked as estimates.
+Release 1.3's figures come from two clean builds of the same inputs. The release run rel-13,
+a clean ``make signoff`` of commit 0e56e5f, signs off both levels (SIGNOFF PASS) and passes
+every own check, and its 54 stage files are byte-identical to those of run b14, which gave the
+committed views. b14 differs from the earlier build b13 only in the top's ECO, which puts five
+hold buffers more on the short paths from ``soft_tready`` (see Status of the top); every node
+file and the top's LEF and spare table are the same in all three builds. Where a table below
+names b13, its figure was not measured again on rel-13. rel-13's sign-off figures (slack,
+slew, port skew, IR drop, power, outline) equal b13's to the digit shown, but three kinds of
+figure move with the five buffers: the top's Liberty arcs from ``soft_tready``, the hold slack
+of that port (see Port budgets), and the flat insertion (539.7 ps at SS in rel-13, 539.8 ps in
+b13). The hand-off figures come from rel-13's hand-off. Each table names
+the run and the report that a figure comes from. Figures that rest on the memories'
+typical-only views are marked as estimates.
 
 Changes from release 1.2
 ------------------------
@@ -341,7 +345,7 @@ into the soft-bit buffer's output register (``u_softbuf/out_payload[32]``), with
 ``u_ring_node/toggle_seen_q`` into the lockup latch ``scan_lockup_5_0``, which borrows 29.4 ps
 of the latch's open phase and so reads a slack of 0 ps at SS. The tightest in hold are
 ``soft_tready`` into the soft-bit buffer's output register (``u_softbuf/out_payload[0]``) in
-shift (+12.4 ps at FF) and ``fe2_tdata[1]`` into ``u_node2`` in func (+12.8 ps at FF). A flat
+shift (+12.4 ps at FF in b13, before release 1.3's ECO put two buffers on that path) and ``fe2_tdata[1]`` into ``u_node2`` in func (+12.8 ps at FF). A flat
 analysis of the whole block takes the mean over the nodes' registers as well, which lies
 7.2 ps after the top's own mean at SS and 21.5 ps after it at FF, so it moves the reference by
 about that much. Refer the budgets to the top's own registers, as the sign-off does.
@@ -657,29 +661,25 @@ sign-off does.
 Status of the top
 -----------------
 
-The top's sign-off in b13 reads SIGNOFF FAIL, with 28 checks passed and one failed. The
-failed check is levels, which needs every lower level's own sign-off to pass. The node's
-sign-off in b13 reads SIGNOFF FAIL with 27 checks passed, and its one failed check is rebuilt.
-That check stopped with an error, because the clone that the node was signed off in did not
-yet hold the committed node views that it compares with, and those views were copied from b13
-afterwards. The sources, constraints and build files that each sign-off lists as its inputs
-are the same files as at commit 19d4f0f.
+The top's sign-off in rel-13 reads SIGNOFF PASS, with 29 checks passed, ``levels`` and
+``rebuilt`` among them; the node's reads SIGNOFF PASS with 28. ``rebuilt`` finds each level's
+netlist, LEF, Liberty views and spare table equal to those under ``views/``. Timing passes in
+both modes, with a setup slack of 0 ps at SS (the lockup latch ``scan_lockup_5_0``, see Port
+budgets; +10.3 ps to a flip-flop) and a hold slack of +7.5 ps at FF in func and in shift, and
+so do clocks, electrical, mutants (26 of 30), drc, lvs and IR drop. equiv and rtl prove the
+routed netlist equal to the release 1.3 design. The configuration freezes nothing, so the
+frozen check does not apply. Crossings and constrained pass with the ``clk_scan`` arcs of the
+node views in place. The sign-off configuration lists the node pins' crossings in func with
+their reason, and the functional constraints disable those arcs on the nodes' functional ports
+(see Hand-off views).
 
-Timing passes in both modes, with a setup slack of 0 ps at SS (the lockup latch
-``scan_lockup_5_0``, see Port budgets) and a hold slack of +7.5 ps at FF in func and the same
-hold slack in shift, and so do clocks, electrical, mutants (26 of 30), drc, lvs and IR drop.
-equiv and rtl prove the routed netlist equal to the release 1.3 design, rebuilt finds the top's
-netlist, LEF, Liberty views and spare table equal to those under ``views/``, and the goals on
-throughput and die area pass. The configuration freezes nothing, so the frozen check does not
-apply. Crossings and constrained pass with the ``clk_scan`` arcs of the node views in place.
-The sign-off configuration lists the node pins' crossings in func with their reason, and the
-functional constraints disable those arcs on the nodes' functional ports (see Hand-off views).
-
-Of the project's nine own checks on the top, eight pass in b13 and flat timing fails. It
-fails in shift, where the hold slack at FF from ``soft_tready`` into the soft-bit buffer's
-output register ``u_softbuf/out_payload[0]`` is -3.3 ps. It is the only endpoint below zero,
-and the next, ``u_softbuf/out_payload[1]``, has +1.4 ps. The sign-off gives the same path
-+12.4 ps (see Port budgets). The flat ``clk_core`` skew is 63.6 ps at SS. Flat functional
-setup is 0 ps at SS, at the lockup latch ``scan_lockup_5_0``, followed by +1.5 ps at
-``u_softbuf/out_payload[32]``. Flat functional hold is +5.2 ps at FF, at the write data of the
-channel store in each node, an estimate.
+The project's nine own checks on the top pass in rel-13. In release 1.3's first build (b13 and
+rel-12 at 19d4f0f) flat timing failed in shift, where the hold slack at FF from ``soft_tready``
+into the soft-bit buffer's output register ``u_softbuf/out_payload[0]`` was -3.3 ps; the
+register's setup path comes from another input of its AO21, so the top's ECO now delays only
+the short path, two buffers at that AO21's input from ``soft_tready`` and one at each of
+``out_payload[1]`` to ``[3]``. Flat shift hold is now +2.7 ps at FF, inside the nodes, on the
+scan path into ``u_est.beat_data_q[43]_reg`` that also sets the node's own hold. The flat
+``clk_core`` skew is 63.6 ps at SS and 67.4 ps at FF. Flat functional setup is 0 ps at SS, at
+the lockup latch ``scan_lockup_5_0``. Flat functional hold is +5.2 ps at FF, at the write data
+of the channel store in each node, an estimate.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, in order. ``runs/signoff.csv`` is written by ``signoff run
---record`` (from ``make signoff``) and holds rel-12's figures for both levels. Slack is in ps at the slow corner (setup, SS,
+--record`` (from ``make signoff``) and holds rel-13's figures for both levels. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
 that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
@@ -832,6 +832,74 @@ are propagated, and routed runs use extracted parasitics.
      -
      -
      - `flat_hold.rst`_
+   * - p15
+     - sic_top
+     - ``pin_access`` on b14's ``4_shift.odb``, twice at four threads and twice at one: all four
+       databases identical, so pin access alone does not make the global-route databases differ
+     -
+     -
+     -
+     -
+     -
+     -
+     - `build_repeat.rst`_
+   * - b14 node
+     - sic_node
+     - clean clone of a457a62, brought to 71fbad9 in the finish stage, before the node's ECO;
+       every file equal to b13's; sign-off (at 0e56e5f): SIGNOFF PASS, 28 passed; own checks
+       8 of 8
+     - +13.4
+     - 0.0
+     - +2.7
+     - 0
+     - 0
+     - 6,744.5
+     - `signoff_rel13.rst`_
+   * - b14 top
+     - sic_top
+     - same clone, 96 min for both levels; ECO chains ``out_payload[0..3]`` at their AO21 A2
+       inputs, netlist and Liberty views committed in 0e56e5f; sign-off: SIGNOFF PASS, 29
+       passed; own checks 9 of 9
+     - 0.0 (latch), +10.3 (flop)
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 5,066.5
+     - `signoff_rel13.rst`_
+   * - rel-13 node
+     - sic_node
+     - release run, clean clone of 0e56e5f at 8 threads: SIGNOFF PASS, 28 passed with
+       ``rebuilt``; own checks 8 of 8; every file b14's
+     - +13.4
+     - 0.0
+     - +2.7
+     - 0
+     - 0
+     - 6,744.5
+     - `signoff_rel13.rst`_
+   * - rel-13 top
+     - sic_top
+     - same run: SIGNOFF PASS, 29 passed with ``rebuilt`` and ``levels``; own checks 9 of 9; all 54
+       stage files of both levels equal b14's
+     - 0.0 (latch), +10.3 (flop)
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 5,066.5
+     - `signoff_rel13.rst`_
+   * - ci-20
+     - both, CI
+     - clean clone of 0e56e5f, empty HOME, 23 min beside rel-13's top sign-off; every step
+       passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel13.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
@@ -853,3 +921,5 @@ are propagated, and routed runs use extracted parasitics.
 .. _signoff_rel11.rst: signoff_rel11.rst
 .. _flat_hold.rst: flat_hold.rst
 .. _signoff_rel12.rst: signoff_rel12.rst
+.. _build_repeat.rst: build_repeat.rst
+.. _signoff_rel13.rst: signoff_rel13.rst

@@ -16,7 +16,7 @@ sic_node,timed_endpoints,47793
 sic_node,wire_length_um,264559
 sic_top,bench_macs,4
 sic_top,bench_re_cycles,16
-sic_top,cell_area_um2,5066.14
+sic_top,cell_area_um2,5066.51
 sic_top,core_area_um2,120889
 sic_top,die_area_um2,122615
 sic_top,excepted_endpoints,290
@@ -29,4 +29,4 @@ sic_top,re_cycles_times_macs,64
 sic_top,setup_slack_ns,0
 sic_top,synth_cells,25287
 sic_top,timed_endpoints,31336
-sic_top,wire_length_um,373407
+sic_top,wire_length_um,373412
