@@ -18,7 +18,9 @@ names b13, its figure was not measured again on rel-13. rel-13's sign-off figure
 slew, port skew, IR drop, power, outline) equal b13's to the digit shown, but three kinds of
 figure move with the five buffers: the top's Liberty arcs from ``soft_tready``, the hold slack
 of that port (see Port budgets), and the flat insertion (539.7 ps at SS in rel-13, 539.8 ps in
-b13). The hand-off figures come from rel-13's hand-off. Each table names
+b13). The read-back session under Hand-off views was measured on rel-11's hand-off of
+release 1.2; rel-13's hand-off, read back the same way by ``make handoff``, gives every
+worst slack within 0.9 ps of sign-off's at the node and equal to it at the top. Each table names
 the run and the report that a figure comes from. Figures that rest on the memories'
 typical-only views are marked as estimates.
 
