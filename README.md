@@ -49,8 +49,12 @@ Run b14 built both levels from a clean clone and gave the top's netlist and Libe
 `views/`; its node files, the top's LEF and both spare tables came out byte-identical to run
 b13's, which the repository already held. The release run rel-13 is `make signoff THREADS=8
 SIGNOFF_CORES=8` in a clean clone of 0e56e5f with an empty build folder, in one piece and with
-no commit pulled in; `make handoff` then ran on the same build. In rel-13 both levels read SIGNOFF PASS, the node with 28 checks passed and the top with 29, `rebuilt` among them at both, and the own checks pass, 8 of 8 at the node and 9 of 9 at the top. Every sign-off figure of rel-13 equals b14's, and all 54 stage files of both levels are byte-identical (`runs/signoff_rel13.rst`). Slack is at SS for
-setup and FF for hold. Figures that rest on the memories' typical-only views are estimates.
+no commit pulled in; `make handoff` then ran on the same build. In rel-13 both levels read
+SIGNOFF PASS, the node with 28 checks passed and the top with 29, `rebuilt` among them at both,
+and the own checks pass, 8 of 8 at the node and 9 of 9 at the top. Every sign-off figure of
+rel-13 equals b14's, and all 54 stage files of both levels are byte-identical
+(`runs/signoff_rel13.rst`). Slack is at SS for setup and FF for hold. Figures that rest on the
+memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
