@@ -11,10 +11,11 @@ synth = "build/sic_node/synth.v"
 odb = "build/sic_node/$node_final.odb"
 gds = "build/sic_node/$node_final.gds"
 
-# Hand-off views committed from a clean build, which every later build must give again
+# Hand-off views and the checksums of the netlist, DEF, SPEF and GDS, committed from a clean
+# build, which every later build must give again
 [[rebuilt]]
-committed = "views/sic_node/sic_node.v"
-built = "build/sic_node/$node_final.v"
+committed = "views/sic_node/manifest.txt"
+built = "build/sic_node/manifest.txt"
 
 [[rebuilt]]
 committed = "views/sic_node/sic_node.lef"
