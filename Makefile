@@ -402,28 +402,35 @@ $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.hash
 	@grep -A2 'Chip area for top module' $(ECO_DIR)/synth/reports/synth_stat.txt
 
 # The change on the 1.3 top's final routed database: spare cells wired by query, their nets
-# routed in a scratch design where every other net is held, the new wires copied back
+# routed in a scratch design where every other net is held, the new wires copied back. A round
+# whose wires break a rule beside a held net routes again with that net kept regular.
 ECO_TOP := $(ECO_DIR)/sic_top
 ECO_STAGE := 7_realign_eco
 ECO_TOP_ENV := NODE_DIR=$(NODE_VIEWS) TOP_DIR=$(ECO_TOP) START_DIR=$(TOP_BUILD)
 ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef) $(abspath $(NODE_VIEWS))/sic_node.lef
 ECO_ROUTE_ENV := EDIT_DEF=$(ECO_TOP)/7_edit.def EDIT_ODB=$(ECO_TOP)/7_edit.odb NETS=$(ECO_TOP)/7_edit_nets.txt \
-  HELD_DEF=$(ECO_TOP)/7_held.def OUT_ODB=$(ECO_TOP)/7_routed.odb REPORTS=$(ECO_TOP)/reports ROUTE_THREADS=$(ROUTE_THREADS) \
+  HELD_DEF=$(ECO_TOP)/7_held.def CONTEXT=$(ECO_TOP)/7_context.txt OUT_ODB=$(ECO_TOP)/7_routed.odb REPORTS=$(ECO_TOP)/reports ROUTE_THREADS=$(ROUTE_THREADS) \
   LEFS="$(ECO_LEFS)"
 
 $(ECO_DIR)/layout.hash: $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef eco/realign_eco.tcl eco/route_touched.py \
-  eco/realign_finish.tcl $(TOP_BACKEND) force
+  eco/route_check.tcl eco/realign_finish.tcl $(TOP_BACKEND) force
 	$(stamp)
 
 $(ECO_TOP)/$(ECO_STAGE).odb: $(ECO_DIR)/layout.hash
 	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
 	$(ECO_TOP_ENV) openroad -no_init -threads $(THREADS) -exit eco/realign_eco.tcl 2>&1 \
 	  | tee $(ECO_TOP)/logs/7_edit.log | grep -E '^eco:'
-	$(ECO_ROUTE_ENV) STEP=hold openroad -python -no_init -exit eco/route_touched.py 2>&1 \
-	  | tee $(ECO_TOP)/logs/7_hold.log | grep -E '^route_touched:'
-	$(ECO_ROUTE_ENV) STEP=route openroad -python -no_init -exit eco/route_touched.py 2>&1 \
-	  | tee $(ECO_TOP)/logs/7_route.log | grep -E '^route_touched:|DRT-0199'
+	rm -f $(ECO_TOP)/7_context.txt
+	for round in 1 2 3 4; do \
+	  $(ECO_ROUTE_ENV) STEP=hold openroad -python -no_init -exit eco/route_touched.py 2>&1 \
+	    | tee $(ECO_TOP)/logs/7_hold_$$round.log | grep -E '^route_touched:'; \
+	  $(ECO_ROUTE_ENV) STEP=route openroad -python -no_init -exit eco/route_touched.py 2>&1 \
+	    | tee $(ECO_TOP)/logs/7_route_$$round.log | grep -E '^route_touched:|DRT-0199'; \
+	  if TOP_DIR=$(ECO_TOP) openroad -no_init -threads $(THREADS) -exit eco/route_check.tcl 2>&1 \
+	    | tee $(ECO_TOP)/logs/7_route_check_$$round.log | grep -E '^route_check:' | grep -v 'left as it was'; then break; fi; \
+	  if [ $$round = 4 ]; then echo "eco: the ECO's wires still break rules after 4 rounds"; exit 1; fi; \
+	done
 	$(ECO_TOP_ENV) openroad -no_init -threads $(THREADS) -exit eco/realign_finish.tcl 2>&1 \
 	  | tee $(ECO_TOP)/logs/$(ECO_STAGE).log | grep -E '^eco:'
 	@cat $(ECO_TOP)/reports/realign_eco_timing.txt
@@ -464,7 +471,7 @@ $(ECO_VIEWS)/sic_top.lef: $(ECO_VIEWS)/sic_top_SS.lib
 ECO_SPARE_DISTANCE := 50
 $(ECO_TOP)/spares.csv: $(ECO_DIR)/gds.hash scripts/spare_check.py flow/spare_mix.tsv
 	python3 scripts/spare_check.py --def $(ECO_TOP)/$(ECO_STAGE).def --level top --mix flow/spare_mix.tsv \
-	  --max-distance $(ECO_SPARE_DISTANCE) --mark-used --base-table views/sic_top/spares.csv --table $@ 2>&1 \
+	  --max-distance $(ECO_SPARE_DISTANCE) --allow-used --mark-used --base views/sic_top/spares.csv --table $@ 2>&1 \
 	  | tee $(ECO_TOP)/logs/spares.log | grep 'spare_check: \(PASS\|FAIL\)'
 
 eco-source: $(ECO_DIR)/sic_top.json

@@ -5,6 +5,7 @@
 # wires, which the router keeps as fixed shapes. The new wires are then copied into the edited
 # database, whose other wires were never touched.
 import os
+import re
 import sys
 import time
 
@@ -35,10 +36,20 @@ def fail(text):
     sys.exit(1)
 
 
-with open(nets_file) as handle:
-    touched = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+def read_names(path):
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+
+
+touched = read_names(nets_file)
 if not touched:
     fail(f"no nets in {nets_file}")
+
+# Nets beside the new wires that the router must see as regular nets, since it keeps corner
+# spacing to those alone. They keep their wires, and are copied back only if the router moved them.
+context = read_names(env["CONTEXT"]) if os.path.exists(env.get("CONTEXT", "")) else set()
+if context & touched:
+    fail(f"nets both to route and held beside: {sorted(context & touched)[:5]}")
 
 # ---------------------------------------------------------------- scratch database
 
@@ -64,14 +75,34 @@ def other_layer(via, layer):
     return via.getBottomLayer()
 
 
-# The decoder gives a patch's offsets only by reference, so the patch is read as a shape
-def rect_box(wire, decoder):
-    shape = odb.dbShape()
-    wire.getShape(decoder.getJunctionId(), shape)
-    return shape.getBox()
+# The decoder gives a patch's offsets only by reference, which the Python binding cannot
+# return, so the patches of each net are read from a DEF of the same database, in order
+RECT = re.compile(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
 
 
-def wire_geometry(wire):
+def def_patches(path, wanted=None):
+    patches = {}
+    name = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            stripped = line.lstrip()
+            if stripped.startswith("- "):
+                name = stripped.split()[1]
+            if "RECT" in line and (wanted is None or name in wanted):
+                patches.setdefault(name, []).extend(tuple(int(value) for value in match)
+                                                    for match in RECT.findall(line))
+    return patches
+
+
+def wire_geometry(wire, patches):
     """Boxes and vias of a routed wire, as the DEF writer describes them."""
     decoder = DECODER()
     decoder.begin(wire)
@@ -81,6 +112,8 @@ def wire_geometry(wire):
     layer = None
     width = 0
     previous = None
+    patch = iter(patches)
+    used = 0
     op = decoder.next()
     while op != DECODER.END_DECODE:
         if op == DECODER.PATH:
@@ -133,10 +166,20 @@ def wire_geometry(wire):
             previous = (x, y, width // 2)
             points[decoder.getJunctionId()] = (x, y)
         elif op == DECODER.RECT:
-            box = rect_box(wire, decoder)
-            boxes.append((layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            dx1, dy1, dx2, dy2 = next(patch)
+            used += 1
+            x, y = previous[:2]
+            boxes.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
         op = decoder.next()
+    if used != len(patches):
+        raise RuntimeError(f"{wire.getNet().getName()} has {used} patches, its DEF {len(patches)}")
     return boxes, vias
+
+
+def shape_set(wire, wire_patches):
+    boxes, vias = wire_geometry(wire, wire_patches)
+    return sorted([(layer.getName(), x1, y1, x2, y2) for layer, x1, y1, x2, y2 in boxes]
+                  + [(via.getName(), x, y, 0, 0) for via, x, y in vias])
 
 
 # Hold every other net as special wires
@@ -144,12 +187,13 @@ def wire_geometry(wire):
 # as a DEF and routed in a second session.
 held = 0
 held_shapes = 0
+patches = def_patches(edit_def) if step == "hold" else {}
 for net in block.getNets():
-    if net.isSpecial() or net.getName() in touched:
+    if net.isSpecial() or net.getName() in touched or net.getName() in context:
         continue
     wire = net.getWire()
     if wire is not None:
-        boxes, vias = wire_geometry(wire)
+        boxes, vias = wire_geometry(wire, patches.get(net.getName(), []))
         special = odb.dbSWire_create(net, "ROUTED")
         for layer, x1, y1, x2, y2 in boxes:
             odb.dbSBox_create(special, layer, x1, y1, x2, y2, "NONE")
@@ -166,16 +210,30 @@ if step == "hold":
     sys.exit(0)
 if held:
     fail(f"{held} nets of {held_def} are not special")
+missing = sorted(name for name in context if block.findNet(name) is None or block.findNet(name).getWire() is None)
+if missing:
+    fail(f"nets beside the new wires without wires: {missing[:5]}")
 
 # ---------------------------------------------------------------- route
 
+context_patches = def_patches(held_def, context)
+context_before = {name: shape_set(block.findNet(name).getWire(), context_patches.get(name, [])) for name in context}
+say(f"{len(context)} nets beside the new wires kept as regular nets")
+
 openroad.set_thread_count(threads)
 design.evalTclString(f"set_routing_layers -signal M2-{top_layer} -clock M2-{top_layer}")
+
 design.evalTclString(f"global_route -congestion_report_file {reports}/route_touched_congestion.rpt -verbose")
 design.evalTclString(
     f"detailed_route -output_drc {reports}/route_touched_drc.rpt -verbose 1"
 )
 say(f"routed in {time.time() - start:.0f} s")
+routed_def = os.path.join(os.path.dirname(out_odb), "7_scratch_routed.def")
+design.evalTclString(f"write_def {routed_def}")
+patches = def_patches(routed_def, touched | context)
+moved = sorted(name for name in context
+               if shape_set(block.findNet(name).getWire(), patches.get(name, [])) != context_before[name])
+say(f"{len(moved)} of the nets beside the new wires were moved by the router: {' '.join(moved) or 'none'}")
 
 unrouted = sorted(name for name in touched if block.findNet(name).getWire() is None
                   and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1)
@@ -206,17 +264,17 @@ def copy_wire(net):
     """Re-encode a routed net of the scratch database into the edited database."""
     destination = target.findNet(net.getName())
     if destination.getWire() is not None:
-        fail(f"{net.getName()} already has a wire in the edited database")
+        if net.getName() not in context:
+            fail(f"{net.getName()} already has a wire in the edited database")
+        odb.dbWire_destroy(destination.getWire())
     decoder = DECODER()
     decoder.begin(net.getWire())
     wire = odb.dbWire_create(destination)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
-    point = None
+    patch = iter(patches.get(net.getName(), []))
     op = decoder.next()
     while op != DECODER.END_DECODE:
-        if op in (DECODER.POINT, DECODER.POINT_EXT):
-            point = decoder.getPoint()
         if op == DECODER.PATH:
             layer = target_tech.findLayer(decoder.getLayer().getName())
             encoder.newPath(layer, decoder.getWireType())
@@ -237,8 +295,7 @@ def copy_wire(net):
         elif op == DECODER.TECH_VIA:
             encoder.addTechVia(target_via(decoder.getTechVia(), True))
         elif op == DECODER.RECT:
-            box = rect_box(net.getWire(), decoder)
-            encoder.addRect(box.xMin() - point[0], box.yMin() - point[1], box.xMax() - point[0], box.yMax() - point[1])
+            encoder.addRect(*next(patch))
         elif op == DECODER.ITERM:
             iterm = decoder.getITerm()
             inst = target.findInst(iterm.getInst().getName())
@@ -246,30 +303,30 @@ def copy_wire(net):
         elif op == DECODER.BTERM:
             encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
         elif op == DECODER.RULE:
-            fail(f"{net.getName()} has a non-default rule, which the copy does not carry")
+            layer_rule = decoder.getRule()
+            if layer_rule.getWidth() != layer_rule.getLayer().getWidth():
+                fail(f"{net.getName()} has a rule wider than {layer_rule.getLayer().getName()}'s own width")
         op = decoder.next()
     encoder.end()
     return destination
 
 
 # Copy each net's wire and compare its shapes with the scratch wire
-def shape_set(wire):
-    boxes, vias = wire_geometry(wire)
-    return sorted([(layer.getName(), x1, y1, x2, y2) for layer, x1, y1, x2, y2 in boxes]
-                  + [(via.getName(), x, y, 0, 0) for via, x, y in vias])
-
-
 layers_used = set()
-for name in sorted(touched):
+copied = sorted(touched) + moved
+for name in copied:
     net = block.findNet(name)
     if net.getWire() is None:
         continue
     destination = copy_wire(net)
-    if shape_set(net.getWire()) != shape_set(destination.getWire()):
+    shapes = shape_set(net.getWire(), patches.get(name, []))
+    if shapes != shape_set(destination.getWire(), patches.get(name, [])):
         fail(f"the copy of {name} differs from its scratch route")
-    for entry in shape_set(net.getWire()):
-        layers_used.add(entry[0])
-say(f"wires copied for {len(touched)} nets, layers and vias used: {' '.join(sorted(layers_used))}")
+    layers_used.update(entry[0] for entry in shapes)
+with open(os.path.join(os.path.dirname(out_odb), "7_routed_nets.txt"), "w") as handle:
+    handle.write("# generated by eco/route_touched.py: nets whose wires the ECO routed\n")
+    handle.write("".join(f"{name}\n" for name in copied))
+say(f"wires copied for {len(copied)} nets, layers and vias used: {' '.join(sorted(layers_used))}")
 
 odb.write_db(target_db, out_odb)
 say(f"wrote {out_odb} in {time.time() - start:.0f} s")

@@ -74,6 +74,90 @@ proc sink_arrivals {} {
   return $found
 }
 
+# Find the spare flip-flops by connectivity: scan flops whose SE sits on the net of a tie-low
+# cell, and every flop named as an island's. Returns {cell clock_pin in_use} for each.
+proc spare_flops {} {
+  set low {}
+  foreach tie [get_cells -quiet -hierarchical -filter "ref_name =~ TIELO*"] {
+    foreach pin [get_pins -quiet -of_objects $tie -filter "direction == output"] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        dict set low [get_full_name $net] $net
+      }
+    }
+  }
+  set cells {}
+  dict for {name net} $low {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_name $pin] eq "SE"} {
+        set cell [get_cells -of_objects $pin]
+        if {[string match SDF* [get_property $cell ref_name]]} {
+          dict set cells [get_full_name $cell] 1
+        }
+      }
+    }
+  }
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *spare_i*_sdff] {
+    dict set cells [get_full_name $cell] 1
+  }
+  set flops {}
+  foreach name [lsort [dict keys $cells]] {
+    set clock [get_pins -quiet $name/CLK]
+    set net [get_nets -quiet -of_objects $clock]
+    set used [expr {$clock ne "" && ($net eq "" || ![dict exists $low [get_full_name $net]])}]
+    lappend flops [list $name [expr {$clock eq "" ? "$name/CLK" : [get_full_name $clock]}] $used]
+  }
+  return $flops
+}
+
+# Find the clk_core sinks that share a clock net with a pin, climbing the tree through the
+# net's driver until some are found, and passing only buffers, inverters and clock gates on the
+# way down. Returns the levels climbed, the net and the sinks.
+proc clock_neighbours {pin core skip {levels 16}} {
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  for {set level 0} {$level <= $levels && $net ne ""} {incr level} {
+    set found {}
+    set visited {}
+    set queue [list $net]
+    while {[llength $queue] && [llength $visited] < 2000} {
+      set queue [lassign $queue current]
+      if {[dict exists $visited [get_full_name $current]]} {
+        continue
+      }
+      dict set visited [get_full_name $current] 1
+      foreach load [get_pins -quiet -of_objects $current -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {[dict exists $core $name]} {
+          if {$name ni $skip} {
+            lappend found $name
+          }
+          continue
+        }
+        set cell [get_cells -of_objects $load]
+        if {![regexp {^(BUF|INV|HB|ICG)} [get_property $cell ref_name]]} {
+          continue
+        }
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          lappend queue {*}[get_nets -quiet -of_objects $output]
+        }
+      }
+    }
+    if {[llength $found]} {
+      return [list $level [get_full_name $net] $found]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    set clock_input [lsearch -inline -regexp [lmap input $inputs {get_name $input}] {^(A|CLK)$}]
+    if {$clock_input eq ""} {
+      break
+    }
+    set net [get_nets -quiet -of_objects [get_pins [get_full_name [get_cells -of_objects $driver]]/$clock_input]]
+  }
+  return [list -1 "" {}]
+}
+
 proc statistics {values} {
   set sorted [lsort -real $values]
   set mean [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
@@ -152,6 +236,7 @@ if {![file isfile $sdc] || [catch {read_sdc $sdc} message]} {
 set_propagated_clock [all_clocks]
 
 # Measure every sink
+set spare_failures {}
 if {[catch {sink_arrivals} arrivals]} {
   finish FAIL $arrivals
 }
@@ -165,8 +250,27 @@ if {$level eq "sic_top"} {
   }
 }
 
+# Find the spare flip-flops put in use, each of which must be a clk_core sink
+set spares [spare_flops]
+set used_spares {}
+set spare_pins {}
+foreach spare $spares {
+  lassign $spare cell pin used
+  if {!$used} {
+    continue
+  }
+  lappend used_spares $spare
+  lappend spare_pins $pin
+  if {![dict exists $arrivals clk_core $pin]} {
+    say "FAIL spare flip-flop $cell is in use, and $pin has no clk_core arrival"
+    lappend spare_failures "spare flip-flop $cell not on clk_core"
+  }
+}
+say "[llength $used_spares] of [llength $spares] spare flip-flops in use"
+
 # Sort the clk_core sinks into the offset groups
 # A node group holds the pins under every node instance at the top, a top group the top's own.
+# A spare flop in use joins the group of the registers beside it on the clock tree, whatever its name.
 set members {}
 set offset_pins {}
 set owners {}
@@ -189,6 +293,9 @@ dict for {pin latency} [dict get $arrivals clk_core] {
     }
   }
   dict set owners $pin $owner
+  if {$pin in $spare_pins} {
+    continue
+  }
   foreach group $groups {
     lassign $group name offset group_level patterns
     if {![dict exists $members $name] || ($group_level eq "node") != ($under_node || $level eq "sic_node")} {
@@ -204,8 +311,38 @@ dict for {pin latency} [dict get $arrivals clk_core] {
   }
 }
 
+set spare_rows {}
+foreach spare $used_spares {
+  lassign $spare cell pin
+  if {![dict exists $arrivals clk_core $pin]} {
+    continue
+  }
+  set latency [dict get $arrivals clk_core $pin]
+  lassign [clock_neighbours $pin [dict get $arrivals clk_core] $spare_pins] climbed net neighbours
+  set votes {}
+  set units {}
+  foreach neighbour $neighbours {
+    dict incr votes [expr {[dict exists $offset_pins $neighbour] ? [dict get $offset_pins $neighbour] : ""}]
+    dict incr units [lindex [split [plain_pin $neighbour] ./] 0]
+  }
+  set group ""
+  set unit -
+  if {[dict size $votes]} {
+    set group [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $units] 0]
+  }
+  if {$group ne ""} {
+    dict lappend members $group $latency
+    dict set offset_pins $pin $group
+  }
+  set beside [expr {$climbed < 0 ? "no clk_core register on its tree" : "[llength $neighbours] registers under $net,\
+ most of $unit, [expr {$climbed ? "$climbed levels up" : "on its leaf"}]"}]
+  lappend spare_rows "spare flip-flop $cell in use: $pin at [ps $latency] ps, $beside;\
+ [expr {$group eq "" ? "not offset" : "group $group"}]"
+}
+
 # Tabulate insertion, skew and offsets
-set failures {}
+set failures $spare_failures
 set core [dict get $arrivals clk_core]
 say "$level at $corner, clk_core and clk_fe arrivals in ps, latest with the SDC's derates"
 row item sinks min mean max limit result
@@ -269,6 +406,10 @@ foreach group $groups {
   }
   row "group $name ($offset)" [llength $values] [ps $low] [ps $mean] [ps $high] $offset_limit \
     "$verdict, offset [ps $shift]"
+}
+
+foreach line $spare_rows {
+  say "  $line"
 }
 
 set front_end_clocks [lsearch -all -inline -glob [dict keys $arrivals] clk_fe*]

@@ -4,9 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 case "${1:-}" in
-  node | top) levels=("$1") ;;
-  all) levels=(node top) ;;
-  *) echo "usage: scripts/handoff.sh node|top|all" >&2; exit 2 ;;
+  node | top | eco) levels=("$1") ;;
+  all) levels=(node top eco) ;;
+  *) echo "usage: scripts/handoff.sh node|top|eco|all" >&2; exit 2 ;;
 esac
 
 NODE_OUT="${NODE_OUT:-build/signoff/sic_node}"
@@ -14,6 +14,11 @@ TOP_OUT="${TOP_OUT:-build/signoff/sic_top}"
 NODE_BUILD="${NODE_BUILD:-build/sic_node}"
 TOP_BUILD="${TOP_BUILD:-build/sic_top}"
 NODE_VIEWS="${NODE_VIEWS:-$NODE_BUILD/views}"
+ECO_DIR="${ECO_DIR:-build/eco}"
+ECO_OUT="${ECO_OUT:-build/signoff/sic_top_eco}"
+ECO_SPARE_DISTANCE="${ECO_SPARE_DISTANCE:-50}"
+RELEASED_MANIFEST="${RELEASED_MANIFEST:-views/sic_top/manifest.txt}"
+PYTHON="${PYTHON_EXE:-python3}"
 HANDOFF="${HANDOFF:-build/handoff}"
 CONSTRAINTS="${CONSTRAINTS:-constraints}"
 WORK="${WORK:-build/checks/handoff}"
@@ -63,16 +68,28 @@ give_up() {
 
 # Hand off one level into a fresh folder, or nothing
 handoff() {
-  local level=$1 design=sic_$1 out views gds
-  if [[ $level == node ]]; then
-    out=$NODE_OUT
-    views=$NODE_VIEWS
-    gds=${NODE_GDS:-$NODE_BUILD/6_final.gds}
-  else
-    out=$TOP_OUT
-    views=${TOP_VIEWS:-$TOP_BUILD/views}
-    gds=${TOP_GDS:-$TOP_BUILD/6_eco.gds}
-  fi
+  local level=$1 design=sic_$1 check_level=$1 out views gds base_gds spare_table
+  case $level in
+    node)
+      out=$NODE_OUT
+      views=$NODE_VIEWS
+      gds=${NODE_GDS:-$NODE_BUILD/6_final.gds}
+      ;;
+    top)
+      out=$TOP_OUT
+      views=${TOP_VIEWS:-$TOP_BUILD/views}
+      gds=${TOP_GDS:-$TOP_BUILD/6_eco.gds}
+      ;;
+    eco)
+      design=sic_top
+      check_level=top
+      out=$ECO_OUT
+      views=${ECO_VIEWS:-$ECO_DIR/abstract/views}
+      gds=$ECO_DIR/sic_top/7_realign_eco.gds
+      base_gds=${BASE_GDS:-${TOP_GDS:-$TOP_BUILD/6_eco.gds}}
+      spare_table=$ECO_DIR/sic_top/spares.csv
+      ;;
+  esac
   echo "handoff: $level from $out ($(date +%H:%M:%S))"
 
   # List the copied sources and their names in the hand-off
@@ -89,7 +106,8 @@ handoff() {
   # Refuse a partial hand-off
   local needed=("${sources[@]}" "$out/layout/final.odb" "$out/layout/final.def" "$out/report.json"
     "$CONSTRAINTS/$design.func.sdc" "$CONSTRAINTS/$design.shift.sdc")
-  [[ $level == top ]] && needed+=("$NODE_VIEWS/sic_node_SS.lib" "$NODE_VIEWS/sic_node_TT.lib" "$NODE_VIEWS/sic_node_FF.lib")
+  [[ $check_level == top ]] && needed+=("$NODE_VIEWS/sic_node_SS.lib" "$NODE_VIEWS/sic_node_TT.lib" "$NODE_VIEWS/sic_node_FF.lib")
+  [[ $level == eco ]] && needed+=("$base_gds" "$RELEASED_MANIFEST" "$spare_table")
   local missing=0 source
   for source in "${needed[@]}"; do
     if [[ ! -s $source ]]; then
@@ -114,6 +132,17 @@ handoff() {
   expected=$(tail -n +2 <<< "$facts" | tr '\n' ' ')
   echo "handoff: $level sign-off verdict $verdict in $out/report.json"
 
+  # Hold the ECO's base to the released 1.3 top's GDS
+  if [[ $level == eco ]]; then
+    local released
+    released=$(awk '$1 == "gds" { print $2 }' "$RELEASED_MANIFEST")
+    if [[ -z $released || $(sha256sum < "$base_gds" | cut -d ' ' -f 1) != "$released" ]]; then
+      give_up "$base_gds is not the GDS that $RELEASED_MANIFEST lists"
+      return
+    fi
+    echo "handoff: eco base $base_gds, the GDS of $RELEASED_MANIFEST"
+  fi
+
   # Copy the views into a fresh folder
   rm -rf "$staging" "$logs"
   mkdir -p "$staging" "$logs"
@@ -123,9 +152,12 @@ handoff() {
   done
 
   # Write the table of the spare cells, which must pass their check
+  # The ECO'd top's spares are measured to the unused ones and marked in use or not.
   echo "handoff: $level spare cells"
-  if ! python3 scripts/spare_check.py --def "$out/layout/final.def" --level "$level" --mix flow/spare_mix.tsv \
-    --max-distance 25 --table "$staging/spares.csv" > "$logs/spares.log" 2>&1; then
+  local spare_options=(--max-distance 25)
+  [[ $level == eco ]] && spare_options=(--max-distance "$ECO_SPARE_DISTANCE" --allow-used --mark-used)
+  if ! python3 scripts/spare_check.py --def "$out/layout/final.def" --level "$check_level" --mix flow/spare_mix.tsv \
+    "${spare_options[@]}" --table "$staging/spares.csv" > "$logs/spares.log" 2>&1; then
     grep -E '^(spare_check: )?FAIL' "$logs/spares.log" || tail -n 5 "$logs/spares.log"
     give_up "the spare cells fail their check (log $logs/spares.log)"
     return
@@ -133,10 +165,42 @@ handoff() {
   names+=("spares.csv")
   sources+=("scripts/spare_check.py on $out/layout/final.def")
 
+  # Hand off the build's spare table of the ECO'd top, which must list the same spares
+  # Its title names the ECO's DEF, where the check above names sign-off's copy, so it is left out.
+  if [[ $level == eco ]]; then
+    grep -m 1 -E '^spare_check: [0-9]+ spares used' "$logs/spares.log"
+    if ! cmp -s <(tail -n +2 "$staging/spares.csv") <(tail -n +2 "$spare_table"); then
+      give_up "$spare_table differs from the spare table of $out/layout/final.def"
+      return
+    fi
+    if ! grep -q ',yes$' "$spare_table"; then
+      give_up "$spare_table marks no spare in use"
+      return
+    fi
+    cp "$spare_table" "$staging/spares.csv"
+    sources[-1]="$spare_table, as scripts/spare_check.py gives it on $out/layout/final.def"
+  fi
+
+  # Write the table of the changed masks, where only the metal and vias up to M4 may differ
+  if [[ $level == eco ]]; then
+    echo "handoff: eco masks against $base_gds"
+    # The GDS merge writes the DEF's fence regions on 31/0, a layer that the kit leaves unnamed
+    if ! "$PYTHON" scripts/mask_diff.py "$base_gds" "$gds" --top sic_top --allowed M1 M2 M3 M4 V1 V2 V3 \
+      --name 31/0=REGIONS \
+      --table "$staging/sic_top_masks.csv" > "$logs/masks.log" 2>&1; then
+      grep -E '(not allowed|unknown layer)$|^mask_diff: FAIL' "$logs/masks.log" || tail -n 5 "$logs/masks.log"
+      give_up "the masks fail their comparison with the 1.3 top's (log $logs/masks.log)"
+      return
+    fi
+    grep -E '^mask_diff: PASS' "$logs/masks.log"
+    names+=("sic_top_masks.csv")
+    sources+=("scripts/mask_diff.py on $base_gds and $gds")
+  fi
+
   # Write both modes' SDC with the port references resolved
   for mode in func shift; do
     echo "handoff: $level $mode SDC from $CONSTRAINTS/$design.$mode.sdc"
-    if ! STEP=sdc LEVEL=$level MODE=$mode ODB="$out/layout/final.odb" PARASITICS="$out/parasitics" NODE_VIEWS="$NODE_VIEWS" \
+    if ! STEP=sdc LEVEL=$check_level MODE=$mode ODB="$out/layout/final.odb" PARASITICS="$out/parasitics" NODE_VIEWS="$NODE_VIEWS" \
       CONSTRAINTS="$CONSTRAINTS" SIGNOFF_TIMING="$out/timing" OUTPUT="$staging/$design.$mode.sdc" WORK="$logs" \
       "${openroad_session[@]}" scripts/handoff_check.tcl > "$logs/sdc_$mode.log" 2>&1; then
       tail -n 5 "$logs/sdc_$mode.log"
@@ -152,22 +216,24 @@ handoff() {
   tolerance=$(grep -hoE 'references up to [0-9.]+ ps' "$logs"/sdc_func.log "$logs"/sdc_shift.log \
     | awk '{ if ($4 > most) most = $4 } END { printf "%.1f", most + 1.0 }')
 
-  # Write the level's skew schedule
-  echo "handoff: $level skew schedule"
-  if ! LEVEL=$level NODE_OUT="$NODE_OUT" TOP_OUT="$TOP_OUT" NODE_VIEWS="$NODE_VIEWS" CONSTRAINTS="$CONSTRAINTS" \
-    OUTPUT="$staging/${design}_skew_schedule.rst" WORK="$logs/skew_schedule" RUN="$RUN" \
-    "${sta_session[@]}" scripts/skew_schedule.tcl > "$logs/skew_schedule.log" 2>&1; then
-    tail -n 5 "$logs/skew_schedule.log"
-    give_up "no skew schedule (log $logs/skew_schedule.log)"
-    return
+  # Write the skew schedule of the node or the 1.3 top
+  if [[ $level != eco ]]; then
+    echo "handoff: $level skew schedule"
+    if ! LEVEL=$level NODE_OUT="$NODE_OUT" TOP_OUT="$TOP_OUT" NODE_VIEWS="$NODE_VIEWS" CONSTRAINTS="$CONSTRAINTS" \
+      OUTPUT="$staging/${design}_skew_schedule.rst" WORK="$logs/skew_schedule" RUN="$RUN" \
+      "${sta_session[@]}" scripts/skew_schedule.tcl > "$logs/skew_schedule.log" 2>&1; then
+      tail -n 5 "$logs/skew_schedule.log"
+      give_up "no skew schedule (log $logs/skew_schedule.log)"
+      return
+    fi
+    names+=("${design}_skew_schedule.rst")
+    sources+=("scripts/skew_schedule.tcl on $out")
   fi
-  names+=("${design}_skew_schedule.rst")
-  sources+=("scripts/skew_schedule.tcl on $out")
 
   # Read the views back in plain OpenSTA, against sign-off's figures
   echo "handoff: $level read back in plain OpenSTA"
   echo "handoff: $level figures held to sign-off's within $tolerance ps"
-  STEP=check LEVEL=$level FOLDER="$staging" NODE_VIEWS="$NODE_VIEWS" EXPECTED="$expected" TOLERANCE="$tolerance" WORK="$logs" \
+  STEP=check LEVEL=$check_level FOLDER="$staging" NODE_VIEWS="$NODE_VIEWS" EXPECTED="$expected" TOLERANCE="$tolerance" WORK="$logs" \
     "${sta_session[@]}" scripts/handoff_check.tcl > "$logs/check.log" 2>&1
   local check_status=$?
   grep -E '^handoff_check: (worst|PASS|FAIL)' "$logs/check.log"
@@ -191,7 +257,11 @@ handoff() {
   changes=$(git status --porcelain --untracked-files=no 2>/dev/null | wc -l)
   (( changes )) && revision="$revision with local changes ($changes files)"
   {
-    echo "# $design hand-off, written by scripts/handoff.sh"
+    if [[ $level == eco ]]; then
+      echo "# $design hand-off after the metal-only ECO of the released 1.3 top, written by scripts/handoff.sh"
+    else
+      echo "# $design hand-off, written by scripts/handoff.sh"
+    fi
     echo "# commit $revision, run ${RUN:-not named (set RUN)}"
     echo "# sign-off verdict $verdict ($out/report.json)"
     echo "# check with: sha256sum -c MANIFEST.sha256"
@@ -207,6 +277,8 @@ handoff() {
           note=", port delays referred to one register at every corner ($(grep -hoE 'up to [0-9.]+ ps' "$logs/sdc_$mode.log")"
           note+=" from sign-off's choice), with 10% derates on the memories' typical-only Liberty" ;;
         *_skew_schedule.rst) note=", a slack marked estimate rests on the memories' typical-only Liberty" ;;
+        spares.csv) [[ $level == eco ]] && note=", spares in use marked" ;;
+        *_masks.csv) note=", only M1 to M4 and V1 to V3 may differ from the released 1.3 top's" ;;
       esac
       echo "# ${names[$index]} from ${sources[$index]}$note"
     done

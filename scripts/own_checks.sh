@@ -4,14 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 case "${1:-}" in
-  node | top) levels=("$1") ;;
+  node | top | eco) levels=("$1") ;;
   all) levels=(node top) ;;
-  *) echo "usage: scripts/own_checks.sh node|top|all" >&2; exit 2 ;;
+  *) echo "usage: scripts/own_checks.sh node|top|eco|all" >&2; exit 2 ;;
 esac
 
 # Signoff output folders, flow results and logs
 NODE_OUT="${NODE_OUT:-build/signoff/sic_node}"
 TOP_OUT="${TOP_OUT:-build/signoff/sic_top}"
+ECO_OUT="${ECO_OUT:-build/signoff/sic_top_eco}"
 NODE_CHAINS="${NODE_CHAINS:-build/sic_node/scan_chains.txt}"
 TOP_CHAINS="${TOP_CHAINS:-build/sic_top/reports/scan_chains.txt}"
 LOGS="${LOGS:-build/checks/own}"
@@ -19,6 +20,11 @@ LOGS="${LOGS:-build/checks/own}"
 # node's, as the top was built on them (the placed node's views lie in build/sic_node).
 export NODE_DIR="${NODE_DIR:-build/sic_node/views}"
 mkdir -p "$LOGS"
+
+# The metal-only ECO of the top keeps the released top's chains and spare places. Its spares are
+# compared with the released top's table, and an unused spare of each kind may lie farther away.
+ECO_SPARE_BASE="${ECO_SPARE_BASE:-views/sic_top/spares.csv}"
+ECO_SPARE_DISTANCE="${ECO_SPARE_DISTANCE:-50}"
 
 # Each check runs in the background and leaves its summary row in a file of its own, named by
 # its place in the order, so that the long simulations overlap the database and timing checks.
@@ -61,14 +67,16 @@ check() {
 }
 
 run_level() {
-  local level=$1 design=sic_$1 out netlists chains
+  local level=$1 design=sic_$1 plan_level=$1 out netlists chains
   if [[ $level == node ]]; then
     out=$NODE_OUT
     netlists=(--netlist "$NODE_OUT/layout/final.v")
     chains=(--chains "$NODE_CHAINS")
   else
-    out=$TOP_OUT
-    netlists=(--netlist "$TOP_OUT/layout/final.v" --netlist "$NODE_OUT/layout/final.v")
+    out=$([[ $level == eco ]] && echo "$ECO_OUT" || echo "$TOP_OUT")
+    design=sic_top
+    plan_level=top
+    netlists=(--netlist "$out/layout/final.v" --netlist "$NODE_OUT/layout/final.v")
     chains=(--chains "$TOP_CHAINS" --node-chains "$NODE_CHAINS")
   fi
 
@@ -82,7 +90,7 @@ run_level() {
   local openroad=(openroad -no_init -no_splash -threads 4 -exit)
   check "$level" vt_share env ODB="$out/layout/final.odb" "${openroad[@]}" scripts/vt_share.tcl
   check "$level" hold_buffers env ODB="$out/layout/final.odb" "${openroad[@]}" scripts/hold_buffers.tcl
-  check "$level" check_place python3 scripts/check_place.py --level "$level" --db "$out/layout/final.odb" \
+  check "$level" check_place python3 scripts/check_place.py --level "$plan_level" --db "$out/layout/final.odb" \
     --log "$LOGS/${level}_check_place"
 
   # Stage the final DEF beside the chain list, because check_floorplan looks for the list in the DEF's folder
@@ -92,20 +100,28 @@ run_level() {
   list=$([[ $level == node ]] && echo "$staged/scan_chains.txt" || echo "$staged/reports/scan_chains.txt")
   ln -s "$(realpath -m "$out/layout/final.def")" "$staged/final.def"
   ln -s "$(realpath -m "${chains[1]}")" "$list"
-  check "$level" check_floorplan python3 scripts/check_floorplan.py --level "$level" --def "$staged/final.def"
+  check "$level" check_floorplan python3 scripts/check_floorplan.py --level "$plan_level" --def "$staged/final.def"
 
   # Spare-cell islands of the final layout
-  check "$level" spares python3 scripts/spare_check.py --def "$out/layout/final.def" --level "$level" \
-    --mix flow/spare_mix.tsv --max-distance 25 --table "$LOGS/spares_$level.csv"
+  if [[ $level == eco ]]; then
+    check "$level" spares python3 scripts/spare_check.py --def "$out/layout/final.def" --level top \
+      --mix flow/spare_mix.tsv --allow-used --max-distance "$ECO_SPARE_DISTANCE" --base "$ECO_SPARE_BASE" \
+      --mark-used --table "$LOGS/spares_$level.csv"
+  else
+    check "$level" spares python3 scripts/spare_check.py --def "$out/layout/final.def" --level "$level" \
+      --mix flow/spare_mix.tsv --max-distance 25 --table "$LOGS/spares_$level.csv"
+  fi
 
   # Clock tree and flat timing across the levels
   if [[ $level == node ]]; then
     check "$level" clock_tree env NODE_OUT="$NODE_OUT" TOP_OUT= CORNER= \
       sta -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl
   else
-    check "$level" clock_tree env NODE_OUT="$NODE_OUT" TOP_OUT="$TOP_OUT" CORNER= \
+    local reports=$LOGS/flat_timing
+    [[ $level == eco ]] && reports=$LOGS/eco_flat_timing
+    check "$level" clock_tree env NODE_OUT="$NODE_OUT" TOP_OUT="$out" CORNER= \
       sta -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl
-    check "$level" flat_timing env NODE_OUT="$NODE_OUT" TOP_OUT="$TOP_OUT" MODE= CORNER= REPORTS="$LOGS/flat_timing" \
+    check "$level" flat_timing env NODE_OUT="$NODE_OUT" TOP_OUT="$out" MODE= CORNER= REPORTS="$reports" \
       sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
   fi
 }

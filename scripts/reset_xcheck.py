@@ -7,6 +7,7 @@ import re
 import sys
 
 from gate_netlist import CheckError, cell_model_file, compile_and_run, prepare
+from scan_shift import module_text, spare_flops
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -66,7 +67,7 @@ def clock_period(name):
     raise CheckError(f"no period known for clock input {name}")
 
 
-def testbench(top, ports, path):
+def testbench(top, ports, path, flops=()):
     clocks = [(name, clock_period(name)) for direction, name, width in ports
               if direction == "input" and name.startswith("clk")]
     resets = [name for direction, name, width in ports if direction == "input" and re.fullmatch(r"rst\w*_n", name)]
@@ -101,6 +102,8 @@ def testbench(top, ports, path):
         lines.append(f"  wire [{width - 1}:0] {name};")
     for name, width in control:
         lines.append(f"  time {name}_first_x = 0;")
+    for index, name in enumerate(flops):
+        lines.append(f"  time spare{index}_first_x = 0;")
     lines.append(f"  {top} dut (" + ", ".join(f".{name}({name})" for direction, name, width in ports
                                               if direction != "inout") + ");")
     for name, period in clocks:
@@ -116,10 +119,16 @@ def testbench(top, ports, path):
               f"    while ($time < {finish:.0f}) begin"]
     for name, width in control:
         lines.append(f"      if ($isunknown({name}) && {name}_first_x == 0) {name}_first_x = $time;")
+    for index, name in enumerate(flops):
+        first = f"spare{index}_first_x"
+        lines.append(f"      if ($isunknown({output_pin(name)}) && {first} == 0) {first} = $time;")
     lines.append(f"      #{step:.0f};")
     lines.append("    end")
     for name, width in control:
         lines.append(f"    $display(\"XCHECK control {name} first_x=%0t final=%b\", {name}_first_x, {name});")
+    for index, name in enumerate(flops):
+        lines.append(f"    $display(\"XCHECK spare {index} first_x=%0t final=%b\", spare{index}_first_x,"
+                     f" {output_pin(name)});")
     for name, width in outputs:
         if (name, width) not in control:
             lines.append(f"    $display(\"XCHECK data {name} final=%b\", {name});")
@@ -127,6 +136,13 @@ def testbench(top, ports, path):
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     return [name for name, width in control], [name for name, width in outputs if (name, width) not in control]
+
+
+def output_pin(instance):
+    """Hierarchical name of a flop's QN under the testbench's instance of the design."""
+    if re.fullmatch(r"[A-Za-z_][\w$]*", instance):
+        return f"dut.{instance}.QN"
+    return f"dut.\\{instance} .QN"
 
 
 def design_files(args):
@@ -153,8 +169,16 @@ def run(args):
     if args.netlist:
         files = prepare(args.netlist, work, say) + files[len(args.netlist):]
     ports = module_ports(files, args.top)
+
+    # Find the spare flip-flops that a metal change put in use, which must leave reset known as well
+    flops = []
+    if args.netlist:
+        spares = spare_flops(module_text(files[:len(args.netlist)], args.top))
+        flops = sorted(name for name, (used, pins, low) in spares.items() if used)
+        say(f"{len(flops)} spare flip-flops in use in {args.top} ({len(spares)} spare flip-flops)"
+            + (": " + ", ".join(flops) if flops else ""))
     bench = os.path.join(work, "reset_xcheck_tb.sv")
-    control, data = testbench(args.top, ports, bench)
+    control, data = testbench(args.top, ports, bench, flops)
     models = cell_model_file(work, "scripts/reset_xcheck.py")
 
     # Compile and simulate
@@ -172,6 +196,18 @@ def run(args):
             say(f"FAIL {name} is X or Z after reset release (first at {first_x / 1000:.3f} ns, final {final})")
         else:
             say(f"ok   {name} = {final}")
+    spare_failures = 0
+    for index, name in enumerate(flops):
+        found = re.search(rf"^XCHECK spare {index} first_x=(\d+) final=([01xzXZ]+)$", output, re.M)
+        if not found:
+            raise CheckError(f"no result line for spare flip-flop {name}")
+        first_x, final = int(found.group(1)), found.group(2)
+        if first_x or re.search(r"[xzXZ]", final):
+            spare_failures += 1
+            say(f"FAIL spare flip-flop {name} in use is X or Z after reset release"
+                f" (first at {first_x / 1000:.3f} ns, QN final {final})")
+        else:
+            say(f"ok   spare flip-flop {name} in use, QN = {final}")
     unknown = []
     for name in data:
         found = re.search(rf"^XCHECK data {name} final=([01xzXZ]+)$", output, re.M)
@@ -180,7 +216,7 @@ def run(args):
         if re.search(r"[xzXZ]", found.group(1)):
             unknown.append(f"{name} ({len(re.findall(r'[xzXZ]', found.group(1)))} bits)")
     say("datapath outputs with X or Z, not judged: " + (", ".join(unknown) if unknown else "none"))
-    return failures
+    return failures, spare_failures, len(flops)
 
 
 def main():
@@ -192,15 +228,20 @@ def main():
     parser.add_argument("--work", help="folder for the generated testbench and logs")
     args = parser.parse_args()
     try:
-        failures = run(args)
+        failures, spare_failures, flops = run(args)
     except CheckError as error:
         say(f"error: {error}")
-        failures = None
-    if failures == 0:
-        print(f"reset_xcheck: PASS {args.top}, no control output X or Z after reset", flush=True)
+        failures = spare_failures = flops = None
+    if failures == 0 and spare_failures == 0:
+        known = f", {flops} spare flip-flops in use known" if flops else ""
+        print(f"reset_xcheck: PASS {args.top}, no control output X or Z after reset{known}", flush=True)
         return 0
-    reason = f"{failures} control outputs X or Z after reset" if failures else "check could not run"
-    print(f"reset_xcheck: FAIL {args.top}, {reason}", flush=True)
+    reasons = ["check could not run"] if failures is None else []
+    if failures:
+        reasons.append(f"{failures} control outputs X or Z after reset")
+    if spare_failures:
+        reasons.append(f"{spare_failures} spare flip-flops in use X or Z after reset")
+    print(f"reset_xcheck: FAIL {args.top}, {', '.join(reasons)}", flush=True)
     return 1
 
 

@@ -7,11 +7,13 @@ import random
 import re
 import sys
 
-from gate_netlist import CheckError, cell_model_file, compile_and_run, instances, netlist_from_odb, plain, prepare
+from gate_netlist import (KEYWORDS, CheckError, cell_model_file, compile_and_run, instances, netlist_from_odb, plain,
+                          prepare)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PERIOD = 10000
 EXTRA_BITS = 64
+SPARE_FLOP = re.compile(r"spare_i\d+_sdff")
 
 
 def say(text):
@@ -35,6 +37,34 @@ def ports(body):
         found[name] = (direction, abs(int(msb) - int(lsb)) + 1 if msb else 1)
     if not found or len(found) != len(re.findall(r"^\s*(?:input|output|inout)\b", body, re.M)):
         raise CheckError("a port declaration of the netlist could not be parsed")
+    return found
+
+
+def connections(body):
+    """Master and pin nets of every instance in netlist text, by plain instance name."""
+    found = {}
+    statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
+    for master, name, pins in statement.findall(body):
+        if master not in KEYWORDS:
+            found[plain(name)] = (master, {pin: plain(net) for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", pins)})
+    return found
+
+
+def spare_flops(body):
+    """Spare scan flops of a netlist module, by island name or by a scan enable on a tie-low net.
+
+    Each maps to (in use, pin nets, tie-low nets). A spare is in use once its clock or data
+    leaves the tie net or its output reaches a net.
+    """
+    cells = connections(body)
+    low = {pins["L"] for master, pins in cells.values() if master.startswith("TIELO") and pins.get("L")}
+    low.add("1'b0")
+    found = {}
+    for name, (master, pins) in cells.items():
+        if not master.startswith("SDF") or not (SPARE_FLOP.fullmatch(name) or pins.get("SE") in low):
+            continue
+        used = pins.get("CLK") not in low or pins.get("D") not in low or bool(pins.get("QN"))
+        found[name] = (used, pins, low)
     return found
 
 
@@ -179,13 +209,34 @@ def run(args):
         node_lengths = chain_lengths(read_chains(node_chains), instances(module_text(netlists, "sic_node")), None)
     lengths = chain_lengths(chains, masters, node_lengths)
     # Spare flip-flops stay off the chains by design, with every input tied low
-    spare = re.compile(r"spare_i\d+_sdff")
-    spares = sum(1 for name, master in masters.items() if master.startswith("SDFH") and spare.fullmatch(name))
-    scan_flops = sum(1 for master in masters.values() if master.startswith("SDFH")) - spares
+    spares = spare_flops(body)
+    spare_count = sum(1 for name in spares if masters[name].startswith("SDFH"))
+    scan_flops = sum(1 for master in masters.values() if master.startswith("SDFH")) - spare_count
     listed = sum(1 for elements in chains.values() for name, root in elements if masters[name].startswith("SDFH"))
-    say(f"{scan_flops} scan flops in the netlist besides {spares} spare flip-flops, {listed} in the chain list")
-    if any(spare.fullmatch(name) for elements in chains.values() for name, root in elements):
-        raise CheckError("a spare flip-flop is on a chain")
+    say(f"{scan_flops} scan flops in the netlist besides {spare_count} spare flip-flops, {listed} in the chain list")
+
+    # Check the spare flops in use: each off every chain, with its scan enable still tied low
+    places = {name: (chain, position) for chain, elements in chains.items()
+              for position, (name, root) in enumerate(elements)}
+    used = sorted(name for name, (in_use, pins, low) in spares.items() if in_use)
+    misused = 0
+    say(f"{len(used)} spare flip-flops in use, apart from the chains' flops")
+    for name in used:
+        pins, low = spares[name][1:]
+        state = " ".join(f"{pin} {pins.get(pin) or 'open'}" for pin in ("CLK", "D", "QN", "SE", "SI"))
+        faults = []
+        if name in places:
+            faults.append("on chain {} at {}".format(*places[name]))
+        if pins.get("SE") not in low:
+            faults.append("SE not tied low")
+        if faults:
+            misused += 1
+            say(f"FAIL spare flip-flop {name} in use: {state}; {', '.join(faults)}")
+        else:
+            say(f"ok   spare flip-flop {name} in use: {state}; on no chain, SE tied low")
+    on_chain = sorted(name for name in spares if name in places)
+    if on_chain:
+        raise CheckError(f"a spare flip-flop is on a chain: {', '.join(on_chain[:4])}")
     if scan_flops != listed:
         raise CheckError(f"{scan_flops - listed} scan flops of the netlist are in no chain")
 
@@ -239,7 +290,7 @@ def run(args):
                 + diagnose(observed, patterns[chain], flops))
         else:
             say(f"ok   {state}, {cycles - flops} bits shifted through")
-    return len(broken)
+    return len(broken), misused, len(used)
 
 
 def main():
@@ -253,14 +304,20 @@ def main():
     parser.add_argument("--work", help="folder for the generated testbench and logs")
     args = parser.parse_args()
     try:
-        failures = run(args)
+        broken, misused, used = run(args)
     except CheckError as error:
         say(f"error: {error}")
-        failures = None
-    if failures == 0:
-        print(f"scan_shift: PASS {args.top}, every chain shifts", flush=True)
+        broken = misused = used = None
+    if broken == 0 and misused == 0:
+        spares = f", {used} spare flip-flops in use off the chains" if used else ""
+        print(f"scan_shift: PASS {args.top}, every chain shifts{spares}", flush=True)
         return 0
-    reason = f"{failures} chains broken" if failures else "check could not run"
+    reasons = ["check could not run"] if broken is None else []
+    if broken:
+        reasons.append(f"{broken} chains broken")
+    if misused:
+        reasons.append(f"{misused} spare flip-flops in use wrong")
+    reason = ", ".join(reasons)
     print(f"scan_shift: FAIL {args.top}, {reason}", flush=True)
     return 1
 

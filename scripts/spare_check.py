@@ -22,6 +22,8 @@ SPARE_NAME = re.compile(r"spare_i(\d{2,})_([a-z0-9]+)$")
 TIE_NET = re.compile(r"spare_i(\d{2,})_tie$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)[^()]*\)")
 SHOWN = 20
+SCAN_PINS = ("SE", "SI")
+TABLE_COLUMNS = ["name", "kind", "master", "island", "x_um", "y_um", "orient", "tie_net"]
 
 
 class CheckError(Exception):
@@ -296,8 +298,8 @@ def centre(place, cell):
     return x + width / 2, y + height / 2
 
 
-def check_spares(layout, mix, spare_cells, problems):
-    """Names, masters, islands and tie nets of the spares; returns the islands."""
+def check_spares(layout, mix, spare_cells, problems, allow_used=False):
+    """Names, masters, islands and tie nets of the spares; returns the islands and the used spares."""
     islands = {}
     for name, (master, place) in layout.spares.items():
         found = SPARE_NAME.match(name)
@@ -315,9 +317,10 @@ def check_spares(layout, mix, spare_cells, problems):
         if place is None:
             problems.add("unplaced spare", name)
         islands.setdefault(number, {})[kind] = name
+    used = {}
     if not islands:
         problems.add("missing kind", f"no spare islands in the DEF, every kind missing ({' '.join(mix)})")
-        return islands
+        return islands, used
 
     for number in sorted(islands, key=int):
         island = islands[number]
@@ -339,24 +342,57 @@ def check_spares(layout, mix, spare_cells, problems):
             if foreign:
                 problems.add("foreign pin on tie net", f"{tie} reaches {' '.join(foreign[:4])}")
 
-        # Inputs on the tie net, outputs open
         for kind, name in island.items():
             cell = spare_cells.get(layout.spares[name][0])
             if cell is None:
                 continue
-            for pin in cell.inputs:
-                nets = layout.pin_nets.get((name, pin), [])
-                if nets != [tie]:
+            lifted = {pin: layout.pin_nets.get((name, pin), []) for pin in cell.inputs
+                      if layout.pin_nets.get((name, pin), []) != [tie]}
+            driving = [(pin, net) for pin in cell.outputs if kind != "tielo"
+                       for net in layout.pin_nets.get((name, pin), []) if layout.net_pins.get(net, 2) > 1]
+            if lifted or driving:
+                used[name] = (kind, lifted, driving)
+
+            # Inputs on the tie net, outputs open
+            if not allow_used:
+                for pin, nets in lifted.items():
                     problems.add("spare input off its tie net",
                                  f"{name}/{pin} on {' '.join(nets) or 'no net'}, not {tie}")
-            for pin in cell.outputs:
-                if kind == "tielo":
-                    continue
-                for net in layout.pin_nets.get((name, pin), []):
-                    if layout.net_pins.get(net, 2) > 1:
-                        problems.add("connected spare output",
-                                     f"{name}/{pin} on {net} with {layout.net_pins.get(net, 'special')} pins")
-    return islands
+                for pin, net in driving:
+                    problems.add("connected spare output",
+                                 f"{name}/{pin} on {net} with {layout.net_pins.get(net, 'special')} pins")
+                continue
+
+            # Check a used spare: every input on one net, an output that drives, scan pins still tied
+            if not (lifted or driving):
+                continue
+            for pin, nets in lifted.items():
+                if len(nets) != 1:
+                    problems.add("used spare input not on one net",
+                                 f"{name}/{pin} on {' '.join(nets) or 'no net'}")
+            if not driving:
+                problems.add("used spare drives nothing", f"{name} has inputs off {tie} and no output on a net")
+            if kind == "sdff":
+                for pin in SCAN_PINS:
+                    if pin in lifted:
+                        problems.add("used spare flop scan pin untied",
+                                     f"{name}/{pin} on {' '.join(lifted[pin]) or 'no net'}, not {tie}")
+    return islands, used
+
+
+def report_usage(mix, islands, used):
+    print(f"spare_check: {'kind':<6} {'total':>5} {'used':>5} {'unused':>6}")
+    for kind in mix:
+        total = sum(1 for island in islands.values() if kind in island)
+        count = sum(1 for name, entry in used.items() if entry[0] == kind)
+        print(f"spare_check: {kind:<6} {total:>5} {count:>5} {total - count:>6}")
+    print(f"spare_check: {len(used)} spares used")
+    for name, (kind, lifted, driving) in sorted(used.items())[:SHOWN]:
+        inputs = ", ".join(f"{pin} {' '.join(nets) or 'open'}" for pin, nets in lifted.items()) or "none"
+        outputs = ", ".join(f"{pin} {net}" for pin, net in driving) or "none"
+        print(f"spare_check:   {name}: inputs off the tie net {inputs}; outputs {outputs}")
+    if len(used) > SHOWN:
+        print(f"spare_check:   {len(used) - SHOWN} more used spares")
 
 
 def report_areas(layout, mix, islands, spare_cells, cells, level, problems):
@@ -384,43 +420,138 @@ def report_areas(layout, mix, islands, spare_cells, cells, level, problems):
           f" ({blocks} block and memory instances left out)")
 
 
-def report_distances(layout, mix, islands, cells, limit, problems):
+def register_points(layout, cells, used, problems):
+    """Centres of the placed registers, with the spare flip-flops that are now in use."""
     registers = []
     for name, master, place in layout.registers:
         if place is None:
             problems.add("unplaced register", name)
         elif master in cells:
             registers.append((name, *centre(place, cells[master])))
+    for name, (kind, lifted, driving) in used.items():
+        master, place = layout.spares[name]
+        if kind == "sdff" and place and master in cells:
+            registers.append((name, *centre(place, cells[master])))
+    return registers
+
+
+def spare_points(spares, cells):
+    """Centres of spares by kind, from (name, kind, master, place) entries."""
+    points = {}
+    for name, kind, master, place in spares:
+        if place and master in cells:
+            points.setdefault(kind, []).append((*centre(place, cells[master]), name))
+    return points
+
+
+def worst_distances(registers, points, mix, size):
+    """The register farthest from its nearest spare of each kind, as (um, register, spare), or None."""
+    worst = {}
+    for kind in mix:
+        if not points.get(kind):
+            worst[kind] = None
+            continue
+        grid = Grid(points[kind], size)
+        found = (-1.0, None, None)
+        for name, x, y in registers:
+            distance, spare = grid.nearest(x, y)
+            if distance > found[0]:
+                found = (distance, name, spare)
+        worst[kind] = found
+    return worst
+
+
+def report_distances(registers, points, mix, limit, problems, allow_used):
     print(f"spare_check: {len(registers)} registers")
     if not registers:
         problems.add("no registers", "the DEF has no placed standard-cell flip-flop or latch")
-        return
+        return None
 
-    print(f"spare_check: {'kind':<6} {'worst_um':>8}  register, nearest spare")
-    size = max(limit, 1.0)
+    which = "unused spare" if allow_used else "spare"
+    print(f"spare_check: {'kind':<6} {'worst_um':>8}  register, nearest {which}")
+    worst = worst_distances(registers, points, mix, max(limit, 1.0))
     for kind in mix:
-        points = []
-        for island in islands.values():
-            name = island.get(kind)
-            master, place = layout.spares[name] if name else (None, None)
-            if place and master in cells:
-                points.append((*centre(place, cells[master]), name))
-        if not points:
-            print(f"spare_check: {kind:<6} {'-':>8}  no spare of this kind")
+        if worst[kind] is None:
+            print(f"spare_check: {kind:<6} {'-':>8}  no {which} of this kind")
+            if allow_used:
+                problems.add("no unused spare", f"every {kind} spare is used")
             continue
-        grid = Grid(points, size)
-        worst = (-1.0, None, None)
-        for name, x, y in registers:
-            distance, spare = grid.nearest(x, y)
-            if distance > worst[0]:
-                worst = (distance, name, spare)
-        print(f"spare_check: {kind:<6} {worst[0]:>8.2f}  {worst[1]}, {worst[2]}")
-        if worst[0] > limit:
+        distance, register, spare = worst[kind]
+        print(f"spare_check: {kind:<6} {distance:>8.2f}  {register}, {spare}")
+        if distance > limit:
             problems.add("register too far",
-                         f"{worst[1]} is {worst[0]:.2f} um from the nearest {kind} spare {worst[2]}, over {limit:g} um")
+                         f"{register} is {distance:.2f} um from the nearest {kind} {which} {spare}, over {limit:g} um")
+    return worst
 
 
-def write_table(path, source, layout, mix, islands):
+def read_base(path, mix):
+    """Spares of an earlier table as (name, kind, master, place, used)."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no base table {path}")
+    rows = []
+    header = None
+    with open(path, newline="") as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    for number, fields in enumerate(csv.reader(lines), 1):
+        if header is None:
+            header = fields
+            if header not in (TABLE_COLUMNS, TABLE_COLUMNS + ["used"]):
+                raise CheckError(f"{path}: columns {','.join(header)}, not {','.join(TABLE_COLUMNS)}[,used]")
+            continue
+        if len(fields) != len(header):
+            raise CheckError(f"{path}: row {number} has {len(fields)} fields, not {len(header)}")
+        row = dict(zip(header, fields))
+        used = row.get("used", "no")
+        if row["kind"] not in mix or used not in ("yes", "no"):
+            raise CheckError(f"{path}: cannot read row {number} '{','.join(fields)}'")
+        place = None
+        if row["x_um"]:
+            try:
+                place = (float(row["x_um"]), float(row["y_um"]), row["orient"])
+            except ValueError:
+                raise CheckError(f"{path}: cannot read the place of row {number} '{','.join(fields)}'")
+        rows.append((row["name"], row["kind"], row["master"], place, used == "yes"))
+    if not rows:
+        raise CheckError(f"{path} lists no spare")
+    return rows
+
+
+def compare_base(base, path, layout, registers, cells, mix, after, size, problems):
+    # Check that the base and the layout hold the same spares in the same places
+    names = set()
+    for name, kind, master, place, used in base:
+        names.add(name)
+        if name not in layout.spares:
+            problems.add("base mismatch", f"{name} of {os.path.basename(path)} is not in the DEF")
+            continue
+        now_master, now_place = layout.spares[name]
+        moved = (place is None) != (now_place is None) or place and (
+            abs(place[0] - now_place[0]) > 0.001 or abs(place[1] - now_place[1]) > 0.001 or place[2] != now_place[2])
+        if now_master != master or moved:
+            problems.add("base mismatch", f"{name} is {now_master} at {now_place}, the base has {master} at {place}")
+    for name in sorted(set(layout.spares) - names):
+        problems.add("base mismatch", f"{name} is not in {os.path.basename(path)}")
+    print(f"spare_check: base {path}, {len(base)} spares, {sum(1 for row in base if row[4])} used")
+
+    # Compare the worst distances with the base's unused spares, for the same registers
+    points = spare_points([row[:4] for row in base if not row[4]], cells)
+    before = worst_distances(registers, points, mix, size)
+    print(f"spare_check: {'kind':<6} {'base_um':>8} {'now_um':>8}")
+    grown = []
+    for kind in mix:
+        then = before[kind][0] if before[kind] else math.inf
+        now = after[kind][0] if after and after[kind] else math.inf
+        print(f"spare_check: {kind:<6} {then:>8.2f} {now:>8.2f}")
+        if round(now, 2) > round(then, 2):
+            grown.append((kind, then, now, after[kind] if after else None))
+    for kind, then, now, worst in grown:
+        where = f", {worst[1]} to {worst[2]}" if worst else ""
+        print(f"spare_check: grown {kind} from {then:.2f} to {now:.2f} um{where}")
+    print(f"spare_check: worst distance grown for {len(grown)} kinds"
+          + (f" ({' '.join(kind for kind, *rest in grown)})" if grown else ""))
+
+
+def write_table(path, source, layout, mix, islands, used=None):
     order = list(mix)
     rows = []
     for number, island in islands.items():
@@ -429,12 +560,12 @@ def write_table(path, source, layout, mix, islands):
             x, y, orient = place or ("", "", "")
             rows.append((int(number), order.index(kind), [
                 name, kind, master, number, f"{x:.3f}" if place else "", f"{y:.3f}" if place else "", orient,
-                f"spare_i{number}_tie"]))
+                f"spare_i{number}_tie"] + ([] if used is None else ["yes" if name in used else "no"])))
     rows.sort(key=lambda row: row[:2])
     with open(path, "w", newline="") as handle:
         handle.write(f"# generated by scripts/spare_check.py from {os.path.basename(source)}\n")
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["name", "kind", "master", "island", "x_um", "y_um", "orient", "tie_net"])
+        writer.writerow(TABLE_COLUMNS + ([] if used is None else ["used"]))
         writer.writerows(row[2] for row in rows)
     print(f"spare_check: table of {len(rows)} spares in {path}")
 
@@ -446,18 +577,24 @@ def main():
     parser.add_argument("--mix", required=True, help="spare-cell mix of one island")
     parser.add_argument("--max-distance", type=float, required=True, help="um from any register to a spare of each kind")
     parser.add_argument("--table", help="CSV of every spare")
+    parser.add_argument("--allow-used", action="store_true",
+                        help="accept spares that a metal change connected, and measure to the unused ones")
+    parser.add_argument("--mark-used", action="store_true", help="add a used column (yes or no) to the table")
+    parser.add_argument("--base", help="an earlier table of this layout's spares, to compare the worst distances with")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
     start = time.time()
-    print(f"spare_check: {args.level} from {args.def_file}, mix {args.mix}, at most {args.max_distance:g} um")
+    print(f"spare_check: {args.level} from {args.def_file}, mix {args.mix}, at most {args.max_distance:g} um"
+          + (", used spares allowed" if args.allow_used else ""))
 
-    # Read the mix, the cell LEFs and the DEF
+    # Read the mix, the cell LEFs, the base table and the DEF
     try:
         mix = read_mix(args.mix)
         spare_cells = read_lef(CELL_LEFS[0])
         cells = {}
         for path in CELL_LEFS:
             cells.update(read_lef(path))
+        base = read_base(args.base, mix) if args.base else None
         if not os.path.isfile(args.def_file):
             raise CheckError(f"no DEF {args.def_file}")
         layout = Layout(args.def_file)
@@ -470,21 +607,34 @@ def main():
     problems = Problems()
     if layout.design != f"sic_{args.level}":
         problems.add("wrong level", f"the DEF is of {layout.design}, not sic_{args.level}")
-    islands = check_spares(layout, mix, spare_cells, problems)
+    islands, used = check_spares(layout, mix, spare_cells, problems, args.allow_used)
     numbers = sorted(islands, key=int)
     print(f"spare_check: {len(islands)} islands" + (f", numbered {numbers[0]} to {numbers[-1]}" if numbers else ""))
     report_areas(layout, mix, islands, spare_cells, cells, args.level, problems)
-    report_distances(layout, mix, islands, cells, args.max_distance, problems)
+    report_usage(mix, islands, used)
+
+    # Measure from every register to the spares; with used spares allowed, to the unused ones
+    counted = used if args.allow_used else {}
+    registers = register_points(layout, cells, counted, problems)
+    spares = [(name, kind, layout.spares[name][0], layout.spares[name][1])
+              for island in islands.values() for kind, name in island.items() if name not in counted]
+    worst = report_distances(registers, spare_points(spares, cells), mix, args.max_distance, problems, args.allow_used)
+    if base is not None and registers:
+        compare_base(base, args.base, layout, registers, cells, mix, worst, max(args.max_distance, 1.0), problems)
     if args.table:
-        write_table(args.table, args.def_file, layout, mix, islands)
+        write_table(args.table, args.def_file, layout, mix, islands, used if args.mark_used else None)
 
     summary = problems.close()
     print(f"spare_check: done in {time.time() - start:.1f} s")
     if summary:
         print(f"spare_check: FAIL {summary}")
         return 1
-    print(f"spare_check: PASS {len(islands)} islands of {len(mix)} kinds, every register within"
-          f" {args.max_distance:g} um of each kind")
+    if args.allow_used:
+        print(f"spare_check: PASS {len(islands)} islands of {len(mix)} kinds, {len(used)} spares used, every register"
+              f" within {args.max_distance:g} um of an unused spare of each kind")
+    else:
+        print(f"spare_check: PASS {len(islands)} islands of {len(mix)} kinds, every register within"
+              f" {args.max_distance:g} um of each kind")
     return 0
 
 

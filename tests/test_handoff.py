@@ -5,6 +5,8 @@ import os
 import shutil
 import subprocess
 
+import klayout.db as db
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LEF = f"{FLOW_HOME}/platforms/asap7/lef"
@@ -12,6 +14,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 CASE = os.path.join(CASES, "handoff")
 NODE = os.path.join(CASES, "skew_schedule")
 SPARES = os.path.join(CASES, "spare_check")
+SPARES_ECO = os.path.join(CASES, "spare_eco")
 SCRIPT = os.path.join(ROOT, "scripts", "handoff.sh")
 
 
@@ -172,3 +175,110 @@ def test_handoff_check_fails_on_broken_views(tmp_path):
     off = check(good, {**work, "EXPECTED": f"func SS setup {slack + 5.0}"})
     assert off.returncode == 1
     assert "handoff_check: FAIL sic_node func: func SS setup" in off.stdout
+
+
+def renamed(source, target, top="sic_top"):
+    """A copy of a small GDS case with its top cell named as the design's."""
+    layout = db.Layout()
+    layout.read(source)
+    layout.top_cell().name = top
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(target), options)
+    return target
+
+
+def small_eco(tmp_path, eco_gds="mask_diff_good/eco.gds"):
+    """The folders of an ECO'd top as the build and sign-off leave them, with stand-ins where no step gets to read them.
+
+    Returns the environment of scripts/handoff.sh.
+    """
+    eco = tmp_path / "eco"
+    out = tmp_path / "signoff_eco"
+    top = tmp_path / "sic_top"
+    constraints = tmp_path / "constraints"
+    node_views = tmp_path / "node_views"
+    for folder in (eco / "sic_top", eco / "abstract" / "views", out / "layout", out / "parasitics", top, constraints, node_views):
+        folder.mkdir(parents=True)
+    for corner in ("SS", "TT", "FF"):
+        (eco / "abstract" / "views" / f"sic_top_{corner}.lib").write_text("library (sic_top) { }\n")
+        (out / "parasitics" / f"{corner}.spef").write_text("*SPEF \"IEEE 1481-1998\"\n")
+        (node_views / f"sic_node_{corner}.lib").write_text("library (sic_node) { }\n")
+    (eco / "abstract" / "views" / "sic_top.lef").write_text("VERSION 5.8 ;\nEND LIBRARY\n")
+    (out / "layout" / "final.v").write_text("module sic_top ();\nendmodule\n")
+    (out / "layout" / "final.odb").write_text("database\n")
+    shutil.copy(os.path.join(SPARES_ECO, "eco.def"), out / "layout" / "final.def")
+    for mode in ("func", "shift"):
+        (constraints / f"sic_top.{mode}.sdc").write_text(f"# sic_top {mode}\n")
+
+    # The layouts: the released base, listed in its manifest, and the ECO's
+    base = renamed(os.path.join(CASES, "mask_diff_good", "base.gds"), top / "6_eco.gds")
+    (tmp_path / "manifest.txt").write_text(f"gds {digest(base)} 1100 structures=3 6_eco.gds\n")
+    gds = renamed(os.path.join(CASES, eco_gds), eco / "sic_top" / "7_realign_eco.gds")
+
+    # The build's spare table, marked as the flow marks it
+    table = run(["python3", os.path.join(ROOT, "scripts", "spare_check.py"), "--def", str(out / "layout" / "final.def"),
+                 "--level", "top", "--mix", os.path.join(ROOT, "flow", "spare_mix.tsv"), "--max-distance", "50",
+                 "--allow-used", "--mark-used", "--table", str(eco / "sic_top" / "spares.csv")])
+    assert table.returncode == 0
+    inputs = {"build/eco/sic_top/7_realign_eco.gds": digest(gds)}
+    for mode in ("func", "shift"):
+        inputs[f"constraints/sic_top.{mode}.sdc"] = digest(constraints / f"sic_top.{mode}.sdc")
+    (out / "report.json").write_text(json.dumps({"verdict": "PASS", "inputs": inputs, "figures": {}}))
+    return {"ECO_DIR": str(eco), "ECO_OUT": str(out), "TOP_BUILD": str(top), "NODE_VIEWS": str(node_views),
+            "CONSTRAINTS": str(constraints), "RELEASED_MANIFEST": str(tmp_path / "manifest.txt"),
+            "HANDOFF": str(tmp_path / "handoff"), "WORK": str(tmp_path / "work"), "RUN": "small"}
+
+
+def test_eco_handoff_fails_without_views(tmp_path):
+    environment = small_eco(tmp_path)
+    shutil.rmtree(tmp_path / "eco" / "abstract")
+    result = run(["bash", SCRIPT, "eco"], environment)
+    assert result.returncode == 1
+    for view in ("sic_top.lef", "sic_top_SS.lib", "sic_top_TT.lib", "sic_top_FF.lib"):
+        assert f"handoff: eco missing {tmp_path}/eco/abstract/views/{view}" in result.stdout
+    assert "handoff: FAIL eco, 4 of 20 files missing" in result.stdout
+    assert not (tmp_path / "handoff" / "eco").exists()
+
+
+def test_eco_handoff_holds_base_and_spares(tmp_path):
+    environment = small_eco(tmp_path)
+
+    # A base other than the released top
+    manifest = tmp_path / "manifest.txt"
+    manifest.write_text("gds " + "0" * 64 + " 1100 structures=3 6_eco.gds\n")
+    other = run(["bash", SCRIPT, "eco"], environment)
+    assert other.returncode == 1
+    assert f"handoff: FAIL eco, {tmp_path}/sic_top/6_eco.gds is not the GDS that {manifest} lists" in other.stdout
+    manifest.write_text(f"gds {digest(tmp_path / 'sic_top' / '6_eco.gds')} 1100 structures=3 6_eco.gds\n")
+
+    # A spare table that marks another spare in use
+    table = tmp_path / "eco" / "sic_top" / "spares.csv"
+    lines = table.read_text().splitlines()
+    index = next(number for number, line in enumerate(lines) if line.endswith(",no"))
+    lines[index] = lines[index][:-3] + ",yes"
+    table.write_text("\n".join(lines) + "\n")
+    spares = run(["bash", SCRIPT, "eco"], environment)
+    assert spares.returncode == 1
+    assert "spare_check: 3 spares used" in spares.stdout
+    assert f"handoff: FAIL eco, {table} differs from the spare table of {tmp_path}/signoff_eco/layout/final.def" in spares.stdout
+    assert not (tmp_path / "handoff" / "eco").exists()
+
+
+def test_eco_handoff_checks_masks(tmp_path):
+    environment = small_eco(tmp_path, eco_gds="mask_diff_cell/active.gds")
+    changed = run(["bash", SCRIPT, "eco"], environment)
+    assert changed.returncode == 1
+    assert "mask_diff: FAIL 1 layers changed that may not (Active 11/0)" in changed.stdout
+    assert "handoff: FAIL eco, the masks fail their comparison with the 1.3 top's" in changed.stdout
+    assert not (tmp_path / "handoff" / "eco").exists()
+
+    # Wiring alone passes the masks, and the stand-in database then stops the SDC step
+    environment = small_eco(tmp_path / "wiring")
+    wiring = run(["bash", SCRIPT, "eco"], environment)
+    assert wiring.returncode == 1
+    assert "mask_diff: PASS 10 layers, 5 changed (M1 M2 V1 V2 M3), each allowed" in wiring.stdout
+    assert "handoff: eco func SDC from" in wiring.stdout
+    assert "handoff: FAIL eco, the func SDC was not written" in wiring.stdout
+    masks = (tmp_path / "wiring" / "work" / "eco" / "masks.log").read_text()
+    assert "allowed to change: M1 M2 M3 M4 V1 V2 V3" in masks

@@ -152,6 +152,8 @@ write_verilog {stitched}
                  "--netlist", str(spare_netlist), "--work", str(tmp_path / "spare")])
     assert spare.returncode == 1
     assert "a spare flip-flop is on a chain" in spare.stdout
+    assert "FAIL spare flip-flop spare_i00_sdff in use:" in spare.stdout
+    assert "on chain 0 at 0, SE not tied low" in spare.stdout
 
 
 def test_vt_share_fails_on_slvt_heavy_block(tmp_path):
@@ -204,6 +206,30 @@ def test_reset_xcheck_fails_on_routed_unreset_valid(tmp_path):
                   "--work", str(tmp_path / "bad")])
     assert failed.returncode == 1
     assert "FAIL out_valid is X or Z after reset release" in failed.stdout
+
+
+def test_reset_xcheck_fails_on_unreset_spare_flop(tmp_path):
+    script = os.path.join(ROOT, "scripts", "reset_xcheck.py")
+    case = os.path.join(CASES, "eco_reset_flag")
+    good = tmp_path / "flag_reset.v"
+    good.write_text(as_routed(open(os.path.join(case, "flag_reset.v")).read()))
+    passed = run([sys.executable, script, "--top", "eco_flag", "--netlist", str(good),
+                  "--work", str(tmp_path / "good")])
+    assert passed.returncode == 0
+    assert "reset_xcheck: 1 spare flip-flops in use in eco_flag (2 spare flip-flops): spare_i00_sdff" in passed.stdout
+    assert re.search(r"^reset_xcheck: ok   spare flip-flop spare_i00_sdff in use, QN = [01]$", passed.stdout, re.M)
+    assert "reset_xcheck: PASS eco_flag, no control output X or Z after reset, 1 spare flip-flops in use known" \
+        in passed.stdout
+
+    # The flop holds its own value with no reset through D, and stays X
+    bad = tmp_path / "flag_noreset.v"
+    bad.write_text(as_routed(open(os.path.join(case, "flag_noreset.v")).read()))
+    failed = run([sys.executable, script, "--top", "eco_flag", "--netlist", str(bad),
+                  "--work", str(tmp_path / "bad")])
+    assert failed.returncode == 1
+    assert "reset_xcheck: ok   out_valid = 0" in failed.stdout
+    assert "FAIL spare flip-flop spare_i00_sdff in use is X or Z after reset release" in failed.stdout
+    assert "reset_xcheck: FAIL eco_flag, 1 spare flip-flops in use X or Z after reset" in failed.stdout
 
 
 # Two chains per node, one of two flops and one of one, each ending on a lockup latch
@@ -292,13 +318,63 @@ def test_scan_shift_fails_on_top_chain_out_of_node_order(tmp_path):
     assert "scan_shift: FAIL sic_top, 1 chains broken" in doubled.stdout
 
 
+def with_spare_flops(netlist, name="spare_i00_sdff", enable="spare_i00_tie"):
+    """A top netlist with two spare islands' flops: island 00's clocked into use, island 01's tied off."""
+    spares = (" wire spare_i00_tie;\n wire spare_i01_tie;\n wire flag;\n"
+              " TIELOx1_ASAP7_75t_R spare_i00_tielo (.L(spare_i00_tie));\n"
+              f" SDFHx1_ASAP7_75t_R {name} (.CLK(clk_scan), .D(t0_q), .SE({enable}), .SI(spare_i00_tie), .QN(flag));\n"
+              " TIELOx1_ASAP7_75t_R spare_i01_tielo (.L(spare_i01_tie));\n"
+              " SDFHx1_ASAP7_75t_R spare_i01_sdff (.CLK(spare_i01_tie), .D(spare_i01_tie), .SE(spare_i01_tie),"
+              " .SI(spare_i01_tie));\n")
+    return netlist.replace(" assign scan_out", spares + " assign scan_out")
+
+
+def test_scan_shift_reports_spare_flops_in_use(tmp_path):
+    nodes = ["u_node0", "u_node1", "u_node2", "u_node3"]
+    top = tmp_path / "top_final.v"
+    node = tmp_path / "node_final.v"
+    node.write_text(as_routed(NODE_CHAIN_NETLIST))
+    node_chains = tmp_path / "node_chains.txt"
+    node_chains.write_text(NODE_CHAINS)
+    chains = tmp_path / "top_chains.txt"
+    chains.write_text(top_chain_list(nodes))
+    script = os.path.join(ROOT, "scripts", "scan_shift.py")
+    arguments = ["--top", "sic_top", "--netlist", str(top), "--netlist", str(node), "--node-chains", str(node_chains),
+                 "--chains", str(chains)]
+
+    # island 00's flop clocked and off the chains, its scan enable tied low
+    top.write_text(as_routed(with_spare_flops(top_chain_netlist(nodes))))
+    good = run([sys.executable, script, *arguments, "--work", str(tmp_path / "good")])
+    assert good.returncode == 0
+    assert "3 scan flops in the netlist besides 2 spare flip-flops, 3 in the chain list" in good.stdout
+    assert "scan_shift: 1 spare flip-flops in use, apart from the chains' flops" in good.stdout
+    assert ("ok   spare flip-flop spare_i00_sdff in use: CLK clk_scan D t0_q QN flag SE spare_i00_tie"
+            " SI spare_i00_tie; on no chain, SE tied low") in good.stdout
+    assert "scan_shift: PASS sic_top, every chain shifts, 1 spare flip-flops in use off the chains" in good.stdout
+
+    # found by its tied scan enable under any name
+    top.write_text(as_routed(with_spare_flops(top_chain_netlist(nodes), name="u_flag_reg")))
+    renamed = run([sys.executable, script, *arguments, "--work", str(tmp_path / "renamed")])
+    assert renamed.returncode == 0
+    assert "ok   spare flip-flop u_flag_reg in use" in renamed.stdout
+
+    # its scan enable moved onto scan_en
+    top.write_text(as_routed(with_spare_flops(top_chain_netlist(nodes), enable="scan_en")))
+    bad = run([sys.executable, script, *arguments, "--work", str(tmp_path / "bad")])
+    assert bad.returncode == 1
+    assert "FAIL spare flip-flop spare_i00_sdff in use: CLK clk_scan D t0_q QN flag SE scan_en" in bad.stdout
+    assert "; SE not tied low" in bad.stdout
+    assert len(re.findall(r"^scan_shift: ok   chain", bad.stdout, re.M)) == 2
+    assert "scan_shift: FAIL sic_top, 1 spare flip-flops in use wrong" in bad.stdout
+
+
 def cell_design(name, ports, cells):
     """Verilog and a lumped SPEF of a small netlist.
 
-    Ports are (direction, name); cells are (master, instance, {pin: net}), where pins Y, Q, QN and
+    Ports are (direction, name); cells are (master, instance, {pin: net}), where pins Y, Q, QN, L and
     d_out drive their nets.
     """
-    drivers = {"Y", "Q", "QN", "d_out"}
+    drivers = {"Y", "Q", "QN", "L", "d_out"}
     nets = {}
     for direction, port in ports:
         nets.setdefault(port, []).append(f"*P {port} {'I' if direction == 'input' else 'O'}")
@@ -381,6 +457,72 @@ def test_clock_tree_fails_on_skew_and_empty_group(tmp_path):
     verdict = [line for line in bad.stdout.splitlines() if line.startswith("clock_tree: FAIL")][-1]
     assert "clk_core skew" in verdict
     assert "group lost is empty" in verdict
+
+
+def spare_node(spare_clock, late_buffers=0):
+    """A node of two clk_core leaves, u_early_a and u_early_b on one, u_plain and u_late on the other.
+
+    Island 00's flop is clocked from spare_clock, behind late_buffers more buffers; island 01's stays tied.
+    """
+    cells = [("BUFx2_ASAP7_75t_R", "u_root", {"A": "clk_core", "Y": "c0"}),
+             ("BUFx2_ASAP7_75t_R", "u_leaf_a", {"A": "c0", "Y": "leaf_a"}),
+             ("BUFx2_ASAP7_75t_R", "u_leaf_b", {"A": "c0", "Y": "leaf_b"}),
+             ("DFFHQNx1_ASAP7_75t_R", "u_early_a", {"CLK": "leaf_a", "D": "d_in", "QN": "q0"}),
+             ("DFFHQNx1_ASAP7_75t_R", "u_early_b", {"CLK": "leaf_a", "D": "q0", "QN": "q1"}),
+             ("DFFHQNx1_ASAP7_75t_R", "u_plain", {"CLK": "leaf_b", "D": "q1", "QN": "q2"}),
+             ("DFFHQNx1_ASAP7_75t_R", "u_late", {"CLK": "leaf_b", "D": "q2", "QN": "d_out"}),
+             ("DFFHQNx1_ASAP7_75t_R", "u_front", {"CLK": "clk_fe", "D": "d_in", "QN": "front_q"}),
+             ("BUFx2_ASAP7_75t_R", "u_front_out", {"A": "front_q", "Y": "front_out"})]
+    cells += [("BUFx2_ASAP7_75t_R", f"u_spare_delay{index}",
+               {"A": spare_clock if index == 0 else f"s{index}", "Y": f"s{index + 1}"})
+              for index in range(late_buffers)]
+    cells += [("TIELOx1_ASAP7_75t_R", "spare_i00_tielo", {"L": "spare_i00_tie"}),
+              ("SDFHx1_ASAP7_75t_R", "spare_i00_sdff",
+               {"CLK": f"s{late_buffers}" if late_buffers else spare_clock, "D": "q1", "SE": "spare_i00_tie",
+                "SI": "spare_i00_tie", "QN": "flag"}),
+              ("BUFx2_ASAP7_75t_R", "u_flag_out", {"A": "flag", "Y": "flag_out"}),
+              ("TIELOx1_ASAP7_75t_R", "spare_i01_tielo", {"L": "spare_i01_tie"}),
+              ("SDFHx1_ASAP7_75t_R", "spare_i01_sdff", {"CLK": "spare_i01_tie", "D": "spare_i01_tie",
+                                                        "SE": "spare_i01_tie", "SI": "spare_i01_tie"})]
+    ports = [("input", "clk_core"), ("input", "clk_fe"), ("input", "d_in"), ("output", "d_out"),
+             ("output", "front_out"), ("output", "flag_out")]
+    return cell_design("sic_node", ports, cells)
+
+
+def test_clock_tree_places_spare_flop_by_its_clock(tmp_path):
+    (tmp_path / "constraints").mkdir()
+    (tmp_path / "constraints" / "sic_node.func.sdc").write_text(CLOCK_SDC)
+    groups = tmp_path / "clock_groups.txt"
+    groups.write_text("early_leaf  early  node  u_early_*/CLK\n")
+    settings = {"CONSTRAINTS": str(tmp_path / "constraints"), "CLOCK_GROUPS": str(groups), "CORNER": "SS"}
+
+    # the spare flop on u_early_a's leaf joins its group, though no pattern names it
+    beside = write_output(tmp_path / "beside", spare_node("leaf_a"))
+    good = sta_script("clock_tree.tcl", {**settings, "NODE_OUT": str(beside)})
+    assert good.returncode == 0
+    assert "clock_tree: 1 of 2 spare flip-flops in use" in good.stdout
+    assert re.search(r"clock_tree:   spare flip-flop spare_i00_sdff in use: spare_i00_sdff/CLK at [\d.]+ ps, "
+                     r"2 registers under leaf_a, most of u_early_[ab], on its leaf; group early_leaf", good.stdout)
+    assert re.search(r"clock_tree: clk_core insertion\s+5 ", good.stdout)
+    assert re.search(r"clock_tree: group early_leaf \(early\)\s+3 ", good.stdout)
+
+    # twelve buffers behind u_plain's leaf, it climbs there, stays out of the group and spoils the skew
+    late = write_output(tmp_path / "late", spare_node("leaf_b", late_buffers=12))
+    skewed = sta_script("clock_tree.tcl", {**settings, "NODE_OUT": str(late)})
+    assert skewed.returncode == 1
+    assert "2 registers under leaf_b, most of u_" in skewed.stdout
+    assert ", 12 levels up; not offset" in skewed.stdout
+    assert re.search(r"clock_tree: clk_core skew, not offset\s+3 ", skewed.stdout)
+    verdict = [line for line in skewed.stdout.splitlines() if line.startswith("clock_tree: FAIL")][-1]
+    assert "clk_core skew" in verdict
+
+    # clocked by clk_fe, it is no clk_core sink
+    front = write_output(tmp_path / "front", spare_node("clk_fe"))
+    bad = sta_script("clock_tree.tcl", {**settings, "NODE_OUT": str(front)})
+    assert bad.returncode == 1
+    assert "FAIL spare flip-flop spare_i00_sdff is in use, and spare_i00_sdff/CLK has no clk_core arrival" in bad.stdout
+    verdict = [line for line in bad.stdout.splitlines() if line.startswith("clock_tree: FAIL")][-1]
+    assert "spare flip-flop spare_i00_sdff not on clk_core" in verdict
 
 
 def test_clock_tree_fails_on_missing_and_unreadable_inputs(tmp_path):
@@ -491,3 +633,37 @@ def test_own_checks_fails_when_results_are_missing(tmp_path):
     usage = run(["bash", os.path.join(ROOT, "scripts", "own_checks.sh"), "everything"])
     assert usage.returncode == 2
 
+
+
+def test_own_checks_eco_reads_the_eco_results(tmp_path):
+    (tmp_path / "eco").mkdir()
+    (tmp_path / "node" / "layout").mkdir(parents=True)
+    (tmp_path / "node" / "layout" / "final.v").write_text("module sic_node ();\nendmodule\n")
+    logs = tmp_path / "logs"
+    environment = {**os.environ, "ECO_OUT": str(tmp_path / "eco"), "NODE_OUT": str(tmp_path / "node"),
+                   "TOP_OUT": str(tmp_path / "released"), "LOGS": str(logs),
+                   "TOP_CHAINS": str(tmp_path / "top_chains.txt"), "NODE_CHAINS": str(tmp_path / "node_chains.txt")}
+    result = run(["bash", os.path.join(ROOT, "scripts", "own_checks.sh"), "eco"], env=environment)
+    assert result.returncode == 1
+    rows = [line for line in result.stdout.splitlines()
+            if re.match(r"own_checks: eco\s+\w+\s+(PASS|FAIL|ERROR)\s+\d+\s", line)]
+    assert [row.split()[2] for row in rows] == ["reset_xcheck", "scan_shift", "vt_share", "hold_buffers", "check_place",
+                                                "check_floorplan", "spares", "clock_tree", "flat_timing"]
+    assert not [row for row in rows if " PASS " in row]
+    assert "own_checks: FAIL 9 of 9 checks failed or could not run" in result.stdout
+
+    # Each check looked for the ECO's results, never the released top's
+    eco = tmp_path / "eco"
+    assert f"vt_share: FAIL missing {eco}/layout/final.odb" in (logs / "eco_vt_share.log").read_text()
+    assert f"check_place: FAIL no database {eco}/layout/final.odb" in (logs / "eco_check_place.log").read_text()
+    spares = (logs / "eco_spares.log").read_text()
+    assert "at most 50 um, used spares allowed" in spares
+    assert f"spare_check: FAIL cannot check, no DEF {eco}/layout/final.def" in spares
+    assert f"missing {eco}/layout/final.v" in (logs / "eco_scan_shift.log").read_text()
+    assert f"missing source: {eco}/layout/final.v" in (logs / "eco_reset_xcheck.log").read_text()
+    assert f"clock_tree: FAIL missing {eco}/layout/final.v" in (logs / "eco_clock_tree.log").read_text()
+    assert f"flat_timing: FAIL missing {eco}/layout/final.v" in (logs / "eco_flat_timing.log").read_text()
+    assert os.readlink(logs / "eco_floorplan" / "final.def") == f"{eco}/layout/final.def"
+    for name in ("reset_xcheck", "scan_shift", "vt_share", "hold_buffers", "check_place", "check_floorplan",
+                 "spares", "clock_tree", "flat_timing"):
+        assert str(tmp_path / "released") not in (logs / f"eco_{name}.log").read_text()

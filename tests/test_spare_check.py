@@ -79,3 +79,110 @@ def test_unreadable_layout_fails(tmp_path):
     top = run(os.path.join(CASE, "good.def"), level="top")
     assert top.returncode == 1
     assert "FAIL wrong level: the DEF is of sic_node, not sic_top" in top.stdout
+
+
+ECO = os.path.join(ROOT, "tests", "cases", "spare_eco")
+ECO_LIMIT = ("--max-distance", "50")
+
+
+def test_used_spares_counted_and_distances_compared(tmp_path):
+    table = tmp_path / "spares_eco.csv"
+    result = run(os.path.join(ECO, "eco.def"), "--allow-used", *ECO_LIMIT, "--mark-used",
+                 "--base", os.path.join(ECO, "base.csv"), "--table", str(table), level="top")
+    assert result.returncode == 0
+    assert "spare_check: sdff       2     1      1" in result.stdout
+    assert "spare_check: and4       2     1      1" in result.stdout
+    assert "spare_check: nand2      2     0      2" in result.stdout
+    assert "spare_check: 3 spares used" in result.stdout
+    assert "spare_i01_sdff: inputs off the tie net CLK gclk, D flag_d; outputs QN flag_q" in result.stdout
+
+    # The new flop counts as a register, measured to the spares still unused
+    assert "spare_check: 3 registers" in result.stdout
+    assert "spare_check: sdff      29.97  spare_i01_sdff, spare_i02_sdff" in result.stdout
+    assert "spare_check: grown sdff from 12.98 to 29.97 um, spare_i01_sdff to spare_i02_sdff" in result.stdout
+    assert "spare_check: worst distance grown for 3 kinds (inv and4 sdff)" in result.stdout
+    assert "grown tielo" not in result.stdout
+    assert verdict(result).startswith("spare_check: PASS 2 islands of 13 kinds, 3 spares used")
+
+    # Table columns as before, with used last
+    lines = table.read_text().splitlines()
+    assert lines[1] == "name,kind,master,island,x_um,y_um,orient,tie_net,used"
+    assert "spare_i01_sdff,sdff,SDFHx1_ASAP7_75t_R,01,15.120,10.800,N,spare_i01_tie,yes" in lines
+    assert "spare_i02_sdff,sdff,SDFHx1_ASAP7_75t_R,02,45.090,10.800,N,spare_i02_tie,no" in lines
+    assert sum(1 for line in lines[2:] if line.endswith(",yes")) == 3
+
+    # A marked table serves as the base in turn
+    again = run(os.path.join(ECO, "eco.def"), "--allow-used", *ECO_LIMIT, "--base", str(table), level="top")
+    assert again.returncode == 0
+    assert "spare_check: base " + str(table) + ", 26 spares, 3 used" in again.stdout
+    assert "spare_check: worst distance grown for 0 kinds" in again.stdout
+
+
+def test_used_spares_fail_where_they_must(tmp_path):
+    eco = os.path.join(ECO, "eco.def")
+
+    # Without --allow-used a connected spare fails as at the released levels
+    strict = run(eco, level="top")
+    assert strict.returncode == 1
+    assert "FAIL spare input off its tie net: spare_i01_sdff/CLK on gclk, not spare_i01_tie" in strict.stdout
+    assert "FAIL connected spare output: spare_i01_sdff/QN on flag_q with 2 pins" in strict.stdout
+
+    # The flop's scan enable lifted off its tie net
+    untied = run(os.path.join(ECO, "scan_untied.def"), "--allow-used", *ECO_LIMIT, level="top")
+    assert untied.returncode == 1
+    assert "FAIL used spare flop scan pin untied: spare_i01_sdff/SE on gclk, not spare_i01_tie" in untied.stdout
+
+    # The new flop farther than 25 um from an unused sdff
+    far = run(eco, "--allow-used", "--max-distance", "25", level="top")
+    assert far.returncode == 1
+    assert ("FAIL register too far: spare_i01_sdff is 29.97 um from the nearest sdff unused spare spare_i02_sdff,"
+            " over 25 um") in far.stdout
+
+    # A used gate whose output drives nothing, and an input left on no net
+    text = open(eco).read()
+    dangling = tmp_path / "dangling.def"
+    dangling.write_text(text.replace("    - flag ( PIN flag ) ( spare_i01_inv Y ) + USE SIGNAL ;\n",
+                                     "    - flag ( PIN flag ) + USE SIGNAL ;\n"))
+    result = run(dangling, "--allow-used", *ECO_LIMIT, level="top")
+    assert result.returncode == 1
+    assert "FAIL used spare drives nothing: spare_i01_inv has inputs off spare_i01_tie" in result.stdout
+    floating = tmp_path / "floating.def"
+    floating.write_text(text.replace("( spare_i01_and4 C ) ", ""))
+    result = run(floating, "--allow-used", *ECO_LIMIT, level="top")
+    assert result.returncode == 1
+    assert "FAIL used spare input not on one net: spare_i01_and4/C on no net" in result.stdout
+
+    # Every sdff used
+    both = tmp_path / "both.def"
+    flag = "( PIN flag ) ( spare_i01_inv Y )"
+    both.write_text(text.replace("( spare_i02_sdff D ) ", "").replace(flag, flag + " ( spare_i02_sdff D )"))
+    result = run(both, "--allow-used", *ECO_LIMIT, level="top")
+    assert result.returncode == 1
+    assert "FAIL no unused spare: every sdff spare is used" in result.stdout
+
+
+def test_base_table_must_match_the_layout(tmp_path):
+    eco = os.path.join(ECO, "eco.def")
+    base = open(os.path.join(ECO, "base.csv")).read()
+    moved = tmp_path / "moved.csv"
+    moved.write_text(base.replace("spare_i02_sdff,sdff,SDFHx1_ASAP7_75t_R,02,45.090",
+                                  "spare_i02_sdff,sdff,SDFHx1_ASAP7_75t_R,02,46.090"))
+    result = run(eco, "--allow-used", *ECO_LIMIT, "--base", str(moved), level="top")
+    assert result.returncode == 1
+    assert "FAIL base mismatch: spare_i02_sdff is SDFHx1_ASAP7_75t_R at (45.09, 10.8, 'N')" in result.stdout
+    short = tmp_path / "short.csv"
+    short.write_text("".join(line for line in base.splitlines(True) if not line.startswith("spare_i02_xor2,")))
+    result = run(eco, "--allow-used", *ECO_LIMIT, "--base", str(short), level="top")
+    assert result.returncode == 1
+    assert "FAIL base mismatch: spare_i02_xor2 is not in short.csv" in result.stdout
+
+    # A base that cannot be read stops the check
+    for name, text in [("columns.csv", base.replace("orient,tie_net", "orient")),
+                       ("used.csv", base.replace(",spare_i01_tie\n", ",spare_i01_tie,maybe\n", 1)),
+                       ("empty.csv", base.splitlines(True)[0])]:
+        (tmp_path / name).write_text(text)
+        result = run(eco, "--allow-used", *ECO_LIMIT, "--base", str(tmp_path / name), level="top")
+        assert result.returncode == 1
+        assert verdict(result).startswith("spare_check: FAIL cannot check")
+    missing = run(eco, "--allow-used", *ECO_LIMIT, "--base", str(tmp_path / "none.csv"), level="top")
+    assert verdict(missing) == f"spare_check: FAIL cannot check, no base table {tmp_path / 'none.csv'}"
