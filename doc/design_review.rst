@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. Findings 1 to 13 are those of the Sandhill-SIC design review. S1 to S6
 are the faults found by the second review of the plan, and U1 to U3 the items that review
-suspected without establishing them. Every fix below is part of the Sandhill-SIC plan and
+suspected without establishing them. R1 to R9 are the faults found by the review of the
+release 1.4 change (REALIGN only after the first launch, top ID 0x5C12), worked from the change,
+the Sandhill-SIC interface specification and the plan's section Resets alone. Every fix below is part of the Sandhill-SIC plan and
 the Sandhill-SIC interface specification, and no requirement was eased.
 
 Bench runs are those of ``tb/sic_top_tb.sv``, selected with ``+test=NAME``, and node bench runs
@@ -38,6 +40,15 @@ final results of a level. "Open" means that the check does not exist yet or does
    "U1", "A ring frame sent in the first ring cycles after ``rst_ring_n`` rises meets ring nodes that leave reset at different cycles.", "not established", "The specification requires 4 idle ring cycles before the first frame.", "``ring``, ``reset_alone``"
    "U2", "First and Gram tokens wait at node0's single injection point behind returning tokens, which lengthens each slot's hold.", "not established", "None needed. The two spare slots absorb 32 cycles of wait, and a full first-token queue stops launches.", "``workload``, ``update``"
    "U3", "Gram terms of 9 bits may lose precision when the channel estimates sit well below full scale. With estimates 22 dB below full scale (group 7 of case ``weak``) the smallest summed diagonal is 11 residual LSBs, and 14.6% of the symbols are decided wrongly, against 0.5% with the terms unrounded. At 18 dB below full scale (group 6) no symbol is lost.", "established by the model", "None yet. The loss comes from rounding each term to the residual LSB, not from the 9-bit width, because the terms then need exponent 0 only.", "``fullscale`` (case ``weak``, RTL against the model), model test ``test_weak_estimates``"
+   "R1", "In cycles L + 1 and L + 2 after the first launch a node may still show the launched head, flushed, and the four heads may differ. If REALIGN's set term were a raw compare of the head pins, the flag, already 1, would let it set REALIGN in every running block.", "moderate", "REALIGN is set only in the first cycle of a realignment, as the top decides it on the head outputs that it uses (from L + 3). The ECO gates that entry term, which needs four usable heads, and nothing else.", "``first_launch`` (200 REs with a new group each, REALIGN 0), second run of ``tb/top_launch_tb.sv``"
+   "R2", "Gating the net that also starts a realignment would suppress the realignment, not only its report, and a flag on a gated clock branch could miss the launch.", "moderate", "Only the set term at ``status_realign``'s D input is gated, and ``realign`` keeps the ungated term. The flag takes a leaf of the free-running clk_core tree of the launch unit.", "``realign_skew``, ``launch_sweep``; ``signoff`` gatesim and equiv on the ECO'd netlist"
+   "R3", "Five sentences of the interface specification and the plan still said that the first traffic after a core reset sets REALIGN.", "moderate", "Both documents give the new rule, with the revision it starts from.", "document change only"
+   "R4", "Software written to the old text waits for REALIGN after traffic and hangs, and 0x5C12 does not follow the pattern of the earlier IDs.", "moderate", "The ID is a revision value, and the interface specification ties the rule to 0x5C12.", "``ring`` (all five IDs after a write, a core reset and a ring reset)"
+   "R5", "MISFRAME can read 1 while REALIGN stays 0, for good if the misframe falls in the first alignment, for a while if launches are held.", "moderate", "Stated in the interface specification. REALIGN reports the top's realignments, not a node's events.", "``realign_late``, ``realign_early``"
+   "R6", "A STATUS read lags a core reset's clear as it lags a set, and REALIGN can be 1 before the first soft-bit beat.", "minor", "Stated in the interface specification.", "``status_reads``, ``realign_late``"
+   "R7", "The drop of all four heads in step 3 of a realignment looks like a launch except for ``launch_drop``.", "minor", "The specification defines a launch as ``launch_valid`` to all four nodes with ``launch_drop`` low. Drops do not count.", "``realign_early`` (groups that never agree, REALIGN 0)"
+   "R8", "The flag is on no scan chain, so after scan shift its value is unknown, and a core reset while ``scan_mode`` is high does not clear it.", "minor", "The interface specification asks for a core reset with ``scan_mode`` low after shift.", "``scan`` (REALIGN 0 after such a reset); own checks ``reset_xcheck`` and ``scan_shift`` on the ECO'd netlist"
+   "R9", "A block whose heads never agree reads like a block waiting for its estimates.", "minor", "None, as before the change. Software tells them apart by the soft-bit output.", "``realign_early``"
 
 The slot occupancy of finding S2 is checked in the launch unit, because no slot number reaches
 a port of ``sic_top`` and the sign-off rejects a bench that binds inside the design. Two

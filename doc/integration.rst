@@ -8,21 +8,48 @@ logic with its two memories in a strip along the south. The baseband chip carrie
 these blocks, one per carrier. The ports and protocols are specified in the Sandhill-SIC
 interface specification, and the behaviour behind them in the Sandhill-SIC plan.
 
-Release 1.3's figures come from two clean builds of the same inputs. The release run rel-13,
-a clean ``make signoff`` of commit 0e56e5f, signs off both levels (SIGNOFF PASS) and passes
-every own check, and its 54 stage files are byte-identical to those of run b14, which gave the
-committed views. b14 differs from the earlier build b13 only in the top's ECO, which puts five
-hold buffers more on the short paths from ``soft_tready`` (see Status of the top); every node
-file and the top's LEF and spare table are the same in all three builds. Where a table below
-names b13, its figure was not measured again on rel-13. rel-13's sign-off figures (slack,
-slew, port skew, IR drop, power, outline) equal b13's to the digit shown, but three kinds of
-figure move with the five buffers: the top's Liberty arcs from ``soft_tready``, the hold slack
-of that port (see Port budgets), and the flat insertion (539.7 ps at SS in rel-13, 539.8 ps in
-b13). The read-back session under Hand-off views was measured on rel-11's hand-off of
-release 1.2; rel-13's hand-off, read back the same way by ``make handoff``, gives every
-worst slack within 0.9 ps of sign-off's at the node and equal to it at the top. Each table names
-the run and the report that a figure comes from. Figures that rest on the memories'
+Release 1.4 is a metal-only change on the routed release 1.3 top (see Changes from release
+1.3). Its node, and its top before the change, are built byte for byte as in run rel-13, the
+release run of release 1.3, a clean ``make signoff`` of commit 0e56e5f in which both levels
+read SIGNOFF PASS and every own check passes. The figures below are rel-13's and describe the
+layout before the change. Each table names the run and the report that a figure comes from.
+The read-back session under Hand-off views was measured on rel-11's hand-off of release 1.2.
+rel-13's hand-off, read back the same way by ``make handoff``, gives every worst slack within
+0.9 ps of sign-off's at the node and equal to it at the top. Figures that rest on the memories'
 typical-only views are marked as estimates.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 changes two things that you can see on the configuration ring:
+
+* STATUS.REALIGN (hop 0, address 2, bit 0) is set by a realignment only if an RE has been
+  launched (``launch_drop`` low, drops do not count) since the last core reset. The
+  realignment that leads to the first launch after a core reset leaves it clear, and every
+  later one sets it as before. A block that has launched nothing since its core reset shows
+  REALIGN clear, whatever its heads do. In release 1.3 the first traffic after every core reset
+  set REALIGN, so do not take REALIGN as a sign that traffic has started.
+* The top's ID (hop 0, address 0) reads 0x5C12, so software can tell which REALIGN rule
+  applies. Releases 1.2 and 1.3 read 0x5C11 and release 1.1 reads 0x5C01. The nodes still read
+  0x5C02.
+
+Nothing else changes at the ports. The rule in full, with its timing against launches, ring
+reads and resets, is in the Sandhill-SIC interface specification, sections Registers,
+Realignment and Resets at the ports.
+
+The change is wired from the release 1.3 top's spare cells, and no cell is added or removed.
+The spare flip-flop ``spare_i28_sdff`` becomes the flag that records the first launch. Its
+clock pin joins a ``clk_core`` leaf of the launch unit, so the top's clock tree gains that one
+sink, and it stays on no scan chain, so the chains and their lengths are unchanged. After scan
+shift, apply a core reset with ``scan_mode`` low before you read REALIGN.
+
+The node is unchanged, and so is every one of its masks.
+
+Seven masks of the top change: M1, V1, M2, V2, M3, V3 and M4. The new wires run on M2 to M4,
+and M1 changes only where a V1 via lands on a cell pin. Every other mask of release 1.3, the
+base layers and V4, M5 and everything above them included, carries over unchanged. The
+hand-off's ``sic_top_masks.csv`` lists every layer with its change, as
+``scripts/mask_diff.py`` measures it between the two GDS files (run rel-14).
 
 Changes from release 1.2
 ------------------------
@@ -77,13 +104,13 @@ beyond the 18 gates.
 Outline and pins
 ----------------
 
-The block is 595.188 x 206.01 um, as b13's LEF and DEF give it. The four nodes are
+The block is 595.188 x 206.01 um, as rel-13's LEF and DEF give it. The four nodes are
 133.92 um square, placed in orientation N at y = 60.24 um and at x = 11.904, 157.776,
 303.552 and 449.376 um (``u_node0`` to ``u_node3``). This leaves channels of about 12 um
 between and around the nodes and a strip of 60.24 um along the south edge for the top's
 logic, the order table and the soft-bit buffer.
 
-.. list-table:: Pins of ``sic_top``, run b13 (19d4f0f), from the top's LEF
+.. list-table:: Pins of ``sic_top``, run rel-13 (0e56e5f), from the top's LEF
    :header-rows: 1
    :widths: 22 42 14 22
 
@@ -140,7 +167,7 @@ The west pins lie within 1.5 um of each other near the top of the strip, and the
 Metal layers and supply
 -----------------------
 
-The block routes its signals on M2 to M7. In b13 the top uses 157 um of M7 and the nodes
+The block routes its signals on M2 to M7. In rel-13 the top uses 157 um of M7 and the nodes
 stop at M6. Its own supply grid has M1 and M2 rails, an M5 and M6 mesh at
 5.4 um, M7 straps at 10.8 um in the strip and at 5.4 um over the nodes (where they join
 the nodes' M6 supply pins), an M8 mesh at 10.8 um and an M9 mesh at 21.6 um. The LEF
@@ -187,7 +214,7 @@ Each level passes its clock roots through its own test clock mux, which selects
 pin to the four node pins. The specification caps ``clk_core`` insertion at 590 ps from
 the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
 
-.. list-table:: Insertion from the block pin, run b13 (19d4f0f), own clock_tree check on the flat block, latest arrival with the derates
+.. list-table:: Insertion from the block pin, run rel-13 (0e56e5f), own clock_tree check on the flat block, latest arrival with the derates
    :header-rows: 1
    :widths: 22 10 14 22 14 18
 
@@ -199,14 +226,14 @@ the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
      - Limit (ps)
    * - ``clk_core``
      - SS
-     - 457.9
+     - 457.8
      - 504.1
-     - 539.8
+     - 539.7
      - 590
    * - ``clk_core``
      - FF
-     - 301.1
-     - 343.9
+     - 301.0
+     - 343.8
      - 371.5
      - 590
    * - ``clk_fe0`` to ``clk_fe3``
@@ -223,17 +250,17 @@ the block pin and ``clk_fe`` insertion at 350 ps, both with the 5% late derate.
      - 350
 
 The latest ``clk_core`` sink at SS is the channel store's clock pin in ``u_node1``, which
-leaves 50.2 ps of the cap. At FF the latest is a register in ``u_node1``
+leaves 50.3 ps of the cap. At FF the latest is a register in ``u_node1``
 (``u_chain.hop2_sum_i[5]_reg``). The same check finds the ``clk_core`` skew among sinks that
-are not deliberately offset at 63.6 ps at SS and 67.3 ps at FF, within the 100 ps limit. The
-top's own registers arrive at a mean of 496.8 ps at SS (322.2 ps at FF) and the nodes' at 496.8
-to 514.2 ps (340.3 to 356.1 ps at FF).
+are not deliberately offset at 63.6 ps at SS and 67.4 ps at FF, within the 100 ps limit. The
+top's own registers arrive at a mean of 496.6 ps at SS (322.1 ps at FF) and the nodes' at 496.8
+to 514.1 ps (340.3 to 356.1 ps at FF).
 
-The top's Liberty view from run b13 (19d4f0f) does not give these figures. At SS it gives
-``clk_core`` a clock-tree path of 413.3 to 439.7 ps as its minimum, and as its maximum
+The top's Liberty view from run rel-13 (0e56e5f) does not give these figures. At SS it gives
+``clk_core`` a clock-tree path of 413.1 to 439.6 ps as its minimum, and as its maximum
 252.3 ps for a rising edge and 273.6 ps for a falling one. At every corner the minimum lies
-above the maximum, and at TT and FF the minimum is 322.1 to 338.4 ps and 274.7 to 284.5 ps,
-the maximum 207.3 to 220.1 ps and 184.2 to 192.8 ps. At SS and FF every one of them lies below
+above the maximum, and at TT and FF the minimum is 322.0 to 338.3 ps and 274.5 to 284.3 ps,
+the maximum 207.2 to 220.1 ps and 184.2 to 192.8 ps. At SS and FF every one of them lies below
 the latest arrival in the table above. Do not balance your tree against the view. Use the
 table above, or time the block from its netlist and SPEF.
 
@@ -246,7 +273,7 @@ from the edge at the clock pin. The SDC refers it to the register nearest the me
 arrival. On every budgeted port the minimum delay outside is 0, so an input may change
 at that edge but not before it, and an output holds its value until that edge.
 
-.. list-table:: Mean arrival at the top's registers, the reference of the budgets, run b13 top sign-off (19d4f0f), clocks check
+.. list-table:: Mean arrival at the top's registers, the reference of the budgets, run rel-13 top sign-off (0e56e5f), clocks check
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -257,9 +284,9 @@ at that edge but not before it, and an output holds its value until that edge.
      - FF (ps)
    * - ``clk_core``
      - func
-     - 463.5
-     - 357.2
-     - 301.6
+     - 463.4
+     - 357.1
+     - 301.4
    * - ``clk_ring``
      - func
      - 133.6
@@ -267,11 +294,11 @@ at that edge but not before it, and an output holds its value until that edge.
      - 86.7
    * - ``clk_scan``
      - shift
-     - 726.9
-     - 562.5
-     - 476.2
+     - 726.7
+     - 562.4
+     - 476.1
 
-.. list-table:: Port budgets in the top's constraints as signed off in run b13 (19d4f0f)
+.. list-table:: Port budgets in the top's constraints as signed off in run rel-13 (0e56e5f)
    :header-rows: 1
    :widths: 16 40 10 12 22
 
@@ -341,16 +368,18 @@ one core period (888.9 ps), and no hold applies. ``scan_mode`` is static and mus
 in functional operation. ``scan_en`` must be low in functional operation and high in
 shift.
 
-In b13's sign-off every port path meets its budget. The tightest in setup is ``soft_tready``
-into the soft-bit buffer's output register (``u_softbuf/out_payload[32]``), with a slack of
-9.3 ps at SS. The block's worst setup path is not a port path but the one from
+In rel-13's sign-off every port path meets its budget. The tightest in setup is
+``soft_tready`` into the soft-bit buffer's output register (``u_softbuf/out_payload[32]``),
+with a slack of 9.6 ps at SS. The block's worst setup path is not a port path but the one from
 ``u_ring_node/toggle_seen_q`` into the lockup latch ``scan_lockup_5_0``, which borrows 29.4 ps
 of the latch's open phase and so reads a slack of 0 ps at SS. The tightest in hold are
-``soft_tready`` into the soft-bit buffer's output register (``u_softbuf/out_payload[0]``) in
-shift (+12.4 ps at FF in b13, before release 1.3's ECO put two buffers on that path) and ``fe2_tdata[1]`` into ``u_node2`` in func (+12.8 ps at FF). A flat
-analysis of the whole block takes the mean over the nodes' registers as well, which lies
-7.2 ps after the top's own mean at SS and 21.5 ps after it at FF, so it moves the reference by
-about that much. Refer the budgets to the top's own registers, as the sign-off does.
+``fe2_tdata[1]`` into ``u_node2`` in func (+12.8 ps at FF) and ``soft_tready`` into the
+soft-bit buffer's skid register (``u_softbuf/skid_payload[0]``) in shift (+22.9 ps at FF).
+``soft_tready`` into the output registers ``u_softbuf/out_payload[0]`` to ``[3]``, which
+release 1.3's ECO delayed, reads +29.1 ps or more in shift. A flat analysis of the whole block
+takes the mean over the nodes' registers as well, which lies 7.4 ps after the top's own mean at
+SS and 21.6 ps after it at FF (rel-13, own clock_tree check), so it moves the reference by about
+that much. Refer the budgets to the top's own registers, as the sign-off does.
 
 Resets
 ------
@@ -375,8 +404,8 @@ section Resets.
        heads and queued soft bits are lost, so the decoder must discard a partial RE. Every
        group becomes invalid and you must load every group's estimates again. The ring
        registers keep their values, and ``est_tready`` stays low until the core has taken
-       a fresh copy of them. The first samples afterwards pass through realignment and set
-       STATUS.REALIGN.
+       a fresh copy of them. The first samples afterwards pass through a realignment, which
+       leaves STATUS.REALIGN clear from release 1.4 on (release 1.3 and earlier set it).
    * - ``rst_fe<n>_n``
      - 8.2 ns (4 ``clk_fe`` cycles)
      - ``fe<n>_tready`` falls and node n drops its partial RE. After release the node drops
@@ -408,8 +437,8 @@ To bring the block up:
    ``scan_mode``, ``scan_en`` and ``clk_scan`` low.
 2. Assert all resets together for at least 40 ns and release them.
 3. Wait at least 4 ring cycles. As a first frame, a read of the top's ID (hop 0, read,
-   address 0) returns 0x5C11 (0x5C01 from a release 1.1 block) with hop address 3 and shows
-   that the ring is connected.
+   address 0) returns 0x5C12 (0x5C11 from a release 1.2 or 1.3 block, 0x5C01 from release
+   1.1) with hop address 3 and shows that the ring is connected.
 4. Write NOISE (hop 0, address 1) and each node's AMPLITUDE (hops 1 to 4, address 1) if
    their reset values (0x0010 and 0x0100) do not suit you.
 5. Load every group's estimates. ``est_tready`` rises once the core holds a valid copy
@@ -431,7 +460,7 @@ wherever a chain passes from one clock tree to another and at the end of every s
 The scan flops have inverting outputs, so a chain with an odd number of flops returns the
 complement of what you shift in.
 
-.. list-table:: Chains, run b13 (19d4f0f), own scan_shift check on the routed netlists
+.. list-table:: Chains, run rel-13 (0e56e5f), own scan_shift check on the routed netlists
    :header-rows: 1
    :widths: 14 24 26 36
 
@@ -486,7 +515,7 @@ To shift:
 5. A bit appears on ``scan_out[j]`` after as many cycles as chain j has flops, so a full
    load takes 4,599 cycles (46 us at 100 MHz).
 
-The b13 shift simulation passed 4,663 cycles at 10 ns through all eight chains. Both
+The rel-13 shift simulation passed 4,663 cycles at 10 ns through all eight chains. Both
 levels' shift constraints leave ``scan_en`` free, so capture cycles on ``clk_scan`` are timed
 as well as shift, across the node ports too (see Hand-off views).
 
@@ -499,7 +528,7 @@ pins, so the two levels' drops add. The percentages are of the 0.7 V supply that
 analysis uses. They rest on the memories' power, which has typical-only views, and are
 estimates.
 
-.. list-table:: Static IR drop, run b13 (19d4f0f), sign-off ir check of each level
+.. list-table:: Static IR drop, run rel-13 (0e56e5f), sign-off ir check of each level
    :header-rows: 1
    :widths: 16 22 22 16 12 12
 
@@ -537,7 +566,7 @@ parasitics. It adds the specification's analysis figures for the memories (3.5 m
 activity comes from a run without cell delays, so glitch power is left out. All figures
 are estimates.
 
-.. list-table:: Workload power at TT, run b13 (19d4f0f), sign-off power check of each level
+.. list-table:: Workload power at TT, run rel-13 (0e56e5f), sign-off power check of each level
    :header-rows: 1
    :widths: 22 14 44 20
 
@@ -571,9 +600,9 @@ reads at the top. It also covers the node's timing views, which are written from
 node's layout with these models. Memory power, the workload power and the IR drop are
 estimates for the same reason.
 
-At SS the node's Liberty view from run b13 (19d4f0f) gives ``clk_core`` a clock-tree path of
-191.4 to 257.5 ps, which is the registers' arrival without derates. The node's own clock_tree
-check in b13 measures 245.9 to 301.3 ps from the pin with the derates. The node's view
+At SS the node's Liberty view from run rel-13 (0e56e5f) gives ``clk_core`` a clock-tree path
+of 191.4 to 257.5 ps, which is the registers' arrival without derates. The node's own
+clock_tree check in rel-13 measures 245.9 to 301.3 ps from the pin with the derates. The node's view
 drives its clock pins with the slew that the top's trunk delivers there, while the top's view
 assumes an ideal edge at its clock pins and has the faults described under Clocks.
 

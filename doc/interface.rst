@@ -90,8 +90,8 @@ start with the same group.
 
 A beat with tlast before beat 3, or a beat 3 without tlast, misframes the RE. The node
 discards the partial RE, sets its sticky MISFRAME bit and drops beats until the first beat
-of an RE with sos set. That RE is marked as following a flush, so the top realigns (see
-Realignment).
+of an RE with sos set. That RE is marked as following a flush, and the top realigns when it
+reaches the head. Whether that realignment sets REALIGN is given under Realignment.
 
 ``fe<n>_tready`` can fall at any time. The FIFO holds 16 beats, and the sources are throttled
 to one RE per 16 core cycles in steady state.
@@ -192,8 +192,9 @@ Registers
      - 0
      - ID
      - RO
-     - 0x5C11
-     - 0x5C01 in release 1.1
+     - 0x5C12
+     - 0x5C11 in releases 1.2 and 1.3, 0x5C01 in release 1.1. The REALIGN rule of
+       Realignment applies from 0x5C12.
    * - 0 (top)
      - 1
      - NOISE
@@ -205,8 +206,8 @@ Registers
      - STATUS
      - RO
      - 0
-     - bit 0 REALIGN (tags disagreed or a flushed head was seen), bit 1 EST_FRAME
-       (est_tlast not on beat 31)
+     - bit 0 REALIGN (the top realigned after the first launch since the core reset, see
+       Realignment), bit 1 EST_FRAME (est_tlast not on beat 31)
    * - 1 to 4 (node)
      - 0
      - ID
@@ -227,8 +228,10 @@ Registers
      - bit 0 LANE_LATE (a hop found its lane job unfinished), bit 1 MISFRAME
 
 Other addresses read 0. Writes to RO and unused addresses are ignored. STATUS bits are
-sticky, are cleared only by a core reset, and reach the ring through a synchroniser, so a
-read shows them a few ring cycles after they are set.
+sticky and are cleared only by a core reset. They reach the ring through a synchroniser, so a
+read shows a change of a STATUS bit, set or cleared, a few ring cycles after it happens. A
+read that overlaps a core reset can therefore show the value from before the reset, and a
+read that starts after the reset is released shows the cleared value.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -289,8 +292,10 @@ Head and launch
 ~~~~~~~~~~~~~~~
 
 The node shows a whole RE at the head on ``head_valid``, ``head_tuser`` and
-``head_flushed``. One further RE can assemble behind it. When the top drives
-``launch_valid`` in cycle L:
+``head_flushed``. One further RE can assemble behind it. A launch (``launch_drop`` low)
+passes the head to the matched filter, and the top launches an RE into all four nodes in the
+same cycle. A drop (``launch_drop`` high) discards the head, and the top drops heads in one
+node or in several. When the top drives ``launch_valid`` in cycle L:
 
 * With ``launch_drop`` low, the node registers the launch in cycle L + 1, passes the head's
   samples with the slot and group to the matched filter, writes the slot's context (group,
@@ -440,6 +445,13 @@ reset.
      - ``ring_out_frame``
      - Send no frame in the first 4 ring cycles after release.
 
+A core reset clears every STATUS bit. From release 1.4 (top ID 0x5C12) it also clears the
+top's flag that records a launch, so the realignment of the first traffic after the reset
+leaves REALIGN clear (see Realignment). The flag is on no scan chain and is left unknown by
+scan shift, and a core reset while ``scan_mode`` is high does not clear it. After scan shift,
+apply a core reset of at least the minimum length with ``scan_mode`` low before you read
+REALIGN.
+
 A beat offered at the asserting edge is not taken, and you send it again after the reset
 if it is still wanted. A core reset can cut a soft-bit RE before its tlast, so the decoder
 must discard a partial RE at a core reset. The effect of each reset on the state behind the
@@ -458,8 +470,7 @@ Realignment
 -----------
 
 The top compares the four heads when all four are valid. If their tags differ (group, sos
-or symbol number), or any head is marked as following a flush, the top sets STATUS.REALIGN
-and realigns:
+or symbol number), or any head is marked as following a flush, the top realigns:
 
 1. It drops every valid head that is not a start of symbol.
 2. Among the heads that are a start of symbol, it takes as target the newest symbol, the
@@ -472,4 +483,26 @@ and realigns:
 The four nodes must therefore never drift more than 7 symbols apart. REs between the
 disturbance and the target symbol are lost in all four nodes, and the output stays in
 launch order. After a core reset, every node's first head follows a flush, so the first
-traffic after a core reset always passes through realignment and sets REALIGN.
+traffic after a core reset always passes through a realignment.
+
+A realignment sets STATUS.REALIGN only if an RE has been launched since the last core reset.
+An RE counts as launched when the top has driven ``launch_valid`` to all four nodes with
+``launch_drop`` low. The drops of a realignment, to one node or to all four, do not count.
+REALIGN is set in the first cycle of a realignment only, as the top decides it on the head
+outputs that it uses (from cycle L + 3 after its last launch or drop to each node). The
+realignment that leads to the first launch after a core reset therefore leaves REALIGN clear,
+and every later realignment sets it. Only one realignment can come before the first launch,
+because its last step leaves four agreeing heads that wait until they are launched. A block
+that has launched nothing since its core reset shows REALIGN clear, whatever its heads do,
+and gives no soft-bit output either. The converse does not hold, because an RE takes more than
+224 cycles from its launch to its first soft-bit beat (longer while ``soft_tready`` is low),
+so REALIGN can be set before the first beat appears. This rule starts at release 1.4 (top ID
+0x5C12). Earlier releases set REALIGN at every realignment, the first one after a core reset
+included.
+
+REALIGN records the top's realignment, not a node's event, so MISFRAME can be set while
+REALIGN is clear. A misframe during the first realignment after a core reset is absorbed by
+that realignment and never sets REALIGN. Otherwise REALIGN follows a misframe only when the
+flushed head reaches the compare after a launch, which waits while launches are held (before
+the first launch, during an update of the head's group, or with 64 REs in the soft-bit
+buffer).

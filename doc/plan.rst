@@ -626,6 +626,12 @@ flops are left off the chains, and no chain ends on a synchroniser's first stage
 top, chain j runs through the top's own flops, then node0 to node3 chain j, to
 ``scan_out[j]``. The chains are stitched by the flow, and the RTL ties ``scan_out`` to 0.
 
+From release 1.4 the top's launched flag, which records that an RE has been launched since the
+core reset, is off the chains as well. It is the spare flip-flop ``spare_i28_sdff``, which the
+metal change wired in after the chains were stitched, with its scan pins still tied low. Scan
+can neither load nor observe it, so test patterns for the top are built from the changed
+netlist with the flag as a non-scan cell.
+
 Resets
 ------
 
@@ -654,7 +660,10 @@ Reset of one domain alone
        takes a fresh copy of them before it accepts estimates. After release, each
        front-end half drops beats until the first beat of an RE that carries the
        start-of-symbol flag, and the first heads are marked as following a flush, so the top
-       realigns (and sets REALIGN) once samples arrive.
+       realigns once samples arrive. The top's launched flag is cleared too, so that
+       realignment leaves REALIGN clear. From release 1.4 on, REALIGN is set only by a
+       realignment after an RE has been launched since the core reset (see the Sandhill-SIC
+       interface specification, section Realignment).
    * - Front end (``rst_fe<n>_n``)
      - ``fe<n>_tready`` falls. Both halves of node n's FIFO restart at pointer 0 and the
        partial RE is dropped. A complete RE already assembled or at the head is kept. After
@@ -685,6 +694,11 @@ The front-end reset covers the two synchroniser stages, the port register and th
 pointer register of its half. The ring nodes leave reset up to four ring cycles after
 ``rst_ring_n`` rises, because the top's ring node passes two synchronisers in series, so no
 frame may start before the idle time has passed.
+
+After shift mode, ``rst_core_n`` must be held low for at least its minimum length with
+``scan_mode`` low before functional operation. The reset synchronisers are held inactive while
+``scan_mode`` is high, so a core reset in shift mode clears no control register, and the
+launched flag, which no chain can load, ends shift at an unknown value.
 
 Configuration after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,6 +774,25 @@ The own check ``scripts/spare_check.py`` reads each level's final DEF, counts th
 kind, checks their masters and their tie nets, and fails on a missing kind or on a register
 more than 25 um from the nearest spare of any kind. It writes the table of every spare (name,
 kind, cell, island, location, orientation, tie net) that goes with the hand-off.
+
+After a metal change
+~~~~~~~~~~~~~~~~~~~~
+
+After an ECO, every register must lie within 50 um of an unused spare of each kind, and the
+own check, with used spares allowed, measures to the nearest unused spare. The limit is twice
+the 25 um of a fresh layout, because where a change has used an island's spare of some kind,
+the registers around it are served by the next island of that kind, about one island pitch
+further away.
+
+Constants in the next base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A constant such as an ID costs gates in a metal change unless each of its bits comes from a
+tie cell of its own. In release 1.3 the top's ID bits are merged into the ring node's read
+logic, so release 1.4 spent 8 spare cells on two ID bits, decoding frame bit 8 and address 0
+from register outputs. The next base revision should draw each ID bit from its own TIEHI or
+TIELO cell, kept dont_touch, so that a metal change can flip the bit by moving its net to a
+tie cell of the other kind.
 
 Choice of MACS
 --------------
