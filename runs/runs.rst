@@ -901,6 +901,34 @@ are propagated, and routed runs use extracted parasitics.
      -
      - `signoff_rel13.rst`_
 
+   * - e15
+     - sic_top ECO
+     - the release 1.4 ECO by hand on rel-13's top, in development: first route without the
+       router's patches (routing: 39 Min_Area on M2, 11 on M3), then 5 Corner_Spacing to held
+       nets, then three rounds with the neighbours kept regular: 37 nets, 0 violations;
+       frozen, goals, equiv, rtl, routing, drc, lvs, slack, bench, coverage, mutants and
+       gatesim pass
+     - 0.0 (latch)
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 5,066.5
+     - `eco_realign.rst`_
+   * - e16
+     - sic_top ECO
+     - ``make eco eco-manifest`` in a clean clone of 267e382 on a copy of b14's build: only the
+       ECO's stages ran, three routing rounds as in e15, and its netlist, DEF, SPEF and GDS
+       equal e15's; its manifest, LEF, Liberty views and spare table are committed under
+       ``views/sic_top_eco/``
+     - 0.0 (latch)
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 5,066.5
+     - `eco_realign.rst`_
+
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
 .. _bench_and_mutants.rst: bench_and_mutants.rst
@@ -923,3 +951,4 @@ are propagated, and routed runs use extracted parasitics.
 .. _signoff_rel12.rst: signoff_rel12.rst
 .. _build_repeat.rst: build_repeat.rst
 .. _signoff_rel13.rst: signoff_rel13.rst
+.. _eco_realign.rst: eco_realign.rst

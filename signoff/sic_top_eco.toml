@@ -19,6 +19,33 @@ synth = "$eco_dir/synth/synth.v"
 odb = "$eco_dir/sic_top/7_realign_eco.odb"
 gds = "$eco_dir/sic_top/7_realign_eco.gds"
 
+# Hand-off views and the checksums of the netlist, DEF, SPEF and GDS of the ECO'd top, committed
+# from a build of the ECO on another clean build of the 1.3 sources, which every later build must
+# give again
+[[rebuilt]]
+committed = "views/sic_top_eco/manifest.txt"
+built = "$eco_dir/sic_top/manifest.txt"
+
+[[rebuilt]]
+committed = "views/sic_top_eco/sic_top.lef"
+built = "$eco_dir/abstract/views/sic_top.lef"
+
+[[rebuilt]]
+committed = "views/sic_top_eco/sic_top_SS.lib"
+built = "$eco_dir/abstract/views/sic_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/sic_top_eco/sic_top_TT.lib"
+built = "$eco_dir/abstract/views/sic_top_TT.lib"
+
+[[rebuilt]]
+committed = "views/sic_top_eco/sic_top_FF.lib"
+built = "$eco_dir/abstract/views/sic_top_FF.lib"
+
+[[rebuilt]]
+committed = "views/sic_top_eco/spares.csv"
+built = "$eco_dir/sic_top/spares.csv"
+
 # The 1.3 top's final routed database is the start. Only metal and via layers up to M4 and V3
 # may change, and the spare flip-flop that becomes the launched flag joins the clock tree.
 [frozen]
