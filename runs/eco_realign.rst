@@ -143,10 +143,21 @@ report after extraction.
 Runs
 ----
 
-Run e15 applied the ECO by hand to rel-13's top during development; e16 is ``make eco
-eco-manifest`` in a clean clone of the release commit on a copy of run b14's build, whose 1.3
-databases equal rel-13's. The release run rel-14 is ``make signoff`` in a clean clone of the
-release commit.
+Run e15 applied the ECO by hand to rel-13's top during development. On its final layout every
+check of ``signoff/sic_top_eco.toml`` passed in three partial runs (rebuilt, levels and record
+aside, which need the committed views and a whole run), with 0 cells added, removed, resized or
+moved and 37 nets rerouted, and the own checks passed 9 of 9 (``scripts/own_checks.sh eco``):
+the flag is off all eight chains with SE tied low, is known (QN 1) after the four-state reset,
+and joins the clock tree on ``clknet_leaf_8_core_clock`` at 493.5 ps at SS (321.7 ps at FF)
+beside ten registers of ``u_launch``, unoffset. Seven spare kinds are now further from some
+register (inv 41.0 um, nor3 33.7, ao21 46.4, ao31 33.6, and4 46.5, xor2 25.0, sdff 24.5,
+against 21.0 to 21.7 um before), all within the 50 um that the plan holds an ECO'd layout to.
+
+Run e16 is ``make eco eco-manifest`` in a clean clone of 267e382 on a copy of run b14's build,
+whose 1.3 databases equal rel-13's, so that only the ECO's stages ran. Its netlist, DEF, SPEF
+and GDS equal e15's byte for byte, so its manifest, LEF, Liberty views and spare table are
+committed under ``views/sic_top_eco/``. The release run rel-14 is ``make signoff`` in a clean
+clone of the release commit (run record "Release 1.4 sign-off").
 
 Not checked
 -----------

@@ -906,8 +906,8 @@ are propagated, and routed runs use extracted parasitics.
      - the release 1.4 ECO by hand on rel-13's top, in development: first route without the
        router's patches (routing: 39 Min_Area on M2, 11 on M3), then 5 Corner_Spacing to held
        nets, then three rounds with the neighbours kept regular: 37 nets, 0 violations;
-       frozen, goals, equiv, rtl, routing, drc, lvs, slack, bench, coverage, mutants and
-       gatesim pass
+       frozen, goals (0 cells added or removed, 37 nets rerouted), equiv, rtl, routing, drc,
+       lvs, slack, bench, coverage, mutants and gatesim pass; own checks 9 of 9
      - 0.0 (latch)
      - 0.0
      - +7.1
@@ -927,6 +927,17 @@ are propagated, and routed runs use extracted parasitics.
      - 0
      - 0
      - 5,066.5
+     - `eco_realign.rst`_
+   * - ci-21
+     - both, CI
+     - clean clone of ae01795, empty HOME, 23 min beside rel-14's node build; every step
+       passed, the ECO's design and bench (21 of 21) among them
+     -
+     -
+     -
+     -
+     -
+     -
      - `eco_realign.rst`_
 
 .. _node_placement.rst: node_placement.rst
