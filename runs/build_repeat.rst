@@ -114,3 +114,19 @@ guides written from the global-route or routed database, the SPEF and the netlis
 identical, and so was every hand-off view. Some step from global routing on sometimes leaves
 data in the OpenROAD database that no written view holds; which one is not known, so two builds
 can still differ in a database.
+
+rel-14 against rel-13
+---------------------
+
+rel-14, ``make signoff THREADS=8 SIGNOFF_CORES=8`` in a clean clone of ae01795 (release 1.4),
+builds the locked release 1.3 sources as rel-13 did. Against rel-13
+(``runs/checksums_rel14.txt``): 49 of the 54 files are identical, every file of the node among
+them. Five of the top's databases differ, from global route to the top's ECO (``5_1_grt.odb``,
+``5_2_droute.odb``, ``5_route.odb``, ``6_final.odb``, ``6_eco.odb``), while every view written
+from them is identical: the netlist, DEF, SPEF and GDS of both levels equal the committed
+manifests, and the LEFs, Liberty views and spare tables equal the committed files. The release
+1.4 ECO, applied to rel-14's own ``6_eco.odb``, gives the same netlist, DEF, SPEF, GDS, views
+and spare table as runs e15 (on rel-13's top) and e16 (on b14's), so the difference in the
+database does not reach the ECO either. This is the fourth comparison of clean builds, and the
+third in which some top database differs; the manifests under ``views/`` hold only the written
+files for that reason.
