@@ -692,9 +692,13 @@ sign-off does.
 Status of the top
 -----------------
 
-The top's sign-off in rel-13 reads SIGNOFF PASS, with 29 checks passed, ``levels`` and
-``rebuilt`` among them; the node's reads SIGNOFF PASS with 28. ``rebuilt`` finds each level's
-netlist, LEF, Liberty views and spare table equal to those under ``views/``. Timing passes in
+In release 1.4's run rel-14 the ECO'd top's sign-off reads SIGNOFF PASS with 30 checks passed,
+``frozen``, ``goals``, ``levels`` and ``rebuilt`` among them, the 1.3 top's with 29 and the
+node's with 28, and every figure of the node and the 1.3 top equals rel-13's, which the
+paragraphs below give. ``rebuilt`` finds each level's manifest (the checksums of its netlist,
+DEF, SPEF and GDS), LEF, Liberty views and spare table equal to those under ``views/``. The
+ECO'd top's hold slack is +7.2 ps at FF and its clock-pin slew 49.4 ps at TT, on the leaf that
+the flag joined; the rest of its figures equal the 1.3 top's. Timing passes in
 both modes, with a setup slack of 0 ps at SS (the lockup latch ``scan_lockup_5_0``, see Port
 budgets; +10.3 ps to a flip-flop) and a hold slack of +7.5 ps at FF in func and in shift, and
 so do clocks, electrical, mutants (26 of 30), drc, lvs and IR drop. equiv and rtl prove the

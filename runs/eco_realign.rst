@@ -1,5 +1,5 @@
 Release 1.4 ECO: REALIGN after the first launch and ID 0x5C12
-============================================================
+=============================================================
 
 Release 1.4 changes two functions of the signed-off release 1.3 top in metal alone.
 STATUS.REALIGN is now set by a realignment only after an RE has been launched since the last

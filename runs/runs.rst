@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, in order. ``runs/signoff.csv`` is written by ``signoff run
---record`` (from ``make signoff``) and holds rel-13's figures for both levels. Slack is in ps at the slow corner (setup, SS,
+--record`` (from ``make signoff``) and holds rel-14's figures for the node, the 1.3 top and the ECO'd top. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
 that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
@@ -939,6 +939,40 @@ are propagated, and routed runs use extracted parasitics.
      -
      -
      - `eco_realign.rst`_
+   * - rel-14 node
+     - sic_node
+     - release run, clean clone of ae01795 at 8 threads: SIGNOFF PASS, 28 passed with
+       ``rebuilt``; own checks 8 of 8; every file rel-13's
+     - +13.4
+     - 0.0
+     - +2.7
+     - 0
+     - 0
+     - 6,744.5
+     - `signoff_rel14.rst`_
+   * - rel-14 top
+     - sic_top (1.3)
+     - same run: SIGNOFF PASS, 29 passed with ``rebuilt`` and ``levels``; own checks 9 of 9;
+       five databases differ from rel-13's, no written file
+     - 0.0 (latch), +10.3 (flop)
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 5,066.5
+     - `signoff_rel14.rst`_
+   * - rel-14 ECO
+     - sic_top (1.4)
+     - same run: the ECO on rel-14's 1.3 top, three rounds, 37 nets; SIGNOFF PASS, 30 passed
+       with ``frozen``, ``rebuilt``, ``goals`` and ``levels``; own checks 9 of 9; every
+       file e16's
+     - 0.0 (latch), +10.3 (flop)
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 5,066.5
+     - `signoff_rel14.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
@@ -963,3 +997,4 @@ are propagated, and routed runs use extracted parasitics.
 .. _build_repeat.rst: build_repeat.rst
 .. _signoff_rel13.rst: signoff_rel13.rst
 .. _eco_realign.rst: eco_realign.rst
+.. _signoff_rel14.rst: signoff_rel14.rst

@@ -30,3 +30,19 @@ sic_top,setup_slack_ns,0
 sic_top,synth_cells,25287
 sic_top,timed_endpoints,31336
 sic_top,wire_length_um,373412
+sic_top-eco,bench_macs,4
+sic_top-eco,bench_re_cycles,16
+sic_top-eco,cell_area_um2,5066.51
+sic_top-eco,core_area_um2,120889
+sic_top-eco,die_area_um2,122615
+sic_top-eco,excepted_endpoints,290
+sic_top-eco,exceptions,19
+sic_top-eco,hold_slack_ns,0.007206
+sic_top-eco,max_delays_ns,0.8889
+sic_top-eco,period_ns,0.8889
+sic_top-eco,power_mw,200.794
+sic_top-eco,re_cycles_times_macs,64
+sic_top-eco,setup_slack_ns,0
+sic_top-eco,synth_cells,25315
+sic_top-eco,timed_endpoints,31338
+sic_top-eco,wire_length_um,374236
