@@ -108,8 +108,16 @@ inv 41.0 um (21.5 before), nor3 33.7 (21.0), ao21 46.4 (21.3), ao31 33.6 (21.5),
 Hand-off
 ~~~~~~~~
 
-``make handoff RUN=rel-14 THREADS=8`` ran on the same build after the sign-off; its result
-follows in a later revision of this record.
+``make handoff RUN=rel-14 THREADS=8`` ran on the same build after the sign-off (21 minutes).
+It wrote 13 files at each of the three levels (node, 1.3 top, ECO'd top) with their checksums,
+and read each level back in plain OpenSTA in func and shift at SS, TT and FF: the node within
+0.9 ps of its sign-off's worst slacks, the 1.3 top and the ECO'd top equal to theirs. The ECO'd
+top's files are its GDS, LEF, the three Liberty views, netlist, SPEF per corner, the SDC of
+both modes, ``spares.csv`` with the twelve used spares marked, and ``sic_top_masks.csv``::
+
+   mask_diff: PASS 45 layers, 7 changed (M1 M2 V1 V2 M3 V3 M4), each allowed
+
+The mask table equals the one measured on e15's layout row for row.
 
 Not run
 -------

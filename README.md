@@ -93,7 +93,7 @@ memories' typical-only views are estimates.
 | ECO'd top own checks | pass | 9 of 9 pass: all eight chains shift with the flag off them and SE tied low, the flag known after reset, flat timing 0.0 / +5.2 ps func and +476.9 / +2.7 ps shift, flat skew 63.6 / 67.4 ps with the new sink | rel-14, own checks | ae01795 |
 | ECO'd top spares, register to nearest unused of each kind | 50 um (the plan) | 12 used, worst 46.5 um (and4); seven kinds further than in 1.3 | rel-14, own spares | ae01795 |
 | Builds agree | the manifests' files and views identical | node and 1.3 top equal b14's committed manifests and views; ECO'd top equals e15 and e16; five top databases differ from rel-13's (no written file differs) | rel-14, e15, e16 | ae01795 |
-| Hand-off, read back | written and read back | `make handoff` on rel-14's build; result in `runs/signoff_rel14.rst` | rel-14 | ae01795 |
+| Hand-off, read back | written and read back | 13 files at each of the node, the 1.3 top and the ECO'd top (with the used-spare table and the changed-mask table), read back in func and shift at SS, TT and FF within 0.9 ps (node) and 0.0 ps (both tops) of sign-off's worst slacks | rel-14 | ae01795 |
 | CI from a clean clone | passes, about 20 minutes | passes in 23 min, the ECO's design and bench included | ci-21 | ae01795 |
 
 ## Status
