@@ -146,7 +146,9 @@ Left as it is:
   reaches. The Makefile's default is 8, the count of every release run.
 - The top trunk puts clk_core about 244 ps after the block pin at the node pins at SS (rel-11),
   over the plan's 180 ps trunk budget; the flat insertion stays within its limit.
-- Three node mutants survive in every draw (`runs/bench_and_mutants.rst`).
+- Every surviving mutant of the tops' draws lies inside a node (the 1.3 top: 4 of 30, the ECO'd
+  top: 3 of 30, node 3's `gram_done` stuck at 1 among them), and three node survivors stand
+  (`runs/bench_and_mutants.rst`).
 - With every estimate 22 dB below full scale, the model, and the RTL bit for bit, decide 14.6%
   of symbols wrongly, against 0.5% without rounding the cancellation terms to the residual's
   LSB; at 18 dB below none are lost (design review U3, case `weak`). The design is unchanged.
