@@ -367,121 +367,6 @@ top-final: $(TOP_BUILD)/6_final.odb
 top-eco: $(TOP_BUILD)/6_eco.odb
 top-gds: $(TOP_BUILD)/6_eco.gds
 
-# ================================================================ release 1.4 ECO
-# Release 1.4 is a metal-only change of the release 1.3 top. The patch in eco/ is applied to a
-# copy of the locked sources under build/eco/src, and the patched bench, cases and synthesis
-# come from that copy. scripts/eco_design.py writes the patched top's design.json, which names
-# a file in the copy where the patch changed or added it and in the checkout otherwise.
-
-ECO_DIR ?= build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/realign.patch
-ECO_SOURCES := rtl tb tests model designs constraints flow
-ECO_SOURCE_FILES := $(shell find $(ECO_SOURCES) -type f | LC_ALL=C sort)
-
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-spares eco
-
-$(ECO_DIR)/source.hash: $(ECO_PATCH) scripts/eco_design.py $(ECO_SOURCE_FILES) force
-	$(stamp)
-
-$(ECO_DIR)/sic_top.json: $(ECO_DIR)/source.hash
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r $(ECO_SOURCES) $(ECO_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
-
-# The released synthesis script on the patched RTL, run inside the copy, for equivalence
-$(ECO_DIR)/synth.hash: $(ECO_DIR)/sic_top.json $(NODE_VIEWS)/sic_node_SS.lib force
-	$(stamp)
-
-$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.hash
-	@mkdir -p $(ECO_DIR)/synth/logs
-	cd $(ECO_SRC) && NODE_DIR=$(abspath $(NODE_VIEWS)) TOP_DIR=$(abspath $(ECO_DIR)/synth) yosys -c flow/top/synth.tcl 2>&1 \
-	  | tee $(abspath $(ECO_DIR)/synth/logs/1_synth.log) > /dev/null
-	@grep -A2 'Chip area for top module' $(ECO_DIR)/synth/reports/synth_stat.txt
-
-# The change on the 1.3 top's final routed database: spare cells wired by query, their nets
-# routed in a scratch design where every other net is held, the new wires copied back. A round
-# whose wires break a rule beside a held net routes again with that net kept regular.
-ECO_TOP := $(ECO_DIR)/sic_top
-ECO_STAGE := 7_realign_eco
-ECO_TOP_ENV := NODE_DIR=$(NODE_VIEWS) TOP_DIR=$(ECO_TOP) START_DIR=$(TOP_BUILD)
-ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef) $(abspath $(NODE_VIEWS))/sic_node.lef
-ECO_ROUTE_ENV := EDIT_DEF=$(ECO_TOP)/7_edit.def EDIT_ODB=$(ECO_TOP)/7_edit.odb NETS=$(ECO_TOP)/7_edit_nets.txt \
-  HELD_DEF=$(ECO_TOP)/7_held.def CONTEXT=$(ECO_TOP)/7_context.txt OUT_ODB=$(ECO_TOP)/7_routed.odb REPORTS=$(ECO_TOP)/reports ROUTE_THREADS=$(ROUTE_THREADS) \
-  LEFS="$(ECO_LEFS)"
-
-$(ECO_DIR)/layout.hash: $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.spef eco/realign_eco.tcl eco/route_touched.py \
-  eco/route_check.tcl eco/realign_finish.tcl $(TOP_BACKEND) force
-	$(stamp)
-
-$(ECO_TOP)/$(ECO_STAGE).odb: $(ECO_DIR)/layout.hash
-	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
-	$(ECO_TOP_ENV) openroad -no_init -threads $(THREADS) -exit eco/realign_eco.tcl 2>&1 \
-	  | tee $(ECO_TOP)/logs/7_edit.log | grep -E '^eco:'
-	rm -f $(ECO_TOP)/7_context.txt
-	for round in 1 2 3 4; do \
-	  $(ECO_ROUTE_ENV) STEP=hold openroad -python -no_init -exit eco/route_touched.py 2>&1 \
-	    | tee $(ECO_TOP)/logs/7_hold_$$round.log | grep -E '^route_touched:'; \
-	  $(ECO_ROUTE_ENV) STEP=route openroad -python -no_init -exit eco/route_touched.py 2>&1 \
-	    | tee $(ECO_TOP)/logs/7_route_$$round.log | grep -E '^route_touched:|DRT-0199'; \
-	  if TOP_DIR=$(ECO_TOP) openroad -no_init -threads $(THREADS) -exit eco/route_check.tcl 2>&1 \
-	    | tee $(ECO_TOP)/logs/7_route_check_$$round.log | grep -E '^route_check:' | grep -v 'left as it was'; then break; fi; \
-	  if [ $$round = 4 ]; then echo "eco: the ECO's wires still break rules after 4 rounds"; exit 1; fi; \
-	done
-	$(ECO_TOP_ENV) openroad -no_init -threads $(THREADS) -exit eco/realign_finish.tcl 2>&1 \
-	  | tee $(ECO_TOP)/logs/$(ECO_STAGE).log | grep -E '^eco:'
-	@cat $(ECO_TOP)/reports/realign_eco_timing.txt
-
-$(ECO_TOP)/$(ECO_STAGE).def $(ECO_TOP)/$(ECO_STAGE).v $(ECO_TOP)/$(ECO_STAGE).spef: $(ECO_TOP)/$(ECO_STAGE).odb
-	@test -f $@
-
-$(ECO_DIR)/gds.hash: $(ECO_TOP)/$(ECO_STAGE).def flow/gds_merge.py $(NODE_VIEWS)/sic_node.lef $(NODE_GDS) force
-	$(stamp)
-
-$(ECO_TOP)/$(ECO_STAGE).gds: $(ECO_DIR)/gds.hash
-	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_TOP)/$(ECO_STAGE).def --top sic_top --out $@ \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(NODE_VIEWS)/sic_node.lef \
-	  --block sic_node=$(NODE_GDS) 2>&1 | tee $(ECO_TOP)/logs/$(ECO_STAGE)_gds.log | grep '^gds:'
-
-# Hand-off views of the ECO'd top, one corner per session. The released abstract script reads
-# its database and parasitics as 6_eco in TOP_DIR, so a folder of its own links those names to
-# the ECO's files.
-ECO_ABSTRACT := $(ECO_DIR)/abstract
-ECO_VIEWS := $(ECO_ABSTRACT)/views
-$(ECO_DIR)/views.hash: $(ECO_TOP)/$(ECO_STAGE).odb $(ECO_TOP)/$(ECO_STAGE).spef $(TOP_FLOW)/abstract.tcl $(TOP_BACKEND) \
-  flow/sort_liberty.py $(NODE_VIEWS)/sic_node_TT.lib force
-	$(stamp)
-
-$(ECO_VIEWS)/sic_top_%.lib: $(ECO_DIR)/views.hash
-	@mkdir -p $(ECO_TOP)/logs $(ECO_VIEWS)
-	ln -sfn $(abspath $(ECO_TOP)/$(ECO_STAGE).odb) $(ECO_ABSTRACT)/6_eco.odb
-	ln -sfn $(abspath $(ECO_TOP)/$(ECO_STAGE).spef) $(ECO_ABSTRACT)/6_eco.spef
-	NODE_DIR=$(NODE_VIEWS) TOP_DIR=$(ECO_ABSTRACT) CORNER=$* openroad -no_init -threads $(THREADS) -exit \
-	  $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(ECO_TOP)/logs/7_views_$*.log | grep '^abstract:'
-	python3 flow/sort_liberty.py $@
-
-$(ECO_VIEWS)/sic_top.lef: $(ECO_VIEWS)/sic_top_SS.lib
-	@test -f $@
-
-# The ECO'd top's spare table marks the spares in use; the layout is held to twice the base
-# distance, since a used spare's kind is then served by the next island
-ECO_SPARE_DISTANCE := 50
-$(ECO_TOP)/spares.csv: $(ECO_DIR)/gds.hash scripts/spare_check.py flow/spare_mix.tsv
-	python3 scripts/spare_check.py --def $(ECO_TOP)/$(ECO_STAGE).def --level top --mix flow/spare_mix.tsv \
-	  --max-distance $(ECO_SPARE_DISTANCE) --allow-used --mark-used --base views/sic_top/spares.csv --table $@ 2>&1 \
-	  | tee $(ECO_TOP)/logs/spares.log | grep 'spare_check: \(PASS\|FAIL\)'
-
-eco-source: $(ECO_DIR)/sic_top.json
-eco-synth: $(ECO_DIR)/synth/synth.v
-eco-layout: $(ECO_TOP)/$(ECO_STAGE).odb
-eco-gds: $(ECO_TOP)/$(ECO_STAGE).gds
-eco-views: $(ECO_VIEWS)/sic_top.lef $(ECO_VIEWS)/sic_top_SS.lib $(ECO_VIEWS)/sic_top_TT.lib $(ECO_VIEWS)/sic_top_FF.lib
-eco-spares: $(ECO_TOP)/spares.csv
-eco: eco-source eco-synth eco-gds eco-views eco-spares
-
 # ---------------------------------------------------------------- build manifests
 # Checksums of each level's netlist, DEF, SPEF and GDS, which sign-off holds to the committed
 # copies under views/. The OpenROAD databases are left out, since they do not always repeat.
@@ -493,14 +378,9 @@ $(TOP_BUILD)/manifest.txt: $(TOP_BUILD)/6_eco.gds scripts/build_manifest.py
 	python3 scripts/build_manifest.py --level top --netlist $(TOP_BUILD)/6_eco.v --def $(TOP_BUILD)/6_eco.def \
 	  --spef $(TOP_BUILD)/6_eco.spef --gds $(TOP_BUILD)/6_eco.gds --out $@
 
-$(ECO_TOP)/manifest.txt: $(ECO_TOP)/$(ECO_STAGE).gds scripts/build_manifest.py
-	python3 scripts/build_manifest.py --level top --netlist $(ECO_TOP)/$(ECO_STAGE).v --def $(ECO_TOP)/$(ECO_STAGE).def \
-	  --spef $(ECO_TOP)/$(ECO_STAGE).spef --gds $(ECO_TOP)/$(ECO_STAGE).gds --out $@
-
-.PHONY: node-manifest top-manifest eco-manifest
+.PHONY: node-manifest top-manifest
 node-manifest: $(NODE_BUILD)/manifest.txt
 top-manifest: $(TOP_BUILD)/manifest.txt
-eco-manifest: $(ECO_TOP)/manifest.txt
 
 # ---------------------------------------------------------------- checks
 
@@ -512,23 +392,23 @@ ci:
 
 # ---------------------------------------------------------------- sign-off and hand-off
 
-# Both levels from their sources to GDS, the release 1.4 ECO on the 1.3 top, the sign-off command
-# on the node, the 1.3 top and the ECO'd top, then the own checks on all three. The top is built
-# on the routed node's views while the node's sign-off runs; the tops' sign-off follows the
-# node's, whose result it reads. Every step runs even when an earlier one fails, and the target
-# fails if any did. Each run writes its figures to runs/signoff.csv.
+# Both levels from their sources to GDS, the sign-off command on the node and the top, then the
+# own checks on both. The top is built on the routed node's views while the node's sign-off runs;
+# the top's sign-off follows the node's, whose result it reads. Every step runs even when an
+# earlier one fails, and the target fails if any did. Each run writes its figures to
+# runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT ?= build/signoff
 ROUTED_VIEWS := $(NODE_BUILD)/views
 FAILED := build/signoff.failed
 
-.PHONY: signoff handoff signoff-node-build signoff-top-build signoff-eco-build signoff-node-run signoff-top-run \
-  signoff-eco-run signoff-own-node signoff-own-top signoff-own-eco
+.PHONY: signoff handoff signoff-node-build signoff-top-build signoff-node-run signoff-top-run \
+  signoff-own-node signoff-own-top
 # A level whose build failed is not signed off or checked; the target then fails.
 BUILD_FAILED = build/$(1)_build.failed
 signoff:
-	@mkdir -p build && rm -f $(FAILED) $(call BUILD_FAILED,node) $(call BUILD_FAILED,top) $(call BUILD_FAILED,eco)
-	$(MAKE) -j 4 signoff-own-node signoff-own-top signoff-own-eco
+	@mkdir -p build && rm -f $(FAILED) $(call BUILD_FAILED,node) $(call BUILD_FAILED,top)
+	$(MAKE) -j 4 signoff-own-node signoff-own-top
 	@test ! -f $(FAILED)
 
 # The node's timing ECO mends the slew and hold misses on its routed wires. Should the ECO
@@ -549,15 +429,6 @@ signoff-top-build: signoff-node-build
 	$(MAKE) top-spares NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED)
 	$(MAKE) top-manifest NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED)
 
-# The ECO needs the 1.3 top's final database, so a failed top build fails it too
-signoff-eco-build: signoff-top-build
-	@if [ -f $(call BUILD_FAILED,top) ]; then echo "signoff: the 1.3 top failed, so the ECO is not run"; \
-	  touch $(FAILED) $(call BUILD_FAILED,eco); \
-	else \
-	  $(MAKE) eco THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED) $(call BUILD_FAILED,eco); \
-	  $(MAKE) eco-manifest NODE_VIEWS=$(ROUTED_VIEWS) || touch $(FAILED); \
-	fi
-
 # Run a level's step unless its build (or the node's) failed
 define unless_failed
 	@if [ -f $(call BUILD_FAILED,$(1)) ] || [ -f $(call BUILD_FAILED,node) ]; then \
@@ -577,24 +448,15 @@ signoff-node-run: signoff-node-build
 signoff-top-run: signoff-top-build signoff-node-run
 	$(call unless_failed,top,sign-off is,signoff run signoff/sic_top.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_top $(NODE_SIGNOFF_VARS))
 
-signoff-eco-run: signoff-eco-build signoff-node-run
-	$(call unless_failed,eco,sign-off is,signoff run signoff/sic_top_eco.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_top_eco $(NODE_SIGNOFF_VARS))
-
 signoff-own-node: signoff-node-run
 	$(call unless_failed,node,own checks are,NODE_OUT=$(SIGNOFF_OUT)/sic_node bash scripts/own_checks.sh node)
 
 signoff-own-top: signoff-top-run
 	$(call unless_failed,top,own checks are,NODE_OUT=$(SIGNOFF_OUT)/sic_node TOP_OUT=$(SIGNOFF_OUT)/sic_top bash scripts/own_checks.sh top)
 
-signoff-own-eco: signoff-eco-run
-	$(call unless_failed,eco,own checks are,NODE_OUT=$(SIGNOFF_OUT)/sic_node ECO_OUT=$(SIGNOFF_OUT)/sic_top_eco bash scripts/own_checks.sh eco)
-
-# The views, GDS, netlists, parasitics, constraints and skew schedule of the node, the 1.3 top
-# and the ECO'd top, from the sign-off runs, each read back in plain OpenSTA. RUN names the run
-# in the manifests.
+# The views, GDS, netlists, parasitics, constraints and skew schedule of the node and the top,
+# from the sign-off runs, each read back in plain OpenSTA. RUN names the run in the manifests.
 handoff:
 	$(MAKE) top-views THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS)
-	$(MAKE) eco-views eco-spares THREADS=$(THREADS) NODE_VIEWS=$(ROUTED_VIEWS)
 	NODE_VIEWS=$(ROUTED_VIEWS) NODE_GDS=$(NODE_BUILD)/$(NODE_FINAL).gds NODE_OUT=$(SIGNOFF_OUT)/sic_node \
-	  TOP_OUT=$(SIGNOFF_OUT)/sic_top ECO_DIR=$(ECO_DIR) ECO_OUT=$(SIGNOFF_OUT)/sic_top_eco RUN="$(RUN)" \
-	  bash scripts/handoff.sh all
+	  TOP_OUT=$(SIGNOFF_OUT)/sic_top RUN="$(RUN)" bash scripts/handoff.sh all

@@ -111,11 +111,11 @@
       "+test=gaps",
       "+test=fullscale",
       "+test=update",
-      "+test=cold_start",
-      "+test=reset_alone",
-      "+test=reset_all",
-      "+test=ring",
-      "+test=realign",
+      "+test=cold_start,first_launch,realign_early",
+      "+test=reset_alone,realign_skew",
+      "+test=reset_all,launch_sweep",
+      "+test=ring,status_reads",
+      "+test=realign,realign_late",
       "+test=busy",
       "+test=scan"
     ],

@@ -63,7 +63,7 @@ module async_fifo #(
 
     clock_gate u_entry_gate (
       .clk         (wr_clk),
-      .enable      ((write_enable && write_bin_q[ADDR_W-1:0] == ADDR_W'(entry)) || !wr_rst_n),
+      .enable      (write_enable && write_bin_q[ADDR_W-1:0] == ADDR_W'(entry)),
       .test_enable (scan_en),
       .clk_gated   (entry_clk)
     );

@@ -30,19 +30,23 @@ module node_ingest
   localparam int FIFO_WIDTH = 1 + 1 + TUSER_W + 32;
   localparam int SOS_BIT = 5;
 
+  logic                        fe_ready_n;
+  logic                        fe_reset_seen_n;
   logic                        fe_rst_n;
   logic                        fe_port_rst_n;
+  logic                        flush_seen_n;
   logic                        flush_n;
   logic                        both_resets_n;
 
   // release both halves only when both resets are gone
   assign both_resets_n = rst_fe_n & rst_core_n;
 
+  // Drop the port's ready at once on either reset
   reset_sync u_fe_reset (
     .clk         (clk_fe),
     .rst_async_n (both_resets_n),
     .scan_mode   (scan_mode),
-    .rst_n       (fe_rst_n)
+    .rst_n       (fe_ready_n)
   );
 
   reset_sync u_fe_port_reset (
@@ -52,12 +56,22 @@ module node_ingest
     .rst_n       (fe_port_rst_n)
   );
 
-  reset_sync u_flush_reset (
-    .clk         (clk_core),
-    .rst_async_n (both_resets_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (flush_n)
+  // Assert the FIFO's resets on each half's own clock. An asynchronous assertion would let one
+  // edge store part of a beat, or expose an entry to the core half before the flush reaches it.
+  sync_cell u_fe_reset_sync (
+    .clk (clk_fe),
+    .d   (both_resets_n),
+    .q   (fe_reset_seen_n)
   );
+
+  sync_cell u_flush_sync (
+    .clk (clk_core),
+    .d   (rst_fe_n),
+    .q   (flush_seen_n)
+  );
+
+  assign fe_rst_n = fe_reset_seen_n | scan_mode;
+  assign flush_n = (flush_seen_n | scan_mode) & rst_n;
 
   // ---------------------------------------------------------------- front end
 
@@ -89,11 +103,11 @@ module node_ingest
       ready_seen_q <= 1'b0;
     end else begin
       beat_offered_q <= fe_tvalid;
-      ready_seen_q <= ready_q;
+      ready_seen_q <= fe_tready;
     end
   end
 
-  assign fe_tready = ready_q & fe_rst_n;
+  assign fe_tready = ready_q & fe_ready_n;
   assign beat_accepted = beat_offered_q & ready_seen_q;
 
   // Track RE boundaries on the port across a core reset, which stalls the

@@ -215,7 +215,7 @@ module sic_top
   assign status = {14'd0, status_est_frame, status_realign};
 
   ring_node #(
-    .ID       (16'h5C11),
+    .ID       (16'h5C12),
     .RW_RESET (16'h0010),
     .RW_MASK  (16'hFFFF)
   ) u_ring_node (

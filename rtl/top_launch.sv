@@ -61,6 +61,7 @@ module top_launch
 
   // alignment
   logic            realign;
+  logic            launched;
   logic [3:0]      flush_ignore;
   logic            all_usable;
   logic            tags_equal;
@@ -235,7 +236,9 @@ module top_launch
             end
           end else if (all_usable && (!tags_equal || any_flushed)) begin
             realign <= 1'b1;
-            status_realign <= 1'b1;
+            if (launched) begin
+              status_realign <= 1'b1;
+            end
           end else if (table_read && table_grant) begin
             state <= READ;
           end
@@ -268,6 +271,16 @@ module top_launch
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Note the first launch after a core reset, because the realignment that leads to it is
+  // expected and does not set REALIGN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launched <= 1'b0;
+    end else if (fire) begin
+      launched <= 1'b1;
     end
   end
 

@@ -69,6 +69,7 @@ module top_order
   state_t      state;
   term_state_t term_state;
   logic [4:0]  group;
+  logic [15:0] update_noise;
 
   // Gram token sequencing
   logic [5:0]  injected;
@@ -375,7 +376,7 @@ module top_order
           accumulator_value = 48'(cross_power[layer]);
           multiply_start = 1'b1;
           multiply_a_next = diagonal[layer];
-          multiply_b_next = 21'(noise);
+          multiply_b_next = 21'(update_noise);
         end
       end
       SIGNAL_TERM: begin
@@ -526,6 +527,13 @@ module top_order
     end
 
     assign cross_power[k] = bank;
+  end
+
+  // Take NOISE once per update, so that a ring write during the update cannot split its layers
+  always_ff @(posedge clk) begin
+    if (state == IDLE && order_start) begin
+      update_noise <= noise;
+    end
   end
 
   // Step through the update

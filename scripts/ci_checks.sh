@@ -31,21 +31,7 @@ for level in node top; do
   eval "sources_$level=$!"
 done
 
-# Release 1.4: the patched copy, then its bench beside the others on two cores
-step "sign-off: lock, design and bench of the release 1.4 ECO"
-ECO_CHECKS="${ECO_CHECKS:-lock,design,bench}"
-if make eco-source > build/ci/eco_source.log 2>&1; then
-  tail -n 5 build/ci/eco_source.log
-  signoff run signoff/sic_top_eco.toml --only $ECO_CHECKS -j 2 --out build/ci/top_eco \
-    > build/ci/sources_top_eco.log 2>&1 &
-  sources_top_eco=$!
-else
-  tail -n 40 build/ci/eco_source.log
-  fail "make eco-source"
-  sources_top_eco=
-fi
-
-for level in node top top_eco; do
+for level in node top; do
   pid_name="sources_$level"
   [ -n "${!pid_name}" ] || continue
   if wait "${!pid_name}"; then

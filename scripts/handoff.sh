@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 case "${1:-}" in
   node | top | eco) levels=("$1") ;;
-  all) levels=(node top eco) ;;
+  all) levels=(node top) ;;
   *) echo "usage: scripts/handoff.sh node|top|eco|all" >&2; exit 2 ;;
 esac
 

@@ -7,7 +7,7 @@ module sic_node_tb;
   localparam real FE_HIGH_NS = 1.017;
   localparam real FE_LOW_NS = 1.0175;
   localparam real RING_HALF_NS = 5.0;
-  localparam real CORE_RESET_NS = 8.0;
+  localparam real CORE_RESET_NS = 10.2;
 
   localparam int REG_CONFIG = 1;
   localparam int REG_STATUS = 2;

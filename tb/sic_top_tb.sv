@@ -4,14 +4,19 @@
 module sic_top_tb;
   import sic_pkg::*;
 
-  // Minimum reset lengths. The core reset also clears the front-end half of every sample FIFO, so it
-  // lasts three clk_fe cycles as well as eight clk_core cycles (the larger, 7.11 ns, rounded up). The
-  // front-end reset lasts four clk_fe cycles and the ring reset four clk_ring cycles, after which the
-  // ring stays idle for four clk_ring cycles before its first frame.
-  localparam real CORE_RESET_NS = 8.0;
-  localparam real FE_RESET_NS = 8.2;
+  // Minimum reset lengths. The core and front-end resets each last five clk_fe cycles (10.17 ns,
+  // rounded up), since each FIFO half must see the other's restarted pointer before it leaves reset.
+  // The ring reset lasts four clk_ring cycles, after which the ring stays idle for four clk_ring
+  // cycles before its first frame.
+  localparam real CORE_RESET_NS = 10.2;
+  localparam real FE_RESET_NS = 10.2;
   localparam real RING_RESET_NS = 40.0;
   localparam int RING_IDLE_CYCLES = 4;
+
+  // Some runs hold the core reset for exactly its minimum. fe<n>_tready must rise within
+  // FE_READY_EDGES clk_fe edges of a release.
+  localparam real CORE_RESET_MIN_NS = 10.2;
+  localparam int FE_READY_EDGES = 8;
 
   // clocks
   localparam real FE_HIGH_NS = 1.017;
@@ -20,7 +25,7 @@ module sic_top_tb;
   localparam real RING_HALF_NS = 5.0;
 
   // register map
-  localparam int TOP_ID = 'h5C11;
+  localparam int TOP_ID = 'h5C12;
   localparam int NODE_ID = 'h5C02;
   localparam int NOISE_RESET = 'h0010;
   localparam int AMPLITUDE_RESET = 'h100;
@@ -87,9 +92,13 @@ module sic_top_tb;
 
   // run selection
   string test_name;
+  string test_names [$];
+  real test_started_ns;
   string cases_root;
   int seed;
   bit finished;
+  bit keep_going;
+  int read_errors;
 
   // case contents
   logic [31:0]  params [4];
@@ -109,6 +118,7 @@ module sic_top_tb;
   int match_pos;
   int outputs;
   int epoch_first_output;
+  int epoch_first_match;
   int epoch;
   bit update_check;
   int update_group;
@@ -131,6 +141,8 @@ module sic_top_tb;
   int ring_latency;
   int ring_noise;
   int ring_amplitude [4];
+  real core_hold_ns;
+  real fe_hold_ns;
 
   // monitor outputs
   logic         re_valid;
@@ -407,6 +419,8 @@ module sic_top_tb;
   endtask
 
   task automatic pass();
+    if (read_errors != 0)
+      fail($sformatf("%0d register reads differed", read_errors));
     if (finished)
       return;
     finished = 1'b1;
@@ -529,6 +543,8 @@ module sic_top_tb;
       return;
     end
     e = stream_re[found];
+    if (epoch_first_match < 0)
+      epoch_first_match = found;
     if (update_check && group_of(e) == update_group) begin
       is_old = re_equal(e, data, 1'b0);
       is_new = re_equal(e, data, 1'b1);
@@ -553,6 +569,7 @@ module sic_top_tb;
     end
     match_pos = 0;
     epoch_first_output = outputs;
+    epoch_first_match = -1;
     update_check = 1'b0;
     switched = 1'b0;
     old_count = 0;
@@ -584,7 +601,7 @@ module sic_top_tb;
     return -1;
   endfunction
 
-  task automatic load_groups(input logic [31:0] groups, input bit may_abort);
+  task automatic load_groups_now(input logic [31:0] groups, input bit may_abort);
     bit aborted;
     loaders++;
     aborted = 1'b0;
@@ -636,13 +653,6 @@ module sic_top_tb;
     end
   endtask
 
-  task automatic push_all();
-    for (int n = 0; n < 4; n++) begin
-      for (int p = 0; p < stream_length; p++)
-        push_position(n, p, 0);
-    end
-  endtask
-
   function automatic int first_sos_position(input int from);
     for (int p = from; p < stream_length; p++) begin
       if (sos_of(stream_re[p]))
@@ -657,7 +667,7 @@ module sic_top_tb;
   endtask
 
   // Wait until every position is output, or fail when nothing comes for idle_limit ready cycles.
-  task automatic drain(input int idle_limit, input int min_after);
+  task automatic drain_now(input int idle_limit, input int min_after);
     int last_outputs;
     int idle;
     last_outputs = outputs;
@@ -716,7 +726,7 @@ module sic_top_tb;
   //--------------------------------------------------------------------------------------------------
   // Estimates
 
-  task automatic send_update(input int u, input int tlast_beat, output bit aborted);
+  task automatic send_update_now(input int u, input int tlast_beat, output bit aborted);
     logic [135:0] word;
     int target;
     int flushes;
@@ -762,8 +772,8 @@ module sic_top_tb;
   //--------------------------------------------------------------------------------------------------
   // Ring access
 
-  task automatic ring_transfer(input int hop, input bit write, input int register, input int data, input int length,
-                               output int read_data);
+  task automatic ring_transfer_now(input int hop, input bit write, input int register, input int data, input int length,
+                                   output int read_data);
     logic [31:0] bits;
     logic [31:0] back;
     int back_length;
@@ -812,16 +822,25 @@ module sic_top_tb;
     ring_amplitude = '{AMPLITUDE_RESET, AMPLITUDE_RESET, AMPLITUDE_RESET, AMPLITUDE_RESET};
   endfunction
 
-  task automatic ring_expect(input int hop, input int register, input int mask, input int want, input string what);
+  // With +keep_going a register read that differs is listed and the run goes on, failing at its end.
+  task automatic ring_expect_now(input int hop, input int register, input int mask, input int want, input string what);
     int value;
+    string message;
     ring_transfer(hop, 1'b0, register, 'hdead, 24, value);
-    if ((value & mask) != (want & mask))
-      fail($sformatf("%s: ring read of hop %0d register %0d gave %04h, expected %04h (mask %04h)", what, hop, register,
-                     value, want, mask));
+    if ((value & mask) == (want & mask))
+      return;
+    message = $sformatf("%s: ring read of hop %0d register %0d gave %04h, expected %04h (mask %04h)", what, hop,
+                        register, value, want, mask);
+    if (!keep_going) begin
+      fail(message);
+      return;
+    end
+    read_errors++;
+    $display("ERROR %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
   endtask
 
   // The core copies a written register a few clk_core cycles after the frame has passed.
-  task automatic configure();
+  task automatic configure_now();
     int hops [$];
     logic [31:0] bits;
     logic [31:0] back;
@@ -919,14 +938,19 @@ module sic_top_tb;
     return 1'b0;
   endfunction
 
+  // Release front end n, and check that its ready rises soon once the core is out of reset too
   task automatic release_fe(input int n);
-    #(FE_RESET_NS - 0.01);
+    #(fe_hold_ns - 0.01);
     rst_fe_n[n] = 1'b1;
+    wait (rst_core_n);
+    fork
+      watch_ready_rise(n);
+    join_none
   endtask
 
   // Assert the chosen resets together, each for its minimum length. Positions not yet output may be
   // lost, up to the start of symbol at which the last flushed node resumes.
-  task automatic strike(input bit core, input logic [3:0] fe, input bit ring, input bit need_offer);
+  task automatic strike_now(input bit core, input logic [3:0] fe, input bit ring, input bit need_offer);
     int resume;
     bit samples;
     samples = core || fe != 4'b0000;
@@ -968,8 +992,18 @@ module sic_top_tb;
       begin
         fork
           if (core) begin
-            #(CORE_RESET_NS - 0.01);
+            #(core_hold_ns - 0.01);
             rst_core_n = 1'b1;
+            fork
+              if (!fe[0])
+                watch_ready_rise(0);
+              if (!fe[1])
+                watch_ready_rise(1);
+              if (!fe[2])
+                watch_ready_rise(2);
+              if (!fe[3])
+                watch_ready_rise(3);
+            join_none
           end
           if (fe[0])
             release_fe(0);
@@ -1013,6 +1047,19 @@ module sic_top_tb;
       if (!offered_ring)
         fail("test setup: no ring frame in progress at the edge where rst_ring_n asserted");
     end
+  endtask
+
+  // fe<n>_tready must rise within FE_READY_EDGES clk_fe edges
+  task automatic watch_ready_rise(input int n);
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge clk_fe[n]);
+      edges++;
+    end while (!fe_tready[n] && edges <= FE_READY_EDGES);
+    if (!fe_tready[n])
+      fail($sformatf("fe%0d_tready still low %0d clk_fe%0d edges after its reset ended", n, edges, n));
+    $display("%0.3f ns: fe%0d_tready rose at clk_fe%0d edge %0d after the release", $realtime, n, n, edges);
   endtask
 
   // wait until source n offers a middle beat of an RE inside stream positions [from, to)
@@ -1276,6 +1323,7 @@ module sic_top_tb;
     // the estimates must still be taken while the REs wait at the heads
     load_all();
     drain(3000, case_res);
+    expect_realign(0, "after the first launch, the samples having come first");
 
     // strike in mid-traffic, then start over with samples first
     new_stream(0, case_res);
@@ -1294,6 +1342,7 @@ module sic_top_tb;
     wait_no_output(2000);
     load_all();
     drain(3000, case_res);
+    expect_realign(0, "after a core reset in mid-traffic and the first launch that followed");
   endtask
 
   // Each reset alone in mid-traffic, with a transfer offered as it asserts and an access right after it ends.
@@ -1339,6 +1388,7 @@ module sic_top_tb;
     wait (loaders == 0);
     drain(3000, 12);
     check_node_status(4'b0000);
+    expect_realign(0, "after a core reset with an update offered and REs in flight");
 
     // Core reset while every source holds the third beat of a start-of-symbol RE. The front ends
     // must drop the rest of that RE rather than take it as a new one, so no node may see a misframe.
@@ -1353,6 +1403,7 @@ module sic_top_tb;
     load_groups(32'h3, 1'b0);
     drain(3000, 12);
     check_node_status(4'b0000);
+    expect_realign(0, "after a core reset with every source inside a start-of-symbol RE");
 
     // each front-end reset in the middle of an RE of the first symbol
     for (int n = 0; n < 4; n++) begin
@@ -1364,6 +1415,7 @@ module sic_top_tb;
       strike(1'b0, 4'b0001 << n, 1'b0, 1'b1);
       drain(3000, 12);
     end
+    expect_realign(1, "after front-end resets in traffic");
 
     // ring reset in mid-frame, which must leave the traffic alone
     new_group_stream(32'h3, 24);
@@ -1386,6 +1438,7 @@ module sic_top_tb;
     drain(3000, stream_length);
     configure();
     check_node_status(4'b0000);
+    expect_realign(1, "after a ring reset alone");
 
     // Each front end reset alone while its source holds beat 1, 2 or 3 of a start-of-symbol RE,
     // where the source resumes. The node takes the rest of that RE as a new one and drops it at its
@@ -1472,6 +1525,7 @@ module sic_top_tb;
 
       // the RE cut by the strike is the first after a flush, so MISFRAME stays clear
       check_node_status(4'b0000);
+      ring_expect(0, REG_STATUS, 'h3, 'h0, "top STATUS after the first alignment that followed the resets");
     end
   endtask
 
@@ -1499,6 +1553,8 @@ module sic_top_tb;
     // read-only registers and unaddressed frames
     ring_write(0, REG_ID, 'h1234);
     ring_expect(0, REG_ID, 'hffff, TOP_ID, "top ID after a write");
+    ring_write(0, REG_ID, 'hffff);
+    ring_expect(0, REG_ID, 'hffff, TOP_ID, "top ID after writing ffff");
     ring_write(2, REG_STATUS, 'hffff);
     ring_expect(2, REG_STATUS, 'hffff, 0, "node STATUS after a write");
     ring_transfer(6, 1'b0, REG_ID, 'ha5c3, 24, value);
@@ -1529,10 +1585,12 @@ module sic_top_tb;
     for (int hop = 1; hop <= 4; hop++)
       ring_expect(hop, REG_CONFIG, 'hffff, case_amplitude, "AMPLITUDE after core reset");
     ring_expect(0, REG_STATUS, 'h3, 0, "top STATUS after core reset");
+    check_ids("after a core reset");
     new_stream(0, case_res);
     push_all();
     load_all();
     drain(3000, case_res);
+    expect_realign(0, "after the first alignment that followed a core reset");
 
     // ring reset alone returns the reset values, and writes work again right after the idle time
     new_stream(0, case_res);
@@ -1543,6 +1601,7 @@ module sic_top_tb;
     ring_expect(0, REG_CONFIG, 'hffff, NOISE_RESET, "NOISE after ring reset");
     for (int hop = 1; hop <= 4; hop++)
       ring_expect(hop, REG_CONFIG, 'hffff, AMPLITUDE_RESET, "AMPLITUDE after ring reset");
+    check_ids("after a ring reset");
     drain(3000, case_res);
     ring_write(0, REG_CONFIG, case_noise);
     for (int hop = 1; hop <= 4; hop++)
@@ -1582,6 +1641,16 @@ module sic_top_tb;
       drain(3000, case_res);
     end
     check_node_status(4'b0000);
+  endtask
+
+  task automatic check_ids(input string when);
+    int errors;
+    errors = read_errors;
+    ring_expect(0, REG_ID, 'hffff, TOP_ID, {"top ID ", when});
+    for (int hop = 1; hop <= 4; hop++)
+      ring_expect(hop, REG_ID, 'hffff, NODE_ID, {"node ID ", when});
+    if (read_errors == errors)
+      $display("%0.1f ns: IDs read %04h at the top and %04h at every node %s", $realtime, TOP_ID, NODE_ID, when);
   endtask
 
   // Every ring node answers the copy request after a core reset in its first ring cycle with no frame.
@@ -1652,6 +1721,7 @@ module sic_top_tb;
     stop_at = '{NEVER, NEVER, NEVER, NEVER};
     load_groups(32'h1, 1'b0);
     drain(3000, 6);
+    expect_realign(0, "after the first alignment, which dropped node 0's symbol");
 
     // Misframes in nodes 1 and 3, node 2 a symbol ahead, node 0 a symbol behind, then a reset of node 2,
     // three symbols apart so each realignment ends before the next starts
@@ -1750,6 +1820,611 @@ module sic_top_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // REALIGN after the first launch
+
+  task automatic expect_realign(input int want, input string when);
+    int errors;
+    errors = read_errors;
+    ring_expect(0, REG_STATUS, 'h1, want, $sformatf("REALIGN %s", when));
+    if (read_errors == errors)
+      $display("%0.1f ns: REALIGN reads %0d %s", $realtime, want, when);
+  endtask
+
+  task automatic expect_misframe(input int n, input int want, input string when);
+    int errors;
+    errors = read_errors;
+    ring_expect(n + 1, REG_STATUS, 'h2, want << 1, $sformatf("node %0d MISFRAME %s", n, when));
+    if (read_errors == errors)
+      $display("%0.1f ns: node %0d MISFRAME reads %0d %s", $realtime, n, want, when);
+  endtask
+
+  // Reset the core with the sources emptied while it is held, so that no output is expected until
+  // the next stream is set up
+  task automatic restart_core();
+    checking_outputs = 1'b0;
+    fork
+      strike(1'b1, 4'b0000, 1'b0, 1'b0);
+      begin
+        #1.0;
+        for (int n = 0; n < 4; n++)
+          source_clear(n);
+      end
+    join
+    stop_at = '{NEVER, NEVER, NEVER, NEVER};
+    gap_percent = '{0, 0, 0, 0};
+  endtask
+
+  // Push case RE e to node n under another tag
+  task automatic push_retagged(input int n, input int p, input int e, input logic [9:0] tag);
+    logic [43:0] word;
+    for (int b = 0; b < 4; b++) begin
+      word = re_mem[16 * e + 4 * n + b];
+      word[41:32] = tag;
+      push_beat(n, p, b, b == 3, word);
+    end
+  endtask
+
+  // Push the stream to every node, starting node n at position first[n], with one misframe at
+  // position bad_position in node bad_node (kind as for push_position)
+  task automatic push_from_now(input int first [4], input int bad_node, input int bad_position, input int kind);
+    for (int n = 0; n < 4; n++) begin
+      for (int p = first[n]; p < stream_length; p++)
+        push_position(n, p, n == bad_node && p == bad_position ? kind : 0);
+    end
+  endtask
+
+  task automatic check_first_output(input int position, input string what);
+    if (epoch_first_match != position)
+      fail($sformatf("%s: output began at stream position %0d, expected %0d", what, epoch_first_match, position));
+    $display("%0.1f ns: output began at stream position %0d %s", $realtime, position, what);
+  endtask
+
+  // First alignment after the power-on and after a core reset in mid-traffic. Case workload changes
+  // group on every RE, and the sources pause at different rates, so the heads change on different
+  // cycles after every launch. A front-end reset then sets REALIGN, and a read sent as the core
+  // reset ends must show it clear, with an estimate offered in the same first cycle.
+  task automatic run_first_launch();
+    load_case("workload", 1'b0);
+    power_on();
+    configure();
+    load_all();
+    expect_realign(0, "with estimates loaded and no sample yet");
+
+    // aligned traffic from the power-on reset
+    new_stream(0, 200);
+    gap_percent = '{0, 15, 5, 25};
+    push_all();
+    wait_position(1, 20000);
+    expect_realign(0, "after the first RE out");
+    wait_position(100, 40000);
+    expect_realign(0, "after 100 REs, a new group on every RE");
+    drain(3000, stream_length);
+    gap_percent = '{0, 0, 0, 0};
+    expect_realign(0, "after 200 aligned REs");
+
+    // a front-end reset after the first launch sets REALIGN
+    new_stream(0, 160);
+    push_all();
+    wait_mid_re(1, 10, 20, 20000);
+    #(FE_PERIOD_NS * 0.3);
+    strike(1'b0, 4'b0010, 1'b0, 1'b0);
+    wait_position(50, 20000);
+    expect_realign(1, "after a front-end reset of node 1 in traffic");
+    check_node_status(4'b0000);
+    drain(3000, 24);
+
+    // core reset of the minimum length in mid-traffic, with a read and an estimate at its end
+    new_stream(0, 160);
+    push_all();
+    wait_position(30, 20000);
+    core_hold_ns = CORE_RESET_MIN_NS;
+    fork
+      begin
+        strike(1'b1, 4'b0000, 1'b0, 1'b0);
+        est_offer_now = 1'b1;
+        load_all();
+      end
+      begin
+        wait (!rst_core_n);
+        wait (rst_core_n);
+        expect_realign(0, "in a read sent as the core reset ended");
+      end
+    join
+    core_hold_ns = CORE_RESET_NS;
+    drain(3000, 24);
+    expect_realign(0, "after the first alignment that followed a core reset in mid-traffic");
+    check_node_status(4'b0000);
+    ring_expect(0, REG_STATUS, 'h3, 'h0, "top STATUS after the first alignment");
+  endtask
+
+  // Core reset swept over the cycles around the first launch after the previous core reset, each
+  // followed by a first alignment that must leave REALIGN clear. The sweep starts SWEEP_FIRST core
+  // cycles after the last node took the last beat of the stream's first RE. The first launch comes
+  // 13 cycles after that beat in RTL simulation, so the sweep runs from 4 cycles before it to 3 after.
+  localparam int SWEEP_FIRST = 9;
+  localparam int SWEEP_STEPS = 8;
+
+  // time for the Gram rows and the order of a group whose last estimate beat was just taken
+  localparam int GROUP_READY_CYCLES = 2200;
+
+  task automatic run_launch_sweep();
+    int taken [4];
+    load_case("workload", 1'b0);
+    power_on();
+    configure();
+    for (int k = 0; k < SWEEP_STEPS; k++) begin
+      load_groups(32'h1, 1'b0);
+      repeat (GROUP_READY_CYCLES) @(posedge clk_core);
+      new_group_stream(32'h1, 9);
+      for (int n = 0; n < 4; n++)
+        taken[n] = source_accepted(n);
+      push_all();
+      for (int n = 0; n < 4; n++) begin
+        while (source_accepted(n) < taken[n] + 4)
+          @(posedge clk_core);
+      end
+      repeat (SWEEP_FIRST + k) @(posedge clk_core);
+      #(core_period_ns * 0.4);
+      $display("sweep step %0d: core reset %0d core cycles after the first RE was in", k, SWEEP_FIRST + k);
+      strike(1'b1, 4'b0000, 1'b0, 1'b0);
+      load_groups(32'h1, 1'b0);
+      drain(3000, 3);
+      expect_realign(0, $sformatf("after a core reset %0d cycles after the first RE was in", SWEEP_FIRST + k));
+      restart_core();
+    end
+  endtask
+
+  // Node 3 one symbol behind after a core reset, then a front-end reset of node 2 after 20 REs, then
+  // a front-end reset between symbols, with every source resuming in the first clk_fe cycle after
+  // it ends. Groups 0 and 1 of case correlated give symbols of six REs.
+  task automatic run_realign_skew();
+    int s1;
+    int s3;
+    load_case("correlated", 1'b0);
+    power_on();
+    configure();
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 12);
+    push_all();
+    drain(3000, 12);
+
+    // the first alignment drops node 3's older symbol
+    restart_core();
+    ring_expect(0, REG_STATUS, 'h3, 'h0, "top STATUS after a core reset");
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 48);
+    repeat_stream(3);
+    s1 = stream_symbol(1);
+    push_from('{s1, s1, s1, 0}, -1, -1, 0);
+    allow_skip(0, s1);
+    $display("%0.1f ns: node 3 starts at symbol 0, the others at symbol 1 (stream position %0d)", $realtime, s1);
+    wait_position(s1 + 20, 20000);
+    check_first_output(s1, "after the first alignment with node 3 a symbol behind");
+    expect_realign(0, "after the first alignment with node 3 a symbol behind");
+
+    // then a front-end reset of node 2 sets it
+    wait_mid_re(2, s1 + 20, stream_length, 20000);
+    #(FE_PERIOD_NS * 0.3);
+    strike(1'b0, 4'b0100, 1'b0, 1'b0);
+    drain(3000, 6);
+    expect_realign(1, "after a front-end reset of node 2, 20 REs after the first launch");
+    check_node_status(4'b0000);
+
+    // A front-end reset while every source waits at the start of symbol 3, released with the sources
+    // resuming at once. The flushed head agrees with the others, so nothing is lost, but REALIGN is set.
+    restart_core();
+    expect_realign(0, "after a core reset");
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 48);
+    s3 = stream_symbol(3);
+    stop_at = '{4 * s3, 4 * s3, 4 * s3, 4 * s3};
+    push_all();
+    wait_position(s3, 20000);
+    wait_stopped(20000);
+    repeat (40) @(posedge clk_core);
+    expect_realign(0, "with every source waiting at the start of symbol 3");
+    fork
+      strike(1'b0, 4'b0010, 1'b0, 1'b0);
+      begin
+        wait (!rst_fe_n[1]);
+        wait (rst_fe_n[1]);
+        stop_at = '{NEVER, NEVER, NEVER, NEVER};
+      end
+    join
+    drain(3000, stream_length - s3);
+    if (outputs - epoch_first_output != stream_length)
+      fail($sformatf("%0d of %0d REs out after a front-end reset between symbols, none may be lost",
+                     outputs - epoch_first_output, stream_length));
+    expect_realign(1, "after a front-end reset that resumed in step on a start of symbol");
+    check_node_status(4'b0000);
+  endtask
+
+  // Disturbances after the first launch: a misframe, a slipped symbol, a flushed head right behind
+  // the first launch with the decoder stalled, a front-end reset whose source then stays idle, a
+  // misframe while launches wait on an update, and core resets inside a realignment
+  task automatic run_realign_late();
+    int s1;
+    int s2;
+    int s3;
+    int s4;
+    int beats;
+    int hold_update;
+    int est_before;
+    bit hold_aborted;
+    load_case("correlated", 1'b0);
+    power_on();
+    configure();
+    load_groups(32'h3, 1'b0);
+
+    // misframe of node 1 in symbol 2
+    new_group_stream(32'h3, 48);
+    s2 = stream_symbol(2);
+    s3 = stream_symbol(3);
+    push_from('{0, 0, 0, 0}, 1, s2 + 2, 1);
+    allow_skip(s2 + 2, s3);
+    drain(3000, stream_length - s3);
+    expect_misframe(1, 1, $sformatf("after its RE at position %0d misframed", s2 + 2));
+    expect_realign(1, "after a misframe in node 1 after the first launch");
+
+    // node 2 slips symbol 3
+    restart_core();
+    ring_expect(0, REG_STATUS, 'h3, 'h0, "top STATUS after a core reset");
+    check_node_status(4'b0000);
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 48);
+    s3 = stream_symbol(3);
+    s4 = stream_symbol(4);
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < stream_length; p++) begin
+        if (n != 2 || p < s3 || p >= s4)
+          push_position(n, p, 0);
+      end
+    end
+    allow_skip(s3, s4);
+    drain(3000, stream_length - s4);
+    expect_realign(1, "after node 2 slipped symbol 3");
+    check_node_status(4'b0000);
+
+    // Node 0's second RE misframes, so its next head is flushed right behind the first launch. The
+    // decoder is stalled from the start, so REALIGN must be seen with no soft-bit beat sent.
+    restart_core();
+    load_groups(32'h3, 1'b0);
+    ready_percent = 0;
+    repeat (4) @(posedge clk_core);
+    beats = soft_beats;
+    new_group_stream(32'h3, 24);
+    s1 = stream_symbol(1);
+    push_from('{0, 0, 0, 0}, 0, 1, 1);
+    allow_skip(1, s1);
+    repeat (800) @(posedge clk_core);
+    expect_realign(1, "with a flushed head right behind the first launch and soft_tready low");
+    if (soft_beats != beats)
+      fail("test setup: soft-bit beats sent while soft_tready was low");
+    ready_percent = 100;
+    drain(3000, stream_length - s1);
+    check_first_output(0, "with the decoder stalled");
+    expect_misframe(0, 1, "after its second RE misframed");
+
+    // front-end reset of node 1 with its source then idle: no realignment until node 1 has a head
+    restart_core();
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 48);
+    push_all();
+    wait_position(8, 20000);
+    gap_percent[1] = 100;
+    strike(1'b0, 4'b0010, 1'b0, 1'b0);
+    repeat (1500) @(posedge clk_core);
+    expect_realign(0, "while node 1, reset after the first launch, has no head");
+    gap_percent[1] = 0;
+    drain(3000, 6);
+    expect_realign(1, "once node 1's source resumed");
+    check_node_status(4'b0000);
+
+    // Node 3 starts a symbol ahead and node 1 misframes its third RE during the first realignment,
+    // which absorbs the flushed head
+    restart_core();
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 48);
+    s1 = stream_symbol(1);
+    push_from('{0, 0, 0, s1}, 1, 2, 1);
+    allow_skip(0, s1);
+    drain(3000, stream_length - s1);
+    check_first_output(s1, "with node 3 a symbol ahead");
+    expect_misframe(1, 1, "after its third RE misframed during the first realignment");
+    expect_realign(0, "after a misframe absorbed by the first realignment");
+
+    // Launches wait on an update of group 1 that stops after its first beats, while node 2's third
+    // RE, the one behind its head, misframes. Its flushed head waits behind the group 1 head, so REALIGN stays clear until the
+    // update ends and the launches resume.
+    hold_update = update_of_group(1);
+    est_before = u_est.accepted;
+    fork
+      load_updates(hold_update, hold_update, hold_aborted);
+    join_none
+    wait (u_est.accepted > est_before);
+    est_gap_percent = 100;
+    new_group_stream(32'h3, 24);
+    s1 = stream_symbol(1);
+    push_from('{0, 0, 0, 0}, 2, 2, 2);
+    allow_skip(2, s1);
+    wait_position(1, 20000);
+    repeat (1000) @(posedge clk_core);
+    if (match_pos != 1)
+      fail($sformatf("test setup: %0d REs out while group 1 was being updated, expected 1", match_pos));
+    expect_misframe(2, 1, "while launches wait on an update");
+    expect_realign(0, "while node 2's flushed head waits behind a group 1 head");
+    est_gap_percent = 0;
+    wait (loaders == 0);
+    drain(3000, stream_length - s1);
+    expect_realign(1, "once the update ended and the launches resumed");
+
+    // core reset inside a realignment after the first launch
+    restart_core();
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 48);
+    s3 = stream_symbol(3);
+    s4 = stream_symbol(4);
+    stop_at = '{4 * (s3 + 2), 4 * (s3 + 2), NEVER, 4 * (s3 + 2)};
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < stream_length; p++) begin
+        if (n != 2 || p < s3 || p >= s4)
+          push_position(n, p, 0);
+      end
+    end
+    wait_position(s3, 20000);
+    repeat (1000) @(posedge clk_core);
+    expect_realign(1, "inside a realignment that waits for nodes 0, 1 and 3");
+    restart_core();
+    expect_realign(0, "after a core reset inside a realignment");
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 24);
+    push_all();
+    drain(3000, stream_length);
+    expect_realign(0, "through the first alignment after a core reset inside a realignment");
+
+    // core reset inside the first realignment
+    restart_core();
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 48);
+    s1 = stream_symbol(1);
+    stop_at = '{8, 8, 8, NEVER};
+    push_from('{0, 0, 0, s1}, -1, -1, 0);
+    repeat (1500) @(posedge clk_core);
+    if (outputs != epoch_first_output)
+      fail("test setup: output during a first realignment that waits for nodes 0 to 2");
+    expect_realign(0, "inside the first realignment, which waits for nodes 0 to 2");
+    restart_core();
+    expect_realign(0, "after a core reset inside the first realignment");
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 24);
+    push_all();
+    drain(3000, stream_length);
+    expect_realign(0, "through the next first alignment");
+    check_node_status(4'b0000);
+  endtask
+
+  // Disturbances before the first launch, and resets of the core with other domains
+  task automatic run_realign_early();
+    int s1;
+    int waited;
+    load_case("correlated", 1'b0);
+    power_on();
+    configure();
+
+    // Node 3's groups never match the others' for 1000 REs with the estimates loaded. The heads are
+    // dropped as fast as they come, nothing is launched and REALIGN stays clear.
+    load_groups(32'h3, 1'b0);
+    new_group_stream(32'h3, 48);
+    repeat_stream(21);
+    checking_outputs = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < stream_length; p++) begin
+        if (n == 3)
+          push_retagged(n, p, stream_re[p], re_mem[16 * stream_re[p]][41:32] ^ 10'h001);
+        else
+          push_position(n, p, 0);
+      end
+    end
+    $display("%0.1f ns: %0d REs with node 3's groups swapped", $realtime, stream_length);
+    waited = 0;
+    while (!sources_empty()) begin
+      @(posedge clk_core);
+      if (soft_tvalid)
+        fail("soft_tvalid high while node 3's groups never match");
+      waited++;
+      if (waited > 100000)
+        fail("heads that never match are not dropped: the sources stopped");
+    end
+    expect_realign(0, "after 1008 REs whose groups never matched in node 3");
+
+    // A misframe, a front-end reset and a slip while the first realignment waits, with no estimates
+    restart_core();
+    ring_expect(0, REG_STATUS, 'h3, 'h0, "top STATUS after a core reset");
+    new_group_stream(32'h3, 48);
+    s1 = stream_symbol(1);
+    stop_at = '{12, 12, 12, NEVER};
+    push_position(0, 0, 0);
+    push_position(0, 1, 0);
+    push_position(0, 2, 0);
+    for (int p = s1; p < stream_length; p++)
+      push_position(0, p, 0);
+    push_from('{NEVER, 0, 0, s1}, 2, 1, 2);
+    allow_skip(0, s1);
+    repeat (1000) @(posedge clk_core);
+    expect_realign(0, "inside the first realignment, with no estimates and heads that disagree");
+    strike(1'b0, 4'b0010, 1'b0, 1'b0);
+    stop_at = '{NEVER, NEVER, NEVER, NEVER};
+    wait_no_output(1500);
+    expect_realign(0, "after the first realignment absorbed a misframe, a front-end reset and a slip");
+    load_groups(32'h3, 1'b0);
+    drain(3000, stream_length - s1);
+    check_first_output(s1, "after disturbances in the first realignment");
+    expect_realign(0, "after the first launch that followed");
+    expect_misframe(2, 1, "after its second RE misframed");
+
+    // front-end reset after the first realignment, while the heads wait for estimates
+    restart_core();
+    new_group_stream(32'h3, 48);
+    push_all();
+    wait_no_output(1500);
+    expect_realign(0, "with aligned heads waiting for estimates");
+    strike(1'b0, 4'b0100, 1'b0, 1'b0);
+    load_groups(32'h3, 1'b0);
+    drain(3000, 6);
+    expect_realign(1, "after a front-end reset between the first realignment and the first launch");
+
+    // Ten symbols whose four sos heads share a number and differ in group, then aligned traffic,
+    // then the estimates. Every such symbol is dropped in all four nodes at once.
+    restart_core();
+    for (int i = 0; i < 10; i++) begin
+      for (int n = 0; n < 4; n++)
+        push_retagged(n, 0, 0, {4'((6 + i) % 16), 1'b1, 5'(8 + 4 * i + n)});
+    end
+    new_group_stream(32'h3, 48);
+    repeat_stream(2);
+    push_all();
+    wait_no_output(1500);
+    load_groups(32'h3, 1'b0);
+    drain(3000, stream_length);
+    check_first_output(0, "after ten symbols of disagreeing groups");
+    expect_realign(0, "after ten symbols of disagreeing groups, then 96 aligned REs");
+
+    // core and front-end reset together, the core released first, then the front end first
+    for (int order = 0; order < 2; order++) begin
+      new_group_stream(32'h3, 48);
+      repeat_stream(3);
+      push_all();
+      wait_mid_re(0, 3, 5, 20000);
+      strike(1'b0, 4'b0001, 1'b0, 1'b0);
+      wait_position(16, 20000);
+      expect_realign(1, "after a front-end reset of node 0");
+      if (order == 0)
+        fe_hold_ns = 300.0;
+      else
+        core_hold_ns = 300.0;
+      strike(1'b1, 4'b0010, 1'b0, 1'b0);
+      fe_hold_ns = FE_RESET_NS;
+      core_hold_ns = CORE_RESET_NS;
+      load_groups(32'h3, 1'b0);
+      drain(3000, 12);
+      expect_realign(0, order == 0 ? "after a core and node 1 reset, the core released 292 ns first"
+                                   : "after a core and node 1 reset, node 1 released 292 ns first");
+    end
+
+    // core and ring reset together
+    new_group_stream(32'h3, 48);
+    repeat_stream(3);
+    push_all();
+    wait_mid_re(3, 3, 5, 20000);
+    strike(1'b0, 4'b1000, 1'b0, 1'b0);
+    wait_position(16, 20000);
+    expect_realign(1, "after a front-end reset of node 3");
+    strike(1'b1, 4'b0000, 1'b1, 1'b0);
+    wait_ring_idle();
+    wait_no_output(1000);
+    configure();
+    load_groups(32'h3, 1'b0);
+    drain(3000, 12);
+    expect_realign(0, "after a core and ring reset together");
+    check_node_status(4'b0000);
+  endtask
+
+  // STATUS across ring resets, a read in the first ring cycle allowed after one, and core resets at
+  // twelve points of a STATUS read in progress. Case small holds two symbols of twelve REs, and its
+  // group 3 alone two symbols of six.
+  task automatic run_status_reads();
+    int value;
+    int shown [12];
+    int s1;
+    bit seen_old;
+    load_case("small", 1'b0);
+    power_on();
+    configure();
+    load_all();
+    s1 = symbol_start(0, 1);
+
+    // REALIGN kept through a ring reset alone
+    new_stream(0, case_res);
+    push_from('{0, 0, 0, 0}, 0, 2, 1);
+    allow_skip(2, s1);
+    drain(3000, case_res - s1);
+    expect_realign(1, "after a misframe in node 0");
+    new_stream(0, case_res);
+    push_all();
+    wait_position(3, 20000);
+    strike(1'b0, 4'b0000, 1'b1, 1'b0);
+    repeat (RING_IDLE_CYCLES) @(posedge clk_ring);
+    expect_realign(1, "in the first frame allowed after a ring reset");
+    ring_expect(0, REG_ID, 'hffff, TOP_ID, "top ID after a ring reset");
+    drain(3000, case_res);
+    configure();
+
+    // the launched flag kept through a ring reset: REALIGN clear, then set by a front-end reset
+    restart_core();
+    load_all();
+    new_stream(0, case_res);
+    stop_at = '{24, 24, 24, 24};
+    push_from('{0, 0, 0, 0}, 3, 8, 1);
+    allow_skip(8, s1);
+    wait_position(2, 20000);
+    strike(1'b0, 4'b0000, 1'b1, 1'b0);
+    repeat (RING_IDLE_CYCLES) @(posedge clk_ring);
+    expect_realign(0, "in the first frame allowed after a ring reset that followed the first launch");
+    stop_at = '{NEVER, NEVER, NEVER, NEVER};
+    drain(3000, case_res - s1);
+    expect_realign(1, "after a misframe in node 3 that followed a ring reset");
+    configure();
+
+    // ring reset before the first launch
+    restart_core();
+    strike(1'b0, 4'b0000, 1'b1, 1'b0);
+    wait_ring_idle();
+    configure();
+    load_all();
+    new_stream(0, case_res);
+    push_all();
+    drain(3000, case_res);
+    expect_realign(0, "after a ring reset before the first launch");
+
+    // Set REALIGN, then reset the core at one of twelve points of a STATUS read. The read in progress
+    // may show either value, the next one must show 0.
+    for (int phase = 0; phase < 12; phase++) begin
+      restart_core();
+      load_groups(32'h8, 1'b0);
+      new_group_stream(32'h8, case_res);
+      push_from('{0, 0, 0, 0}, 0, 2, 1);
+      allow_skip(2, stream_symbol(1));
+      drain(3000, stream_length - stream_symbol(1));
+      expect_realign(1, "after a misframe in node 0");
+      fork
+        begin
+          ring_transfer(0, 1'b0, REG_STATUS, 'hdead, 24, value);
+          shown[phase] = value;
+        end
+        begin
+          @(posedge ring_in_frame);
+          #(RING_HALF_NS * 2.0 * (2 + phase) + 1.3);
+          restart_core();
+        end
+      join
+      if ((value & 'hfffe) != 0)
+        fail($sformatf("STATUS read across a core reset gave %04h", value));
+      ring_expect(0, REG_STATUS, 'h3, 'h0, $sformatf("top STATUS after a core reset %0d ring cycles into a read", 2 + phase));
+    end
+    seen_old = 1'b0;
+    for (int phase = 0; phase < 12; phase++) begin
+      $display("core reset %2d ring cycles after a STATUS frame started: that read showed REALIGN %0d, the next 0",
+               2 + phase, shown[phase]);
+      if (seen_old && shown[phase] == 0)
+        fail("a later core reset cleared REALIGN in a read that an earlier one did not");
+      seen_old = seen_old || shown[phase] == 1;
+    end
+    if (shown[0] != 0 || shown[11] != 1)
+      fail("test setup: the core resets do not straddle the point where the read takes STATUS");
+    check_node_status(4'b0000);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // Shift mode
 
   localparam real SCAN_HALF_NS = 5.0;
@@ -1816,17 +2491,186 @@ module sic_top_tb;
     scan_mode = 1'b0;
     $display("%0.3f ns: %0d shift cycles done, back to functional mode", $realtime, SCAN_SHIFTS);
 
-    // run the case from a fresh reset
-    power_on();
+    // The resets are still asserted. Release the core after its minimum length, which must clear
+    // every control register that shifting left at random, then the other domains.
+    #(CORE_RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    #(50.0 - CORE_RESET_MIN_NS);
+    rst_ring_n = 1'b1;
+    foreach (rst_fe_n[n])
+      rst_fe_n[n] = 1'b1;
+    ring_defaults();
+    wait_ring_idle();
+    armed = 1'b1;
+    $display("%0.3f ns: core released %0.1f ns after shift mode ended, the other domains later", $realtime,
+             CORE_RESET_MIN_NS);
+
+    // run the case three times
     $asserton(0, dut);
     configure();
     load_all();
     new_stream(0, case_res);
+    repeat_stream(3);
     push_all();
     ready_percent = 100;
-    drain(3000, case_res);
+    drain(3000, stream_length);
     check_node_status(4'b0000);
+    expect_realign(0, "after 72 REs that followed the shift and a core reset");
   endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Services
+
+  // A task is inlined into every caller when the bench is compiled, and the tests call the ring, reset,
+  // drain, estimate and push tasks from some hundred places in one process. Each of these runs in a
+  // process of its own, and the task that a test calls only hands over its arguments and waits, so
+  // the bench builds in minutes rather than in an hour. No two calls of one task overlap.
+  int ring_state = 0;
+  int ring_args [5];
+  int ring_result;
+
+  task automatic ring_transfer(input int hop, input bit write, input int register, input int data, input int length,
+                               output int read_data);
+    wait (ring_state == 0);
+    ring_args = '{hop, int'(write), register, data, length};
+    ring_state = 1;
+    wait (ring_state == 2);
+    read_data = ring_result;
+    ring_state = 0;
+  endtask
+
+  initial forever begin
+    wait (ring_state == 1);
+    ring_transfer_now(ring_args[0], ring_args[1][0], ring_args[2], ring_args[3], ring_args[4], ring_result);
+    ring_state = 2;
+  end
+
+  int strike_state = 0;
+  logic [6:0] strike_args;
+
+  task automatic strike(input bit core, input logic [3:0] fe, input bit ring, input bit need_offer);
+    wait (strike_state == 0);
+    strike_args = {core, fe, ring, need_offer};
+    strike_state = 1;
+    wait (strike_state == 2);
+    strike_state = 0;
+  endtask
+
+  initial forever begin
+    wait (strike_state == 1);
+    strike_now(strike_args[6], strike_args[5:2], strike_args[1], strike_args[0]);
+    strike_state = 2;
+  end
+
+  int drain_state = 0;
+  int drain_args [2];
+
+  task automatic drain(input int idle_limit, input int min_after);
+    wait (drain_state == 0);
+    drain_args = '{idle_limit, min_after};
+    drain_state = 1;
+    wait (drain_state == 2);
+    drain_state = 0;
+  endtask
+
+  initial forever begin
+    wait (drain_state == 1);
+    drain_now(drain_args[0], drain_args[1]);
+    drain_state = 2;
+  end
+
+  int update_state = 0;
+  int update_args [2];
+  bit update_aborted;
+
+  task automatic send_update(input int u, input int tlast_beat, output bit aborted);
+    wait (update_state == 0);
+    update_args = '{u, tlast_beat};
+    update_state = 1;
+    wait (update_state == 2);
+    aborted = update_aborted;
+    update_state = 0;
+  endtask
+
+  initial forever begin
+    wait (update_state == 1);
+    send_update_now(update_args[0], update_args[1], update_aborted);
+    update_state = 2;
+  end
+
+  int expect_state = 0;
+  int expect_args [4];
+  string expect_what;
+
+  task automatic ring_expect(input int hop, input int register, input int mask, input int want, input string what);
+    wait (expect_state == 0);
+    expect_args = '{hop, register, mask, want};
+    expect_what = what;
+    expect_state = 1;
+    wait (expect_state == 2);
+    expect_state = 0;
+  endtask
+
+  initial forever begin
+    wait (expect_state == 1);
+    ring_expect_now(expect_args[0], expect_args[1], expect_args[2], expect_args[3], expect_what);
+    expect_state = 2;
+  end
+
+  int push_state = 0;
+  int push_first [4];
+  int push_args [3];
+
+  task automatic push_from(input int first [4], input int bad_node, input int bad_position, input int kind);
+    wait (push_state == 0);
+    push_first = first;
+    push_args = '{bad_node, bad_position, kind};
+    push_state = 1;
+    wait (push_state == 2);
+    push_state = 0;
+  endtask
+
+  task automatic push_all();
+    push_from('{0, 0, 0, 0}, -1, -1, 0);
+  endtask
+
+  initial forever begin
+    wait (push_state == 1);
+    push_from_now(push_first, push_args[0], push_args[1], push_args[2]);
+    push_state = 2;
+  end
+
+  int load_state = 0;
+  logic [32:0] load_args;
+
+  task automatic load_groups(input logic [31:0] groups, input bit may_abort);
+    wait (load_state == 0);
+    load_args = {groups, may_abort};
+    load_state = 1;
+    wait (load_state == 2);
+    load_state = 0;
+  endtask
+
+  initial forever begin
+    wait (load_state == 1);
+    load_groups_now(load_args[32:1], load_args[0]);
+    load_state = 2;
+  end
+
+  int configure_state = 0;
+
+  task automatic configure();
+    wait (configure_state == 0);
+    configure_state = 1;
+    wait (configure_state == 2);
+    configure_state = 0;
+  endtask
+
+  initial forever begin
+    wait (configure_state == 1);
+    configure_now();
+    configure_state = 2;
+  end
 
   //--------------------------------------------------------------------------------------------------
   // Main
@@ -1855,6 +2699,8 @@ module sic_top_tb;
     checking_outputs = 1'b0;
     armed = 1'b0;
     ring_latency = 0;
+    core_hold_ns = CORE_RESET_NS;
+    fe_hold_ns = FE_RESET_NS;
     ring_defaults();
     finished = 1'b0;
     stream_length = 0;
@@ -1869,10 +2715,25 @@ module sic_top_tb;
       cases_root = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    keep_going = $test$plusargs("keep_going");
+    read_errors = 0;
     void'($urandom(seed));
     $display("test %s, clk_core period %0.4f ns", test_name, core_period_ns);
 
-    case (test_name)
+    // A run may name several tests, separated by commas, each started from a fresh power-on.
+    split_names(test_name, test_names);
+    foreach (test_names[i]) begin
+      if (i > 0)
+        start_over();
+      test_started_ns = $realtime;
+      $display("%0.1f ns: starting test %s", $realtime, test_names[i]);
+      run_test(test_names[i]);
+    end
+    pass();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "stalls": run_strict("correlated", 0, 100, 1'b1);
       "gaps": run_strict("ordering", 30, 90, 1'b0);
@@ -1889,15 +2750,61 @@ module sic_top_tb;
       "realign": run_realign();
       "busy": run_busy();
       "scan": run_scan();
-      default: fail($sformatf("unknown test %s", test_name));
+      "first_launch": run_first_launch();
+      "launch_sweep": run_launch_sweep();
+      "realign_skew": run_realign_skew();
+      "realign_late": run_realign_late();
+      "realign_early": run_realign_early();
+      "status_reads": run_status_reads();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    pass();
-  end
+  endtask
 
-  // watchdog
+  function automatic void split_names(input string list, ref string names [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from)
+          names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // Hold every reset and empty the sources, then put the bench controls back to their defaults
+  task automatic start_over();
+    while (near_edge())
+      #0.005;
+    checking_outputs = 1'b0;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    foreach (rst_fe_n[n])
+      rst_fe_n[n] = 1'b0;
+    #1.0;
+    for (int n = 0; n < 4; n++)
+      source_clear(n);
+    gap_percent = '{0, 0, 0, 0};
+    stop_at = '{NEVER, NEVER, NEVER, NEVER};
+    pace_ns = 0.0;
+    ready_percent = 100;
+    est_gap_percent = 0;
+    est_offer_now = 1'b0;
+    update_check = 1'b0;
+    core_hold_ns = CORE_RESET_NS;
+    fe_hold_ns = FE_RESET_NS;
+    u_ring.forget();
+    repeat (RING_IDLE_CYCLES) @(posedge clk_ring);
+  endtask
+
+  // each test of a run must end within 400 us
   initial begin
-    #400000.0;
-    fail("watchdog: run did not finish within 400 us");
+    test_started_ns = 0.0;
+    forever begin
+      #1000.0;
+      if ($realtime - test_started_ns > 400000.0)
+        fail("watchdog: test did not finish within 400 us");
+    end
   end
 
 endmodule

@@ -1,4 +1,5 @@
 # Sandhill-SIC top level, release 1.4: metal-only ECO on the release 1.3 top
+# Runs from the project root at the release 1.4 commit, where this file lies in signoff/
 include = ["signoff/sic_top.limits.toml", "signoff/sic_top_common.toml"]
 name = "sic_top-eco"
 
