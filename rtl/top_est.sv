@@ -144,9 +144,11 @@ module top_est
         spacing_count <= spacing_count - 3'd1;
       end
 
-      // Block another group's launches as soon as its update waits behind this one. A waiting
-      // update of this group leaves it valid until its own first beat is taken.
-      if ((state == SETTLE || state == GRAM || state == ORDER) && waiting_valid && waiting_group != group) begin
+      // Block another group's launches as soon as its update waits behind this one, whose last
+      // beat is taken once SEND holds beat 31. A waiting update of this group leaves it valid
+      // until its own first beat is taken.
+      if ((state == SEND && beat == 5'd31 || state == SETTLE || state == GRAM || state == ORDER)
+          && waiting_valid && waiting_group != group) begin
         invalidate_valid <= 1'b1;
         invalidate_group <= waiting_group;
       end
