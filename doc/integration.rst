@@ -399,7 +399,7 @@ section Resets.
      - Minimum length
      - Effect when asserted alone
    * - ``rst_core_n``
-     - 7.2 ns (8 core cycles and 3 ``clk_fe`` cycles)
+     - 10.2 ns (5 ``clk_fe`` cycles, which also cover 8 core cycles)
      - ``est_tready``, ``soft_tvalid`` and every ``fe<n>_tready`` fall. REs in flight,
        heads and queued soft bits are lost, so the decoder must discard a partial RE. Every
        group becomes invalid and you must load every group's estimates again. The ring
@@ -407,7 +407,7 @@ section Resets.
        a fresh copy of them. The first samples afterwards pass through a realignment, which
        leaves STATUS.REALIGN clear from release 1.4 on (release 1.3 and earlier set it).
    * - ``rst_fe<n>_n``
-     - 8.2 ns (4 ``clk_fe`` cycles)
+     - 10.2 ns (5 ``clk_fe`` cycles)
      - ``fe<n>_tready`` falls and node n drops its partial RE. After release the node drops
        beats until an RE with the start-of-symbol flag, and the top drops heads in all
        four nodes until they agree. Estimates, configuration and the other nodes are kept.
@@ -417,8 +417,9 @@ section Resets.
        return to their reset values and the core copies them once. Traffic continues on
        the order tables already computed until each group's next update.
 
-A ring reset needs the idle time because the top's ring node passes two synchronisers in
-series, so the five ring nodes leave reset up to four ring cycles apart.
+A ring reset needs the idle time because every ring node and the top's ring registers
+synchronise ``rst_ring_n`` on their own, and they leave reset up to four ring cycles after
+it rises.
 
 Configuration ring
 ------------------
@@ -448,7 +449,8 @@ To bring the block up:
 The values in the core take effect only in Gram rows and order tables formed after they
 are copied, so write NOISE and AMPLITUDE before you load the estimates. Keep ``clk_ring``
 running whenever the core may be reset, because after a core reset the core asks the ring
-side for a copy and accepts no estimate until it arrives.
+side for a copy and accepts no estimate until it arrives. If ``clk_ring`` stops across a core
+reset, the core's request can be lost, and ``est_tready`` then stays low until a ring reset.
 
 Scan
 ----

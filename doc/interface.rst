@@ -90,8 +90,10 @@ start with the same group.
 
 A beat with tlast before beat 3, or a beat 3 without tlast, misframes the RE. The node
 discards the partial RE, sets its sticky MISFRAME bit and drops beats until the first beat
-of an RE with sos set. That RE is marked as following a flush, and the top realigns when it
-reaches the head. Whether that realignment sets REALIGN is given under Realignment.
+of an RE with sos set. An RE starts at the first beat after a tlast, so after a beat 3
+without tlast the node drops beats through the next tlast before it looks for sos. The RE
+it restarts on is marked as following a flush, and the top realigns when it reaches the
+head. Whether that realignment sets REALIGN is given under Realignment.
 
 ``fe<n>_tready`` can fall at any time. The FIFO holds 16 beats, and the sources are throttled
 to one RE per 16 core cycles in steady state.
@@ -105,14 +107,15 @@ as antenna b mod 8. ``est_tdata`` holds H(a,u) I at [16u+7:16u] and H(a,u) Q at
 ``est_tlast`` is expected on beat 31 (counting from 0). If it comes on another beat or not
 at all, the top sets STATUS.EST_FRAME and still ends the update after 32 beats.
 
-``est_tready`` is high for single cycles, at most one beat in 5 cycles. The update runs
-this way:
+``est_tready`` is high for single cycles, and beats are taken at least 3 cycles apart. The
+update runs this way:
 
 1. The top sees a first beat waiting on ``est_tvalid``. From that cycle, group g is invalid
    and no RE of g is launched.
 2. The top takes the first beat only when no RE of g is launched and not yet output, no
    earlier update is still being processed, the core's configuration copy is valid and all
-   four nodes show ``est_ready``.
+   four nodes show ``est_ready``. An RE counts as output once it has left the soft-bit
+   buffer for the output stage, which holds two REs in front of ``soft_tdata``.
 3. The top writes the 32 beats into the nodes' channel stores.
 4. The top starts the Gram formers, collects the summed Gram terms with 36 Gram tokens,
    computes the order and writes the group's eight order-table words.
@@ -122,6 +125,11 @@ An RE of g launched before step 1 runs on the old estimates. An RE of g launched
 5 runs on the new ones. An RE of g at the heads waits, and because heads are taken in order,
 all launches wait with it until step 5. A group that has never been loaded, or has not been
 loaded since a core reset, is invalid, and its REs wait at the heads in the same way.
+
+If the next update of g already waits when an update of g ends, g is valid for a moment in
+between. An RE of g at the heads can then still be launched on the estimates of the update
+that has just ended, before the next update takes its first beat. A waiting update of
+another group makes that group invalid from its first waiting cycle, as in step 1.
 
 Soft-bit stream
 ---------------
@@ -144,9 +152,12 @@ Bits     LLR        Bit of the 64-QAM symbol  Range
 A positive LLR means bit 0. Each LLR is two's complement and saturates symmetrically, so a
 field never reads -32 (LLR0) or -16 (LLR1, LLR2): a value that would, saturated or not, is
 given as -31 or -15. The symmetric ranges start at release 1.2. Release 1.1 gives -32 to 31
-and -16 to 15, and is otherwise the same at every port. When ``soft_tready`` stays low, REs collect in the soft-bit
-buffer. With 64 REs waiting for output, launches stop, the heads and FIFOs fill and
-``fe<n>_tready`` falls. No RE is lost to back-pressure.
+and -16 to 15, and is otherwise the same at every port.
+
+When ``soft_tready`` stays low, REs collect in the soft-bit buffer. Launches stop when 64 REs
+wait there. The output stage holds two more, so up to 66 REs are launched and not yet sent
+while ``soft_tready`` is low. The heads and FIFOs then fill and ``fe<n>_tready`` falls. No
+RE is lost to back-pressure.
 
 Configuration ring
 ------------------
@@ -170,10 +181,11 @@ Each ring node delays frame and data by one ring cycle and decrements the hop ad
 (modulo 8) as it passes. A node is addressed when the hop address it receives is 0. So hop
 address 0 addresses the top and 1 to 4 address node0 to node3. An addressed read replaces
 bits 8 to 23 with the register's value. An addressed write takes effect after bit 23. A
-frame shorter than 24 bits writes nothing, and bits after bit 23 pass unchanged. A frame
-leaves on ``ring_out_*`` 8 ring cycles after it entered (an input register, five ring nodes
-and two return registers), with its hop address lowered by 5. Leave at least one idle
-cycle between frames.
+frame shorter than 24 bits writes nothing. It otherwise passes as the start of a full frame
+would, with the hop bits it carries lowered and an addressed read's data bits replaced.
+Bits after bit 23 pass unchanged. A frame leaves on ``ring_out_*`` 8 ring cycles after it
+entered (an input register, five ring nodes and two return registers), with its hop address
+lowered by 5. Leave at least one idle cycle between frames.
 
 Registers
 ~~~~~~~~~
@@ -239,10 +251,12 @@ Configuration copy
 The core runs on copies of NOISE and AMPLITUDE. After a completed write, the ring node
 toggles a request, and the core copies the register when the synchronised toggle changes.
 Every addressed core holds the new value by the time the frame's last bit leaves
-``ring_out``. The Gram formers take AMPLITUDE at ``gram_start`` and the order unit reads
-NOISE while it computes an order, so a write during an update is used by that update or by
-the next one, and the order is free. Tables already written keep their values until the
-group's next update, so load every group again after you change either register.
+``ring_out``. The Gram formers take AMPLITUDE at ``gram_start``. The order unit takes NOISE
+once, as it starts an update's order, and uses that value for all eight layers. A write
+during an update is used by that update if the core holds it before the value is taken and
+by the next update otherwise, never by part of the layers. Tables already written keep their
+values until the group's next update, so load every group again after you change either
+register.
 
 Node ports
 ----------
@@ -450,7 +464,9 @@ top's flag that records a launch, so the realignment of the first traffic after 
 leaves REALIGN clear (see Realignment). The flag is on no scan chain and is left unknown by
 scan shift, and a core reset while ``scan_mode`` is high does not clear it. After scan shift,
 apply a core reset of at least the minimum length with ``scan_mode`` low before you read
-REALIGN.
+REALIGN. Shift also loads the ring registers, which a core reset leaves, so after shift you
+must also assert ``rst_ring_n``, with its idle time, or write NOISE and every AMPLITUDE
+again.
 
 A beat offered at the asserting edge is not taken, and you send it again after the reset
 if it is still wanted. A core reset can cut a soft-bit RE before its tlast, so the decoder
@@ -462,9 +478,11 @@ first beat of an RE with sos set. After a core reset alone the node still knows 
 starts. After a front-end reset it cannot see where the source stopped, so it takes the first
 beat it receives as the start of an RE. If the source resumed in the middle of a
 start-of-symbol RE, that beat carries sos, and the rest of the RE is taken as a new RE until
-its tlast shows it misframed. A misframe of the first RE that a node starts after any reset
-is therefore not reported. The node discards the partial RE and drops beats as after a
-misframe, and MISFRAME stays clear. A misframe of any later RE sets MISFRAME.
+its tlast shows it misframed. A misframe of the first RE that a node takes after any reset
+is therefore not reported. Beats that the node drops while it looks for sos are not checked
+for framing, so the exempt RE is the first one taken, not the first one sent. The node
+discards the partial RE and drops beats as after a misframe, and MISFRAME stays clear. A
+misframe of any later RE sets MISFRAME.
 
 Realignment
 -----------

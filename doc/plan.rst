@@ -639,8 +639,32 @@ Each domain has its own active-low reset. It asserts asynchronously and is relea
 through a ``reset_sync`` in its own domain. Control registers take a synchronous reset from
 that status, and datapath registers take none. Every ready and valid output is gated by its
 domain's reset status, so it falls as the reset asserts, and no port completes a transfer
-while the logic behind it is in reset. The front-end half of each sample FIFO has its own
-synchroniser, cleared by either ``rst_fe_n`` or ``rst_core_n``.
+while the logic behind it is in reset.
+
+The sample FIFO is the exception. Each of its halves asserts its reset on its own clock,
+through a two-flop synchroniser without asynchronous clear, and the FIFO entries are never
+written during reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - Half
+     - Clock
+     - Reset input of the synchroniser
+     - Registers reset
+   * - Front end
+     - clk_fe
+     - ``rst_fe_n`` AND ``rst_core_n``
+     - write pointer, write enable of the entries, port registers behind ``fe_tready``
+   * - Core
+     - clk_core
+     - ``rst_fe_n``, its output ANDed with the core's own reset
+     - read pointer, beat count and drop state of the assembler
+
+``fe_tready`` still falls at once when either reset asserts, because a reset synchroniser
+with asynchronous clear gates it, and the node counts a beat only where the gated
+``fe_tready`` was high.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -653,12 +677,12 @@ Reset of one domain alone
      - Effect
    * - Core (``rst_core_n``)
      - Every core port's ready and valid falls, and every ``fe<n>_tready`` falls because the
-       front-end halves are cleared too. In-flight REs, heads and queued soft bits are lost.
-       All groups become invalid, slots are freed and the soft-bit buffer is emptied, so you
-       must load every group's estimates again. The sticky status bits (REALIGN, EST_FRAME,
-       LANE_LATE, MISFRAME) are cleared. The ring registers keep their values, and the core
-       takes a fresh copy of them before it accepts estimates. After release, each
-       front-end half drops beats until the first beat of an RE that carries the
+       core reset also reaches the front-end halves. In-flight REs, heads and queued soft bits
+       are lost. All groups become invalid, slots are freed and the soft-bit buffer is
+       emptied, so you must load every group's estimates again. The sticky status bits
+       (REALIGN, EST_FRAME, LANE_LATE, MISFRAME) are cleared. The ring registers keep their
+       values, and the core takes a fresh copy of them before it accepts estimates. After
+       release, each front-end half drops beats until the first beat of an RE that carries the
        start-of-symbol flag, and the first heads are marked as following a flush, so the top
        realigns once samples arrive. The top's launched flag is cleared too, so that
        realignment leaves REALIGN clear. From release 1.4 on, REALIGN is set only by a
@@ -666,10 +690,11 @@ Reset of one domain alone
        interface specification, section Realignment).
    * - Front end (``rst_fe<n>_n``)
      - ``fe<n>_tready`` falls. Both halves of node n's FIFO restart at pointer 0 and the
-       partial RE is dropped. A complete RE already assembled or at the head is kept. After
-       release, the front end drops beats until an RE boundary with the start-of-symbol
-       flag, and the next head is marked as following a flush. The top then drops heads in
-       all four nodes until they agree on a start of symbol (see the Sandhill-SIC interface specification).
+       partial RE is dropped. A complete RE already assembled or at the head is kept. Both
+       hold wherever the assertion falls against clk_core. After release, the front end
+       drops beats until an RE boundary with the start-of-symbol flag, and the next head is
+       marked as following a flush. The top then drops heads in all four nodes until they
+       agree on a start of symbol (see the Sandhill-SIC interface specification).
        Estimates, configuration and the other nodes are not touched.
    * - Ring (``rst_ring_n``)
      - ``ring_out_frame`` falls and a frame in progress is lost. NOISE and every AMPLITUDE
@@ -680,25 +705,40 @@ Reset of one domain alone
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-===============  =================================================================  ============
-Reset            Rule                                                               Minimum
-===============  =================================================================  ============
-``rst_core_n``   the larger of 8 core cycles (7.1 ns) and 3 clk_fe cycles (6.1 ns)  7.2 ns
-``rst_fe<n>_n``  4 clk_fe cycles                                                    8.2 ns
-``rst_ring_n``   4 ring cycles, then 4 idle ring cycles before the first frame      40 ns
-===============  =================================================================  ============
+===============  ===================================================================  ============
+Reset            Rule                                                                 Minimum
+===============  ===================================================================  ============
+``rst_core_n``   the larger of 8 core cycles (7.1 ns) and 5 clk_fe cycles (10.2 ns)   10.2 ns
+``rst_fe<n>_n``  5 clk_fe cycles                                                      10.2 ns
+``rst_ring_n``   4 ring cycles, then 4 idle ring cycles before the first frame        40 ns
+===============  ===================================================================  ============
 
-The core reset must cover the core's two synchroniser stages and the deepest core pipeline
-and handshake, and because it also clears the front-end halves, three clk_fe edges there.
-The front-end reset covers the two synchroniser stages, the port register and the FIFO
-pointer register of its half. The ring nodes leave reset up to four ring cycles after
-``rst_ring_n`` rises, because the top's ring node passes two synchronisers in series, so no
-frame may start before the idle time has passed.
+The sample FIFO sets the first two minimums. The front-end half resets its write pointer
+up to four clk_fe edges after its reset input falls (two synchroniser stages, one more edge
+where the first stage resolves late, then the pointer register). The core half needs up to
+three clk_core cycles more to see that pointer through its own two-stage synchroniser, and
+it can leave reset as early as one clk_core cycle after the reset rises. A front-end reset
+must therefore last 4 clk_fe + 2 clk_core cycles (9.9 ns), rounded up to 5 clk_fe cycles
+(10.2 ns). The same holds for ``rst_core_n``, which reaches the front-end half through the
+same synchroniser. The core reset also covers the 8 core cycles of the core's own
+synchronisers, pipeline and handshakes, which are shorter. The reverse direction, the read
+pointer seen by the front-end half, needs 4 clk_core + 2 clk_fe cycles (7.6 ns) for a
+front-end reset and less for a core reset, so it does not set the minimum. The assertion
+order relies on clk_fe being slower than two clk_core periods (2034.5 ps against 2 x
+888.9 ps), which keeps a beat that the front-end half writes after its reset input falls
+from reaching the core half's pointer comparison until at least one clk_core cycle after
+the core half's flush has stopped reads.
+
+Every ring node and the top's ring registers synchronise ``rst_ring_n`` on their own and
+leave reset up to four ring cycles after it rises, so no frame may start before the idle
+time has passed.
 
 After shift mode, ``rst_core_n`` must be held low for at least its minimum length with
 ``scan_mode`` low before functional operation. The reset synchronisers are held inactive while
 ``scan_mode`` is high, so a core reset in shift mode clears no control register, and the
-launched flag, which no chain can load, ends shift at an unknown value.
+launched flag, which no chain can load, ends shift at an unknown value. Shift also loads the
+ring registers, which a core reset leaves, so after shift also assert ``rst_ring_n``, with
+its idle time, or write NOISE and every AMPLITUDE again.
 
 Configuration after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
