@@ -110,7 +110,7 @@
       "+test=stalls",
       "+test=gaps",
       "+test=fullscale",
-      "+test=update",
+      "+test=update,update_waiting,noise_write",
       "+test=cold_start,first_launch,realign_early",
       "+test=reset_alone,realign_skew",
       "+test=reset_all,launch_sweep",

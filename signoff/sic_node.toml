@@ -213,13 +213,13 @@ reason = "the core copies the register only after the synchronised toggle change
 scheme = "other"
 modes = ["shift"]
 from = ["rst_core_n", "rst_fe_n", "rst_ring_n"]
-reason = "scan_mode holds every reset synchroniser's output inactive, so the raw resets reach no register in shift"
+reason = "scan_mode holds every reset synchroniser's output inactive, so the raw resets change no register's output in shift; the sample FIFO's reset sync_cells take them only in a capture cycle, where the tester holds them"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_fe_n", "rst_ring_n"]
-reason = "asynchronous resets, released through reset_sync in their own domains"
+reason = "asynchronous resets, released through reset_sync in their own domains; each half of the sample FIFO asserts and releases its reset through a sync_cell on its own clock"
 
 # Test inputs
 [[crossing]]

@@ -126,6 +126,7 @@ module sic_top_tb;
   int old_count;
   int new_count;
   int output_cycle [$];
+  string stream_note;
 
   // stimulus controls
   int gap_percent [4];
@@ -399,6 +400,19 @@ module sic_top_tb;
     if (copy_window && est_tready)
       fail("est_tready high before node 3 saw the end of the frame in progress at the core release");
 
+  // no soft-bit beat while a run holds the output
+  bit hold_output;
+  string hold_reason;
+  always @(posedge clk_core)
+    if (hold_output && soft_tvalid)
+      fail($sformatf("soft-bit beat of group %0d %s", soft_tuser[4:0], hold_reason));
+
+  // note the core cycle of each bit that leaves on ring_out
+  int ring_out_cycle;
+  always @(posedge clk_ring)
+    if (ring_out_frame)
+      ring_out_cycle <= core_cycle;
+
   always @(posedge clk_ring) begin
     if (armed && !rst_ring_n && ring_out_frame)
       fail("ring_out_frame high at a clk_ring edge in ring reset");
@@ -509,6 +523,9 @@ module sic_top_tb;
       want = soft_mem[8 * e + l];
       $display("  layer %0d: got tuser %02h soft %08h, expected tuser %02h soft %08h%s", l, data[40 * l + 32 +: 6],
                data[40 * l +: 32], want[37:32], want[31:0], data[40 * l +: 38] == want[37:0] ? "" : "  <-");
+      if (update_check && group_of(e) == update_group)
+        $display("           or after the update soft %08h%s", soft_new_mem[8 * e + l][31:0],
+                 data[40 * l +: 38] == soft_new_mem[8 * e + l][37:0] ? "" : "  <-");
     end
   endtask
 
@@ -539,7 +556,7 @@ module sic_top_tb;
                  outputs, epoch, match_pos, stream_re[match_pos]);
         show_mismatch(stream_re[match_pos], data);
       end
-      fail($sformatf("soft-bit RE mismatch at stream position %0d", match_pos));
+      fail($sformatf("soft-bit RE mismatch at stream position %0d%s", match_pos, stream_note));
       return;
     end
     e = stream_re[found];
@@ -575,6 +592,7 @@ module sic_top_tb;
     old_count = 0;
     new_count = 0;
     output_cycle.delete();
+    stream_note = "";
     checking_outputs = 1'b1;
   endtask
 
@@ -760,6 +778,26 @@ module sic_top_tb;
     for (int u = first; u <= last && !aborted; u++)
       send_update(u, 31, aborted);
     loaders--;
+  endtask
+
+  // queue the 32 beats of update u behind those the source holds, without waiting
+  task automatic queue_update(input int u);
+    logic [135:0] word;
+    for (int b = 0; b < 32; b++) begin
+      word = est_mem[32 * u + b];
+      u_est.push(b == 31, word[132:128], word[127:0]);
+    end
+  endtask
+
+  task automatic wait_estimates(input int count, input string what);
+    int waited;
+    waited = 0;
+    while (u_est.accepted < count) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000)
+        fail($sformatf("%s not taken within 20000 cycles", what));
+    end
   endtask
 
   task automatic load_all();
@@ -1295,6 +1333,145 @@ module sic_top_tb;
     if (old_count == old_at_send || new_count == 0 || !switched)
       fail($sformatf("the update of group %0d did not switch once from old to new behind REs in flight (%0d old, %0d in flight, %0d new)",
                      update_group, old_count, old_count - old_at_send, new_count));
+    check_node_status(4'b0000);
+  endtask
+
+  // Phases of the RE's arrival, in core cycles after the last beat of the group 25 update, spread
+  // over the time that update takes to form its Gram terms and order
+  localparam int WAIT_DELAYS [5] = '{90, 400, 710, 1020, 1330};
+
+  // An update of group 11 waits on est_tvalid from the cycle after the last beat of an update of
+  // group 25, and an RE of group 11 (sos set) then one of group 25 reach the sample ports while
+  // group 25's order is computed. Nothing may be output until group 11's update has been taken,
+  // and its RE must run on the waiting update's estimates. Even phases wait with group 11's new
+  // estimates, odd phases with the old ones again.
+  task automatic run_update_waiting();
+    bit aborted;
+    int held;
+    int other;
+    int waiting;
+    int est_count;
+    int ended;
+    int first_taken;
+    int last_taken;
+    int taken [4];
+    int wanted;
+    int stale;
+    load_case("update_waiting", 1'b1);
+    power_on();
+    configure();
+    load_updates(0, 1, aborted);
+    held = group_of(0);
+    other = group_of(1);
+    update_group = held;
+    ready_percent = 100;
+    foreach (WAIT_DELAYS[k]) begin
+      waiting = k % 2 == 0 ? 2 : 0;
+      new_stream(2 * k, 2);
+      update_check = 1'b1;
+
+      // queue both updates back to back, then send the REs during the first one's order
+      est_count = u_est.accepted;
+      queue_update(1);
+      queue_update(waiting);
+      wait_estimates(est_count + 32, $sformatf("update of group %0d", other));
+      ended = core_cycle;
+      hold_reason = $sformatf("out before the update of group %0d, waiting from core cycle %0d, was taken", held, ended);
+      hold_output = 1'b1;
+      repeat (WAIT_DELAYS[k]) @(posedge clk_core);
+      for (int n = 0; n < 4; n++)
+        taken[n] = source_accepted(n);
+      push_all();
+
+      // the RE must be in at every port before the waiting update starts
+      wait_estimates(est_count + 33, $sformatf("first beat of the update of group %0d", held));
+      first_taken = core_cycle - ended;
+      for (int n = 0; n < 4; n++) begin
+        if (source_accepted(n) < taken[n] + 8)
+          fail($sformatf("test setup: fe%0d had not taken the two REs when group %0d's update started", n, held));
+      end
+      wait_estimates(est_count + 64, $sformatf("update of group %0d", held));
+      last_taken = core_cycle - ended;
+      hold_output = 1'b0;
+      drain(3000, 2);
+
+      // the RE of group 11 ran on the waiting update's estimates only
+      wanted = waiting == 2 ? new_count : old_count;
+      stale = waiting == 2 ? old_count : new_count;
+      if (wanted != 1 || stale != 0)
+        fail($sformatf("RE of group %0d ran on the estimates from before the update that waited when it arrived", held));
+      $display("phase %0d: REs sent %0d cycles after group %0d's last beat, group %0d's update taken from cycle %0d to %0d, its RE on the waiting update's estimates",
+               k, WAIT_DELAYS[k], other, held, first_taken, last_taken);
+    end
+    check_node_status(4'b0000);
+  endtask
+
+  // Core cycles from the update's first beat to the start of the NOISE write. The frame leaves
+  // ring_out about 360 cycles after it starts, so the first write lands during the estimate beats
+  // and the others from 1,300 to 1,650 cycles, while the order unit works through the layers. The
+  // last iterations reset the ring in that time instead, which returns NOISE to 0x0010.
+  localparam int NOISE_DELAYS [12] = '{30, 950, 990, 1030, 1070, 1110, 1150, 1190, 1230, 1270, 1360, 1480};
+  localparam int NOISE_RESETS_FROM = 10;
+  localparam int NOISE_WRITTEN = 64;
+
+  // NOISE written or reset while group 11's order is computed. Every RE of the update must match
+  // the model at the old N or at the new one, the same for all.
+  task automatic run_noise_write();
+    bit aborted;
+    bit ring_reset;
+    int est_count;
+    int first_beat;
+    int landed;
+    int used [2];
+    string event_name;
+    load_case("noise_write", 1'b1);
+    power_on();
+    update_group = group_of(0);
+    ready_percent = 100;
+    used = '{0, 0};
+    foreach (NOISE_DELAYS[k]) begin
+      ring_reset = k >= NOISE_RESETS_FROM;
+      if (k == NOISE_RESETS_FROM)
+        $readmemh({cases_root, "/noise_write/soft_reset.hex"}, soft_new_mem);
+      configure();
+      new_stream(3 * k, 3);
+      update_check = 1'b1;
+      stream_note = $sformatf(", which matches the model at neither N 0x%04h nor N 0x%04h", case_noise,
+                              ring_reset ? NOISE_RESET : NOISE_WRITTEN);
+
+      // the REs wait at the heads from the update's first beat until its order is written
+      est_count = u_est.accepted;
+      fork
+        load_updates(0, 0, aborted);
+      join_none
+      wait_estimates(est_count + 1, $sformatf("first beat of the update of group %0d", update_group));
+      first_beat = core_cycle;
+      push_all();
+      repeat (NOISE_DELAYS[k]) @(posedge clk_core);
+      if (ring_reset) begin
+        landed = core_cycle - first_beat;
+        strike(1'b0, 4'b0000, 1'b1, 1'b0);
+        wait_ring_idle();
+      end else begin
+        ring_write(0, REG_CONFIG, NOISE_WRITTEN);
+        landed = ring_out_cycle - first_beat;
+      end
+      event_name = ring_reset ? "ring reset" : "NOISE write left ring_out";
+      $display("iteration %0d: %s %0d cycles after the first beat of the update", k, event_name, landed);
+      wait (loaders == 0);
+      drain(3000, 3);
+
+      // one N for the whole update
+      if (old_count == 3 && new_count == 0)
+        used[0]++;
+      else if (new_count == 3 && old_count == 0)
+        used[1]++;
+      else
+        fail($sformatf("REs of one update of group %0d used both N values (%0d the old, %0d the new)",
+                       update_group, old_count, new_count));
+      $display("iteration %0d: REs on N %0d", k, old_count == 3 ? case_noise : ring_reset ? NOISE_RESET : NOISE_WRITTEN);
+    end
+    $display("%0d updates used the old N, %0d the new", used[0], used[1]);
     check_node_status(4'b0000);
   endtask
 
@@ -2709,6 +2886,7 @@ module sic_top_tb;
     epoch = 0;
     update_check = 1'b0;
     update_group = 0;
+    hold_output = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("cases=%s", cases_root))
@@ -2743,6 +2921,8 @@ module sic_top_tb;
         run_soft_floor();
       end
       "update": run_update();
+      "update_waiting": run_update_waiting();
+      "noise_write": run_noise_write();
       "cold_start": run_cold_start();
       "reset_alone": run_reset_alone();
       "reset_all": run_reset_all();
@@ -2791,6 +2971,7 @@ module sic_top_tb;
     est_gap_percent = 0;
     est_offer_now = 1'b0;
     update_check = 1'b0;
+    hold_output = 1'b0;
     core_hold_ns = CORE_RESET_NS;
     fe_hold_ns = FE_RESET_NS;
     u_ring.forget();
