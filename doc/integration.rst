@@ -706,9 +706,12 @@ budgets; +10.3 ps to a flip-flop) and a hold slack of +7.5 ps at FF in func and 
 so do clocks, electrical, mutants (26 of 30), drc, lvs and IR drop. equiv and rtl prove the
 routed netlist equal to the release 1.3 design. The configuration freezes nothing, so the
 frozen check does not apply. Crossings and constrained pass with the ``clk_scan`` arcs of the
-node views in place. The sign-off configuration lists the node pins' crossings in func with
-their reason, and the functional constraints disable those arcs on the nodes' functional ports
-(see Hand-off views).
+node views in place. In func the sign-off configuration waives a crossing through a node pin
+only between that pin and top registers on the pin's own functional clock, because the pin
+reads as clocked by clk_scan as well only through the node views' shift arcs, which the
+crossings check reads from the views even where the functional constraints disable them for
+timing. A path between clk_core and clk_ring through a node pin therefore fails the crossings
+check like any other.
 
 The project's nine own checks on the top pass in rel-13. In release 1.3's first build (b13 and
 rel-12 at 19d4f0f) flat timing failed in shift, where the hold slack at FF from ``soft_tready``

@@ -76,21 +76,39 @@ model = [
 # Node ports in the functional mode
 # The node views carry clk_scan arcs on every port (from the shift-mode view), so each node pin
 # reads as clocked by its functional clock and clk_scan together. With scan_mode low no node
-# register runs on clk_scan, so these are paths within clk_core or clk_ring. Crossings inside a
-# node are the node's sign-off's to check. These entries come first, so that they take the node
-# pins ahead of the ring node's synchroniser entry below.
+# register runs on clk_scan, so a path between a node pin and a top register of the pin's own
+# functional clock is no crossing. No [[crossing]] key names a clock, so each entry pairs the
+# node pins of one clock with top registers on that clock alone. A path between a node pin and a
+# register of the other clock matches none of them and is judged as any other crossing.
+# Crossings inside a node are the node's sign-off's to check. These entries come first, so that
+# they take the node pins ahead of the ring node's synchroniser entry below.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_node*"]
-reason = "node outputs read as clk_core+clk_scan or clk_ring+clk_scan only through the shift view's arcs; in func they launch on the functional clock alone"
+from = ["u_node*.est_ready", "u_node*.gram_done", "u_node*.head_*", "u_node*.chain_out_*"]
+to = ["u_est.*", "u_launch.*", "u_slicer.*"]
+reason = "the nodes' clk_core outputs into u_est, u_launch and u_slicer, which run on clk_core alone; the pins read as clk_core+clk_scan only through the shift view's arcs"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_core_reset_sync*", "u_est*", "u_launch*", "u_slicer*", "u_ring_node*"]
-to = ["u_node*"]
-reason = "node inputs read as clk_core+clk_scan or clk_ring+clk_scan only through the shift view's arcs; in func they capture on the functional clock alone"
+from = ["u_core_reset_sync.*", "u_est.*", "u_launch.*", "u_slicer.*"]
+to = ["u_node*.est_valid", "u_node*.est_addr", "u_node*.est_data", "u_node*.gram_start", "u_node*.gram_group", "u_node*.launch_*", "u_node*.chain_in_*"]
+reason = "clk_core registers of the top into the nodes' clk_core inputs, which read as clk_core+clk_scan only through the shift view's arcs"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_ring_node.data_out_q", "u_ring_node.frame_out_q", "u_ring_node.u_ring_reset_sync.u_stage2"]
+to = ["u_node*.ring_in_*"]
+reason = "the ring node's clk_ring output registers and ring reset into node0's ring inputs, which read as clk_ring+clk_scan only through the shift view's arcs"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_node*.ring_out_*"]
+to = ["ring_return_data", "ring_return_frame"]
+reason = "node3's ring outputs into the clk_ring return registers; the pins read as clk_ring+clk_scan only through the shift view's arcs"
 
 # Configuration ring and core
 [[crossing]]
