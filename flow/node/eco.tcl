@@ -97,9 +97,11 @@ global_route -start_incremental
 # Repair the slew misses of the routed wires, setup only where it fails, then hold at both
 # corners
 # Routing left a few long nets over the 320 ps slew limit at SS, which only repair_design
-# mends. Buffer removal and gate cloning stay off because both rewire nets far from the
-# failing paths. The hold margin is the flow's.
-repair_design -max_utilization 80
+# mends. The 10% slew margin, as at the top, covers the ECO's own rerouting: without it rel-15
+# ended with est_wr_data[88]_reg/D at 338 ps, a net that read under the limit before the ECO
+# moved its neighbours. Buffer removal and gate cloning stay off because both rewire nets far
+# from the failing paths. The hold margin is the flow's.
+repair_design -slew_margin 10 -max_utilization 80
 if {[corner_slack max ss] < 0} {
   repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffer_removal -skip_gate_cloning
 }
@@ -183,6 +185,7 @@ report_to eco_paths.txt {
 # redirect cannot nest in (UTL-0102)
 lassign [worst_clock_pin_slew tt] worst_clock_slew worst_clock_pin
 puts [format "eco: worst clock-pin slew at TT %.2f ps at %s" $worst_clock_slew $worst_clock_pin]
+puts "eco: [sta::max_slew_violation_count] pins over their slew limit on the extracted wires"
 report_to eco_checks.txt {
   check_setup -verbose
   report_check_types -max_slew -max_capacitance -max_fanout -violators
