@@ -382,6 +382,17 @@ $(TOP_BUILD)/manifest.txt: $(TOP_BUILD)/6_eco.gds scripts/build_manifest.py
 node-manifest: $(NODE_BUILD)/manifest.txt
 top-manifest: $(TOP_BUILD)/manifest.txt
 
+# ---------------------------------------------------------------- sample FIFO reset on gates
+
+# The front-end reset swept across the core edge that stores an RE's beat 3, on the node's
+# synthesized netlist with TT cell delays (scripts/ingest_reset_gatesim.py gives what it leaves
+# out). It fails if any offset gives an outcome that the plan does not allow.
+.PHONY: node-ingest-gatesim
+node-ingest-gatesim: $(NODE_BUILD)/synth.v
+	@mkdir -p $(NODE_BUILD)/logs
+	python3 scripts/ingest_reset_gatesim.py --netlist $(NODE_BUILD)/synth.v --work $(NODE_BUILD)/ingest_gatesim \
+	  --jobs 4 2>&1 | tee $(NODE_BUILD)/logs/ingest_gatesim.log
+
 # ---------------------------------------------------------------- checks
 
 # The checks of every landing: model and script tests, sign-off of the sources and the
