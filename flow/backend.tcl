@@ -326,6 +326,32 @@ proc join_region_groups {} {
       incr joined
     }
   }
+
+  # Start every movable member that stands outside its fence at the nearest point inside it
+  # (each fence is one box). Left outside, beside a memory, it sent rel-15's top CTS legaliser into DPL-0017, and given
+  # more room the legaliser moved 10,499 cells of the slicer fence by over 10 um.
+  set pulled 0
+  foreach box $boxes {
+    lassign $box group x0 y0 x1 y1
+    foreach inst [$group getInsts] {
+      if {[$inst isFixed]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set width [expr {[$cell xMax] - [$cell xMin]}]
+      set height [expr {[$cell yMax] - [$cell yMin]}]
+      lassign [$inst getLocation] x y
+      set inside_x [expr {max($x0, min($x, $x1 - $width))}]
+      set inside_y [expr {max($y0, min($y, $y1 - $height))}]
+      if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+        incr pulled
+      }
+    }
+  }
+  if {$pulled > 0} {
+    puts "fence: $pulled cells moved inside their fences"
+  }
   return $joined
 }
 
