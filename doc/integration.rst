@@ -8,15 +8,39 @@ logic with its two memories in a strip along the south. The baseband chip carrie
 these blocks, one per carrier. The ports and protocols are specified in the Sandhill-SIC
 interface specification, and the behaviour behind them in the Sandhill-SIC plan.
 
-Release 1.4 is a metal-only change on the routed release 1.3 top (see Changes from release
-1.3). Its node, and its top before the change, are built byte for byte as in run rel-13, the
-release run of release 1.3, a clean ``make signoff`` of commit 0e56e5f in which both levels
-read SIGNOFF PASS and every own check passes. The figures below are rel-13's and describe the
-layout before the change. Each table names the run and the report that a figure comes from.
-The read-back session under Hand-off views was measured on rel-11's hand-off of release 1.2.
-rel-13's hand-off, read back the same way by ``make handoff``, gives every worst slack within
-0.9 ps of sign-off's at the node and equal to it at the top. Figures that rest on the memories'
-typical-only views are marked as estimates.
+Release 1.5 is a new layout of both levels from sources that mend three faults of release
+1.4 (see Changes from release 1.4). Its release run, rel-15, is ``make signoff`` at the
+release commit, and its sign-off figures are in the README and in the run record of rel-15.
+The measured figures in the sections below (clock arrivals, IR drop, power and the read-back
+of the hand-off) are still those of run rel-13 and describe release 1.3's layout. Release
+1.5's differ from them in detail, and the limits and budgets that they are held to are
+unchanged. Each table names the run and the report that a figure comes from. Figures that
+rest on the memories' typical-only views are marked as estimates.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 keeps release 1.4's function (REALIGN only after the first launch since a core
+reset) and changes three things that you can see at the ports:
+
+* An update of group g that waits on ``est_tvalid`` behind an update of another group now
+  blocks REs of g from its first waiting cycle. In release 1.4 the block took effect only once
+  the top was idle, so REs of g that arrived while the other update formed its Gram terms and
+  order (about 1,700 cycles) were detected on g's old estimates. They now wait at the heads,
+  with every launch behind them, and run on the new estimates.
+* The order unit takes NOISE once per update, so a ring write or ring reset during an update
+  is used by all eight layers of that update or by none. In release 1.4 such a write could
+  give an order built on both values.
+* ``rst_core_n`` and every ``rst_fe<n>_n`` must now be held low for at least 10.2 ns
+  (5 ``clk_fe`` cycles), against 7.2 ns and 8.2 ns before. Each half of a node's sample FIFO
+  now asserts its reset on its own clock, so a front-end reset alone always keeps a complete
+  RE whole or drops the partial one, wherever it falls against ``clk_core``. Check that your
+  reset generator holds the new lengths.
+
+The IDs still read 0x5C12 at the top and 0x5C02 at the nodes, so the chip's own revision
+register, outside this block, tells releases 1.4 and 1.5 apart. Ports, pin names and places,
+port budgets, the outline and the throughput figures are as in release 1.4. Every mask of the
+top and of the node changes, since both levels were laid out again.
 
 Changes from release 1.3
 ------------------------
