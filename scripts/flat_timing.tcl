@@ -196,6 +196,28 @@ proc constrain_flat {mode sdc} {
     say "func: SI checks left out on $held scan flops whose SE is held at 0, kept on $free others"
   }
 
+  # Refer the raw resets to the clocks that the node constraints refer them to
+  # The top's SDC only bounds the resets, since at the top they reach node pins alone, and a bound
+  # from a port with no input delay times nothing. Inside the nodes each sample FIFO half takes a
+  # raw reset at a sync_cell's D pin, which rel-15's first flat run left unconstrained (8
+  # endpoints). The bound of one core period still applies, as in the node.
+  if {$mode eq "func"} {
+    set references {rst_core_n clk_core rst_ring_n clk_ring}
+    foreach index {0 1 2 3} {
+      lappend references rst_fe${index}_n clk_fe$index
+    }
+  } else {
+    set references {}
+    foreach port {rst_core_n rst_ring_n rst_fe0_n rst_fe1_n rst_fe2_n rst_fe3_n} {
+      lappend references $port clk_scan
+    }
+  }
+  foreach {port clock} $references {
+    if {[llength [get_ports -quiet $port]] && [llength [get_clocks -quiet $clock]]} {
+      set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+    }
+  }
+
   # Derate the node memories as the node constraints do
   # The top's SDC names only its own memory, and the nodes' SDC is not read here.
   set node_memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
