@@ -718,32 +718,23 @@ sign-off does.
 Status of the top
 -----------------
 
-In release 1.4's run rel-14 the ECO'd top's sign-off reads SIGNOFF PASS with 30 checks passed,
-``frozen``, ``goals``, ``levels`` and ``rebuilt`` among them, the 1.3 top's with 29 and the
-node's with 28, and every figure of the node and the 1.3 top equals rel-13's, which the
-paragraphs below give. ``rebuilt`` finds each level's manifest (the checksums of its netlist,
-DEF, SPEF and GDS), LEF, Liberty views and spare table equal to those under ``views/``. The
-ECO'd top's hold slack is +7.2 ps at FF and its clock-pin slew 49.4 ps at TT, on the leaf that
-the flag joined; the rest of its figures equal the 1.3 top's. Timing passes in
-both modes, with a setup slack of 0 ps at SS (the lockup latch ``scan_lockup_5_0``, see Port
-budgets; +10.3 ps to a flip-flop) and a hold slack of +7.5 ps at FF in func and in shift, and
-so do clocks, electrical, mutants (26 of 30), drc, lvs and IR drop. equiv and rtl prove the
-routed netlist equal to the release 1.3 design. The configuration freezes nothing, so the
-frozen check does not apply. Crossings and constrained pass with the ``clk_scan`` arcs of the
-node views in place. In func the sign-off configuration waives a crossing through a node pin
-only between that pin and top registers on the pin's own functional clock, because the pin
-reads as clocked by clk_scan as well only through the node views' shift arcs, which the
-crossings check reads from the views even where the functional constraints disable them for
-timing. A path between clk_core and clk_ring through a node pin therefore fails the crossings
-check like any other.
+In release 1.5's run rel-15 the top's sign-off reads SIGNOFF PASS with 29 checks passed,
+``levels`` and ``rebuilt`` among them, and the node's with 28. ``rebuilt`` finds each level's
+manifest (the checksums of its netlist, DEF, SPEF and GDS), LEF, Liberty views and spare table
+equal to those under ``views/``, which come from a second build, b15. Timing passes in both
+modes, with a setup slack of +9.6 ps at SS and a hold slack of +8.0 ps at FF in func and in
+shift, and so do clocks (42.7 ps register clock-pin slew at TT), electrical, mutants (27 of
+30), drc, lvs and IR drop (1.17%). equiv and rtl prove the routed netlist equal to the release
+1.5 design. Crossings pass with the ``clk_scan`` arcs of the node views in place. In func the
+sign-off configuration waives a crossing through a node pin only between that pin and top
+registers on the pin's own functional clock, because the pin reads as clocked by clk_scan as
+well only through the node views' shift arcs, which the crossings check reads from the views
+even where the functional constraints disable them for timing. A path between clk_core and
+clk_ring through a node pin therefore fails the crossings check like any other.
 
-The project's nine own checks on the top pass in rel-13. In release 1.3's first build (b13 and
-rel-12 at 19d4f0f) flat timing failed in shift, where the hold slack at FF from ``soft_tready``
-into the soft-bit buffer's output register ``u_softbuf/out_payload[0]`` was -3.3 ps; the
-register's setup path comes from another input of its AO21, so the top's ECO now delays only
-the short path, two buffers at that AO21's input from ``soft_tready`` and one at each of
-``out_payload[1]`` to ``[3]``. Flat shift hold is now +2.7 ps at FF, inside the nodes, on the
-scan path into ``u_est.beat_data_q[43]_reg`` that also sets the node's own hold. The flat
-``clk_core`` skew is 63.6 ps at SS and 67.4 ps at FF. Flat functional setup is 0 ps at SS, at
-the lockup latch ``scan_lockup_5_0``. Flat functional hold is +5.2 ps at FF, at the write data
-of the channel store in each node, an estimate.
+The project's own checks on the top pass once the flat timing check refers the raw resets to
+their clocks as the node constraints do (see the README and the run record of rel-15). Flat
+functional timing is +9.6 ps at SS and +6.1 ps at FF, flat shift timing +480.9 ps and +6.1 ps,
+and the flat ``clk_core`` skew 75.9 ps at SS and 80.4 ps at FF. The clock pins of 19 of the
+top's 49 clock gates see more than 60 ps of slew at TT, up to 106.1 ps; sign-off's clock slew
+check reads register clock pins only.

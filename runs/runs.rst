@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, in order. ``runs/signoff.csv`` is written by ``signoff run
---record`` (from ``make signoff``) and holds rel-14's figures for the node, the 1.3 top and the ECO'd top. Slack is in ps at the slow corner (setup, SS,
+--record`` (from ``make signoff``) and holds rel-15's figures for the node and the top. Slack is in ps at the slow corner (setup, SS,
 0.63 V, 100 C) and the fast corner (hold, FF), with ideal clocks and placement parasitics,
 5% derates, 10% on the typical-only memory views and the specification's uncertainty. Figures
 that rest on the memories' typical-only views are estimates. From the clock tree on, clocks
@@ -973,6 +973,95 @@ are propagated, and routed runs use extracted parasitics.
      - 0
      - 5,066.5
      - `signoff_rel14.rst`_
+   * - cw1 to cw6
+     - sic_top (1.5 sources)
+     - crossings alone on a placed scratch top: old waivers pass a planted clk_ring and
+       clk_core pair through node pins (cw2); new ones fail it (cw4) and pass the top as it is
+       (cw3, cw6, 925 crossings); a node pin's clock changed under its name still passes (cw5)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `crossing_waivers.rst`_
+   * - ig-1.4, ig-1.5
+     - sic_node (synthesized)
+     - front-end reset swept over 466 offsets on the gate netlist with TT cell delays: 1.4
+       node 12 offsets BAD (190 to 212 ps, an RE with the previous RE's beat 3), mended node none
+     -
+     -
+     -
+     -
+     -
+     -
+     - `fault_mends.rst`_
+   * - rel-15a node
+     - sic_node
+     - first attempt, clean clone of 10fdc06: SIGNOFF FAIL, ``rebuilt`` (release 1.4's views
+       committed) and ``electrical`` (est_wr_data[88]_reg/D at 338.4 ps after the node ECO)
+     - +13.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 6,729.7
+     - `signoff_rel15.rst`_
+   * - rel-15a top
+     - sic_top
+     - same run: stopped in the clock tree stage, DPL-0017 after 18 clock buffers joined a
+       fence from outside it
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `signoff_rel15.rst`_
+   * - ci-22
+     - both, CI
+     - clean clone of 10c3774, empty HOME, 29 min beside b15's and rel-15's builds; every step
+       passed, the new bench runs and script tests among them
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel15.rst`_
+   * - b15
+     - both
+     - second clean clone of 10fdc06, taken to adcee95 and built on from the stages that
+       changed; its views, spare tables and manifests are the committed ones
+     - +12.0 (node), +9.6 (top)
+     - 0.0
+     - +6.1 (node), +8.0 (top)
+     - 0
+     - 0
+     - 6,730.5 (node), 5,090.2 (top)
+     - `signoff_rel15.rst`_
+   * - rel-15 node
+     - sic_node
+     - release run, first attempt's clone at adcee95 from the node ECO on: SIGNOFF PASS, 28
+       passed with ``rebuilt``; own checks 8 of 8; every file b15's
+     - +12.0
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 6,730.5
+     - `signoff_rel15.rst`_
+   * - rel-15 top
+     - sic_top
+     - same run, from synthesis: SIGNOFF PASS, 29 passed with ``rebuilt`` and ``levels``;
+       own checks 8 of 9 in the run (flat timing), 9 of 9 with the mended check; every file b15's but ``5_1_grt.odb``
+     - +9.6
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 5,090.2
+     - `signoff_rel15.rst`_
 
 .. _node_placement.rst: node_placement.rst
 .. _top_placement.rst: top_placement.rst
@@ -998,3 +1087,6 @@ are propagated, and routed runs use extracted parasitics.
 .. _signoff_rel13.rst: signoff_rel13.rst
 .. _eco_realign.rst: eco_realign.rst
 .. _signoff_rel14.rst: signoff_rel14.rst
+.. _fault_mends.rst: fault_mends.rst
+.. _crossing_waivers.rst: crossing_waivers.rst
+.. _signoff_rel15.rst: signoff_rel15.rst
