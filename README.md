@@ -125,7 +125,8 @@ Open:
 - rel-15 is not one clean run: its first attempt at 10fdc06 failed (a node slew after the ECO
   and a legaliser stop in the top's clock tree), and the same clone then went on at adcee95
   from the stages whose inputs changed, with the views of run b15 pulled in before each
-  level's sign-off (`runs/signoff_rel15.rst`).
+  level's sign-off (`runs/signoff_rel15.rst`). A clean `make signoff` of e54f7eb in one piece
+  was not run.
 - OpenROAD databases from global routing on do not always repeat byte for byte: rel-15 and b15
   differ in the top's `5_1_grt.odb` alone, and every file written after it is equal
   (`runs/checksums_rel15.txt`); the cause is not found.
@@ -154,7 +155,8 @@ Left as it is:
   under the same name would still be waived (run cw5); no configuration key names a clock.
 - `scripts/gate_netlist.py`'s cell models cannot be used with `iverilog -gspecify` as they
   are; the reset sweep patches its own copy.
-- The node's hold slack is +6.1 ps at FF and the top's +8.0 ps, both on scan paths.
+- The node's hold slack is +6.1 ps at FF and the top's +8.0 ps, the top's on a scan path into
+  `u_slicer`.
 - The stage stamps count `THREADS`, so a make call at another count rebuilds every stage it
   reaches. The Makefile's default is 8, the count of every release run.
 - The top trunk puts clk_core 227 to 264 ps after the block pin at the node pins at SS (b15's
