@@ -67,7 +67,7 @@ ended at 20:30 with flat timing failed, so ``make signoff`` exited with status 1
      - SIGNOFF PASS, 29 passed, ``rebuilt`` and ``levels`` among them
      - +9.6
      - +8.0
-     - 8 of 9 in the run, flat timing failed; flat timing and the seven quick checks pass in the rerun at e54f7eb, whose scan shift was still simulating when this record was written; scan shift passed in the run after the check was mended
+     - 8 of 9 in the run, flat timing failed; 9 of 9 in the rerun at e54f7eb after the check was mended
 
 Flat timing failed in all four sessions on 8 unconstrained endpoints, with every slack
 met (func +9.6 ps SS and +6.1 ps FF, shift +480.9 ps and +6.1 ps)::
@@ -79,8 +79,9 @@ met (func +9.6 ps SS and +6.1 ps FF, shift +480.9 ps and +6.1 ps)::
 The sample FIFO's new sync_cells take a raw reset at their D pins. The node constraints refer
 each reset to its clock, but the top's only bound it, which times nothing from a port with no
 input delay, and the flat check read the top's constraints alone. The check now refers the
-resets to the clocks that the node constraints use (e54f7eb), and the top's own checks were run
-again on rel-15's layout at that commit.
+resets to the clocks that the node constraints use (e54f7eb), and the top's own checks, run
+again on rel-15's layout at that commit from 20:01 to 20:52, pass 9 of 9 (flat timing with no
+unconstrained endpoint and the same slacks; scan shift took 49 minutes).
 
 The hand-off (``scripts/handoff.sh`` for the node and the top, as ``make handoff`` runs it)
 wrote 13 files at each level and read them back in plain OpenSTA in func and shift at SS, TT

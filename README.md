@@ -49,9 +49,8 @@ The node and the top read SIGNOFF PASS, with 28 and 29 checks passed, `rebuilt` 
 node's own checks pass 8 of 8 in the run. The top's flat timing check failed there on 8
 unconstrained endpoints, the new reset synchronisers' D pins, because the check did not refer
 the raw resets to a clock as the node constraints do; the release commit e54f7eb mends the
-check, and the top's own checks pass 9 of 9 on the same layout: flat timing and seven others
-in a rerun at e54f7eb, and scan shift (50 minutes of simulation) in the make run, where all
-eight but flat timing passed. The hand-off of both levels then ran on the same build. rel-15's manifests and views equal b15's, a second build of
+check, and the top's own checks, run again at e54f7eb on the same layout, pass 9 of 9 (all
+eight but flat timing had passed in the make run as well). The hand-off of both levels then ran on the same build. rel-15's manifests and views equal b15's, a second build of
 the same inputs (`runs/signoff_rel15.rst`). Slack is at SS for setup and FF for hold. Figures
 that rest on the memories' typical-only views are estimates.
 
@@ -88,7 +87,7 @@ that rest on the memories' typical-only views are estimates.
 | Flat timing, func setup / hold | 0 / 0 | +9.6 ps SS / +6.1 ps FF, no unconstrained endpoint | rel-15, own flat_timing | e54f7eb |
 | Flat timing, shift setup / hold | 0 / 0 | +480.9 ps SS / +6.1 ps FF | rel-15, own flat_timing | e54f7eb |
 | Top SLVT share, hold-buffer area | 32%, under 10% | 4.81%, 6.28% | rel-15, own checks | d98dc6d |
-| Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-15, own checks | d98dc6d, e54f7eb |
+| Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-15, own checks | e54f7eb |
 | Builds agree | the manifests' files and views identical | node and top manifests, LEFs, Liberty views and spare tables equal b15's; 53 of the 54 stage files equal, the top's global-route database differs | rel-15, b15 | d98dc6d |
 | Hand-off, read back | written and read back | 13 files at each level, read back in func and shift at SS, TT and FF within 0.7 ps (node) and 2.0 ps (top) of sign-off's worst slacks | rel-15 | d98dc6d |
 | CI from a clean clone | passes, about 20 minutes | passes in 29 min, beside two builds | ci-22 | 10c3774 |
