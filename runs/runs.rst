@@ -1029,6 +1029,16 @@ are propagated, and routed runs use extracted parasitics.
      -
      -
      - `signoff_rel15.rst`_
+   * - ci-23
+     - both, CI
+     - clean clone of 88579e5 (the release records), empty HOME, 28 min; every step passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff_rel15.rst`_
    * - b15
      - both
      - second clean clone of 10fdc06, taken to adcee95 and built on from the stages that

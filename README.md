@@ -90,7 +90,7 @@ that rest on the memories' typical-only views are estimates.
 | Top scan shift, four-state reset, placement, floorplan | pass | pass, all 8 chains | rel-15, own checks | e54f7eb |
 | Builds agree | the manifests' files and views identical | node and top manifests, LEFs, Liberty views and spare tables equal b15's; 53 of the 54 stage files equal, the top's global-route database differs | rel-15, b15 | d98dc6d |
 | Hand-off, read back | written and read back | 13 files at each level, read back in func and shift at SS, TT and FF within 0.7 ps (node) and 2.0 ps (top) of sign-off's worst slacks | rel-15 | d98dc6d |
-| CI from a clean clone | passes, about 20 minutes | passes in 29 min, beside two builds | ci-22 | 10c3774 |
+| CI from a clean clone | passes, about 20 minutes | passes in 28 min (ci-23) and 29 min beside two builds (ci-22) | ci-23, ci-22 | 88579e5, 10c3774 |
 
 ## Status
 
